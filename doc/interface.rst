@@ -489,7 +489,7 @@ Reads
 A read request of ``len+1`` beats is answered on ``ch_rd_*`` with exactly that many
 beats in address order. The engine has at most one read request outstanding, so the
 order in which a channel serves requests to different addresses never matters. On
-a metadata hit the page read (``len`` 127) is requested when the job is accepted. On
+a metadata hit the page read (``len`` 127) is requested once the lookup hits. On
 a miss the metadata read (``len`` 1) is requested first and the page read only after
 both metadata beats have arrived. The engine holds ``ch_rd_ready`` low until the new
 offsets are ready and while a demand hit holds the source buffer.
@@ -507,10 +507,11 @@ Read fence
 
 Before its first page write the engine raises ``ch_fence_valid`` with the page.
 The controller raises ``ch_fence_ready`` once every memory read of that page that it
-has issued has been accepted by the channel. The page write is requested only after
-the fence has been accepted. ``ch_fence_valid`` rises at least 16 cycles after the
-page became current, later than any MISS response for the page that was looked up
-before, so the set of reads that the fence covers is closed.
+has issued has been accepted by the channel. A read that it sends after a MISS for the
+page counts as issued from the cycle in which the MISS arrived. The page write is
+requested only after the fence has been accepted. ``ch_fence_valid`` rises at least
+16 cycles after the page became current, later than any MISS response for the page
+that was looked up before, so the set of reads that the fence covers is closed.
 
 Controller rules
 ----------------

@@ -1,0 +1,211 @@
+Integration
+===========
+
+Sayama-RPE is delivered as one hardened block, ``sayama_rpe``, which contains the
+eight ``rpe_partition`` blocks and the shared logic. It connects to the
+memory-compression controller through one job stream, one set of channel ports for
+each DDR5 channel, and the AHB-Lite fabric. The test logic is reached through an IEEE
+1149.1 TAP and eight scan channels. Ports and protocols are defined in the Interface
+document, and the design in the Specification.
+
+Instantiation
+-------------
+
+The block has no parameters. ``MOVER_BYTES`` is fixed in ``rpe_pkg`` and the hardened
+views are built for that value. Every port is a scalar or a packed vector.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Connect to
+   * - ``clk``, ``rst_n``
+     - ``clk``
+     - the controller's core clock and its core reset
+   * - ``job_*``, ``job_done_*``
+     - ``clk``
+     - the controller's repack job queue
+   * - ``ch<k>_req_*``, ``ch<k>_rd_*``, ``ch<k>_wr_*``, ``ch<k>_fence_*``
+     - ``clk``
+     - the controller's request path to DDR5 channel ``k``
+   * - ``ch<k>_hit_req_*``, ``ch<k>_hit_rsp_*``
+     - ``clk``
+     - the controller's read path for channel ``k``
+   * - ``hclk``, ``hresetn``, AHB-Lite signals
+     - ``hclk``
+     - an AHB-Lite slave port of the fabric (4 KB region)
+   * - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
+     - ``tck``
+     - the chip's TAP chain or test controller
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``
+     - the chip's scan channels, with ``scan_en`` and ``scan_in`` tied low in
+       functional use
+
+Channel pins 0 to 3 are on the west edge and 4 to 7 on the east edge. The job
+stream, ``hclk``, ``hresetn`` and AHB-Lite are on the north edge, and the TAP, the scan
+ports, ``clk`` and ``rst_n`` on the south edge. The port budgets that the chip must
+meet are the Specification's (Timing budgets).
+
+Clocks and resets
+-----------------
+
+``clk`` (1.0 GHz), ``hclk`` (500 MHz) and ``tck`` (50 MHz) are asynchronous to each
+other, and the block synchronizes every crossing itself. The chip's constraints need
+no relation between them.
+
+All flops behind ``rst_n`` and ``hresetn`` have a synchronous reset, and both the
+assertion and the release pass a two-flop synchronizer. A reset therefore acts only
+while its clock runs. The chip must keep these rules:
+
+* ``trst_n`` is asserted at power-on, for example from the chip's power-on reset. It
+  clears the TAP with or without ``tck``, and until then ``test_mode`` is undefined.
+* ``rst_n`` is held low for at least 16 cycles of a running ``clk``, and ``hresetn``
+  for at least 16 cycles of a running ``hclk``. This covers the synchronizers and the
+  reset's pipeline to the partitions.
+* While ``rst_n`` is low the channels ignore the block's channel outputs, drop its
+  outstanding read beats and end its unfinished write (Interface, Controller rules,
+  rule 5).
+* ``rst_n`` and ``hresetn`` may be released in either order. ``job_ready`` rises once
+  the core has loaded its configuration, which ``STATUS`` bit 11 also shows.
+
+After a reset of both domains every ``META_BASE<k>`` is 0. The controller writes the
+base of each channel before it sends that channel's first job. A job samples the base
+when its partition accepts it, and the write completes on AHB-Lite only after the core
+has taken the value, so a job sent after the write's completion uses the new base.
+What a reset of one domain alone does is given in the Specification (Resets). The
+core domain is reset alone only when every partition is idle (``STATUS`` bits 7:0
+clear and no job queued) or after a fatal error, because a page in its drain is left
+partly written.
+
+Controller obligations
+----------------------
+
+The controller keeps the six rules of Interface, Controller rules, and answers the
+read fence (Interface, Read fence). In practice this means the following.
+
+* From sending a job until it accepts the job's completion on ``job_done_*``, the
+  controller sends reads of that page to ``ch<k>_hit_req_*``. It uses DATA as it
+  comes, sends the request again after RETRY and reads memory after MISS. The resized
+  line is served from the controller's own write data whatever the status (rule 4).
+* ``ch<k>_fence_ready`` is raised only when every read of the page that the
+  controller has issued has been accepted by the channel, counting a read that
+  follows a MISS from the cycle the MISS arrived. Answering within about 128 cycles
+  of the fence keeps the page time within the Specification's budget.
+* The hit response has no ready, so the controller takes every beat.
+* The channel returns exactly ``len+1`` read beats for each read, in address order,
+  keeps the order of requests to one address (rule 2), and takes write beats in the
+  order of the write requests, including a beat presented before its request.
+* Writes to a page and its metadata are accepted by the channel before the job is
+  sent, later ones wait for the completion (rule 3), and the next job for the page
+  waits until the resized line's write has been accepted (rule 1).
+* A page packed afresh is written with a new generation in its metadata (rule 6), and
+  the next job for it carries that generation.
+
+Scan and BIST
+-------------
+
+The TAP is not in the scan chains and keeps its state through scan. Each TAP sequence
+below starts and ends in Run-Test/Idle, and DR values are shifted in bit 0 first.
+
+Scan
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Action
+   * - 1
+     - Assert ``rst_n`` and ``hresetn`` with ``clk`` and ``hclk`` running.
+   * - 2
+     - Load IR with TESTCTL (0b0101) and shift 1 into its 1-bit DR. ``test_mode``
+       rises at Update-DR.
+   * - 3
+     - Drive ``clk`` and ``hclk`` from the tester at 100 MHz. ``rst_n`` and
+       ``hresetn`` now reach the flops directly and are controlled by the patterns.
+   * - 4
+     - Shift with ``scan_en`` high and capture with ``scan_en`` low, through the eight
+       channels ``scan_in[t]`` to ``scan_out[t]``. ``tck`` is held still.
+   * - 5
+     - To leave, assert both resets, shift 0 into TESTCTL, and release the resets
+       with the functional clocks running.
+
+Channel ``t`` contains top chain ``t`` followed by chains ``2t`` and ``2t+1`` of
+partitions 3, 2, 1, 0, 4, 5, 6 and 7, with a lockup latch at the end of every chain.
+The channel length comes from scan insertion and is not yet known.
+
+BIST
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Action
+   * - 1
+     - Reset the TAP with ``trst_n`` or five cycles with ``tms`` high, and go to
+       Run-Test/Idle.
+   * - 2
+     - Load IR with BISTCTL (0b0100) and shift 0b0001 into its 4-bit DR. The job port
+       closes, and BIST starts once every partition is idle.
+   * - 3
+     - Wait at least 100 ``tck`` cycles in Run-Test/Idle, then shift 0b0001 through
+       BISTCTL again and read the captured bits: bit 1 done, bit 2 busy, bit 3 any
+       fail. Repeat until done is 1 and busy 0.
+   * - 4
+     - Shift 0b0000 into BISTCTL. The job port reopens, and jobs that were queued run.
+   * - 5
+     - Load IR with SEGSEL (0b0010) and shift 0x1FF into its 9-bit DR to select every
+       segment.
+   * - 6
+     - Load IR with SEGDATA (0b0011) and shift 90 bits.
+
+``tdo`` gives the captured segments from partition 7 back to the top. The first 11
+bits are partition 7's bits 0 to 10, then partition 6's and so on to partition 0,
+and the last two are the top segment's done and busy. Each partition passes with its
+ten fail bits at 0 and done at 1, and the fail bits name the failing macro as Interface,
+TAP, gives them. The whole test takes about 5,000 core cycles (Specification, BIST).
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Level
+   * - GDS
+     - ``sayama_rpe``, and ``rpe_partition`` inside it
+   * - LEF abstract and pin order
+     - ``sayama_rpe`` and ``rpe_partition``
+   * - Liberty timing model, at the slow and fast corners
+     - ``sayama_rpe`` and ``rpe_partition``
+   * - Verilog netlist after routing
+     - both levels
+   * - SPEF, at the slow and fast corners
+     - both levels
+   * - SDC, one for each mode (``func``, ``bist``, ``shift``, ``capture``, ``tap``)
+     - both levels, from ``constraints/``
+
+The views are built by the repository's Makefile from a clean checkout with the
+installed tools.
+
+Not yet done
+------------
+
+The following items were open when this document was written.
+
+* No level has been signed off, and no figure of this document is measured. The
+  flow in the Makefile reaches placement and the partition's placed abstract.
+  Routing, extraction and the targets that write the views above are not yet there.
+* The top-level testbench ``sayama_rpe_tb`` and its runs named in the Design review
+  are not yet in the repository. The testbench's TAP, AHB-Lite and channel models
+  are.
+* ``model/murphi/rpe_pipeline.m`` is not yet written. No result of
+  ``model/murphi/rpe_protocol.m`` is recorded.
+* The four-state Icarus simulation with ``tck`` held still through reset, and the
+  early IR-drop run on the placed top, do not exist yet.
+* The scan chains are not yet inserted, so ``scan_out`` is tied low and the chain
+  lengths are unknown.

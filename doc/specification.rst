@@ -1,0 +1,845 @@
+Specification
+=============
+
+Sayama-RPE is the in-page repacking engine of a server CPU's memory-compression
+controller. A 4 KB page holds 64 slots packed from byte 0 in line order, one slot per
+line, and each slot holds its line's compressed bytes (0 to 64). When a write
+outgrows its slot and the page has no spare room left, the controller sends a job
+that names the page, the page's metadata generation, the line and its new size. The
+engine reads the page from its DDR5 channel, moves every slot to its new offset,
+writes the page and its metadata back and reports completion. The resized slot is
+written as zeros, and the controller writes the line's new data once it has the
+completion. While a page is being repacked, the controller sends its reads of that
+page to the engine's demand-hit port.
+
+Only the resized line L changes size, and that fixes the whole move. Slots before L
+keep their offsets. Slot L becomes ``S_new`` zero bytes. Every slot after L moves by
+the same ``delta = S_new - S_old``, which lies between -64 and +64 bytes, and the
+bytes past the new total are zero.
+
+Each page has 512 bits of metadata in memory (64 sizes and a header with tag, total
+and generation). Each partition caches the metadata of 64 pages and writes every
+change through to memory before it reports completion, so the cache never holds the
+only copy. A cached entry whose generation differs from the job's counts as a miss.
+This is how the engine notices a page that the controller has packed afresh, because
+the controller writes a new generation with every such page.
+
+Ports, encodings, the channel protocol, the controller rules and the registers are
+defined in the Interface document and are referred to here by section.
+
+Levels and units
+----------------
+
+The design has two levels. ``rpe_partition`` is a hardened block that is placed eight
+times, once per DDR5 channel, with its channel number on the tied input ``part_id``.
+``sayama_rpe`` contains the partitions (``g_part[k].u_part``) and the shared logic.
+Widths and the sizing parameter ``MOVER_BYTES`` are in ``rpe_pkg``, and no instance
+overrides a parameter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Function
+   * - partition
+     - ``rpe_job_ctrl``
+     - takes one job at a time, sequences lookup, fill and move, fence, drain and
+       completion, and owns the macro ports
+   * - partition
+     - ``rpe_meta_cache``
+     - 64 entries, direct mapped on ``page[5:0]``, valid bits in flops, tag and
+       generation compare, miss fetch, write-through
+   * - partition
+     - ``rpe_prefix_sum``
+     - old and new slot offsets (64 of 12 bits each) in flops, eight lines a cycle,
+       13-bit page total
+   * - partition
+     - ``rpe_fill_drain``
+     - channel requests, fill of the source buffer, drain of the repacked buffer,
+       metadata beats, read fence
+   * - partition
+     - ``rpe_mover``
+     - byte-rotate mover with merge window, ``MOVER_BYTES`` wide
+   * - partition
+     - ``rpe_hit_port``
+     - demand-hit port
+   * - partition
+     - ``rpe_sram_128x64``, ``rpe_sram_64x256``
+     - macro wrappers with the BIST collar (input multiplexer, pattern generator,
+       compare, sticky fail bit)
+   * - partition
+     - ``rpe_tap_segment``
+     - the partition's TAP data segment (a fail bit for each macro, and done)
+   * - top
+     - ``rpe_job_queue``
+     - job port with skid buffer, eight queues of four jobs, dispatch, completion
+       arbiter, delivered pulse to each partition
+   * - top
+     - ``rpe_ahb_regs``
+     - AHB-Lite slave and register file on ``hclk``
+   * - top
+     - ``rpe_cdc_handshake``
+     - four-phase handshake between ``hclk`` and ``clk`` for register writes and
+       status reads
+   * - top
+     - ``rpe_tap``
+     - IEEE 1149.1 TAP with IR, BYPASS, IDCODE, SEGSEL, TESTCTL and BISTCTL
+   * - top
+     - ``rpe_bist_seq``
+     - BIST sequencer on ``clk``
+   * - both
+     - ``rpe_clock_gate``, ``rpe_sync``, ``rpe_reset_sync``
+     - wrappers of the ICG cell, the two-flop synchronizer and the reset
+       synchronizer
+
+Each partition contains ten macros. The source buffer A is four ``fakeram7_128x64``
+(``u_src_bank0`` to ``u_src_bank3``) and the repacked buffer B is four more
+(``u_dst_bank0`` to ``u_dst_bank3``). In both, bank ``b`` holds bytes ``8b`` to
+``8b+7`` of every 32-byte row, so one access of the four banks is one row and the
+128 rows are the page. The metadata store is two ``fakeram7_64x256``
+(``u_meta_bank0`` for bits 255:0, ``u_meta_bank1`` for bits 511:256) read together as
+one 512-bit entry at index ``page[5:0]``. The macros have no write mask, so every
+write is a whole word. The project's behavioural models of the two macros are in
+``models/``.
+
+``MOVER_BYTES`` may be 16 to 32 and is planned at 32. The mover is the largest unit,
+so the partition's synthesized cell count decides. If a 32-byte mover does not fit
+the partition's floorplan at 54% utilization, 16 is used. The mover then paces the
+fill at one row every two cycles, and the budget below grows by about 130 cycles
+(derived). The 450-cycle page limit applies to a 32-byte mover.
+
+Job flow
+--------
+
+A partition accepts a job from its queue at the top when it has no current job and
+no undelivered completion. A job with a size above 64 completes at once with
+SIZE_ERROR, makes no channel request and never becomes current. Every other job
+makes its page current from acceptance until the cycle after ``job_delivered``.
+
+The metadata cache looks up entry ``page[5:0]``. The entry hits when its valid bit is
+set and both its tag and its generation equal the job's. On a hit the page read
+(``page << 12``, 128 beats) is requested as soon as the lookup ends. On a miss the
+metadata read (``(cfg_meta_base + page) << 6``, 2 beats) is requested instead, and
+the page read follows only after both metadata beats have arrived. The engine
+therefore never has two reads outstanding. Requesting the page together with the
+metadata would let a channel return the page first, and the page's first beat would
+then wait in front of the metadata that the fill needs, which hangs the partition.
+The installed entry replaces whatever the cache held at that index.
+
+The prefix-sum unit turns the sizes into old and new offsets and the new total in
+16 cycles. It keeps ``ch_rd_ready`` low until the offsets are ready. Fill and move
+then run in lockstep. Each fill beat is written to row ``r`` of A and handed to the
+mover in the same cycle, so the mover never reads A. The mover writes whole rows of
+B. A keeps the old page until the job completes, and demand hits read only A.
+
+Before its first page write the partition raises the read fence with the page (see
+Interface, Read fence). It raises it once the page read has been requested and 17
+cycles have passed since the page became current. The wait is needed because a hit
+that was looked up before the page became current may still be answering MISS. A
+memory read that the controller issued on such a MISS could otherwise be served after
+the page write and return repacked bytes for the old layout. The page write request waits for
+``ch_fence_ready``. When the controller answers during the fill, as the bench's
+controller model does, the fence costs no cycles.
+
+The drain reads B from row 0 one row a cycle, requests the page write (128 beats) and
+then the metadata write (2 beats) with the new sizes, tag, total and generation
+``g+1``, and writes the same entry into the metadata cache. The completion is
+presented after the last write beat has been accepted.
+
+The drain rewrites every byte of the page. A controller write to another line of the
+page made during the repack would be lost, which is why the controller's writes to
+the page and its metadata must be accepted before the job and later ones wait for the
+completion (Interface, Controller rules, rule 3). The resized line's bytes in A and in
+memory are stale from the moment the job is sent, which is why the controller serves
+that line from its own write data until its write is accepted (rule 4).
+
+Cycle budget
+~~~~~~~~~~~~
+
+The page time (bench figure ``page_cycles``) runs from the cycle a job leaves its queue
+at the top to the acceptance of its completion on ``job_done_*``, and the workload run
+reports the longest queue wait beside it. ``L`` is the channel's read latency from the
+acceptance of a request to the first beat in the partition's input register. The
+budget assumes no demand hits, a channel that accepts requests and write beats at
+once, and a controller that answers the fence and the completion at once. The
+figures below are derived, not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Metadata hit
+     - Metadata miss
+   * - dispatch from the queue, registered at both ends
+     - 3
+     - 3
+   * - lookup in the metadata cache
+     - 4
+     - 4
+   * - read request
+     - 1
+     - 1
+   * - metadata beats, then the page read request
+     - 0
+     - L + 2
+   * - page read latency to the first beat
+     - L
+     - L
+   * - prefix sums, hidden behind the page read for L of 16 or more
+     - 0
+     - 0
+   * - fill and move, 128 rows (128 to 192)
+     - 192
+     - 192
+   * - drain, 128 rows and 2 metadata beats
+     - 131
+     - 131
+   * - completion to ``job_done_*``
+     - 3
+     - 3
+   * - worst case
+     - 334 + L
+     - 336 + 2L
+   * - at L = 32 (the bench's channel model)
+     - 366
+     - 400
+
+The miss case sets the bound. It stays within the 450-cycle limit up to L = 57. The
+channel latency counts twice on a miss because the page read waits for the
+metadata. For L below 16 the prefix sums set the start of the fill, and 16 replaces L
+in the rows above.
+
+The fill and move row allows one extra cycle at each of the 64 line boundaries,
+which is the cost of a mover that treats each line on its own. The mover is built on
+the single ``delta`` instead. It takes one row a cycle and lags the fill by at most
+two rows, which brings this row to about 131 cycles. The budget keeps 192 as the
+bound until the workload run gives the page time.
+
+Mover and merge window
+~~~~~~~~~~~~~~~~~~~~~~
+
+Output row ``r`` of B holds new bytes ``32r`` to ``32r+31``. Bytes below the new
+offset of slot L are the source bytes at the same position. Bytes of slot L and
+bytes at or above the new total are zero. Every other byte ``x`` is source byte
+``x - delta``. One rotation by ``delta mod 32`` and a byte mask therefore build every
+output row from at most two source rows.
+
+Because ``|delta|`` is at most 64, output row ``r`` draws from source rows ``r - 2``
+to ``r + 2``. The merge window holds the last three source rows. When the line
+shrinks, an output row waits for source rows up to two rows ahead, so the output lags
+the fill and the last output rows are written after the last fill beat.
+
+Units at block level
+--------------------
+
+The partition's units form one pipeline around the two macro columns. Every input is
+registered at the pin.
+
+``rpe_job_ctrl``
+   Holds the current job (page, generation, line, size, base) and its state: idle,
+   lookup, metadata fetch, page fetch and move, fence, drain, completion, and waiting
+   for ``job_delivered``. It arbitrates the macro ports, gives A to an accepted hit
+   ahead of the fill, and reports ``bist_idle``.
+
+``rpe_meta_cache``
+   The lookup takes four cycles from acceptance (request, macro read of both banks,
+   capture of the entry, tag and generation compare). The 64 valid bits are flops. A
+   fetched entry is installed from the two metadata beats, and the drain writes the
+   new entry. The valid bits are cleared while BIST holds the macros, because BIST
+   overwrites the entries.
+
+``rpe_prefix_sum``
+   Computes the old offsets of eight lines a cycle in 8 cycles and the new offsets in
+   another 8. A new offset equals the old one up to line L and the old one plus
+   ``delta`` after it. The offsets are 12 bits (at most 63 times 64) and the total 13
+   bits (at most 4096).
+
+``rpe_fill_drain``
+   Issues the channel requests, registers read beats, writes fill rows into A and
+   passes them to the mover, raises the fence, reads B for the drain one row a cycle
+   with a one-cycle macro latency, and presents write beats in request order.
+
+``rpe_mover``
+   Rotates each fill row by ``delta mod 32``, merges it into the output row by byte
+   mask and writes finished rows into B. A hit that holds A stops the fill and the
+   mover with it.
+
+``rpe_hit_port``
+   See Demand-hit port below.
+
+At the top, ``rpe_job_queue`` takes jobs through a two-entry skid buffer, so
+``job_ready`` comes from a register, and writes them into one of eight queues of four
+by ``job_channel``. A queue's head is dispatched to its partition over a register in
+the strip beside the partition and the partition's input register. Completions are
+taken round-robin into the ``job_done_*`` output register, and the partition whose
+completion the controller accepts gets a one-cycle ``job_delivered`` pulse. The
+queue also counts completions and size errors, and closes the job port and stops
+dispatch while BIST holds the macros.
+
+``rpe_ahb_regs`` registers each AHB-Lite address phase and answers ``ID`` at once. A
+core register access becomes one request of ``rpe_cdc_handshake``, and ``hreadyout``
+stays low until the core's acknowledge returns. The handshake is four-phase, with
+request and acknowledge each crossing through ``rpe_sync`` and the data held stable
+from request to acknowledge. The register file on ``hclk`` and the core each hold a
+copy of the configuration (the eight ``META_BASE`` values), which is what lets each
+side recover from a reset of the other (see Resets).
+
+Demand-hit port
+---------------
+
+The port registers the request, looks it up in one cycle, reads A and returns one
+response (Interface, Demand-hit port, gives the statuses and the 8-cycle bound). With
+the request accepted in cycle ``t`` the stages are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - ``t``
+     - request accepted and registered, ``ch_rd_ready`` falls at the edge that ends the cycle
+   * - ``t+1``
+     - lookup of the old offset and size, the current page and the fill's progress,
+       which decides the status, and the row of the slot's first byte (row ``k``) sent
+       to A
+   * - ``t+2``
+     - A read of row ``k``
+   * - ``t+3``
+     - A read of row ``k+1`` for DATA, row ``k`` captured
+   * - ``t+4``
+     - row ``k+1`` captured, and A read of row ``k+2`` when the second beat needs it
+   * - ``t+5``
+     - byte align by the old offset ``mod 32`` with bytes past the size cleared, and
+       the response register loaded
+   * - ``t+6``
+     - ``ch_hit_rsp_valid`` with the first beat, and the second beat in ``t+7``
+
+The first beat therefore comes two cycles inside the bound. The count is the input
+register (1), the lookup (1), two row reads with the macro's one-cycle latency (3)
+and the alignment into the output register (1). A response with a status other than
+DATA passes the same stages, so every first beat is presented in cycle ``t+6``.
+
+A hit holds A from ``t+1`` to its last read, in ``t+2`` for a status other than DATA
+and in ``t+3`` or ``t+4`` for DATA, and the fill stops for that time. A fill beat that
+was already registered waits in the fill's input register. ``ch_hit_req_ready`` stays
+low from ``t+1`` until the cycle after the last A read, and the fill writes its held
+beat in that cycle. The next hit is therefore accepted after the fill has had A for
+one cycle, its A reads never wait, and the fill keeps moving under any stream of
+hits. The stages are kept between the A column and the mover to hold the lookup, row
+select and rotate close to the macros.
+
+A finished job stays current until the controller has accepted its completion, so
+the port never answers MISS for a page whose completion the controller has not yet
+received. Until that acceptance a hit returns the old layout from A, and RESIZED for
+the resized line.
+
+Protocol models
+---------------
+
+The ordering of hits, RETRY, MISS, the read fence, the page rewrite, the completion
+and the delivered pulse is a memory ordering protocol, so it is model-checked in
+Murphi. ``make model`` runs the models with Rumur.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Contents
+   * - ``model/murphi/rpe_protocol.m``
+     - messages between controller, top queue, partition and channel, at two pages and
+       three lines, with each fix (delivered pulse, read fence, rules 3 and 4,
+       metadata before the page, generation) as a switch that is turned off in turn
+       to show its counterexample
+   * - ``model/murphi/rpe_pipeline.m``
+     - the partition's hit port, fill, mover stall, fence and drain cycle by cycle,
+       with the stalls and bypasses of this document and no others
+
+They check that the controller never uses bytes of the wrong layout, that a read
+returns the latest accepted write, that requests to one address keep their order, and
+that no state deadlocks. ``rpe_pipeline.m`` is not yet in the repository, and no
+result of either model is recorded in this document.
+
+Clocks, resets and modes
+------------------------
+
+The three clocks are asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function, BIST and TAP modes
+     - Shift and capture
+     - Domain
+   * - ``clk``
+     - 1.0 GHz
+     - 100 MHz
+     - partitions, job queue, BIST sequencer, core side of the handshake
+   * - ``hclk``
+     - 500 MHz
+     - 100 MHz
+     - AHB-Lite slave and register file, top only
+   * - ``tck``
+     - 50 MHz
+     - 50 MHz
+     - TAP and the partitions' segments
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Signals
+     - Method
+   * - ``hclk`` and ``clk``
+     - register writes, status reads
+     - ``rpe_cdc_handshake``
+   * - ``tck`` to ``clk``
+     - BIST start
+     - ``rpe_sync`` in ``rpe_bist_seq``
+   * - ``clk`` to ``tck``
+     - BIST busy, done and any fail
+     - ``rpe_sync`` in ``rpe_tap``
+   * - ``clk`` to ``tck``
+     - fail bits and done of a partition
+     - ``rpe_tap_segment``, read only after done, when the bits are static
+   * - ``tck`` to ``clk`` and ``hclk``
+     - ``test_mode``
+     - static, changed only while both resets are asserted
+
+Clock gates are ``rpe_clock_gate`` instances, mapped to ``ICGx1_ASAP7_75t_R`` with
+``SE`` driven by ``scan_en``.
+
+Resets
+~~~~~~
+
+Each domain has its own reset. ``rst_n`` and ``hresetn`` pass through
+``rpe_reset_sync``, which is built from two flops without asynchronous clear, so
+both the assertion and the release are synchronized. An unsynchronized assertion
+could reach the synchronous-reset flops in different cycles, and a request could then
+be presented for one cycle with no job behind it. The synchronizer's output is
+timed as an ordinary single-cycle path, with no exception. Every flop behind it uses
+a synchronous reset, because ASAP7 has no scan flop with an asynchronous reset. The
+top pipelines the synchronized ``rst_n`` to each partition over registers in the
+strips, so a partition's ``rst_n`` input is already synchronous. ``test_mode``
+bypasses the synchronizers so that the tester drives the resets directly.
+
+The TAP is not scanned. Its controller, IR, SEGSEL, TESTCTL and BISTCTL flops are
+``DFFASRHQNx1`` cells cleared directly by ``trst_n``, as IEEE 1149.1 requires of TRST.
+``test_mode`` and the BIST start are therefore 0 from the first assertion of
+``trst_n``, with or without ``tck`` edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``rst_n``
+     - Clears the partitions, the queues, the BIST sequencer and the core's copy of
+       the configuration. Queued and running jobs are dropped without completion, the
+       cache's valid bits and every sticky BIST fail bit are cleared, and a BIST run
+       is abandoned. ``job_ready``, ``ch_hit_req_ready`` and ``ch_rd_ready`` stay low
+       until the core has reloaded its configuration from the register file. The AHB
+       slave answers ERROR to core registers while the core is in reset. The channel
+       drops the engine's outstanding read beats and ends its unfinished write
+       (Interface, Controller rules, rule 5), so the next job cannot take an old
+       job's beats as its metadata. A page in its drain is left partly written.
+   * - ``hresetn``
+     - Clears the AHB slave, the register file and the fabric side of the handshake.
+       The slave reloads the register file from the core's copy before it answers its
+       first transfer. The handshake recovers because the fabric side waits for the
+       acknowledge to fall before its first request. Jobs continue.
+   * - ``trst_n``
+     - Puts the TAP in Test-Logic-Reset with IDCODE in the IR, and clears SEGSEL,
+       ``test_mode`` and BISTCTL. A running BIST finishes and its results stay
+       readable. The job port and dispatch reopen only after the sequencer's busy
+       flag has fallen.
+
+Only a reset of both ``rst_n`` and ``hresetn`` returns the configuration to its reset
+values.
+
+Modes
+~~~~~
+
+The sign-off modes have the same names at both levels. ``tck`` runs at 50 MHz in
+every mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``, ``hclk``
+     - Held values
+   * - ``func``
+     - 1 GHz, 500 MHz
+     - ``scan_en`` 0, ``test_mode`` 0, ``bist_sel`` 0
+   * - ``bist``
+     - 1 GHz, 500 MHz
+     - ``bist_sel`` 1, ``scan_en`` 0, ``test_mode`` 0
+   * - ``shift``
+     - 100 MHz, 100 MHz
+     - ``scan_en`` 1, ``test_mode`` 1
+   * - ``capture``
+     - 100 MHz, 100 MHz
+     - ``scan_en`` 0, ``test_mode`` 1
+   * - ``tap``
+     - 1 GHz, 500 MHz
+     - ``scan_en`` 0, with ``test_mode``, the BIST start, ``bist_sel`` and the
+       segment controls free
+
+The partition has no ``hclk``. At the top ``test_mode`` and ``bist_sel`` are held at
+the outputs of ``rpe_tap`` and ``rpe_bist_seq``.
+
+Test
+----
+
+Scan
+~~~~
+
+Scan covers every flop on ``clk`` and ``hclk``. Scan flops (``SDFHx1`` and its
+drive strengths) replace the flops after synthesis, and every clock gate's ``SE`` pin
+is ``scan_en``. The flops on ``tck`` are left out, because the TAP sets ``test_mode``
+and must keep its state through scan. ``scan_en`` is a port and ``test_mode`` is the
+TESTCTL bit of the TAP.
+
+Each partition has 16 chains and the top 8. At each level the longest chain is
+within 2% of the shortest, and chains are ordered by placement. Every chain ends in
+a ``DLLx1`` lockup latch on its last flop's clock, and a chain that changes clock tree
+inside a level gets another at the change. The latch is open while its clock is low,
+so the next chain, on another tree, has half a shift cycle of hold margin.
+
+At the top, scan channel ``t`` (0 to 7) runs from ``scan_in[t]`` through top chain
+``t`` and then chains ``2t`` and ``2t+1`` of partitions 3, 2, 1, 0, 4, 5, 6 and 7 to
+``scan_out[t]``. The eight channels are therefore equal in length. The order follows
+the floorplan from the south edge up the west column and down the east column.
+
+BIST
+~~~~
+
+BIST tests all 80 macros at once at speed. It is started by the BISTCTL start bit.
+The sequencer closes the job port and stops dispatch, waits until every partition
+reports ``bist_idle``, sets ``bist_sel``, clears the sticky fail bits and broadcasts
+one command a cycle (valid, element, operation, step, polarity) through two register
+stages to every collar. A collar maps the step to its own address, and a step past
+its depth is idle. A read compares the macro's data in the next cycle and sets the
+sticky fail bit on a mismatch.
+
+The algorithm is March C- with solid data (polarity 0 writes zeros, polarity 1 ones)
+followed by the walking-one and walking-zero address sequence with LFSR data of the
+Interconnection BIST slides, section Proposed BIST Algorithm. That sequence is
+written in full and then read back, so a faulty address pin or decoder shows as an
+overwritten location.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``bist_elem``
+     - Operations at each step
+     - Address of step ``s`` in a macro of depth ``D``
+   * - 0
+     - write 0
+     - ``s``
+   * - 1
+     - read 0, write 1
+     - ``s``
+   * - 2
+     - read 1, write 0
+     - ``s``
+   * - 3
+     - read 0, write 1
+     - ``D - 1 - s``
+   * - 4
+     - read 1, write 0
+     - ``D - 1 - s``
+   * - 5
+     - read 0
+     - ``s``
+   * - 6
+     - write LFSR data
+     - walking address ``s``
+   * - 7
+     - read LFSR data
+     - walking address ``s``
+
+Codes 8 to 15 are not used. Elements 0 to 5 run 128 steps and elements 6 and 7 run 16.
+For an address of ``n`` bits (7 for A and B, 6 for the metadata macros), walking step
+0 is address 0, steps 1 to ``n`` are ``1 << (s - 1)``, step ``n + 1`` is all ones, and
+steps ``n + 2`` to ``2n + 1`` are all ones with bit ``s - n - 2`` cleared. Later steps
+are idle. The LFSR is 9 bits (``x^9 + x^5 + 1``), loaded with 1 at step 0 of elements 6
+and 7 and advanced at each step that addresses the macro. Its bits 8 to 1 are
+repeated across the word, so the read element expects the data that the write
+element wrote at the same address.
+
+The broadcast carries 1,280 March operations and 32 walking operations, one a
+cycle. With the start synchronizer, the idle wait, the setup of the collars and the
+drain of the last compares, BIST takes about 1,350 cycles of ``clk`` (derived from
+the sequencer's stage counts). The TAP sequences to start it, poll it and read the
+segments back take about 170 cycles of ``tck``, so the whole test is about 5,000 core
+cycles (estimate), against the limit of 40,000. At the end the sequencer releases
+``bist_sel`` and then sets ``bist_done``, with the any-fail flag already settled.
+While BIST held the macros the valid bits of every metadata cache were cleared. The
+job port and dispatch reopen when BISTCTL's start bit is clear and the sequencer's
+busy flag has fallen, so a TAP reset during BIST cannot let a job reach macros that
+BIST still holds. Queued jobs then run.
+
+The macro models can break one named macro's data bit or address pin from a plusarg,
+which the bench's ``bist_break`` run uses to show BIST failing on that macro alone.
+
+TAP
+~~~
+
+The TAP has a 4-bit IR and the instructions and data registers of Interface, TAP.
+``tdo`` changes on the falling edge of ``tck``. The segment-select register updates
+on the falling edge of ``tck`` after Update-DR, half a ``tck`` cycle after the update,
+as the IEEE P1838 die wrapper register slides require in section Safe Operation, so
+a segment never switches in or out while data is moving. In SEGDATA the selected
+segments are in series and an unselected partition passes ``tap_tdi`` to ``tap_tdo``
+without a flop. With none selected a 1-bit bypass stands in. A segment captures fail
+bits and done from ``clk``, and they are read only after done has risen, when they
+are static.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition's size follows from its cells and macros at 54% utilization, counting
+both over the core, and an aspect of 1.3:1. All figures are derived.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area or size
+     - Derivation
+   * - standard cells
+     - 3,360 um\ :sup:`2`
+     - 24,000 cells of about 0.14 um\ :sup:`2` (estimate)
+   * - A and B macros
+     - 2,889 um\ :sup:`2`
+     - 8 of 16.72 x 21.6 um
+   * - metadata macros
+     - 3,112 um\ :sup:`2`
+     - 2 of 33.25 x 46.8 um
+   * - core
+     - 150 x 115.5 um
+     - 9,361 um\ :sup:`2` at 54% is 17,335 um\ :sup:`2`, at 1.3:1
+   * - die
+     - 154 x 119.5 um
+     - core and a 2 um margin on each side, 1.29:1
+
+The master has every port on its west edge, which faces the die edge at the top.
+The west edge holds 1,060 pins. On the horizontal layers M4 (48 nm pitch) and M6
+(64 nm pitch) the 119.5 um edge has about 4,300 tracks, so the pins use one track in
+four. Partitions 4 to 7 are placed mirrored (``MY``), so their ports face east.
+
+The core is arranged in columns from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Width
+     - Contents
+   * - pin logic
+     - about 15 um
+     - channel registers, fill, drain and hit port registers
+   * - A
+     - 16.72 um
+     - ``u_src_bank0`` to ``3`` stacked, 86.4 um high, ``MY`` (pins east)
+   * - logic
+     - about 55 um
+     - mover, offsets, hit pipeline, prefix sums, job control, keep-out
+   * - B
+     - 16.72 um
+     - ``u_dst_bank0`` to ``3`` stacked, 86.4 um high, ``R0`` (pins west)
+   * - metadata logic
+     - about 12 um
+     - metadata cache registers and compare
+   * - metadata
+     - 33.25 um
+     - ``u_meta_bank0`` and ``1`` stacked, 93.6 um high, ``R0`` (pins west)
+
+The macros have all their pins on one edge, so A faces east and B and the metadata
+macros face west, each toward its logic. The fill crosses A on M5 and M6, and the
+drain returns over the mover on M5 and M6 to the west edge. The cells take about 30%
+of the area left between the macros, which leaves room for the mover's byte lanes.
+
+The 15 x 15 um keep-out for the droop detector sits in the north half of the logic
+column beside the mover, with its lower-left corner at (70, 78) um in the master's
+coordinates, so its centre is about 26 um from the partition's centre. It is a hard
+placement blockage with routing blocked on M1 to M4. The power grid runs through it
+unbroken, rails included. The mover's byte lanes, the scan chains and the BIST wiring
+route around it.
+
+Top
+~~~
+
+Partitions 0 to 3 form the west column, north to south, and 4 to 7 the east column.
+Every channel between partitions is 12 um wide, including the one between the
+columns. The top's own logic sits in two strips of 23 um between the die edges and
+the partition columns. Each strip contains the queues and bus registers of its four
+partitions beside their ports, and their channel pins cross it. The west strip also
+contains the job port and the AHB-Lite slave and register file at its north end, and
+the TAP, the BIST sequencer and the reset synchronizers at its south end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Derivation
+   * - width
+     - 366 um
+     - 23 + 154 + 12 + 154 + 23
+   * - height
+     - 522 um
+     - 4 + 4 x 119.5 + 3 x 12 + 4
+   * - aspect
+     - 1.43:1
+     - 522 / 366
+   * - top logic
+     - about 1,960 um\ :sup:`2`
+     - 14,000 cells of about 0.14 um\ :sup:`2` (estimate)
+
+The strip width is set by the aspect and not by the top's cells, which fill less than
+a tenth of the strips. With the top's logic between the columns instead, the die
+would be 320 um wide and 1.63:1.
+
+Buses between the strips run along the 4 um north and south margins and through the
+three channels between partition rows. M7 is vertical and M8 and M9 carry power, so
+these east-west buses use M4 and M6, of which a 12 um channel has about 430 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - west
+     - ``ch0_*`` to ``ch3_*``
+   * - east
+     - ``ch4_*`` to ``ch7_*``
+   * - north
+     - job and completion streams, ``hclk``, ``hresetn``, AHB-Lite
+   * - south
+     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, scan ports, ``clk``, ``rst_n``
+
+Pins are placed by query beside the logic that they feed. Partitions route on M1 to
+M6 and have their supply pins on M6 straps. The top routes signals on M1 to M7, and
+its M8 and M9 mesh feeds the partitions' M6 pins.
+
+Power and IR drop
+-----------------
+
+The supply comes from a bump array at 50 um pitch with VDD and VSS bumps alternating,
+so the bumps of one rail are about 71 um apart. The die holds about 70 bump sites, 35
+for each rail. Sign-off takes each bump as the source points under its pad.
+
+The static drop limit is 3% at 1.25 times the heavier load. Static drop scales with
+current, so this is 2.4% at the load itself. The drops of the two levels add, and
+2.4% is shared as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - At 0.7 V
+   * - partition, from its M6 pins to its cells
+     - 0.5%
+     - 3.5 mV
+   * - top, from the bumps to the partitions' pins
+     - 1.9%
+     - 13.3 mV
+
+The top takes the larger share because it carries every partition's current over
+71 um between same-rail bumps, while a partition feeds its cells from M6 straps over
+short distances. The macros alone load a partition with 24 mW (eight macros at 2 mW
+and two at 4 mW, estimates) over 0.0184 mm\ :sup:`2`, which is 1.3 W/mm\ :sup:`2`, and
+the die with 192 mW, about 274 mA at 0.7 V or 7.8 mA for each VDD bump (derived). The
+logic's share comes from the workload run. The M8 and M9 straps are sized for the
+top's share and are to be checked with an early drop run on the placed top with the
+real bump map.
+
+The heavier load is whichever of the workload run (every engine repacking) and the
+BIST run (every macro active) gives more power, and the power of the other is recorded
+beside it.
+
+Timing budgets
+--------------
+
+Uncertainty is 30 ps for setup and 8 ps for hold in every mode. The top's port
+budgets are the specification's limits, given as the external delay at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top ports
+     - Input and output delay
+     - Clock
+   * - ``ch<k>_*``
+     - 400 ps
+     - ``clk``
+   * - ``job_*``
+     - 500 ps
+     - ``clk``
+   * - AHB-Lite
+     - 900 ps
+     - ``hclk`` (2 ns)
+   * - ``tms``, ``tdi``, ``tdo``
+     - 10 ns
+     - ``tck``
+
+The partition's budgets are derived from these. The minimum delay is 0 for every
+port. All the component delays are estimates from the ASAP7 RVT Liberty at the slow
+corner.
+
+A partition's channel pins reach the die edge across the 23 um strip, and with the
+offset along the edge the wire is 23 to 30 um. A ``BUFx2`` driving 30 um of M4
+(about 6 fF) takes about 45 ps, and the wire itself about 2 ps, so the strip costs
+about 50 ps. The strip adds this to the delay outside the partition, so the
+partition's ``ch_*`` budget is the top's 400 ps plus 50 ps. The partition then keeps
+the 600 ps that the top has inside, less the strip.
+
+The partition's other ``clk`` ports connect to registers of the top in the strip
+beside it. A bus that serves every partition (the BIST broadcast and its return,
+``rst_n``) has a copy of its last top register beside each partition. A path between
+such a register and a partition register has a full cycle, of which the partition
+gets 700 ps and the top keeps 300 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Delay at the pin
+     - Derivation
+   * - ``ch_*`` inputs and outputs
+     - 450 ps
+     - top's 400 ps plus the strip's 50 ps
+   * - ``job_valid``, ``job_page``, ``job_gen``, ``job_line``, ``job_size``,
+       ``job_done_ready``, ``job_delivered``, ``cfg_meta_base``, ``bist_*`` inputs,
+       ``rst_n``
+     - 300 ps input
+     - top register's clock-to-output 100 ps, buffer and wire over strip and channel
+       50 ps, clock skew between the levels 60 ps, reserve 90 ps
+   * - ``job_ready``, ``job_done_*``, ``bist_idle``, ``bist_fail``
+     - 300 ps output
+     - buffer and wire 50 ps, top register's setup 30 ps, clock skew 60 ps, reserve
+       160 ps
+   * - ``tap_sel``, ``tap_capture``, ``tap_shift``, ``tap_tdi``, ``test_mode``,
+       ``tap_tdo``
+     - 5 ns, on ``tck``
+     - a quarter of the 20 ns period each, so a segment passed by keeps half the
+       period and the wiring across the die the rest
+   * - ``scan_in``, ``scan_out``
+     - 300 ps
+     - as the other ``clk`` ports, far inside the 10 ns shift period
+   * - ``scan_en``, ``part_id``
+     - none
+     - static in each mode
+
+The clock-to-output figure is that of ``DFFHQNx1`` with about 5 fF of load, and the
+setup figure that of the same flop with slow input slew. The clock skew allowance
+covers the difference between the top's clock tree and the insertion delay of a
+partition's own tree.
