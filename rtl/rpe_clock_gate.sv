@@ -1,0 +1,19 @@
+module rpe_clock_gate (
+  input  logic clk,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+
+  logic enable_latched;
+
+  // the latch is transparent while clk is low and holds the enable through the high phase
+  always_latch begin
+    if (!clk) begin
+      enable_latched = en | test_en;
+    end
+  end
+
+  assign gclk = clk & enable_latched;
+
+endmodule
