@@ -551,10 +551,11 @@ accepted (acceptance in cycle ``t``, first beat by cycle ``t+8``).
    * - DATA
      - the page is the current job, the line is not the resized one, and the fill
        has written the source row that holds the slot's last byte
-     - one beat for a size up to 32 (a size of 0 gives one beat of zeros), two for 33 to 64
+     - one beat for a size up to 32, two for 33 to 64; a slot of size 0 gives DATA, one
+       beat of zeros, as soon as the offsets are ready
    * - RETRY
-     - the page is the current job, the line is not the resized one, and the fill has
-       not written that row
+     - the page is the current job, the line is not the resized one, and the offsets
+       are not ready or the fill has not written that row
      - one, data zero
    * - RESIZED
      - the page is the current job and the line is the resized one

@@ -1,0 +1,82 @@
+{
+  "top": "rpe_partition",
+  "files": [
+    "rtl/rpe_pkg.sv",
+    "rtl/rpe_clock_gate.sv",
+    "rtl/rpe_sync.sv",
+    "rtl/rpe_reset_sync.sv",
+    "rtl/rpe_sram_128x64.sv",
+    "rtl/rpe_sram_64x256.sv",
+    "rtl/rpe_tap_segment.sv",
+    "rtl/rpe_prefix_sum.sv",
+    "rtl/rpe_mover.sv",
+    "rtl/rpe_hit_port.sv",
+    "rtl/rpe_fill_drain.sv",
+    "rtl/rpe_meta_cache.sv",
+    "rtl/rpe_job_ctrl.sv",
+    "rtl/rpe_partition.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "sayama_rpe_tb",
+    "files": [
+      "rtl/rpe_cdc_handshake.sv",
+      "rtl/rpe_ahb_regs.sv",
+      "rtl/rpe_job_queue.sv",
+      "rtl/rpe_tap.sv",
+      "rtl/rpe_bist_seq.sv",
+      "rtl/sayama_rpe.sv",
+      "tb/sayama_rpe_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.g_part[0].u_part"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rpe_ref.py",
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rpe_partition/config.mk",
+    "sdc": [
+      "constraints/rpe_partition/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_page_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "IEEE P1838 die wrapper register slides",
+      "Interconnection BIST slides"
+    ]
+  }
+}
