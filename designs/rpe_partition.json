@@ -43,6 +43,10 @@
       "rtl/rpe_tap.sv",
       "rtl/rpe_bist_seq.sv",
       "rtl/sayama_rpe.sv",
+      "tb/rpe_tb_pkg.sv",
+      "tb/rpe_tb_channel.sv",
+      "tb/rpe_tb_ahb.sv",
+      "tb/rpe_tb_tap.sv",
       "tb/sayama_rpe_tb.sv"
     ],
     "inc": [],
@@ -51,7 +55,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=hits",
+      "+test=resets",
+      "+test=ahb",
+      "+test=tap",
+      "+test=bist",
+      "+test=bist_break +break_macro=g_part[3].u_part.u_src_bank2.u_macro +break_addr=1",
+      "+test=delivered",
+      "+test=generation",
+      "+test=sizes",
+      "+test=bist_jobs",
+      "+test=ordering"
     ],
     "instance": "dut.g_part[0].u_part"
   },

@@ -24,28 +24,90 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": false},
-    {"port": "trst_n", "active": "low", "sync": false}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "sayama_rpe_tb",
-    "files": ["tb/sayama_rpe_tb.sv"],
+    "files": [
+      "tb/rpe_tb_pkg.sv",
+      "tb/rpe_tb_channel.sv",
+      "tb/rpe_tb_ahb.sv",
+      "tb/rpe_tb_tap.sv",
+      "tb/sayama_rpe_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=hits",
+      "+test=resets",
+      "+test=ahb",
+      "+test=tap",
+      "+test=bist",
+      "+test=bist_break +break_macro=g_part[3].u_part.u_src_bank2.u_macro +break_addr=1",
+      "+test=delivered",
+      "+test=generation",
+      "+test=sizes",
+      "+test=bist_jobs",
+      "+test=ordering"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rpe_ref.py",
-  "macros": ["fakeram7_128x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/sayama_rpe/config.mk", "sdc": ["constraints/sayama_rpe/func.sdc"]},
-  "goal": {"figure": "bench_page_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["IEEE P1838 die wrapper register slides", "Interconnection BIST slides"]}
+  "flow": {
+    "config": "flow/sayama_rpe/config.mk",
+    "sdc": [
+      "constraints/sayama_rpe/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_page_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "IEEE P1838 die wrapper register slides",
+      "Interconnection BIST slides"
+    ]
+  }
 }

@@ -565,7 +565,8 @@ accepted (acceptance in cycle ``t``, first beat by cycle ``t+8``).
      - one, data zero
 
 A page is current from the cycle its job is accepted by the partition until the
-cycle after the partition receives ``job_delivered`` for its completion. A job with a
+cycle after the partition receives ``job_delivered`` for its completion, which
+arrives within 8 cycles of the acceptance on ``job_done_*``. A job with a
 size error never makes its page current. A hit is looked up at a single cycle, and
 the status reflects the state of that cycle. ``ch_hit_req_ready`` is low in reset,
 while an accepted hit holds the source buffer, and for one cycle after.
@@ -631,7 +632,8 @@ Registers (AHB-Lite, ``hclk``)
      - ``STATUS``
      - RO, core
      - 0
-     - bits 7:0 partition ``k`` has a current job; bit 8 BIST busy; bit 9 BIST done;
+     - bits 7:0 a job dispatched to partition ``k`` is not yet delivered; bit 8 BIST busy,
+       from the start through the wait for idle partitions to the end; bit 9 BIST done;
        bit 10 a BIST fail bit is set; bit 11 configuration loaded
    * - 0x008
      - ``DONE_COUNT``
@@ -649,7 +651,8 @@ Registers (AHB-Lite, ``hclk``)
      - 0
      - bits 29:0 are ``META_BASE >> 6`` for channel ``k``; bits 31:30 read zero
 
-A write to ``META_BASE<k>`` completes (``hreadyout`` rises) after the core has taken
+A write to a read-only register is ignored and answers OKAY. A write to
+``META_BASE<k>`` completes (``hreadyout`` rises) after the core has taken
 the value. Reads of core registers wait for the core's answer. After ``hresetn``
 alone the slave reloads the configuration from the core's copy before it answers
 the first transfer. After ``rst_n`` alone the core reloads its copy from the register
@@ -683,7 +686,7 @@ Test-Logic-Reset state select IDCODE.
      - 4 bits; bit 0 start (read and write); captures bit 1 done, bit 2 busy, bit 3 any fail
    * - TESTCTL
      - 0b0101
-     - 1 bit; bit 0 ``test_mode``
+     - 1 bit; bit 0 ``test_mode``, captures its current value
    * - BYPASS
      - 0b1111, and every unused code
      - 1 bit

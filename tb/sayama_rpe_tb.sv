@@ -1,0 +1,2400 @@
+`timescale 1ns/1ps
+
+`define RPE_TB_CHANNEL_PORTS(k) \
+    .ch``k``_req_valid(req_valid[k]), \
+    .ch``k``_req_ready(req_ready[k]), \
+    .ch``k``_req_write(req_write[k]), \
+    .ch``k``_req_addr(req_addr[k]), \
+    .ch``k``_req_len(req_len[k]), \
+    .ch``k``_rd_valid(rd_valid[k]), \
+    .ch``k``_rd_ready(rd_ready[k]), \
+    .ch``k``_rd_data(rd_data[k]), \
+    .ch``k``_wr_valid(wr_valid[k]), \
+    .ch``k``_wr_ready(wr_ready[k]), \
+    .ch``k``_wr_data(wr_data[k]), \
+    .ch``k``_fence_valid(fence_valid[k]), \
+    .ch``k``_fence_page(fence_page[k]), \
+    .ch``k``_fence_ready(fence_ready[k]), \
+    .ch``k``_hit_req_valid(hit_req_valid[k]), \
+    .ch``k``_hit_req_ready(hit_req_ready[k]), \
+    .ch``k``_hit_req_page(hit_req_page[k]), \
+    .ch``k``_hit_req_line(hit_req_line[k]), \
+    .ch``k``_hit_rsp_valid(hit_rsp_valid[k]), \
+    .ch``k``_hit_rsp_status(hit_rsp_status[k]), \
+    .ch``k``_hit_rsp_last(hit_rsp_last[k]), \
+    .ch``k``_hit_rsp_data(hit_rsp_data[k]),
+
+module sayama_rpe_tb;
+  import rpe_tb_pkg::*;
+
+  // bounds that the checks assume
+  localparam longint HIT_LATENCY = 8;
+  localparam longint FILL_MARGIN = 8;
+  localparam longint DELIVERED_MARGIN = 16;
+  localparam int RESET_MARGIN = 8;
+  localparam longint SIZE_ERROR_LATENCY = 32;
+  localparam int BIST_LIMIT = 40000;
+
+  localparam int JOB_WAITING = 0;
+  localparam int JOB_OFFERED = 1;
+  localparam int JOB_ACCEPTED = 2;
+  localparam int JOB_DONE = 3;
+
+  localparam int RESP_OKAY = 0;
+  localparam int RESP_ERROR = 1;
+  localparam int RESP_ABORTED = 2;
+
+  localparam logic [255:0] SCAN_PATTERN =
+    256'h9e37_79b9_7f4a_7c15_f39c_c060_5ced_c834_1082_276b_f3a2_7251_d2b7_4407_b1ce_6e93;
+
+  string  test_name = "";
+  string  scenario = "";
+  int     seed = 1;
+  real    clk_period = 1.0;
+  longint cycle = 0;
+  longint watchdog_cycles = 200000;
+  int     errors = 0;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic tck = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+  logic trst_n = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period) || clk_period <= 0.0)
+      clk_period = 1.0;
+    #0.25;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #0.6;
+    forever #1.0 hclk = ~hclk;
+  end
+
+  initial begin
+    #3.3;
+    forever #10.0 tck = ~tck;
+  end
+
+  // design ports
+  logic        job_valid = 1'b0;
+  logic        job_ready;
+  logic [2:0]  job_channel = '0;
+  logic [23:0] job_page = '0;
+  logic [7:0]  job_gen = '0;
+  logic [5:0]  job_line = '0;
+  logic [6:0]  job_size = '0;
+  logic        job_done_valid;
+  logic        job_done_ready = 1'b0;
+  logic [2:0]  job_done_channel;
+  logic [23:0] job_done_page;
+  logic [7:0]  job_done_gen;
+  logic [1:0]  job_done_status;
+
+  logic        hsel;
+  logic [11:0] haddr;
+  logic [1:0]  htrans;
+  logic        hwrite;
+  logic [2:0]  hsize;
+  logic [31:0] hwdata;
+  logic        hready;
+  logic        hreadyout;
+  logic [31:0] hrdata;
+  logic        hresp;
+
+  logic        tms;
+  logic        tdi;
+  logic        tdo;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  logic [7:0]   req_valid;
+  logic [7:0]   req_ready;
+  logic [7:0]   req_write;
+  logic [35:0]  req_addr [CHANNELS];
+  logic [6:0]   req_len [CHANNELS];
+  logic [7:0]   rd_valid;
+  logic [7:0]   rd_ready;
+  logic [255:0] rd_data [CHANNELS];
+  logic [7:0]   wr_valid;
+  logic [7:0]   wr_ready;
+  logic [255:0] wr_data [CHANNELS];
+  logic [7:0]   fence_valid;
+  logic [7:0]   fence_ready;
+  logic [23:0]  fence_page [CHANNELS];
+  logic [7:0]   hit_req_valid = '0;
+  logic [7:0]   hit_req_ready;
+  logic [23:0]  hit_req_page [CHANNELS];
+  logic [5:0]   hit_req_line [CHANNELS];
+  logic [7:0]   hit_rsp_valid;
+  logic [7:0]   hit_rsp_last;
+  logic [1:0]   hit_rsp_status [CHANNELS];
+  logic [255:0] hit_rsp_data [CHANNELS];
+
+  sayama_rpe dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .tck(tck),
+    .trst_n(trst_n),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .job_valid(job_valid),
+    .job_ready(job_ready),
+    .job_channel(job_channel),
+    .job_page(job_page),
+    .job_gen(job_gen),
+    .job_line(job_line),
+    .job_size(job_size),
+    .job_done_valid(job_done_valid),
+    .job_done_ready(job_done_ready),
+    .job_done_channel(job_done_channel),
+    .job_done_page(job_done_page),
+    .job_done_gen(job_done_gen),
+    .job_done_status(job_done_status),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hreadyout(hreadyout),
+    .hrdata(hrdata),
+    `RPE_TB_CHANNEL_PORTS(0)
+    `RPE_TB_CHANNEL_PORTS(1)
+    `RPE_TB_CHANNEL_PORTS(2)
+    `RPE_TB_CHANNEL_PORTS(3)
+    `RPE_TB_CHANNEL_PORTS(4)
+    `RPE_TB_CHANNEL_PORTS(5)
+    `RPE_TB_CHANNEL_PORTS(6)
+    `RPE_TB_CHANNEL_PORTS(7)
+    .hresp(hresp)
+  );
+
+  // memory channels
+  int latency_min = 32;
+  int latency_max = 32;
+  int ready_percent = 100;
+  int controller_delay = 0;
+  int channel_errors [CHANNELS];
+  int controller_reads [CHANNELS];
+
+  for (genvar k = 0; k < CHANNELS; k++) begin : g_chan
+    rpe_tb_channel #(.ID(k)) u_chan (
+      .clk(clk),
+      .rst_n(rst_n),
+      .latency_min(latency_min),
+      .latency_max(latency_max),
+      .ready_percent(ready_percent),
+      .controller_delay(controller_delay),
+      .req_valid(req_valid[k]),
+      .req_ready(req_ready[k]),
+      .req_write(req_write[k]),
+      .req_addr(req_addr[k]),
+      .req_len(req_len[k]),
+      .rd_valid(rd_valid[k]),
+      .rd_ready(rd_ready[k]),
+      .rd_data(rd_data[k]),
+      .wr_valid(wr_valid[k]),
+      .wr_ready(wr_ready[k]),
+      .wr_data(wr_data[k]),
+      .fence_valid(fence_valid[k]),
+      .fence_page(fence_page[k]),
+      .fence_ready(fence_ready[k]),
+      .error_count(channel_errors[k]),
+      .controller_reads(controller_reads[k])
+    );
+  end
+
+  // fabric and test port drivers
+  int ahb_errors;
+
+  rpe_tb_ahb u_ahb (
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hreadyout(hreadyout),
+    .hrdata(hrdata),
+    .hresp(hresp),
+    .error_count(ahb_errors)
+  );
+
+  rpe_tb_tap u_tap (
+    .tck(tck),
+    .trst_n(trst_n),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo)
+  );
+
+  // reporting
+
+  function automatic void report(string message);
+    errors++;
+    if (errors <= 40)
+      $display("error: cycle %0d: %s", cycle, message);
+    else if (errors == 41)
+      $display("error: further errors are counted but not printed");
+  endfunction
+
+  function automatic int total_errors();
+    int total = errors + ahb_errors;
+    for (int k = 0; k < CHANNELS; k++)
+      total += channel_errors[k];
+    return total;
+  endfunction
+
+  task automatic finish_run();
+    int total = total_errors();
+    $display("%s: %0d errors at cycle %0d", test_name, total, cycle);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  function automatic bit chance(int percent);
+    return ($urandom % 100) < percent;
+  endfunction
+
+  always @(posedge clk)
+    if (cycle == watchdog_cycles) begin
+      report($sformatf("watchdog: the run did not end within %0d cycles", watchdog_cycles));
+      finish_run();
+    end
+
+  // memory access by channel number
+
+  function automatic logic [255:0] memory_peek(int k, int beat);
+    case (k)
+      0: return g_chan[0].u_chan.peek(beat);
+      1: return g_chan[1].u_chan.peek(beat);
+      2: return g_chan[2].u_chan.peek(beat);
+      3: return g_chan[3].u_chan.peek(beat);
+      4: return g_chan[4].u_chan.peek(beat);
+      5: return g_chan[5].u_chan.peek(beat);
+      6: return g_chan[6].u_chan.peek(beat);
+      default: return g_chan[7].u_chan.peek(beat);
+    endcase
+  endfunction
+
+  function automatic void memory_poke(int k, int beat, logic [255:0] value);
+    case (k)
+      0: g_chan[0].u_chan.poke(beat, value);
+      1: g_chan[1].u_chan.poke(beat, value);
+      2: g_chan[2].u_chan.poke(beat, value);
+      3: g_chan[3].u_chan.poke(beat, value);
+      4: g_chan[4].u_chan.poke(beat, value);
+      5: g_chan[5].u_chan.poke(beat, value);
+      6: g_chan[6].u_chan.poke(beat, value);
+      default: g_chan[7].u_chan.poke(beat, value);
+    endcase
+  endfunction
+
+  // moves the metadata of a page to where another META_BASE puts it
+  function automatic void move_metadata(int k, logic [23:0] page, logic [29:0] base_from, logic [29:0] base_to);
+    int from = 2 * (int'(base_from) + int'(page));
+    int to = 2 * (int'(base_to) + int'(page));
+    for (int i = 0; i < 2; i++) begin
+      memory_poke(k, to + i, memory_peek(k, from + i));
+      memory_poke(k, from + i, '0);
+    end
+  endfunction
+
+  function automatic bit memory_writes_idle(int k);
+    case (k)
+      0: return g_chan[0].u_chan.writes_idle();
+      1: return g_chan[1].u_chan.writes_idle();
+      2: return g_chan[2].u_chan.writes_idle();
+      3: return g_chan[3].u_chan.writes_idle();
+      4: return g_chan[4].u_chan.writes_idle();
+      5: return g_chan[5].u_chan.writes_idle();
+      6: return g_chan[6].u_chan.writes_idle();
+      default: return g_chan[7].u_chan.writes_idle();
+    endcase
+  endfunction
+
+  function automatic int memory_beats_owed(int k);
+    case (k)
+      0: return g_chan[0].u_chan.beats_owed();
+      1: return g_chan[1].u_chan.beats_owed();
+      2: return g_chan[2].u_chan.beats_owed();
+      3: return g_chan[3].u_chan.beats_owed();
+      4: return g_chan[4].u_chan.beats_owed();
+      5: return g_chan[5].u_chan.beats_owed();
+      6: return g_chan[6].u_chan.beats_owed();
+      default: return g_chan[7].u_chan.beats_owed();
+    endcase
+  endfunction
+
+  task automatic memory_load(int k, string path, bit clear);
+    case (k)
+      0: g_chan[0].u_chan.load(path, clear);
+      1: g_chan[1].u_chan.load(path, clear);
+      2: g_chan[2].u_chan.load(path, clear);
+      3: g_chan[3].u_chan.load(path, clear);
+      4: g_chan[4].u_chan.load(path, clear);
+      5: g_chan[5].u_chan.load(path, clear);
+      6: g_chan[6].u_chan.load(path, clear);
+      default: g_chan[7].u_chan.load(path, clear);
+    endcase
+  endtask
+
+  task automatic memory_compare(int k, string path, output int mismatches);
+    case (k)
+      0: g_chan[0].u_chan.compare(path, mismatches);
+      1: g_chan[1].u_chan.compare(path, mismatches);
+      2: g_chan[2].u_chan.compare(path, mismatches);
+      3: g_chan[3].u_chan.compare(path, mismatches);
+      4: g_chan[4].u_chan.compare(path, mismatches);
+      5: g_chan[5].u_chan.compare(path, mismatches);
+      6: g_chan[6].u_chan.compare(path, mismatches);
+      default: g_chan[7].u_chan.compare(path, mismatches);
+    endcase
+  endtask
+
+  task automatic memory_controller_read(int k, int beat);
+    case (k)
+      0: g_chan[0].u_chan.controller_read(beat);
+      1: g_chan[1].u_chan.controller_read(beat);
+      2: g_chan[2].u_chan.controller_read(beat);
+      3: g_chan[3].u_chan.controller_read(beat);
+      4: g_chan[4].u_chan.controller_read(beat);
+      5: g_chan[5].u_chan.controller_read(beat);
+      6: g_chan[6].u_chan.controller_read(beat);
+      default: g_chan[7].u_chan.controller_read(beat);
+    endcase
+  endtask
+
+  // jobs of the run, in file order
+
+  int           job_count = 0;
+  job_t         job_list [MAX_JOBS];
+  done_t        job_expect [MAX_JOBS];
+  int           job_state [MAX_JOBS];
+  bit           job_hold [MAX_JOBS];
+  longint       job_accept [MAX_JOBS];
+  longint       job_first [MAX_JOBS];
+  longint       job_presented [MAX_JOBS];
+  longint       job_done [MAX_JOBS];
+  bit           job_miss [MAX_JOBS];
+  bit           job_meta_read [MAX_JOBS];
+  bit           job_page_read [MAX_JOBS];
+  bit           job_page_write [MAX_JOBS];
+  bit           job_meta_write [MAX_JOBS];
+  bit           job_fenced [MAX_JOBS];
+  longint       job_fence_cycle [MAX_JOBS];
+  int           job_meta_beats [MAX_JOBS];
+  int           job_fill_beats [MAX_JOBS];
+  int           job_write_beats [MAX_JOBS];
+  longint       job_fill_cycle [MAX_JOBS][PAGE_BEATS];
+  bit           job_seen_current [MAX_JOBS];
+  int           job_window_hits [MAX_JOBS];
+  int           job_earlier [MAX_JOBS];
+  page_t        job_old_page [MAX_JOBS];
+  logic [511:0] job_old_meta [MAX_JOBS];
+  page_t        job_new_page [MAX_JOBS];
+  logic [511:0] job_new_meta [MAX_JOBS];
+
+  logic [47:0]  raw_jobs [MAX_JOBS];
+  logic [39:0]  raw_done [MAX_JOBS];
+  logic [31:0]  raw_base [CHANNELS];
+  logic [29:0]  meta_base [CHANNELS];
+
+  int           channel_pending [CHANNELS][$];
+  int           channel_active [CHANNELS][$];
+  int           channel_last_done [CHANNELS];
+  longint       channel_last_done_cycle [CHANNELS];
+  int           page_record [longint];
+
+  // metadata cache of 64 entries direct mapped on page[5:0], as the vectors assume
+  bit           cache_valid [CHANNELS][64];
+  logic [23:0]  cache_page [CHANNELS][64];
+  logic [7:0]   cache_gen [CHANNELS][64];
+
+  // run statistics
+  int done_total = 0;
+  int done_errors = 0;
+  int cache_hits = 0;
+  int cache_misses = 0;
+  int page_cycles_max = 0;
+  int queue_wait_max = 0;
+  int writes_seen = 0;
+
+  function automatic longint page_key(int k, logic [23:0] page);
+    return (longint'(k) << 32) | longint'(page);
+  endfunction
+
+  function automatic int meta_beat(int k, logic [23:0] page);
+    return 2 * (int'(meta_base[k]) + int'(page));
+  endfunction
+
+  function automatic bit require_file(string path);
+    int fd = $fopen(path, "r");
+    if (fd == 0) begin
+      report($sformatf("cannot read %s", path));
+      return 1'b0;
+    end
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  function automatic void clear_job_tracking(int id);
+    job_accept[id] = -1;
+    job_first[id] = -1;
+    job_presented[id] = -1;
+    job_done[id] = -1;
+    job_miss[id] = 1'b0;
+    job_meta_read[id] = 1'b0;
+    job_page_read[id] = 1'b0;
+    job_page_write[id] = 1'b0;
+    job_meta_write[id] = 1'b0;
+    job_fenced[id] = 1'b0;
+    job_fence_cycle[id] = -1;
+    job_meta_beats[id] = 0;
+    job_fill_beats[id] = 0;
+    job_write_beats[id] = 0;
+    job_seen_current[id] = 1'b0;
+    for (int r = 0; r < PAGE_BEATS; r++)
+      job_fill_cycle[id][r] = -1;
+  endfunction
+
+  function automatic int add_job(job_t job, done_t expect_done, bit hold);
+    int id = job_count;
+    if (id >= MAX_JOBS) begin
+      report("too many jobs for the bench");
+      return -1;
+    end
+    job_list[id] = job;
+    job_expect[id] = expect_done;
+    job_state[id] = JOB_WAITING;
+    job_hold[id] = hold;
+    job_window_hits[id] = 0;
+    job_earlier[id] = -1;
+    clear_job_tracking(id);
+    channel_pending[job.channel].push_back(id);
+    job_count++;
+    return id;
+  endfunction
+
+  function automatic done_t model_done(job_t job);
+    done_t result;
+    result.unused = '0;
+    result.channel = job.channel;
+    result.page = job.page;
+    result.gen = (job.size > 7'd64) ? job.gen : job.gen + 8'd1;
+    result.status = (job.size > 7'd64) ? STATUS_SIZE_ERROR : STATUS_OK;
+    return result;
+  endfunction
+
+  task automatic load_jobs(string scenario, string jobs_name, string done_name, bit hold, output int first, output int count);
+    string jobs_path = $sformatf("tests/cases/%s/%s", scenario, jobs_name);
+    string done_path = $sformatf("tests/cases/%s/%s", scenario, done_name);
+    first = job_count;
+    count = 0;
+    if (!require_file(jobs_path) || !require_file(done_path))
+      return;
+    for (int i = 0; i < MAX_JOBS; i++) begin
+      raw_jobs[i] = '1;
+      raw_done[i] = '1;
+    end
+    $readmemh(jobs_path, raw_jobs);
+    $readmemh(done_path, raw_done);
+    for (int i = 0; i < MAX_JOBS && raw_jobs[i] != 48'hffff_ffff_ffff; i++) begin
+      done_t expect_done = done_t'(raw_done[i]);
+      if (raw_done[i] == 40'hff_ffff_ffff) begin
+        report($sformatf("%s has fewer lines than %s", done_path, jobs_path));
+        return;
+      end
+      if (expect_done != model_done(job_t'(raw_jobs[i])))
+        report($sformatf("%s entry %0d (%010x) disagrees with the job %012x", done_path, i, raw_done[i], raw_jobs[i]));
+      void'(add_job(job_t'(raw_jobs[i]), expect_done, hold));
+      count++;
+    end
+    if (count == 0)
+      report($sformatf("%s holds no job", jobs_path));
+  endtask
+
+  task automatic load_memory(string scenario, string prefix, bit clear);
+    for (int k = 0; k < CHANNELS; k++) begin
+      string path = $sformatf("tests/cases/%s/%s%0d.hex", scenario, prefix, k);
+      if (require_file(path))
+        memory_load(k, path, clear);
+    end
+  endtask
+
+  task automatic load_scenario(string scenario);
+    string path = $sformatf("tests/cases/%s/meta_base.hex", scenario);
+    int first;
+    int count;
+    for (int k = 0; k < CHANNELS; k++)
+      raw_base[k] = 32'hffff_ffff;
+    if (require_file(path))
+      $readmemh(path, raw_base);
+    for (int k = 0; k < CHANNELS; k++) begin
+      if (raw_base[k] == 32'hffff_ffff)
+        report($sformatf("%s has no line for channel %0d", path, k));
+      meta_base[k] = raw_base[k][29:0];
+    end
+    load_memory(scenario, "mem_ch", 1'b1);
+    load_jobs(scenario, "jobs.hex", "done.hex", 1'b0, first, count);
+    $display("%s: loaded scenario %s, %0d jobs", test_name, scenario, count);
+  endtask
+
+  task automatic compare_images(string scenario);
+    int failed = 0;
+    for (int k = 0; k < CHANNELS; k++) begin
+      string path = $sformatf("tests/cases/%s/exp_ch%0d.hex", scenario, k);
+      int mismatches;
+      if (!require_file(path)) begin
+        failed++;
+        continue;
+      end
+      memory_compare(k, path, mismatches);
+      if (mismatches != 0) begin
+        report($sformatf("channel %0d memory differs from %s in %0d beats", k, path, mismatches));
+        failed++;
+      end
+    end
+    $display("%s: checked the final memory of 8 channels against tests/cases/%s/exp_ch*.hex, %0d differ",
+             test_name, scenario, failed);
+  endtask
+
+  // old page and the expected result, taken when the job is offered
+  function automatic void take_snapshot(int id);
+    job_t job = job_list[id];
+    int k = int'(job.channel);
+    int base = int'(job.page) * PAGE_BEATS;
+    int beat = meta_beat(k, job.page);
+    if (base + PAGE_BEATS > MEMORY_BEATS || beat + 2 > MEMORY_BEATS) begin
+      report($sformatf("job %0d addresses memory outside the model", id));
+      return;
+    end
+    for (int r = 0; r < PAGE_BEATS; r++)
+      job_old_page[id][r] = memory_peek(k, base + r);
+    job_old_meta[id] = {memory_peek(k, beat + 1), memory_peek(k, beat)};
+    if (job.size <= 7'd64)
+      repack(job_old_page[id], job_old_meta[id], job, job_new_page[id], job_new_meta[id]);
+  endfunction
+
+  function automatic void check_page(int id);
+    job_t job = job_list[id];
+    int k = int'(job.channel);
+    int base = int'(job.page) * PAGE_BEATS;
+    int beat = meta_beat(k, job.page);
+    int wrong = 0;
+    for (int r = 0; r < PAGE_BEATS; r++)
+      if (memory_peek(k, base + r) !== job_new_page[id][r]) begin
+        if (wrong == 0)
+          report($sformatf("channel %0d page %0x beat %0d after the job: %064x, expected %064x",
+                           k, job.page, r, memory_peek(k, base + r), job_new_page[id][r]));
+        wrong++;
+      end
+    if ({memory_peek(k, beat + 1), memory_peek(k, beat)} !== job_new_meta[id]) begin
+      report($sformatf("channel %0d page %0x metadata after the job: %0128x, expected %0128x",
+                       k, job.page, {memory_peek(k, beat + 1), memory_peek(k, beat)}, job_new_meta[id]));
+      wrong++;
+    end
+    if (wrong > 0)
+      report($sformatf("channel %0d page %0x: %0d beats wrong after job %0d", k, job.page, wrong, id));
+  endfunction
+
+  function automatic void cache_clear();
+    for (int k = 0; k < CHANNELS; k++)
+      for (int e = 0; e < 64; e++)
+        cache_valid[k][e] = 1'b0;
+  endfunction
+
+  function automatic bit all_jobs_done();
+    for (int id = 0; id < job_count; id++)
+      if (job_state[id] != JOB_DONE)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic int jobs_done_count();
+    int count = 0;
+    for (int id = 0; id < job_count; id++)
+      if (job_state[id] == JOB_DONE)
+        count++;
+    return count;
+  endfunction
+
+  // job port of the controller model
+
+  bit  send_enable = 1'b0;
+  int  send_gap_percent = 0;
+  int  offer_id = -1;
+  int  next_channel = 0;
+  int  done_hold_cycles = 0;
+  int  done_wait = 0;
+  int  check_queue [$];
+  longint check_since [$];
+
+  // a job counts until its completion is accepted and the channel has taken its writes
+  function automatic bit page_busy(int k, logic [23:0] page);
+    foreach (channel_active[k][i])
+      if (job_list[channel_active[k][i]].page == page)
+        return 1'b1;
+    foreach (check_queue[i])
+      if (int'(job_list[check_queue[i]].channel) == k && job_list[check_queue[i]].page == page)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int choose_job();
+    for (int n = 0; n < CHANNELS; n++) begin
+      int k = (next_channel + n) % CHANNELS;
+      if (channel_pending[k].size() > 0) begin
+        int id = channel_pending[k][0];
+        if (!job_hold[id] && !page_busy(k, job_list[id].page)) begin
+          next_channel = (k + 1) % CHANNELS;
+          return id;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      job_valid <= 1'b0;
+      job_done_ready <= 1'b0;
+    end else begin
+      if (offer_id < 0 && send_enable && !chance(send_gap_percent)) begin
+        offer_id = choose_job();
+        if (offer_id >= 0) begin
+          job_state[offer_id] = JOB_OFFERED;
+          take_snapshot(offer_id);
+          job_channel <= job_list[offer_id].channel;
+          job_page <= job_list[offer_id].page;
+          job_gen <= job_list[offer_id].gen;
+          job_line <= job_list[offer_id].line;
+          job_size <= job_list[offer_id].size;
+        end
+      end
+      job_valid <= offer_id >= 0;
+      job_done_ready <= done_wait >= done_hold_cycles;
+    end
+
+    // page checks wait until the channel has taken every write
+    for (int i = 0; i < check_queue.size(); i++) begin
+      automatic int id = check_queue[i];
+      if (memory_writes_idle(int'(job_list[id].channel))) begin
+        check_page(id);
+        check_queue.delete(i);
+        check_since.delete(i);
+        i--;
+      end else if (cycle - check_since[i] > 200) begin
+        report($sformatf("channel %0d still has writes open 200 cycles after the completion of job %0d",
+                         job_list[id].channel, id));
+        check_queue.delete(i);
+        check_since.delete(i);
+        i--;
+      end
+    end
+  end
+
+  // demand hits of the controller model
+
+  bit          hit_enable [CHANNELS];
+  bit          hit_offered [CHANNELS];
+  bit          miss_reads [CHANNELS];
+  int          hit_gap_percent = 0;
+  logic [23:0] hit_queue_page [CHANNELS][$];
+  int          hit_queue_line [CHANNELS][$];
+  longint      hit_queue_cycle [CHANNELS][$];
+  int          rsp_left [CHANNELS];
+  logic [255:0] rsp_second [CHANNELS];
+  int          miss_read_channel [$];
+  logic [23:0] miss_read_page [$];
+  int          miss_read_line [$];
+  int          hit_status_count [4];
+  int          hits_accepted = 0;
+  int          hits_in_fill = 0;
+  int          hits_in_drain = 0;
+  int          hits_two_beats = 0;
+  int          misses_after_done = 0;
+  int          miss_count [CHANNELS];
+
+  function automatic int focus_record(int k);
+    if (channel_active[k].size() > 0)
+      return channel_active[k][0];
+    if (channel_pending[k].size() > 0 && channel_last_done[k] < 0)
+      return channel_pending[k][0];
+    if (channel_last_done[k] >= 0)
+      return channel_last_done[k];
+    if (channel_pending[k].size() > 0)
+      return channel_pending[k][0];
+    return -1;
+  endfunction
+
+  function automatic void choose_hit(int k, output logic [23:0] page, output logic [5:0] line);
+    int id = focus_record(k);
+    int roll = int'($urandom % 8);
+    if (id < 0 || roll == 0) begin
+      // pages from 0x800 up never carry a job
+      page = 24'h800 + 24'($urandom % 64);
+      line = 6'($urandom % 64);
+    end else begin
+      page = job_list[id].page;
+      line = (roll < 3) ? job_list[id].line : 6'($urandom % 64);
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    for (int k = 0; k < CHANNELS; k++) begin
+      if (!rst_n) begin
+        hit_req_valid[k] <= 1'b0;
+        hit_offered[k] = 1'b0;
+      end else if (!hit_offered[k]) begin
+        if (hit_enable[k] && !chance(hit_gap_percent)) begin
+          logic [23:0] page;
+          logic [5:0] line;
+          choose_hit(k, page, line);
+          hit_req_page[k] <= page;
+          hit_req_line[k] <= line;
+          hit_req_valid[k] <= 1'b1;
+          hit_offered[k] = 1'b1;
+        end else begin
+          hit_req_valid[k] <= 1'b0;
+        end
+      end
+    end
+
+    // reads that the controller issues after a MISS
+    while (miss_read_channel.size() > 0) begin
+      automatic int k = miss_read_channel.pop_front();
+      automatic logic [23:0] page = miss_read_page.pop_front();
+      automatic int line = miss_read_line.pop_front();
+      automatic int beat = meta_beat(k, page);
+      automatic logic [511:0] meta = {memory_peek(k, beat + 1), memory_peek(k, beat)};
+      automatic int offset = slot_offset(meta, line);
+      automatic int size = slot_size(meta, line);
+      if (size > 0 && size <= 64)
+        for (int b = offset / 32; b <= (offset + size - 1) / 32; b++)
+          memory_controller_read(k, int'(page) * PAGE_BEATS + b);
+    end
+  end
+
+  // monitors
+
+  int          reset_edges = 0;
+  int          release_edges = 0;
+  bit          reset_handled = 1'b0;
+  bit          reset_checks = 1'b0;
+  int          read_kind [CHANNELS];
+  int          read_left [CHANNELS];
+  bit          stray_reported [CHANNELS];
+  bit          fence_before [CHANNELS];
+  bit          request_held [CHANNELS];
+  logic        held_write [CHANNELS];
+  logic [35:0] held_addr [CHANNELS];
+  logic [6:0]  held_len [CHANNELS];
+  bit          write_held [CHANNELS];
+  logic [255:0] held_data [CHANNELS];
+  bit          fence_held [CHANNELS];
+  logic [23:0] held_fence [CHANNELS];
+  bit          done_held = 1'b0;
+  logic [36:0] held_done = '0;
+  longint      activity_request [$];
+  int          activity_request_job [$];
+  longint      activity_job_ready [$];
+
+  initial begin
+    for (int k = 0; k < CHANNELS; k++) begin
+      channel_last_done[k] = -1;
+      channel_last_done_cycle[k] = -1;
+      read_kind[k] = 0;
+      read_left[k] = 0;
+      stray_reported[k] = 1'b0;
+      fence_before[k] = 1'b0;
+      request_held[k] = 1'b0;
+      write_held[k] = 1'b0;
+      fence_held[k] = 1'b0;
+      hit_enable[k] = 1'b0;
+      hit_offered[k] = 1'b0;
+      miss_reads[k] = 1'b0;
+      rsp_left[k] = 0;
+      miss_count[k] = 0;
+      hit_req_page[k] = '0;
+      hit_req_line[k] = '0;
+    end
+    for (int s = 0; s < 4; s++)
+      hit_status_count[s] = 0;
+    cache_clear();
+  end
+
+  function automatic void core_reset();
+    for (int k = 0; k < CHANNELS; k++) begin
+      while (channel_active[k].size() > 0) begin
+        int id = channel_active[k].pop_back();
+        job_state[id] = JOB_WAITING;
+        clear_job_tracking(id);
+        channel_pending[k].push_front(id);
+      end
+      read_kind[k] = 0;
+      read_left[k] = 0;
+      hit_queue_page[k].delete();
+      hit_queue_line[k].delete();
+      hit_queue_cycle[k].delete();
+      rsp_left[k] = 0;
+      request_held[k] = 1'b0;
+      write_held[k] = 1'b0;
+      fence_held[k] = 1'b0;
+      fence_before[k] = 1'b0;
+    end
+    if (offer_id >= 0) begin
+      job_state[offer_id] = JOB_WAITING;
+      offer_id = -1;
+    end
+    done_wait = 0;
+    done_held = 1'b0;
+    cache_clear();
+    reset_handled = 1'b1;
+  endfunction
+
+  function automatic void check_ports_closed(string when);
+    if (job_ready)
+      report($sformatf("job_ready is high %s", when));
+    if (hit_req_ready != 8'h00)
+      report($sformatf("ch_hit_req_ready is %08b %s", hit_req_ready, when));
+    if (reset_edges >= RESET_MARGIN && rd_ready != 8'h00 && release_edges == 0)
+      report($sformatf("ch_rd_ready is %08b %s", rd_ready, when));
+  endfunction
+
+  function automatic void accept_job(int id);
+    job_t job = job_list[id];
+    int k = int'(job.channel);
+    if (page_busy(k, job.page))
+      report($sformatf("controller model sent a second job for channel %0d page %0x", k, job.page));
+    if (channel_pending[k].size() == 0 || channel_pending[k][0] != id)
+      report($sformatf("controller model sent job %0d out of file order", id));
+    else
+      void'(channel_pending[k].pop_front());
+    clear_job_tracking(id);
+    job_state[id] = JOB_ACCEPTED;
+    job_accept[id] = cycle;
+    channel_active[k].push_back(id);
+    job_earlier[id] = page_record.exists(page_key(k, job.page)) ? page_record[page_key(k, job.page)] : -1;
+    if (job_earlier[id] == id)
+      job_earlier[id] = -1;
+    page_record[page_key(k, job.page)] = id;
+  endfunction
+
+  function automatic void complete_job();
+    int k = int'(job_done_channel);
+    int id;
+    done_t expect_done;
+    if (channel_active[k].size() == 0) begin
+      report($sformatf("completion for channel %0d page %0x with no job in flight", k, job_done_page));
+      return;
+    end
+    id = channel_active[k].pop_front();
+    expect_done = job_expect[id];
+    if (job_done_page != expect_done.page || job_done_gen != expect_done.gen || job_done_status != expect_done.status)
+      report($sformatf("completion channel %0d page %0x gen %02x status %0d, expected page %0x gen %02x status %0d",
+                       k, job_done_page, job_done_gen, job_done_status,
+                       expect_done.page, expect_done.gen, expect_done.status));
+    job_state[id] = JOB_DONE;
+    job_done[id] = cycle;
+    done_total++;
+
+    if (job_list[id].size > 7'd64) begin
+      longint start = job_accept[id];
+      done_errors++;
+      if (channel_last_done_cycle[k] > start)
+        start = channel_last_done_cycle[k];
+      if (done_hold_cycles == 0 && cycle - start > SIZE_ERROR_LATENCY)
+        report($sformatf("SIZE_ERROR for channel %0d page %0x took %0d cycles", k, job_list[id].page, cycle - start));
+    end else begin
+      int e = int'(job_list[id].page[5:0]);
+      if (!(job_meta_write[id] && job_write_beats[id] == 130))
+        report($sformatf("job %0d completed after %0d write beats, metadata write %0d",
+                         id, job_write_beats[id], job_meta_write[id]));
+      if (job_first[id] >= 0) begin
+        int page_cycles = int'(cycle - job_first[id]) + 4;
+        int queue_wait = int'(job_first[id] - 4 - job_accept[id]);
+        if (page_cycles > page_cycles_max)
+          page_cycles_max = page_cycles;
+        if (queue_wait > queue_wait_max)
+          queue_wait_max = queue_wait;
+      end
+      cache_valid[k][e] = 1'b1;
+      cache_page[k][e] = job_list[id].page;
+      cache_gen[k][e] = job_list[id].gen + 8'd1;
+      check_queue.push_back(id);
+      check_since.push_back(cycle);
+    end
+    channel_last_done[k] = id;
+    channel_last_done_cycle[k] = cycle;
+  endfunction
+
+  function automatic void check_request(int k, int id);
+    job_t job = job_list[id];
+    logic [35:0] page_addr = 36'(job.page) << 12;
+    logic [35:0] meta_addr = (36'(meta_base[k]) << 6) + (36'(job.page) << 6);
+    string what = $sformatf("channel %0d page %0x: %s %09x len %0d", k, job.page,
+                            req_write[k] ? "write" : "read", req_addr[k], req_len[k]);
+    if (!req_write[k]) begin
+      if (req_addr[k] == meta_addr && req_len[k] == 7'd1) begin
+        if (job_meta_read[id] || job_page_read[id])
+          report({what, ": metadata read out of order"});
+        else if (!job_miss[id])
+          report({what, ": metadata read where the cache holds the page's entry"});
+        job_meta_read[id] = 1'b1;
+        read_kind[k] = 1;
+        read_left[k] = 2;
+      end else if (req_addr[k] == page_addr && req_len[k] == 7'd127) begin
+        if (job_page_read[id])
+          report({what, ": second page read"});
+        else if (job_miss[id] && !job_meta_read[id])
+          report({what, ": page read without the metadata read that a cache miss needs"});
+        else if (job_miss[id] && job_meta_beats[id] < 2)
+          report({what, ": page read before both metadata beats arrived"});
+        job_page_read[id] = 1'b1;
+        read_kind[k] = 2;
+        read_left[k] = PAGE_BEATS;
+      end else begin
+        report({what, ": not the page or its metadata"});
+      end
+    end else begin
+      writes_seen++;
+      if (req_addr[k] == page_addr && req_len[k] == 7'd127) begin
+        if (!job_page_read[id] || job_page_write[id])
+          report({what, ": page write out of order"});
+        if (!job_fenced[id])
+          report({what, ": page write before the fence was accepted"});
+        job_page_write[id] = 1'b1;
+      end else if (req_addr[k] == meta_addr && req_len[k] == 7'd1) begin
+        if (!job_page_write[id] || job_meta_write[id])
+          report({what, ": metadata write out of order"});
+        job_meta_write[id] = 1'b1;
+      end else begin
+        report({what, ": not the page or its metadata"});
+      end
+    end
+  endfunction
+
+  function automatic void monitor_channel(int k);
+    int id = (channel_active[k].size() > 0) ? channel_active[k][0] : -1;
+    bit valid_job = id >= 0 && job_list[id].size <= 7'd64;
+
+    if (req_valid[k]) begin
+      if (!valid_job) begin
+        if (!stray_reported[k])
+          report($sformatf("channel %0d request %09x with no repack in flight", k, req_addr[k]));
+        stray_reported[k] = 1'b1;
+      end else if (job_first[id] < 0) begin
+        int e = int'(job_list[id].page[5:0]);
+        job_first[id] = cycle;
+        job_miss[id] = !(cache_valid[k][e] && cache_page[k][e] == job_list[id].page && cache_gen[k][e] == job_list[id].gen);
+        if (job_miss[id])
+          cache_misses++;
+        else
+          cache_hits++;
+      end
+    end
+    if (req_valid[k] && req_ready[k] && valid_job)
+      check_request(k, id);
+
+    if (rd_valid[k] && rd_ready[k]) begin
+      if (read_left[k] == 0 || !valid_job) begin
+        report($sformatf("channel %0d read beat taken with no read of the job open", k));
+      end else begin
+        if (read_kind[k] == 1)
+          job_meta_beats[id]++;
+        else if (job_fill_beats[id] < PAGE_BEATS)
+          job_fill_cycle[id][job_fill_beats[id]++] = cycle;
+        read_left[k]--;
+      end
+    end
+
+    if (wr_valid[k] && wr_ready[k] && valid_job)
+      job_write_beats[id]++;
+
+    if (fence_valid[k] && !fence_before[k]) begin
+      if (!valid_job)
+        report($sformatf("channel %0d fence for page %0x with no repack in flight", k, fence_page[k]));
+      else if (fence_page[k] != job_list[id].page)
+        report($sformatf("channel %0d fence for page %0x during the job of page %0x", k, fence_page[k], job_list[id].page));
+      else if (job_first[id] < 0 || cycle - job_first[id] < 15)
+        report($sformatf("channel %0d fence raised %0d cycles after the job's first request", k, cycle - job_first[id]));
+    end
+    fence_before[k] = fence_valid[k];
+    if (fence_valid[k] && fence_ready[k] && valid_job) begin
+      job_fenced[id] = 1'b1;
+      job_fence_cycle[id] = cycle;
+    end
+
+    // a source holds valid and payload until the transfer
+    if (request_held[k] && (!req_valid[k] || req_write[k] != held_write[k] || req_addr[k] != held_addr[k] || req_len[k] != held_len[k]))
+      report($sformatf("channel %0d request changed before it was accepted", k));
+    request_held[k] = req_valid[k] && !req_ready[k];
+    held_write[k] = req_write[k];
+    held_addr[k] = req_addr[k];
+    held_len[k] = req_len[k];
+    if (write_held[k] && (!wr_valid[k] || wr_data[k] != held_data[k]))
+      report($sformatf("channel %0d write beat changed before it was accepted", k));
+    write_held[k] = wr_valid[k] && !wr_ready[k];
+    held_data[k] = wr_data[k];
+    if (fence_held[k] && (!fence_valid[k] || fence_page[k] != held_fence[k]))
+      report($sformatf("channel %0d fence changed before it was accepted", k));
+    fence_held[k] = fence_valid[k] && !fence_ready[k];
+    held_fence[k] = fence_page[k];
+  endfunction
+
+  // why a hit status is wrong for what the ports have shown of its page, or an empty string
+  function automatic string judge_hit(int id, int line, longint accepted, logic [1:0] status, logic [255:0] data,
+                                      output int beats, output logic [255:0] second);
+    bit must_miss = 1'b0;
+    bit surely_current = 1'b0;
+    bit after_done = 1'b0;
+    logic [511:0] expect_data = '0;
+    int size = 0;
+    int row = 0;
+
+    beats = 1;
+    second = '0;
+    if (id < 0) begin
+      must_miss = 1'b1;
+    end else begin
+      longint first = (job_first[id] >= 0) ? job_first[id] : 64'h7fff_ffff_ffff_ffff;
+      longint done = (job_state[id] == JOB_DONE) ? job_done[id] : 64'h7fff_ffff_ffff_ffff;
+      after_done = done < cycle;
+      if (after_done && accepted > done + DELIVERED_MARGIN)
+        must_miss = 1'b1;
+      else if (first <= accepted && !after_done)
+        surely_current = 1'b1;
+      expect_data = slot_bytes(job_old_page[id], job_old_meta[id], line);
+      size = slot_size(job_old_meta[id], line);
+      row = (slot_offset(job_old_meta[id], line) + size - 1) / 32;
+      if (status == HIT_DATA && size > 32) begin
+        beats = 2;
+        second = expect_data[511:256];
+      end
+    end
+
+    if (status == HIT_MISS) begin
+      if (!must_miss && surely_current)
+        return "the page is current";
+      if (!must_miss && id >= 0 && job_seen_current[id] && !after_done)
+        return "MISS after the page answered as current and before its completion was accepted";
+      return "";
+    end
+    if (must_miss)
+      return "the page is not current";
+    if (line == int'(job_list[id].line))
+      return (status == HIT_RESIZED) ? "" : "the line is the resized one";
+    if (status == HIT_RESIZED)
+      return "the line is not the resized one";
+    if (status == HIT_RETRY) begin
+      if (after_done)
+        return "the fill had finished";
+      if (size > 0 && job_fill_cycle[id][row] >= 0 && job_fill_cycle[id][row] + FILL_MARGIN <= accepted)
+        return $sformatf("row %0d was filled at cycle %0d", row, job_fill_cycle[id][row]);
+      return "";
+    end
+    if (size > 0 && (job_fill_cycle[id][row] < 0 || job_fill_cycle[id][row] >= cycle))
+      return $sformatf("row %0d of the slot was not filled yet", row);
+    if (data !== expect_data[255:0])
+      return $sformatf("data %064x, expected %064x", data, expect_data[255:0]);
+    return "";
+  endfunction
+
+  function automatic void check_hit(int k, logic [23:0] page, int line, longint accepted, logic [1:0] status,
+                                    logic [255:0] data, bit last, output int beats, output logic [255:0] second);
+    longint key = page_key(k, page);
+    int id = page_record.exists(key) ? page_record[key] : -1;
+    int earlier;
+    string verdict;
+    string what = $sformatf("channel %0d hit page %0x line %0d accepted at %0d: %s",
+                            k, page, line, accepted, status_name(status));
+
+    if (id >= 0 && (job_state[id] < JOB_ACCEPTED || job_list[id].size > 7'd64))
+      id = -1;
+    verdict = judge_hit(id, line, accepted, status, data, beats, second);
+
+    // a job for the page sent just before the response may not be the one that the hit met
+    earlier = (id >= 0) ? job_earlier[id] : -1;
+    if (earlier >= 0 && (job_state[earlier] < JOB_ACCEPTED || job_list[earlier].size > 7'd64))
+      earlier = -1;
+    if (verdict != "" && id >= 0 && job_accept[id] + HIT_LATENCY >= accepted) begin
+      int other_beats;
+      logic [255:0] other_second;
+      string other = judge_hit(earlier, line, accepted, status, data, other_beats, other_second);
+      if (other == "") begin
+        verdict = "";
+        beats = other_beats;
+        second = other_second;
+        id = earlier;
+      end
+    end
+    if (verdict != "")
+      report({what, ": ", verdict});
+
+    if (status != HIT_DATA && data != '0)
+      report({what, ": data is not zero"});
+    if (last != (beats == 1))
+      report({what, $sformatf(": last is %0d on the first of %0d beats", last, beats)});
+    if (cycle - accepted > HIT_LATENCY)
+      report({what, $sformatf(": first beat %0d cycles after acceptance", cycle - accepted)});
+
+    if (id >= 0 && status != HIT_MISS)
+      job_seen_current[id] = 1'b1;
+    if (id >= 0 && job_presented[id] >= 0 && job_state[id] != JOB_DONE && (status == HIT_DATA || status == HIT_RESIZED))
+      job_window_hits[id]++;
+    if (id >= 0 && job_state[id] == JOB_DONE && accepted > job_done[id] + DELIVERED_MARGIN && status == HIT_MISS)
+      misses_after_done++;
+    if (beats == 2)
+      hits_two_beats++;
+    hit_status_count[status]++;
+    if (status == HIT_MISS) begin
+      miss_count[k]++;
+      if (miss_reads[k]) begin
+        miss_read_channel.push_back(k);
+        miss_read_page.push_back(page);
+        miss_read_line.push_back(line);
+      end
+    end
+  endfunction
+
+  function automatic void monitor_hits(int k);
+    if (hit_req_valid[k] && hit_req_ready[k]) begin
+      int id = (channel_active[k].size() > 0) ? channel_active[k][0] : -1;
+      hit_queue_page[k].push_back(hit_req_page[k]);
+      hit_queue_line[k].push_back(int'(hit_req_line[k]));
+      hit_queue_cycle[k].push_back(cycle);
+      hit_offered[k] = 1'b0;
+      hits_accepted++;
+      if (id >= 0 && read_kind[k] == 2 && read_left[k] > 0)
+        hits_in_fill++;
+      if (id >= 0 && job_page_write[id])
+        hits_in_drain++;
+    end
+
+    if (hit_rsp_valid[k]) begin
+      if (rsp_left[k] > 0) begin
+        if (!hit_rsp_last[k])
+          report($sformatf("channel %0d second beat of a DATA response without last", k));
+        if (hit_rsp_data[k] !== rsp_second[k])
+          report($sformatf("channel %0d second DATA beat %064x, expected %064x", k, hit_rsp_data[k], rsp_second[k]));
+        rsp_left[k] = 0;
+      end else if (hit_queue_page[k].size() == 0) begin
+        report($sformatf("channel %0d hit response with no request open", k));
+      end else begin
+        int beats;
+        logic [255:0] second;
+        logic [23:0] page = hit_queue_page[k].pop_front();
+        int line = hit_queue_line[k].pop_front();
+        longint accepted = hit_queue_cycle[k].pop_front();
+        check_hit(k, page, line, accepted, hit_rsp_status[k], hit_rsp_data[k], hit_rsp_last[k], beats, second);
+        rsp_left[k] = beats - 1;
+        rsp_second[k] = second;
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+
+    if (!rst_n) begin
+      reset_edges++;
+      release_edges = 0;
+      if (!reset_handled)
+        core_reset();
+      if (reset_checks && reset_edges >= RESET_MARGIN)
+        check_ports_closed("while rst_n is low");
+    end else begin
+      reset_handled = 1'b0;
+      if (reset_edges > 0) begin
+        release_edges++;
+        if (reset_checks && reset_edges >= RESET_MARGIN)
+          check_ports_closed($sformatf("%0d cycles after rst_n rose", release_edges));
+        if (release_edges >= 2)
+          reset_edges = 0;
+      end
+
+      if (job_valid && job_ready) begin
+        if (offer_id < 0)
+          report("job accepted while the controller model offers none");
+        else
+          accept_job(offer_id);
+        offer_id = -1;
+      end
+
+      if (done_held && (!job_done_valid || {job_done_channel, job_done_page, job_done_gen, job_done_status} != held_done))
+        report("completion changed before it was accepted");
+      done_held = job_done_valid && !job_done_ready;
+      held_done = {job_done_channel, job_done_page, job_done_gen, job_done_status};
+      if (job_done_valid) begin
+        automatic int k = int'(job_done_channel);
+        if (channel_active[k].size() > 0 && job_presented[channel_active[k][0]] < 0)
+          job_presented[channel_active[k][0]] = cycle;
+        if (job_done_ready) begin
+          complete_job();
+          done_wait = 0;
+        end else begin
+          done_wait++;
+        end
+      end
+
+      for (int k = 0; k < CHANNELS; k++) begin
+        monitor_channel(k);
+        monitor_hits(k);
+      end
+
+      for (int k = 0; k < CHANNELS; k++)
+        if (req_valid[k]) begin
+          activity_request.push_back(cycle);
+          activity_request_job.push_back((channel_active[k].size() > 0) ? channel_active[k][0] : -1);
+        end
+      if (job_ready)
+        activity_job_ready.push_back(cycle);
+    end
+  end
+
+  // AHB-Lite access
+
+  task automatic ahb_run();
+    u_ahb.batch_requested++;
+    do
+      @(posedge hclk);
+    while (u_ahb.batch_finished != u_ahb.batch_requested);
+  endtask
+
+  task automatic ahb_read(input logic [11:0] addr, output logic [31:0] data, output int resp, input logic [2:0] size = 3'd2);
+    u_ahb.clear();
+    u_ahb.add(1'b0, addr, '0, size);
+    ahb_run();
+    data = u_ahb.batch_rdata[0];
+    resp = u_ahb.batch_resp[0];
+  endtask
+
+  task automatic ahb_write(input logic [11:0] addr, input logic [31:0] data, output int resp, input logic [2:0] size = 3'd2);
+    u_ahb.clear();
+    u_ahb.add(1'b1, addr, data, size);
+    ahb_run();
+    resp = u_ahb.batch_resp[0];
+  endtask
+
+  function automatic string resp_name(int resp);
+    return resp == RESP_OKAY ? "OKAY" : resp == RESP_ERROR ? "ERROR" : "no response";
+  endfunction
+
+  task automatic expect_read(input logic [11:0] addr, input logic [31:0] expected, input logic [31:0] mask = '1);
+    logic [31:0] data;
+    int resp;
+    ahb_read(addr, data, resp);
+    if (resp != RESP_OKAY || (data & mask) != (expected & mask))
+      report($sformatf("AHB read %03x: %s %08x, expected OKAY %08x (mask %08x)", addr, resp_name(resp), data, expected, mask));
+  endtask
+
+  task automatic expect_write(input logic [11:0] addr, input logic [31:0] data);
+    int resp;
+    ahb_write(addr, data, resp);
+    if (resp != RESP_OKAY)
+      report($sformatf("AHB write %03x: %s, expected OKAY", addr, resp_name(resp)));
+  endtask
+
+  task automatic expect_error(input bit write, input logic [11:0] addr, input logic [2:0] size, input string why);
+    logic [31:0] data;
+    int resp;
+    if (write)
+      ahb_write(addr, 32'h0bad_0bad, resp, size);
+    else
+      ahb_read(addr, data, resp, size);
+    if (resp != RESP_ERROR)
+      report($sformatf("AHB %s %03x size %0d (%s): %s, expected ERROR", write ? "write" : "read", addr, size, why, resp_name(resp)));
+  endtask
+
+  task automatic program_meta_base();
+    for (int k = 0; k < CHANNELS; k++)
+      expect_write(REG_META_BASE + 12'(4 * k), {2'b00, meta_base[k]});
+    for (int k = 0; k < CHANNELS; k++)
+      expect_read(REG_META_BASE + 12'(4 * k), {2'b00, meta_base[k]});
+  endtask
+
+  // TAP access
+
+  task automatic tap_wait();
+    while (u_tap.steps_done != u_tap.steps_requested)
+      @(posedge tck);
+  endtask
+
+  task automatic tap_idle(input int count);
+    u_tap.begin_sequence();
+    u_tap.queue_idle(count);
+    tap_wait();
+  endtask
+
+  task automatic tap_reset_by_tms();
+    u_tap.begin_sequence();
+    u_tap.queue_reset();
+    tap_wait();
+  endtask
+
+  task automatic tap_ir(input logic [3:0] value);
+    logic [3:0] captured;
+    u_tap.begin_sequence();
+    u_tap.queue_ir(value);
+    tap_wait();
+    for (int i = 0; i < 4; i++)
+      captured[i] = u_tap.recorded_bit(i);
+    if (!u_tap.aborted && captured != 4'b0001)
+      report($sformatf("IR captured %04b, expected 0001", captured));
+  endtask
+
+  task automatic tap_dr(input int length, input logic [255:0] data_in, output logic [255:0] data_out);
+    u_tap.begin_sequence();
+    u_tap.queue_dr(length, data_in);
+    tap_wait();
+    data_out = '0;
+    for (int i = 0; i < length; i++)
+      data_out[i] = u_tap.recorded_bit(i);
+  endtask
+
+  function automatic int chain_length(logic [255:0] sent, logic [255:0] got, int total);
+    for (int length = 0; length <= total - 24; length++) begin
+      bit match = 1'b1;
+      for (int i = length; i < total; i++)
+        if (got[i] !== sent[i - length]) begin
+          match = 1'b0;
+          break;
+        end
+      if (match)
+        return length;
+    end
+    return -1;
+  endfunction
+
+  function automatic int segment_length(logic [8:0] select);
+    int length = select[0] ? 2 : 0;
+    for (int p = 0; p < CHANNELS; p++)
+      if (select[1 + p])
+        length += 11;
+    return length == 0 ? 1 : length;
+  endfunction
+
+  task automatic tap_idcode(input string when);
+    logic [255:0] data;
+    tap_dr(32, SCAN_PATTERN, data);
+    if (data[31:0] != IDCODE_VALUE)
+      report($sformatf("IDCODE %08x %s, expected %08x", data[31:0], when, IDCODE_VALUE));
+  endtask
+
+  // shifts the selected segments and checks the chain length
+  task automatic read_segments(input logic [8:0] select, output logic [255:0] bits);
+    logic [255:0] unused;
+    int expected = segment_length(select);
+    int total = expected + 32;
+    int length;
+    tap_ir(IR_SEGSEL);
+    tap_dr(9, {247'd0, select}, unused);
+    tap_ir(IR_SEGDATA);
+    tap_dr(total, SCAN_PATTERN, bits);
+    length = chain_length(SCAN_PATTERN, bits, total);
+    if (length != expected)
+      report($sformatf("SEGDATA with SEGSEL %09b is %0d bits long, expected %0d", select, length, expected));
+  endtask
+
+  // BIST through BISTCTL
+
+  realtime bist_start_time = 0;
+  realtime bist_done_time = 0;
+
+  task automatic bist_start();
+    logic [255:0] unused;
+    tap_ir(IR_BISTCTL);
+    tap_dr(4, 256'b0001, unused);
+    bist_start_time = u_tap.update_time;
+  endtask
+
+  task automatic bist_poll(output logic [3:0] value);
+    logic [255:0] data;
+    tap_dr(4, 256'b0001, data);
+    value = data[3:0];
+  endtask
+
+  task automatic bist_wait(output int bist_cycles);
+    logic [3:0] value;
+    bist_cycles = -1;
+    do begin
+      bist_poll(value);
+      if (($realtime - bist_start_time) / clk_period > BIST_LIMIT) begin
+        report($sformatf("BIST not done %0d cycles after its start", BIST_LIMIT));
+        return;
+      end
+    end while (!(value[1] && !value[2]));
+    bist_done_time = u_tap.capture_time;
+    bist_cycles = int'((bist_done_time - bist_start_time) / clk_period);
+    if (value[0] != 1'b1)
+      report($sformatf("BISTCTL start bit reads %0d while set", value[0]));
+  endtask
+
+  task automatic bist_clear();
+    logic [255:0] unused;
+    tap_ir(IR_BISTCTL);
+    tap_dr(4, '0, unused);
+  endtask
+
+  function automatic int time_to_cycle(realtime at);
+    return int'(at / clk_period);
+  endfunction
+
+  // fail bits, done bits and the top segment after BIST
+  task automatic check_bist_results(input logic [9:0] expected_fail [CHANNELS], input string when);
+    logic [255:0] bits;
+    logic [3:0] value;
+    int wrong = 0;
+    read_segments(9'h1ff, bits);
+    for (int p = 0; p < CHANNELS; p++) begin
+      logic [10:0] segment = bits[(7 - p) * 11 +: 11];
+      if (segment[9:0] != expected_fail[p] || segment[10] != 1'b1) begin
+        report($sformatf("partition %0d segment %011b %s, expected done 1 and fail bits %010b", p, segment, when, expected_fail[p]));
+        wrong++;
+      end
+    end
+    if (bits[89:88] != 2'b01)
+      report($sformatf("top segment busy %0d done %0d %s, expected busy 0 done 1", bits[89], bits[88], when));
+    $display("%s: read back 8 partition segments and the top segment through SEGDATA (90 bits) %s, %0d wrong",
+             test_name, when, wrong);
+  endtask
+
+  // AHB polling of STATUS while BIST runs
+
+  bit     poll_enable = 1'b0;
+  bit     poll_running = 1'b0;
+  longint busy_first_end = -1;
+  longint busy_last_start = -1;
+  int     busy_reads = 0;
+
+  task automatic poll_status();
+    logic [31:0] data;
+    int resp;
+    poll_running = 1'b1;
+    while (poll_enable) begin
+      longint start = cycle;
+      ahb_read(REG_STATUS, data, resp);
+      if (resp != RESP_OKAY)
+        report($sformatf("STATUS read got %s while polling BIST", resp_name(resp)));
+      else if (data[8]) begin
+        // BIST clears the metadata cache, and it runs after every job in flight has completed
+        cache_clear();
+        if (busy_first_end < 0)
+          busy_first_end = cycle;
+        busy_last_start = start;
+        busy_reads++;
+      end
+    end
+    poll_running = 1'b0;
+  endtask
+
+  // while BIST is busy no job may enter or start; jobs already in flight when BISTCTL was set may finish
+  function automatic void check_bist_window(string when);
+    longint start_cycle = longint'(time_to_cycle(bist_start_time)) + 16;
+    int drained = 0;
+    int started = 0;
+    int ready_cycles = 0;
+    longint first_bad = -1;
+    if (busy_first_end < 0 || busy_last_start <= busy_first_end) begin
+      report($sformatf("STATUS polling saw BIST busy too briefly to check %s", when));
+      return;
+    end
+    foreach (activity_request[i])
+      if (activity_request[i] >= busy_first_end && activity_request[i] <= busy_last_start) begin
+        int id = activity_request_job[i];
+        if (id >= 0 && job_first[id] >= 0 && job_first[id] <= start_cycle) begin
+          drained++;
+        end else begin
+          if (first_bad < 0)
+            first_bad = activity_request[i];
+          started++;
+        end
+      end
+    foreach (activity_job_ready[i])
+      if (activity_job_ready[i] >= busy_first_end && activity_job_ready[i] <= busy_last_start)
+        ready_cycles++;
+    if (started > 0)
+      report($sformatf("%0d channel request cycles from jobs started while BIST was busy %s, first at cycle %0d",
+                       started, when, first_bad));
+    if (ready_cycles > 0)
+      report($sformatf("%0d cycles with job_ready high while BIST was busy %s", ready_cycles, when));
+    $display("%s: BIST busy from cycle %0d to %0d at least (%0d STATUS reads) %s: job port closed, no job started, %0d request cycles from jobs in flight at the start",
+             test_name, busy_first_end, busy_last_start, busy_reads, when, drained);
+  endfunction
+
+  // start of every run
+
+  task automatic power_on();
+    int waited = 0;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    trst_n = 1'b0;
+    repeat (20) @(posedge clk);
+    #0.3;
+    hresetn = 1'b1;
+    #0.4;
+    rst_n = 1'b1;
+    trst_n = 1'b1;
+    while (!job_ready && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!job_ready)
+      report("job_ready did not rise within 2000 cycles of the reset");
+    reset_checks = 1'b1;
+    tap_idle(1);
+  endtask
+
+  task automatic wait_jobs(int limit);
+    int waited = 0;
+    while (!all_jobs_done() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!all_jobs_done())
+      report($sformatf("%0d of %0d jobs completed after %0d cycles", jobs_done_count(), job_count, limit));
+    waited = 0;
+    while (check_queue.size() > 0 && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic check_counters(int done_expected, int errors_expected);
+    expect_read(REG_DONE_COUNT, 32'(done_expected));
+    expect_read(REG_ERROR_COUNT, 32'(errors_expected));
+    $display("%s: DONE_COUNT and ERROR_COUNT read over AHB and compared with %0d and %0d", test_name, done_expected, errors_expected);
+  endtask
+
+  function automatic void print_job_summary();
+    $display("%s: %0d completions checked against done.hex and the page and metadata written for each checked against the bench's own repack, %0d with SIZE_ERROR",
+             test_name, done_total, done_errors);
+    $display("%s: metadata cache %0d hits and %0d misses, each as the 64-entry direct-mapped model predicts",
+             test_name, cache_hits, cache_misses);
+  endfunction
+
+  // runs
+
+  task automatic run_workload();
+    watchdog_cycles = 20000;
+    power_on();
+    program_meta_base();
+    send_enable = 1'b1;
+    wait_jobs(15000);
+    check_counters(job_count, 0);
+    if (all_jobs_done()) begin
+      $display("FIGURE page_cycles %0d", page_cycles_max);
+      $display("FIGURE queue_wait %0d", queue_wait_max);
+    end
+  endtask
+
+  task automatic run_hits();
+    watchdog_cycles = 20000;
+    latency_min = 16;
+    latency_max = 40;
+    ready_percent = 80;
+    power_on();
+    program_meta_base();
+    hit_enable[0] = 1'b1;
+    hit_enable[5] = 1'b1;
+    send_enable = 1'b1;
+    wait_jobs(15000);
+    repeat (60) @(posedge clk);
+    hit_enable[0] = 1'b0;
+    hit_enable[5] = 1'b0;
+    repeat (20) @(posedge clk);
+    check_counters(job_count, 0);
+    $display("%s: %0d hits accepted (%0d during a fill, %0d during a drain): %0d DATA (%0d of two beats), %0d RETRY, %0d RESIZED, %0d MISS",
+             test_name, hits_accepted, hits_in_fill, hits_in_drain, hit_status_count[HIT_DATA], hits_two_beats,
+             hit_status_count[HIT_RETRY], hit_status_count[HIT_RESIZED], hit_status_count[HIT_MISS]);
+    $display("%s: every response checked for status, beats, data and first beat within %0d cycles; read latency 16 to 40 and 80%% ready",
+             test_name, HIT_LATENCY);
+    if (hits_in_fill == 0 || hits_in_drain == 0 || hits_two_beats == 0)
+      report("the hit traffic missed the fill, the drain or a two-beat slot");
+    for (int s = 0; s < 4; s++)
+      if (hit_status_count[s] == 0)
+        report($sformatf("no hit got %s", status_name(2'(s))));
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] data;
+    logic [255:0] unused;
+    int resp;
+    int waited = 0;
+    longint release_cycle;
+    realtime release_time;
+
+    watchdog_cycles = 30000;
+    power_on();
+    program_meta_base();
+    send_enable = 1'b1;
+
+    // core reset in the middle of the fill of channel 0
+    while (waited < 3000 && !(channel_active[0].size() > 0 && job_fill_beats[channel_active[0][0]] >= 32)) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (writes_seen != 0)
+      report("a drain had begun before the core reset, so the page would be partly written");
+    $display("%s: rst_n asserted with channel 0 at fill beat %0d and %0d beats owed by the channel",
+             test_name, job_fill_beats[channel_active[0][0]], memory_beats_owed(0));
+    #0.1;
+    rst_n = 1'b0;
+    repeat (12) @(posedge clk);
+
+    // core registers refuse while the core is in reset, ID answers
+    expect_read(REG_ID, ID_VALUE);
+    expect_error(1'b0, REG_DONE_COUNT, 3'd2, "core in reset");
+    expect_error(1'b0, REG_STATUS, 3'd2, "core in reset");
+    expect_error(1'b1, REG_META_BASE + 12'h00c, 3'd2, "core in reset");
+    repeat (4) @(posedge clk);
+    if (!rst_n)
+      $display("%s: during rst_n, ID answered and DONE_COUNT, STATUS and a META_BASE3 write got ERROR", test_name);
+    else
+      report("rst_n ended before the AHB checks were done");
+
+    // a job is offered in the first cycle after the reset
+    @(posedge clk);
+    #0.1;
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    @(posedge clk);
+    if (!job_valid)
+      report("the controller model did not offer a job in the first cycle after rst_n");
+    waited = 0;
+    while (!job_ready && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    $display("%s: job offered in the first cycle after rst_n, job_ready rose %0d cycles after the release",
+             test_name, cycle - release_cycle);
+    for (int k = 0; k < CHANNELS; k++)
+      expect_read(REG_META_BASE + 12'(4 * k), {2'b00, meta_base[k]});
+    expect_read(REG_STATUS, 32'h0000_0800, 32'h0000_0f00);
+
+    // fabric reset in the middle of a run of register reads
+    u_ahb.clear();
+    for (int i = 0; i < 24; i++)
+      u_ahb.add(1'b0, (i % 3 == 0) ? REG_DONE_COUNT : REG_META_BASE + 12'(4 * (i % 8)), '0);
+    fork
+      ahb_run();
+      begin
+        repeat (9) @(posedge hclk);
+        #0.3;
+        hresetn = 1'b0;
+      end
+    join
+    repeat (6) @(posedge hclk);
+    #0.3;
+    hresetn = 1'b1;
+    release_time = $realtime;
+    u_ahb.clear();
+    for (int k = 0; k < CHANNELS; k++)
+      u_ahb.add(1'b0, REG_META_BASE + 12'(4 * k), '0);
+    u_ahb.add(1'b0, REG_ID, '0);
+    ahb_run();
+    if (u_ahb.batch_start[0] > release_time + 2.0)
+      report("bench: the first read after hresetn did not start in the first cycle");
+    for (int k = 0; k < CHANNELS; k++)
+      if (u_ahb.batch_resp[k] != RESP_OKAY || u_ahb.batch_rdata[k] != {2'b00, meta_base[k]})
+        report($sformatf("META_BASE%0d after hresetn: %s %08x, expected %08x", k, resp_name(u_ahb.batch_resp[k]),
+                         u_ahb.batch_rdata[k], {2'b00, meta_base[k]}));
+    if (u_ahb.batch_resp[8] != RESP_OKAY || u_ahb.batch_rdata[8] != ID_VALUE)
+      report($sformatf("ID after hresetn: %s %08x", resp_name(u_ahb.batch_resp[8]), u_ahb.batch_rdata[8]));
+    $display("%s: hresetn asserted during register reads, the first transfer after it read back all META_BASE values",
+             test_name);
+
+    // TAP reset in the middle of a shift
+    tap_ir(IR_BYPASS);
+    fork
+      tap_dr(200, SCAN_PATTERN, unused);
+      begin
+        repeat (40) @(posedge tck);
+        #3.0;
+        trst_n = 1'b0;
+      end
+    join
+    #25.0;
+    @(posedge tck);
+    #1.0;
+    trst_n = 1'b1;
+    if (!u_tap.aborted)
+      report("bench: the TAP reset did not land in the shift");
+    tap_idle(1);
+    tap_idcode("in the first scan after trst_n");
+    $display("%s: trst_n asserted in a 200-bit shift, IDCODE read from the first TCK cycle after it", test_name);
+
+    wait_jobs(10000);
+    check_counters(job_count, 0);
+  endtask
+
+  task automatic run_ahb();
+    logic [31:0] data;
+    int resp;
+    logic [31:0] values [CHANNELS];
+
+    watchdog_cycles = 30000;
+    power_on();
+
+    // reset values
+    expect_read(REG_ID, ID_VALUE);
+    expect_read(REG_STATUS, 32'h0000_0800);
+    expect_read(REG_DONE_COUNT, 32'h0);
+    expect_read(REG_ERROR_COUNT, 32'h0);
+    for (int k = 0; k < CHANNELS; k++)
+      expect_read(REG_META_BASE + 12'(4 * k), 32'h0);
+    $display("%s: reset values of ID, STATUS, DONE_COUNT, ERROR_COUNT and META_BASE0-7 checked", test_name);
+
+    // sizes other than 32 bits and unmapped offsets
+    expect_error(1'b0, REG_ID, 3'd0, "byte");
+    expect_error(1'b0, REG_META_BASE, 3'd1, "halfword");
+    expect_error(1'b1, REG_META_BASE + 12'h004, 3'd0, "byte");
+    expect_error(1'b1, REG_META_BASE + 12'h008, 3'd1, "halfword");
+    expect_error(1'b0, REG_STATUS, 3'd3, "doubleword");
+    foreach (values[i])
+      values[i] = 32'h0;
+    for (int i = 0; i < 8; i++) begin
+      logic [11:0] addr = (i < 4) ? 12'h010 + 12'(4 * i) : (i == 4) ? 12'h040 : (i == 5) ? 12'h100 : (i == 6) ? 12'h800 : 12'hffc;
+      expect_error(1'b0, addr, 3'd2, "unmapped");
+      expect_error(1'b1, addr, 3'd2, "unmapped");
+    end
+    for (int k = 0; k < CHANNELS; k++)
+      expect_read(REG_META_BASE + 12'(4 * k), 32'h0);
+    $display("%s: ERROR for byte, halfword and doubleword accesses and for reads and writes of 8 unmapped offsets, registers unchanged",
+             test_name);
+
+    // writes and read-back, back to back
+    u_ahb.clear();
+    for (int k = 0; k < CHANNELS; k++) begin
+      values[k] = (k == 0) ? 32'hffff_ffff : (k == 1) ? 32'h1234_5678 : 32'h8000_0000 | (32'h1111_1111 * k);
+      u_ahb.add(1'b1, REG_META_BASE + 12'(4 * k), values[k]);
+    end
+    for (int k = 0; k < CHANNELS; k++)
+      u_ahb.add(1'b0, REG_META_BASE + 12'(4 * k), '0);
+    ahb_run();
+    for (int k = 0; k < CHANNELS; k++) begin
+      if (u_ahb.batch_resp[k] != RESP_OKAY)
+        report($sformatf("back-to-back write of META_BASE%0d got %s", k, resp_name(u_ahb.batch_resp[k])));
+      if (u_ahb.batch_resp[8 + k] != RESP_OKAY || u_ahb.batch_rdata[8 + k] != (values[k] & 32'h3fff_ffff))
+        report($sformatf("back-to-back read of META_BASE%0d: %s %08x, expected %08x", k,
+                         resp_name(u_ahb.batch_resp[8 + k]), u_ahb.batch_rdata[8 + k], values[k] & 32'h3fff_ffff));
+    end
+
+    // write then read of one register, with idle cycles and another slave's wait states between
+    u_ahb.clear();
+    u_ahb.add(1'b1, REG_META_BASE + 12'h014, 32'h0002_4680);
+    u_ahb.add(1'b0, REG_META_BASE + 12'h014, '0);
+    u_ahb.add(1'b0, 12'h000, '0, 3'd2, 1'b0, 3);
+    u_ahb.add(1'b0, REG_ID, '0);
+    u_ahb.add(1'b0, 12'h000, '0, 3'd2, 1'b1, 0, 1'b1);
+    u_ahb.add(1'b1, 12'h000, 32'h5555_5555, 3'd2, 1'b0, 2);
+    u_ahb.add(1'b1, REG_META_BASE + 12'h01c, 32'h0003_0000);
+    u_ahb.add(1'b0, REG_META_BASE + 12'h01c, '0);
+    u_ahb.add(1'b0, REG_META_BASE + 12'h014, '0);
+    u_ahb.add(1'b0, REG_STATUS, '0, 3'd0);
+    u_ahb.add(1'b0, REG_META_BASE + 12'h01c, '0);
+    ahb_run();
+    if (u_ahb.batch_rdata[1] != 32'h0002_4680 || u_ahb.batch_resp[1] != RESP_OKAY)
+      report($sformatf("META_BASE5 read right after its write: %08x", u_ahb.batch_rdata[1]));
+    if (u_ahb.batch_rdata[3] != ID_VALUE || u_ahb.batch_resp[3] != RESP_OKAY)
+      report($sformatf("ID read after another slave's wait states: %08x", u_ahb.batch_rdata[3]));
+    if (u_ahb.batch_rdata[7] != 32'h0003_0000 || u_ahb.batch_rdata[8] != 32'h0002_4680 || u_ahb.batch_rdata[10] != 32'h0003_0000)
+      report($sformatf("META_BASE reads between other transfers: %08x %08x %08x", u_ahb.batch_rdata[7],
+                       u_ahb.batch_rdata[8], u_ahb.batch_rdata[10]));
+    if (u_ahb.batch_resp[9] != RESP_ERROR)
+      report("byte read of STATUS inside a run of transfers did not get ERROR");
+    if (u_ahb.batch_wait_states[1] == 0)
+      $display("%s: note: a META_BASE read answered without wait states", test_name);
+    $display("%s: META_BASE write and read-back back to back, between IDLE transfers and another slave's wait states (read of META_BASE5 waited %0d cycles)",
+             test_name, u_ahb.batch_wait_states[1]);
+
+    // read-only registers keep their values when written
+    for (int i = 0; i < 4; i++) begin
+      ahb_write(12'(4 * i), 32'hffff_ffff, resp);
+      if (resp == RESP_ABORTED)
+        report($sformatf("write to read-only register %03x got no response", 4 * i));
+    end
+    expect_read(REG_ID, ID_VALUE);
+    expect_read(REG_DONE_COUNT, 32'h0);
+    expect_read(REG_ERROR_COUNT, 32'h0);
+    expect_read(REG_STATUS, 32'h0000_0800);
+    $display("%s: writes to ID, STATUS, DONE_COUNT and ERROR_COUNT left them unchanged", test_name);
+
+    // counters and STATUS while jobs run, with the job of channel 2 kept back
+    program_meta_base();
+    foreach (channel_pending[2][i])
+      job_hold[channel_pending[2][i]] = 1'b1;
+    begin
+      job_t extra;
+      extra = '{channel: 3'd3, page: 24'h00_0060, gen: 8'h10, line: 6'd5, size: 7'd100};
+      void'(add_job(extra, model_done(extra), 1'b0));
+      extra = '{channel: 3'd6, page: 24'h00_0061, gen: 8'h20, line: 6'd63, size: 7'd65};
+      void'(add_job(extra, model_done(extra), 1'b0));
+    end
+    send_enable = 1'b1;
+    begin
+      int status_reads = 0;
+      int bits_checked = 0;
+      while (jobs_done_count() < job_count - held_jobs() && status_reads < 400) begin
+        longint start = cycle;
+        ahb_read(REG_STATUS, data, resp);
+        status_reads++;
+        if (resp != RESP_OKAY)
+          report($sformatf("STATUS read during jobs got %s", resp_name(resp)));
+        for (int k = 0; k < CHANNELS; k++) begin
+          int expected = status_bit_expect(k, start, cycle);
+          if (expected != 2) begin
+            bits_checked++;
+            if (data[k] != expected[0])
+              report($sformatf("STATUS bit %0d is %0d between cycles %0d and %0d, expected %0d", k, data[k], start, cycle, expected));
+          end
+        end
+        if (data[10:8] != 3'b000 || data[11] != 1'b1)
+          report($sformatf("STATUS %08x during jobs: BIST bits or configuration bit wrong", data));
+      end
+      $display("%s: %0d STATUS reads during jobs, %0d partition bits checked against the port activity", test_name,
+               status_reads, bits_checked);
+    end
+
+    // a new META_BASE2 serves the jobs accepted after its write has completed
+    while (jobs_done_count() < job_count - held_jobs() && cycle < 20000)
+      @(posedge clk);
+    repeat (20) @(posedge clk);
+    begin
+      logic [29:0] old_base = meta_base[2];
+      logic [29:0] new_base = 30'h1e00;
+      int moved [$];
+      expect_write(REG_META_BASE + 12'h008, {2'b00, new_base});
+      foreach (channel_pending[2][i]) begin
+        moved.push_back(channel_pending[2][i]);
+        move_metadata(2, job_list[channel_pending[2][i]].page, old_base, new_base);
+        job_hold[channel_pending[2][i]] = 1'b0;
+      end
+      meta_base[2] = new_base;
+      wait_jobs(10000);
+      foreach (moved[i])
+        move_metadata(2, job_list[moved[i]].page, new_base, old_base);
+      meta_base[2] = old_base;
+      $display("%s: META_BASE2 moved to %08x after the other jobs, its %0d jobs read and wrote the metadata there",
+               test_name, {new_base, 6'b0}, moved.size());
+    end
+    check_counters(job_count, 2);
+    expect_read(REG_STATUS, 32'h0000_0800);
+  endtask
+
+  function automatic int held_jobs();
+    int count = 0;
+    for (int id = 0; id < job_count; id++)
+      if (job_hold[id])
+        count++;
+    return count;
+  endfunction
+
+  // 1 when the partition is surely current, 0 when surely idle, 2 when the ports cannot tell
+  function automatic int status_bit_expect(int k, longint start, longint finish);
+    bit active = 1'b0;
+    for (int id = 0; id < job_count; id++) begin
+      if (int'(job_list[id].channel) != k || job_state[id] < JOB_ACCEPTED)
+        continue;
+      if (job_list[id].size > 7'd64) begin
+        if (job_state[id] != JOB_DONE || job_done[id] + DELIVERED_MARGIN >= start)
+          active = 1'b1;
+        continue;
+      end
+      if (job_first[id] >= 0 && job_first[id] + 2 <= start && (job_state[id] != JOB_DONE || job_done[id] >= finish))
+        return 1;
+      if (job_state[id] != JOB_DONE || job_done[id] + DELIVERED_MARGIN >= start)
+        active = 1'b1;
+    end
+    foreach (channel_pending[k][i])
+      if (job_state[channel_pending[k][i]] == JOB_OFFERED)
+        active = 1'b1;
+    return active ? 2 : 0;
+  endfunction
+
+  task automatic run_tap();
+    logic [255:0] data;
+    logic [255:0] bits;
+    int length;
+
+    watchdog_cycles = 60000;
+    power_on();
+
+    tap_idcode("after trst_n");
+    tap_ir(IR_IDCODE);
+    tap_idcode("after loading IDCODE");
+    $display("%s: IDCODE %08x after trst_n and after loading the instruction, IR captures 0001 in every IR scan",
+             test_name, IDCODE_VALUE);
+
+    // BYPASS and the unused codes
+    for (int i = 0; i < 6; i++) begin
+      logic [3:0] code = (i == 0) ? IR_BYPASS : (i == 1) ? 4'b0000 : (i == 2) ? 4'b0110 : (i == 3) ? 4'b0111 : (i == 4) ? 4'b1010 : 4'b1110;
+      tap_ir(code);
+      tap_dr(32, SCAN_PATTERN, data);
+      length = chain_length(SCAN_PATTERN, data, 32);
+      if (length != 1 || data[0] != 1'b0)
+        report($sformatf("instruction %04b: data register of %0d bits capturing %0d, expected a 1-bit bypass capturing 0", code, length, data[0]));
+    end
+    $display("%s: BYPASS and the unused codes 0000, 0110, 0111, 1010, 1110 give a 1-bit register that captures 0", test_name);
+
+    // Test-Logic-Reset through TMS selects IDCODE
+    tap_ir(IR_BYPASS);
+    tap_reset_by_tms();
+    tap_idcode("after Test-Logic-Reset through TMS");
+    $display("%s: IDCODE after five TMS ones", test_name);
+
+    // SEGSEL write and read-back
+    tap_ir(IR_SEGSEL);
+    tap_dr(9, 256'h155, data);
+    if (data[8:0] != 9'h000)
+      report($sformatf("SEGSEL captured %09b after reset, expected 0", data[8:0]));
+    tap_dr(9, 256'h0aa, data);
+    if (data[8:0] != 9'h155)
+      report($sformatf("SEGSEL read back %09b, expected 101010101", data[8:0]));
+    tap_dr(9, 256'h000, data);
+    if (data[8:0] != 9'h0aa)
+      report($sformatf("SEGSEL read back %09b, expected 010101010", data[8:0]));
+    $display("%s: SEGSEL written and read back (0x155, 0x0aa, 0)", test_name);
+
+    // SEGDATA length for several selections, fail and done bits zero before any BIST
+    for (int i = 0; i < 7; i++) begin
+      logic [8:0] select = (i == 0) ? 9'h000 : (i == 1) ? 9'h001 : (i == 2) ? 9'h010 :
+                           (i == 3) ? 9'h100 : (i == 4) ? 9'h003 : (i == 5) ? 9'h0a5 : 9'h1ff;
+      logic [255:0] mask;
+      read_segments(select, bits);
+      mask = (256'd1 << segment_length(select)) - 256'd1;
+      if ((bits & mask) != '0)
+        report($sformatf("SEGDATA with SEGSEL %09b captured %0h before any BIST, expected zeros", select, bits & mask));
+    end
+    $display("%s: SEGDATA length checked for SEGSEL none (1 bit), top (2), partition 3 (11), partition 7 (11), top and partition 0 (13), 0x0a5 (35) and all (90), zeros captured",
+             test_name);
+
+    // TESTCTL
+    tap_ir(IR_TESTCTL);
+    tap_dr(1, 256'b1, data);
+    if (data[0] != 1'b0)
+      report("TESTCTL captured 1 after reset");
+    tap_dr(1, 256'b0, data);
+    if (data[0] != 1'b1)
+      report("TESTCTL did not read back 1");
+    tap_dr(1, 256'b0, data);
+    if (data[0] != 1'b0)
+      report("TESTCTL did not read back 0");
+    $display("%s: TESTCTL set, read back and cleared", test_name);
+
+    // trst_n clears SEGSEL and selects IDCODE
+    tap_ir(IR_SEGSEL);
+    tap_dr(9, 256'h1ff, data);
+    @(posedge tck);
+    #4.0;
+    trst_n = 1'b0;
+    #30.0;
+    trst_n = 1'b1;
+    tap_idle(1);
+    tap_idcode("after trst_n with SEGSEL loaded");
+    tap_ir(IR_SEGSEL);
+    tap_dr(9, 256'h000, data);
+    if (data[8:0] != 9'h000)
+      report($sformatf("SEGSEL %09b after trst_n, expected 0", data[8:0]));
+    $display("%s: trst_n cleared SEGSEL and selected IDCODE", test_name);
+  endtask
+
+  function automatic void expected_break(output logic [9:0] expected_fail [CHANNELS], output bit given);
+    string path;
+    int part = -1;
+    int bank = -1;
+    int kind = -1;
+    for (int p = 0; p < CHANNELS; p++)
+      expected_fail[p] = '0;
+    given = $value$plusargs("break_macro=%s", path);
+    if (!given)
+      return;
+    for (int i = 0; i + 7 < path.len(); i++)
+      if (path.substr(i, i + 6) == "g_part[")
+        part = path.substr(i + 7, i + 7).atoi();
+    for (int i = 0; i + 10 < path.len(); i++) begin
+      if (path.substr(i, i + 9) == "u_src_bank") begin
+        kind = 0;
+        bank = path.substr(i + 10, i + 10).atoi();
+      end else if (path.substr(i, i + 9) == "u_dst_bank") begin
+        kind = 4;
+        bank = path.substr(i + 10, i + 10).atoi();
+      end
+    end
+    for (int i = 0; i + 11 < path.len(); i++)
+      if (path.substr(i, i + 10) == "u_meta_bank") begin
+        kind = 8;
+        bank = path.substr(i + 11, i + 11).atoi();
+      end
+    if (part < 0 || part >= CHANNELS || kind < 0 || bank < 0 || kind + bank > 9) begin
+      report($sformatf("bench cannot place +break_macro=%s", path));
+      return;
+    end
+    expected_fail[part][kind + bank] = 1'b1;
+    $display("%s: +break_macro=%s, expecting fail bit %0d of partition %0d alone", test_name, path, kind + bank, part);
+  endfunction
+
+  task automatic run_bist(bit broken);
+    logic [9:0] expected_fail [CHANNELS];
+    logic [3:0] value;
+    logic [31:0] data;
+    logic [255:0] segment;
+    int resp;
+    int bist_cycles;
+    int closed_wrong = 0;
+    int waited = 0;
+    bit given;
+    bit any_fail = 1'b0;
+
+    watchdog_cycles = 80000;
+    expected_break(expected_fail, given);
+    if (broken && !given)
+      report("this run needs +break_macro");
+    if (!broken && given)
+      report("+break_macro given to a run that expects a clean BIST");
+    for (int p = 0; p < CHANNELS; p++)
+      any_fail |= |expected_fail[p];
+
+    power_on();
+    bist_start();
+    bist_wait(bist_cycles);
+    if (bist_cycles > BIST_LIMIT)
+      report($sformatf("BIST took %0d cycles, the specification's limit is %0d", bist_cycles, BIST_LIMIT));
+    else if (bist_cycles >= 0)
+      $display("FIGURE bist_cycles %0d", bist_cycles);
+
+    bist_poll(value);
+    if (value[3] != any_fail)
+      report($sformatf("BISTCTL any-fail bit %0d, expected %0d", value[3], any_fail));
+    ahb_read(REG_STATUS, data, resp);
+    if (resp != RESP_OKAY || data[8] != 1'b0 || data[9] != 1'b1 || data[10] != any_fail)
+      report($sformatf("STATUS after BIST %s %08x, expected busy 0, done 1, fail %0d", resp_name(resp), data, any_fail));
+    check_bist_results(expected_fail, "after BIST");
+
+    read_segments(9'h010, segment);
+    if (segment[9:0] != expected_fail[3])
+      report($sformatf("partition 3 segment alone reads fail bits %010b, expected %010b", segment[9:0], expected_fail[3]));
+
+    // the job port stays closed while BISTCTL is set
+    foreach (activity_job_ready[i])
+      if (activity_job_ready[i] > longint'(time_to_cycle(bist_start_time)) + 40)
+        closed_wrong++;
+    if (closed_wrong > 0)
+      report($sformatf("job_ready high in %0d cycles while BISTCTL was set", closed_wrong));
+    bist_clear();
+    while (!job_ready && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!job_ready)
+      report("job_ready did not return after BISTCTL was cleared");
+    $display("%s: job port closed while BISTCTL was set and open again after it was cleared", test_name);
+  endtask
+
+  task automatic run_delivered();
+    int window_hits = 0;
+    watchdog_cycles = 30000;
+    power_on();
+    program_meta_base();
+    done_hold_cycles = 20;
+    for (int k = 0; k < CHANNELS; k++)
+      hit_enable[k] = 1'b1;
+    send_enable = 1'b1;
+    wait_jobs(20000);
+    repeat (80) @(posedge clk);
+    for (int k = 0; k < CHANNELS; k++)
+      hit_enable[k] = 1'b0;
+    repeat (20) @(posedge clk);
+    for (int id = 0; id < job_count; id++) begin
+      window_hits += job_window_hits[id];
+      if (job_window_hits[id] == 0)
+        report($sformatf("job %0d got no DATA or RESIZED hit while its completion was held", id));
+    end
+    if (misses_after_done == 0)
+      report("no MISS seen after a completion was accepted");
+    check_counters(job_count, 0);
+    $display("%s: job_done_ready held low for %0d cycles on every completion, %0d DATA or RESIZED answers in those windows, %0d MISS after acceptance",
+             test_name, done_hold_cycles, window_hits, misses_after_done);
+    $display("%s: %0d hits: %0d DATA, %0d RETRY, %0d RESIZED, %0d MISS, none MISS while a page was current",
+             test_name, hits_accepted, hit_status_count[HIT_DATA], hit_status_count[HIT_RETRY],
+             hit_status_count[HIT_RESIZED], hit_status_count[HIT_MISS]);
+  endtask
+
+  task automatic run_generation();
+    int count1 = job_count;
+    int first2;
+    int count2;
+    int misses_before;
+    int hits_before;
+    watchdog_cycles = 30000;
+    load_jobs("generation", "jobs2.hex", "done2.hex", 1'b1, first2, count2);
+    power_on();
+    program_meta_base();
+    send_enable = 1'b1;
+    while (jobs_done_count() < count1 && cycle < 20000)
+      @(posedge clk);
+    if (jobs_done_count() < count1)
+      report("phase 1 did not complete");
+    repeat (10) @(posedge clk);
+    $display("%s: phase 1 done, %0d jobs; memory rewritten from mem2_ch*.hex", test_name, count1);
+    load_memory("generation", "mem2_ch", 1'b0);
+    misses_before = cache_misses;
+    hits_before = cache_hits;
+    for (int id = first2; id < first2 + count2; id++)
+      job_hold[id] = 1'b0;
+    wait_jobs(15000);
+    $display("%s: phase 2, %0d jobs: %0d metadata misses and %0d hits, as the cache model predicts from the generations",
+             test_name, count2, cache_misses - misses_before, cache_hits - hits_before);
+    if (cache_misses == misses_before || cache_hits == hits_before)
+      report("phase 2 did not have both a metadata hit and a miss");
+    check_counters(job_count, done_errors);
+  endtask
+
+  task automatic run_sizes();
+    watchdog_cycles = 30000;
+    power_on();
+    program_meta_base();
+    send_enable = 1'b1;
+    wait_jobs(20000);
+    check_counters(job_count, done_errors);
+    $display("%s: SIZE_ERROR jobs made no channel request and completed within %0d cycles", test_name, SIZE_ERROR_LATENCY);
+    if (done_errors == 0)
+      report("the sizes scenario has no SIZE_ERROR job");
+  endtask
+
+  function automatic int channels_in_flight(bit with_queued);
+    int count = 0;
+    for (int k = 0; k < CHANNELS; k++)
+      if (channel_active[k].size() > (with_queued ? 1 : 0) && job_first[channel_active[k][0]] >= 0)
+        count++;
+    return count;
+  endfunction
+
+  task automatic start_status_polling();
+    activity_request.delete();
+    activity_request_job.delete();
+    activity_job_ready.delete();
+    busy_first_end = -1;
+    busy_last_start = -1;
+    busy_reads = 0;
+    poll_enable = 1'b1;
+    fork
+      poll_status();
+    join_none
+  endtask
+
+  task automatic stop_status_polling();
+    poll_enable = 1'b0;
+    while (poll_running)
+      @(posedge hclk);
+  endtask
+
+  task automatic run_bist_jobs();
+    logic [9:0] expected_fail [CHANNELS];
+    int bist_cycles;
+    int waited = 0;
+    int second_half = job_count / 2;
+
+    watchdog_cycles = 60000;
+    for (int p = 0; p < CHANNELS; p++)
+      expected_fail[p] = '0;
+    for (int id = second_half; id < job_count; id++)
+      job_hold[id] = 1'b1;
+    power_on();
+    program_meta_base();
+    send_enable = 1'b1;
+
+    // BIST started with a job in flight on every channel and more queued
+    while (waited < 2000 && (channels_in_flight(1'b0) < CHANNELS || channels_in_flight(1'b1) < CHANNELS / 2)) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (channels_in_flight(1'b0) < CHANNELS || channels_in_flight(1'b1) < CHANNELS / 2)
+      report("bench: no moment with a job in flight on every channel and more queued");
+    start_status_polling();
+    bist_start();
+    $display("%s: BIST started with %0d jobs in flight or queued", test_name, second_half - jobs_done_count());
+    bist_wait(bist_cycles);
+    stop_status_polling();
+    bist_clear();
+    check_bist_window("with jobs queued");
+    check_bist_results(expected_fail, "after BIST with jobs queued");
+    $display("%s: BIST done %0d cycles after its start, the in-flight jobs included", test_name, bist_cycles);
+
+    // TAP reset while BIST is busy, with the second half of the jobs in flight and queued
+    for (int id = second_half; id < job_count; id++)
+      job_hold[id] = 1'b0;
+    waited = 0;
+    while (waited < 3000 && channels_in_flight(1'b1) < CHANNELS / 2) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (channels_in_flight(1'b1) < CHANNELS / 2)
+      report("bench: no moment with jobs in flight and queued before the second BIST");
+    start_status_polling();
+    bist_start();
+    waited = 0;
+    while (busy_first_end < 0 && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (100) @(posedge clk);
+    #0.2;
+    trst_n = 1'b0;
+    #40.0;
+    trst_n = 1'b1;
+    $display("%s: trst_n pulsed while BIST was busy, %0d jobs not yet completed", test_name, job_count - jobs_done_count());
+    waited = 0;
+    while (waited < BIST_LIMIT && !(busy_last_start >= 0 && cycle > busy_last_start + 200)) begin
+      @(posedge clk);
+      waited++;
+    end
+    stop_status_polling();
+    check_bist_window("after a TAP reset during BIST");
+    tap_idle(1);
+    check_bist_results(expected_fail, "after a TAP reset during BIST");
+
+    wait_jobs(20000);
+    check_counters(job_count, 0);
+  endtask
+
+  task automatic run_ordering();
+    int waited = 0;
+    int fence_channels [2] = '{1, 4};
+
+    watchdog_cycles = 40000;
+    latency_min = 0;
+    latency_max = 40;
+    ready_percent = 75;
+    power_on();
+    program_meta_base();
+    send_enable = 1'b1;
+
+    // core reset while the channel still owes page beats
+    while (waited < 5000) begin
+      if (channel_active[6].size() > 0 && job_fill_beats[channel_active[6][0]] >= 4 && memory_beats_owed(6) > 0)
+        break;
+      @(posedge clk);
+      waited++;
+    end
+    if (writes_seen != 0)
+      report("a drain had begun before the core reset, so the page would be partly written");
+    $display("%s: rst_n asserted with %0d page beats owed to channel 6, dropped by the channel", test_name, memory_beats_owed(6));
+    if (memory_beats_owed(6) == 0)
+      report("bench: no page beats were owed at the reset");
+    send_enable = 1'b0;
+    #0.1;
+    rst_n = 1'b0;
+    repeat (10) @(posedge clk);
+    #0.1;
+    rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+
+    // controller reads after MISS, held back past the end of the fill
+    controller_delay = 700;
+    foreach (fence_channels[i]) begin
+      int k = fence_channels[i];
+      job_hold[channel_pending[k][0]] = 1'b1;
+      hit_enable[k] = 1'b1;
+      miss_reads[k] = 1'b1;
+    end
+    send_enable = 1'b1;
+    waited = 0;
+    while (waited < 2000 && (miss_count[1] < 3 || miss_count[4] < 3)) begin
+      @(posedge clk);
+      waited++;
+    end
+    foreach (fence_channels[i])
+      job_hold[channel_pending[fence_channels[i]][0]] = 1'b0;
+    wait_jobs(20000);
+    foreach (fence_channels[i]) begin
+      hit_enable[fence_channels[i]] = 1'b0;
+      miss_reads[fence_channels[i]] = 1'b0;
+    end
+    repeat (400) @(posedge clk);
+    check_counters(job_count, 0);
+    $display("%s: read latency 0 to 40 cycles and 75%% ready on every channel, never two reads outstanding", test_name);
+    foreach (fence_channels[i]) begin
+      int k = fence_channels[i];
+      int id = channel_last_done[k];
+      longint fill_end = (id >= 0) ? job_fill_cycle[id][PAGE_BEATS - 1] : -1;
+      longint fence_end = (id >= 0) ? job_fence_cycle[id] : -1;
+      $display("%s: channel %0d: %0d controller reads after MISS returned the old page, the fence was accepted %0d cycles after the last fill beat",
+               test_name, k, controller_reads[k], fence_end - fill_end);
+      if (controller_reads[k] == 0 || fill_end < 0 || fence_end < fill_end + 50)
+        report($sformatf("channel %0d: the controller reads did not hold the fence past the fill", k));
+    end
+  endtask
+
+  // main
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    $display("%s: clk %0.3f ns, hclk 2.000 ns, tck 20.000 ns", test_name, clk_period);
+    case (test_name)
+      "workload", "bist_jobs": scenario = "workload";
+      "hits": scenario = "hits";
+      "generation": scenario = "generation";
+      "sizes": scenario = "sizes";
+      "resets", "ahb", "delivered", "ordering": scenario = "small";
+      default: scenario = "";
+    endcase
+    if (scenario != "")
+      load_scenario(scenario);
+
+    case (test_name)
+      "workload": run_workload();
+      "hits": run_hits();
+      "resets": run_resets();
+      "ahb": run_ahb();
+      "tap": run_tap();
+      "bist": run_bist(1'b0);
+      "bist_break": run_bist(1'b1);
+      "delivered": run_delivered();
+      "generation": run_generation();
+      "sizes": run_sizes();
+      "bist_jobs": run_bist_jobs();
+      "ordering": run_ordering();
+      default: report($sformatf("unknown test '%s'", test_name));
+    endcase
+
+    if (scenario != "") begin
+      compare_images(scenario);
+      print_job_summary();
+    end
+    if (check_queue.size() != 0)
+      report($sformatf("%0d page checks still wait for channel writes at the end", check_queue.size()));
+    for (int k = 0; k < CHANNELS; k++)
+      if (hit_queue_page[k].size() != 0)
+        report($sformatf("channel %0d: %0d hits never answered", k, hit_queue_page[k].size()));
+    repeat (10) @(posedge clk);
+    finish_run();
+  end
+
+endmodule
+
+`undef RPE_TB_CHANNEL_PORTS
