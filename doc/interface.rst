@@ -549,16 +549,19 @@ accepted (acceptance in cycle ``t``, first beat by cycle ``t+8``).
      - When
      - Beats
    * - DATA
-     - the page is the current job, the line is not the resized one, and the fill
-       has written the source row that holds the slot's last byte
+     - the page is the current job, its completion has not been handed to the top, the
+       line is not the resized one, and the fill has written the source row that holds
+       the slot's last byte
      - one beat for a size up to 32, two for 33 to 64; a slot of size 0 gives DATA, one
        beat of zeros, as soon as the offsets are ready
    * - RETRY
-     - the page is the current job, the line is not the resized one, and the offsets
-       are not ready or the fill has not written that row
+     - the page is the current job and its completion has been handed to the top; or
+       the line is not the resized one, and the offsets are not ready or the fill has
+       not written that row
      - one, data zero
    * - RESIZED
-     - the page is the current job and the line is the resized one
+     - the page is the current job, its completion has not been handed to the top, and
+       the line is the resized one
      - one, data zero
    * - MISS
      - the page is not the current job
@@ -584,11 +587,14 @@ Where requests meet
        fill resumes in the cycle after the hit releases the buffer
    * - hit to the resized line
      - RESIZED, whatever the fill has done
-   * - hit after the completion, before ``job_delivered``
-     - DATA from the source buffer (old layout), which the controller may not use for
-       the resized line (rule 4)
+   * - hit while the completion waits at the partition's ``job_done_*``
+     - as during the job: DATA from the source buffer (old layout), RETRY or RESIZED
+   * - hit after the partition has handed its completion to the top, before
+       ``job_delivered``
+     - RETRY; the controller may already hold the completion, have written the page and
+       sent the next job for it, so neither the old slot nor RESIZED is answered
    * - hit in the cycle that ``job_delivered`` arrives
-     - DATA or RESIZED; MISS from the next cycle
+     - RETRY; MISS from the next cycle
    * - two jobs for one page
      - served in order of acceptance; the controller sends the second only after the
        first completes (rule 1)

@@ -15,6 +15,7 @@ module rpe_hit_port
   output logic [BEAT_W-1:0]          ch_hit_rsp_data,
 
   input  logic                       current,
+  input  logic                       handed_off,
   input  logic [PAGE_W-1:0]          current_page,
   input  logic [LINE_W-1:0]          current_line,
   input  logic                       offsets_valid,
@@ -71,6 +72,10 @@ module rpe_hit_port
   always_comb begin
     if (!current || page1 != current_page)
       status1 = HIT_MISS;
+    // once the top holds the completion, the controller may already have written the
+    // page and sent its next job, so neither the old slot nor RESIZED may be answered
+    else if (handed_off)
+      status1 = HIT_RETRY;
     else if (line1 == current_line)
       status1 = HIT_RESIZED;
     else if (!offsets_valid)

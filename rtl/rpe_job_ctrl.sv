@@ -21,6 +21,7 @@ module rpe_job_ctrl
 
   output logic                    job_start,
   output logic                    current,
+  output logic                    handed_off,
   output logic [PAGE_W-1:0]       page,
   output logic [GEN_W-1:0]        gen,
   output logic [LINE_W-1:0]       line,
@@ -140,7 +141,9 @@ module rpe_job_ctrl
       current <= 1'b0;
       offsets_valid <= 1'b0;
       bist_idle <= 1'b0;
+      handed_off <= 1'b0;
     end else begin
+      handed_off <= state_next == DELIVER;
       job_ready <= state_next == IDLE && !bist_sel;
       if (job_start)
         current <= !size_error;

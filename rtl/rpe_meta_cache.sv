@@ -105,7 +105,10 @@ module rpe_meta_cache
       else
         entry[0 +: BEAT_W] <= beat_data;
     end else if (update) begin
-      entry[line*SIZE_W +: SIZE_W] <= new_size;
+      for (int i = 0; i < 64; i++) begin
+        if (line == LINE_W'(i))
+          entry[i*SIZE_W +: SIZE_W] <= new_size;
+      end
       entry[TAG_LSB +: PAGE_W] <= page;
       entry[TOTAL_LSB +: TOTAL_W] <= new_total;
       entry[TOTAL_LSB + TOTAL_W +: 3] <= '0;

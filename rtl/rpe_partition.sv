@@ -110,6 +110,7 @@ module rpe_partition
   // job control
   logic                    job_start;
   logic                    current;
+  logic                    handed_off;
   logic [PAGE_W-1:0]       page;
   logic [GEN_W-1:0]        gen;
   logic [LINE_W-1:0]       line;
@@ -149,6 +150,7 @@ module rpe_partition
     .job_delivered   (job_delivered),
     .job_start       (job_start),
     .current         (current),
+    .handed_off      (handed_off),
     .page            (page),
     .gen             (gen),
     .line            (line),
@@ -324,6 +326,7 @@ module rpe_partition
     .ch_hit_rsp_last   (ch_hit_rsp_last),
     .ch_hit_rsp_data   (ch_hit_rsp_data),
     .current           (current),
+    .handed_off        (handed_off),
     .current_page      (page),
     .current_line      (line),
     .offsets_valid     (offsets_valid),

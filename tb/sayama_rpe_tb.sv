@@ -405,6 +405,7 @@ module sayama_rpe_tb;
   int           job_meta_beats [MAX_JOBS];
   int           job_fill_beats [MAX_JOBS];
   int           job_write_beats [MAX_JOBS];
+  longint       job_written [MAX_JOBS];
   longint       job_fill_cycle [MAX_JOBS][PAGE_BEATS];
   bit           job_seen_current [MAX_JOBS];
   int           job_window_hits [MAX_JOBS];
@@ -472,6 +473,7 @@ module sayama_rpe_tb;
     job_meta_beats[id] = 0;
     job_fill_beats[id] = 0;
     job_write_beats[id] = 0;
+    job_written[id] = -1;
     job_seen_current[id] = 1'b0;
     for (int r = 0; r < PAGE_BEATS; r++)
       job_fill_cycle[id][r] = -1;
@@ -1028,8 +1030,11 @@ module sayama_rpe_tb;
       end
     end
 
-    if (wr_valid[k] && wr_ready[k] && valid_job)
+    if (wr_valid[k] && wr_ready[k] && valid_job) begin
       job_write_beats[id]++;
+      if (job_write_beats[id] == 130)
+        job_written[id] = cycle;
+    end
 
     if (fence_valid[k] && !fence_before[k]) begin
       if (!valid_job)
@@ -1102,6 +1107,12 @@ module sayama_rpe_tb;
     end
     if (must_miss)
       return "the page is not current";
+    // the top presents a completion only after the partition has handed it over
+    if (job_presented[id] >= 0 && job_presented[id] <= accepted)
+      return (status == HIT_RETRY) ? "" : "the completion was already handed to the top";
+    // after its last write beat the partition may hand the completion over at any time
+    if (status == HIT_RETRY && job_written[id] >= 0 && job_written[id] <= accepted)
+      return "";
     if (line == int'(job_list[id].line))
       return (status == HIT_RESIZED) ? "" : "the line is the resized one";
     if (status == HIT_RESIZED)
@@ -1160,7 +1171,7 @@ module sayama_rpe_tb;
 
     if (id >= 0 && status != HIT_MISS)
       job_seen_current[id] = 1'b1;
-    if (id >= 0 && job_presented[id] >= 0 && job_state[id] != JOB_DONE && (status == HIT_DATA || status == HIT_RESIZED))
+    if (id >= 0 && job_presented[id] >= 0 && job_presented[id] <= accepted && job_state[id] != JOB_DONE && status == HIT_RETRY)
       job_window_hits[id]++;
     if (id >= 0 && job_state[id] == JOB_DONE && accepted > job_done[id] + DELIVERED_MARGIN && status == HIT_MISS)
       misses_after_done++;
@@ -2129,12 +2140,12 @@ module sayama_rpe_tb;
     for (int id = 0; id < job_count; id++) begin
       window_hits += job_window_hits[id];
       if (job_window_hits[id] == 0)
-        report($sformatf("job %0d got no DATA or RESIZED hit while its completion was held", id));
+        report($sformatf("job %0d got no RETRY hit while its completion was held", id));
     end
     if (misses_after_done == 0)
       report("no MISS seen after a completion was accepted");
     check_counters(job_count, 0);
-    $display("%s: job_done_ready held low for %0d cycles on every completion, %0d DATA or RESIZED answers in those windows, %0d MISS after acceptance",
+    $display("%s: job_done_ready held low for %0d cycles on every completion, %0d RETRY answers in those windows, %0d MISS after acceptance",
              test_name, done_hold_cycles, window_hits, misses_after_done);
     $display("%s: %0d hits: %0d DATA, %0d RETRY, %0d RESIZED, %0d MISS, none MISS while a page was current",
              test_name, hits_accepted, hit_status_count[HIT_DATA], hit_status_count[HIT_RETRY],
