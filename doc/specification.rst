@@ -331,8 +331,12 @@ select and rotate close to the macros.
 
 A finished job stays current until the controller has accepted its completion, so
 the port never answers MISS for a page whose completion the controller has not yet
-received. Until that acceptance a hit returns the old layout from A, and RESIZED for
-the resized line.
+received. While the completion waits at the partition's ``job_done_*`` a hit still
+returns the old layout from A, and RESIZED for the resized line. Once the top has
+taken the completion, every hit to the page is answered RETRY until the delivered
+pulse ends the job. By then the controller may hold the completion, have written a
+line of the page in place and sent the next job for it, and neither the old slot
+nor RESIZED would be true.
 
 Protocol models
 ---------------
@@ -357,8 +361,10 @@ Murphi. ``make model`` runs the models with Rumur.
 
 They check that the controller never uses bytes of the wrong layout, that a read
 returns the latest accepted write, that requests to one address keep their order, and
-that no state deadlocks. ``rpe_pipeline.m`` is not yet in the repository, and no
-result of either model is recorded in this document.
+that no state deadlocks. The protocol model found the hand-off case above: without
+RETRY after the hand-off, a controller write in place followed by the next job's hit
+returned the old slot. ``model/murphi/results.rst`` records the state counts, the
+counterexample of each fix turned off, and what the models leave out.
 
 Clocks, resets and modes
 ------------------------
