@@ -7,7 +7,8 @@ area, timing and power budgets. Each row is a fault that the review showed with 
 failing case, and the fix that the Specification and the Interface now carry. Rows
 R1 to R13 are the first review. Rows S1 to S6 are cases from a second review of the
 plan, and their fixes (controller rules 3 to 5, the read fence, the order of the
-metadata and page reads, and the reset synchronizer) were added after it.
+metadata and page reads, and the reset synchronizer) were added after it. S7 was
+found by the protocol model.
 
 The last column names the test or run that covers the case. It records no result.
 Bench runs are runs of ``sayama_rpe_tb``, and the Murphi models are run by
@@ -188,3 +189,14 @@ Bench runs are runs of ``sayama_rpe_tb``, and the Murphi models are run by
        flops that have no asynchronous clear, and its output is timed as an ordinary
        single-cycle path.
      - timing sign-off of the reset paths in every mode, bench run ``resets``
+   * - S7
+     - high
+     - Found by the protocol model. The top has taken a completion and the controller
+       accepts it before the delivered pulse reaches the partition. The controller
+       writes another line of the page in place and sends the next job for the page.
+       A hit to that line meets the old job, still current, and gets the old slot as
+       DATA (or RESIZED for a line the controller is not resizing).
+     - From the hand-off of the completion to the top until the delivered pulse, every
+       hit to the page is answered RETRY.
+     - ``rpe_protocol.m`` with the fix turned off, bench run ``delivered`` (RETRY in
+       every held-completion window)
