@@ -740,7 +740,8 @@ module sayama_rpe_tb;
   function automatic int focus_record(int k);
     if (channel_active[k].size() > 0)
       return channel_active[k][0];
-    if (channel_pending[k].size() > 0 && channel_last_done[k] < 0)
+    // a held job's page draws the MISS reads that its fence must wait for
+    if (channel_pending[k].size() > 0 && (channel_last_done[k] < 0 || job_hold[channel_pending[k][0]]))
       return channel_pending[k][0];
     if (channel_last_done[k] >= 0)
       return channel_last_done[k];
@@ -2322,7 +2323,16 @@ module sayama_rpe_tb;
     rst_n = 1'b1;
     repeat (4) @(posedge clk);
 
-    // controller reads after MISS, held back past the end of the fill
+    // controller reads after MISS, held back past the end of the fill, on two channels
+    // whose job has not been sent yet
+    begin
+      int found = 0;
+      for (int k = 0; k < CHANNELS && found < 2; k++)
+        if (k != 6 && channel_pending[k].size() > 0)
+          fence_channels[found++] = k;
+      if (found < 2)
+        report("bench: fewer than two channels still have a job to send for the fence case");
+    end
     controller_delay = 700;
     foreach (fence_channels[i]) begin
       int k = fence_channels[i];
@@ -2332,7 +2342,7 @@ module sayama_rpe_tb;
     end
     send_enable = 1'b1;
     waited = 0;
-    while (waited < 2000 && (miss_count[1] < 3 || miss_count[4] < 3)) begin
+    while (waited < 2000 && (miss_count[fence_channels[0]] < 3 || miss_count[fence_channels[1]] < 3)) begin
       @(posedge clk);
       waited++;
     end
