@@ -101,6 +101,11 @@ module rpe_job_queue
   logic [PAGE_W-1:0]                     grant_page;
   logic [GEN_W-1:0]                      grant_gen;
   logic [1:0]                            grant_status;
+  logic                                  stage_valid;
+  logic [CHAN_W-1:0]                     stage_channel;
+  logic [PAGE_W-1:0]                     stage_page;
+  logic [GEN_W-1:0]                      stage_gen;
+  logic [1:0]                            stage_status;
   logic                                  accept_done_q;
 
   logic [31:0]                           done_count;
@@ -286,7 +291,7 @@ module rpe_job_queue
 
   // round-robin arbiter with a registered one-hot grant, to keep the paths
   // across the die short
-  assign arbitrate = !job_done_valid && grant == '0;
+  assign arbitrate = !job_done_valid && !stage_valid && grant == '0;
   assign masked_request = done_valid & priority_mask;
   assign pick = masked_request != '0 ? masked_request : done_valid;
   assign grant_next = arbitrate ? pick & (~pick + NUM_PART'(1)) : '0;
@@ -317,6 +322,29 @@ module rpe_job_queue
     end
   end
 
+  // The completion registers stand beside their partitions along both columns, so the
+  // selected word is registered once on its way to the output at the north edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end
+    else if (grant != '0) begin
+      stage_valid <= 1'b1;
+    end
+    else if (!job_done_valid) begin
+      stage_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant != '0) begin
+      stage_channel <= grant_channel;
+      stage_page <= grant_page;
+      stage_gen <= grant_gen;
+      stage_status <= grant_status;
+    end
+  end
+
   // completion output
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -332,12 +360,12 @@ module rpe_job_queue
       if (job_done_valid) begin
         job_done_valid <= !job_done_ready;
       end
-      else if (grant != '0) begin
+      else if (stage_valid) begin
         job_done_valid <= 1'b1;
-        job_done_channel <= grant_channel;
-        job_done_page <= grant_page;
-        job_done_gen <= grant_gen;
-        job_done_status <= grant_status;
+        job_done_channel <= stage_channel;
+        job_done_page <= stage_page;
+        job_done_gen <= stage_gen;
+        job_done_status <= stage_status;
       end
     end
   end
