@@ -61,23 +61,27 @@ def beat_runs(indices):
 
 class Scenario:
 
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, meta_bases=None):
         self.name = name
         self.rng = random.Random(seed)
-        self.memory = [ref.ChannelMemory() for _ in range(ref.CHANNELS)]
+        self.meta_bases = meta_bases or [ref.META_BASE] * ref.CHANNELS
+        self.memory = [ref.ChannelMemory(base) for base in self.meta_bases]
         self.cache = [ref.MetaCache() for _ in range(ref.CHANNELS)]
         self.generation = {}
         self.written = [set() for _ in range(ref.CHANNELS)]
         self.phases = [{"jobs": [], "done": [], "rewrite": None, "image": None}]
-        self.initial = [ref.ChannelMemory() for _ in range(ref.CHANNELS)]
+        self.initial = [ref.ChannelMemory(base) for base in self.meta_bases]
         self.stats = {"jobs": 0, "hit": 0, "miss": 0, "error": 0}
 
     def sizes(self, kind):
         return SIZE_KINDS[kind](self.rng)
 
     def add_page(self, channel, page, sizes, generation):
-        if not 0 <= page < (ref.META_BASE >> 12):
+        meta_base = self.meta_bases[channel]
+        if not 0 <= page < (meta_base >> 12):
             raise ValueError(f"page {page} overlaps the metadata")
+        if ref.meta_address(page + 1, meta_base) > ref.CHANNEL_BYTES:
+            raise ValueError(f"metadata of page {page} lies outside the channel memory")
         if (channel, page) in self.generation:
             raise ValueError(f"channel {channel} page {page} is set up twice")
         slots = random_slots(self.rng, sizes)
@@ -121,7 +125,7 @@ class Scenario:
         if len(self.phases) == 1:
             self.phases.append({"jobs": [], "done": [],
                                 "rewrite": [set() for _ in range(ref.CHANNELS)],
-                                "image": [ref.ChannelMemory() for _ in range(ref.CHANNELS)]})
+                                "image": [ref.ChannelMemory(base) for base in self.meta_bases]})
         phase = self.phases[-1]
         if phase["jobs"]:
             raise ValueError("a page is rewritten only before the jobs of its phase")
@@ -197,8 +201,13 @@ def write_done(path, done_list):
 
 # scenarios
 
+# every channel of the small scenario has its own META_BASE, so a base that reaches
+# the wrong channel after a reset moves the metadata that its job reads
+SMALL_META_BASES = [0x7A040, 0x71F80, 0x70000, 0x7C0C0, 0x73E00, 0x76140, 0x7E3C0, 0x74A80]
+
+
 def build_small():
-    scenario = Scenario("small", 101)
+    scenario = Scenario("small", 101, SMALL_META_BASES)
     kinds = ["random", "tiny", "random", "full", "random", "tiny", "random", "random"]
     pages = [3, 17, 40, 64, 95, 111, 0, 77]
     for channel in range(ref.CHANNELS):
@@ -226,6 +235,9 @@ def build_workload():
         else:
             pages = rng.sample(range(0, 112), 3)
             order = [[0, 1, 0, 2], [0, 0, 1, 2], [0, 1, 2, 1]][channel % 3]
+        if channel == 0:
+            # the page that comes back uses the last cache entry
+            pages = [63] + [page for page in pages if page != 63][-2:]
         for number, page in enumerate(pages):
             kind = kinds[(channel + number) % len(kinds)]
             scenario.add_page(channel, page, scenario.sizes(kind), rng.randint(0, 255))
@@ -296,6 +308,27 @@ def build_sizes():
     scenario.add_page(7, 27, scenario.sizes("tiny"), rng.randint(0, 255))
     scenario.job(7, 27, line=0, size=1)
     scenario.job(7, 27, line=last, size=64)
+
+    # seven jobs on other pages of channel 7 arrive while page 27 is busy, so its queue
+    # fills and the job port's skid buffer holds two jobs
+    for page in range(30, 37):
+        scenario.add_page(7, page, scenario.sizes("random"), rng.randint(0, 255))
+        scenario.job(7, page)
+
+    # a slot after the first shrinks by 33 to 64 bytes, so the moved rows come from two
+    # source rows further on while the rows before the slot stay
+    for channel in range(ref.CHANNELS):
+        page = 20 + channel
+        sizes = scenario.sizes_of(channel, page)
+        offsets = ref.slot_offsets(sizes)
+        lines = [line for line in range(1, ref.LINES) if sizes[line] >= 33 and offsets[line] > 0]
+        full = [line for line in lines if sizes[line] == ref.MAX_SIZE]
+        if channel % 2 == 0 and full:
+            line = rng.choice(full)
+            scenario.job(channel, page, line=line, size=0)
+        else:
+            line = rng.choice(lines)
+            scenario.job(channel, page, line=line, size=sizes[line] - 33)
     return scenario
 
 

@@ -393,7 +393,10 @@ def bist_operations(depth, width):
 
 @dataclass
 class Fault:
-    kind: str  # "data" or "address"
+    # "data" or "address": pin bit stuck at value
+    # "bridge": data bit reads as the OR of itself and the bit above (value unused)
+    # "couple": a bit that a write raises in word bit is also set in word value
+    kind: str
     bit: int
     value: int
 
@@ -421,10 +424,16 @@ class FaultyMacro:
         return word
 
     def write(self, address, word):
-        self.cells[self._address(address)] = self._data(word)
+        address = self._address(address)
+        if self.fault and self.fault.kind == "couple" and address == self.fault.bit:
+            self.cells[self.fault.value] |= word & ~self.cells[address]
+        self.cells[address] = self._data(word)
 
     def read(self, address):
-        return self._data(self.cells[self._address(address)])
+        word = self._data(self.cells[self._address(address)])
+        if self.fault and self.fault.kind == "bridge":
+            word |= (word >> 1) & (1 << self.fault.bit)
+        return word
 
 
 def run_bist(depth, width, fault=None, ops=None):

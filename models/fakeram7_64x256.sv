@@ -11,6 +11,9 @@ module fakeram7_64x256 (
   logic [255:0] data_mask;
   logic [5:0]   addr_mask;
   logic [5:0]   addr_used;
+  logic [255:0] bridge_mask;
+  int           couple_from;
+  int           couple_to;
   string        instance_path;
   string        target;
   int           fault_bit;
@@ -28,10 +31,45 @@ module fakeram7_64x256 (
     return start == 0 || path.substr(start - 1, start - 1) == ".";
   endfunction
 
+  // entries of a list plusarg are PATH:NUMBER[:NUMBER], separated by commas
+  function automatic bit list_entry(string list, string path, output int first, output int second);
+    int start = 0;
+    first = -1;
+    second = -1;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.substr(i, i) == ",") begin
+        string entry = list.substr(start, i - 1);
+        int colon = -1;
+        for (int j = 0; j < entry.len(); j++) begin
+          if (entry.substr(j, j) == ":") begin
+            colon = j;
+            break;
+          end
+        end
+        if (colon > 0 && path_ends_with(path, entry.substr(0, colon - 1))) begin
+          string numbers = entry.substr(colon + 1, entry.len() - 1);
+          first = numbers.atoi();
+          for (int j = 0; j < numbers.len(); j++) begin
+            if (numbers.substr(j, j) == ":") begin
+              second = numbers.substr(j + 1, numbers.len() - 1).atoi();
+              break;
+            end
+          end
+          return 1'b1;
+        end
+        start = i + 1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // fault injection
   initial begin
     data_mask = '1;
     addr_mask = '1;
+    bridge_mask = '0;
+    couple_from = -1;
+    couple_to = -1;
     instance_path = $sformatf("%m");
     if ($value$plusargs("break_macro=%s", target) && path_ends_with(instance_path, target)) begin
       if ($value$plusargs("break_data=%d", fault_bit)) begin
@@ -51,6 +89,29 @@ module fakeram7_64x256 (
     end
   end
 
+  // bridge: the bit reads as the OR of itself and the bit above it, which only mixed data shows
+  // couple: a write that raises a bit of one word also sets that bit in another word
+  initial begin
+    string list;
+    int first;
+    int second;
+    if ($value$plusargs("break_bridge=%s", list) && list_entry(list, instance_path, first, second)) begin
+      if (first < 0 || first > 254) begin
+        $fatal(1, "%s: +break_bridge bit %0d has no bit above it", instance_path, first);
+      end
+      bridge_mask[first] = 1'b1;
+      $display("%s: data bit %0d reads as the OR with bit %0d", instance_path, first, first + 1);
+    end
+    if ($value$plusargs("break_couple=%s", list) && list_entry(list, instance_path, first, second)) begin
+      if (first < 0 || first > 63 || second < 0 || second > 63 || first == second) begin
+        $fatal(1, "%s: +break_couple needs two different words below 64", instance_path);
+      end
+      couple_from = first;
+      couple_to = second;
+      $display("%s: a rising bit written to word %0d sets that bit in word %0d", instance_path, first, second);
+    end
+  end
+
   assign addr_used = addr_in & addr_mask;
 
   // an unknown enable corrupts the read, and an unknown write enable the addressed word
@@ -58,11 +119,14 @@ module fakeram7_64x256 (
     if (ce_in === 1'b1) begin
       if (we_in === 1'b1) begin
         mem[addr_used] <= wd_in;
+        if (int'(addr_used) == couple_from) begin
+          mem[couple_to] <= mem[couple_to] | (wd_in & ~mem[addr_used]);
+        end
       end
       else if (we_in !== 1'b0) begin
         mem[addr_used] <= 'x;
       end
-      rd_out <= mem[addr_used] & data_mask;
+      rd_out <= (mem[addr_used] | ((mem[addr_used] >> 1) & bridge_mask)) & data_mask;
     end
     else if (ce_in !== 1'b0) begin
       rd_out <= 'x;

@@ -61,7 +61,9 @@ module sayama_rpe_tb;
   logic tck = 1'b0;
   logic rst_n = 1'b0;
   logic hresetn = 1'b0;
-  logic trst_n = 1'b0;
+  // trst_n starts high and falls at power-on, so the TAP's asynchronous clear sees an
+  // edge from any starting state of its flops
+  logic trst_n = 1'b1;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period) || clk_period <= 0.0)
@@ -736,6 +738,7 @@ module sayama_rpe_tb;
   int          hits_two_beats = 0;
   int          misses_after_done = 0;
   int          miss_count [CHANNELS];
+  int          answer_count [CHANNELS];
 
   function automatic int focus_record(int k);
     if (channel_active[k].size() > 0)
@@ -838,6 +841,7 @@ module sayama_rpe_tb;
       miss_reads[k] = 1'b0;
       rsp_left[k] = 0;
       miss_count[k] = 0;
+      answer_count[k] = 0;
       hit_req_page[k] = '0;
       hit_req_line[k] = '0;
     end
@@ -882,6 +886,12 @@ module sayama_rpe_tb;
       report($sformatf("ch_hit_req_ready is %08b %s", hit_req_ready, when));
     if (reset_edges >= RESET_MARGIN && rd_ready != 8'h00 && release_edges == 0)
       report($sformatf("ch_rd_ready is %08b %s", rd_ready, when));
+    // the response registers return to valid 0, last 0 and status DATA
+    if (hit_rsp_valid != 8'h00 || hit_rsp_last != 8'h00)
+      report($sformatf("ch_hit_rsp_valid %08b and ch_hit_rsp_last %08b %s", hit_rsp_valid, hit_rsp_last, when));
+    for (int k = 0; k < CHANNELS; k++)
+      if (hit_rsp_status[k] != HIT_DATA)
+        report($sformatf("channel %0d ch_hit_rsp_status is %0d %s", k, hit_rsp_status[k], when));
   endfunction
 
   function automatic void accept_job(int id);
@@ -1179,6 +1189,7 @@ module sayama_rpe_tb;
     if (beats == 2)
       hits_two_beats++;
     hit_status_count[status]++;
+    answer_count[k]++;
     if (status == HIT_MISS) begin
       miss_count[k]++;
       if (miss_reads[k]) begin
@@ -1560,6 +1571,7 @@ module sayama_rpe_tb;
     int waited = 0;
     rst_n = 1'b0;
     hresetn = 1'b0;
+    #0.1;
     trst_n = 1'b0;
     repeat (20) @(posedge clk);
     #0.3;
@@ -1660,7 +1672,20 @@ module sayama_rpe_tb;
     watchdog_cycles = 30000;
     power_on();
     program_meta_base();
+    for (int k = 1; k < CHANNELS; k++)
+      hit_enable[k] = 1'b1;
     send_enable = 1'b1;
+
+    // hits end a few cycles before the reset, so the response registers hold their last beat
+    while (waited < 3000 && !(channel_active[0].size() > 0 && job_fill_beats[channel_active[0][0]] >= 16)) begin
+      @(posedge clk);
+      waited++;
+    end
+    for (int k = 1; k < CHANNELS; k++) begin
+      hit_enable[k] = 1'b0;
+      if (answer_count[k] == 0)
+        report($sformatf("bench: channel %0d answered no hit before the core reset", k));
+    end
 
     // core reset in the middle of the fill of channel 0
     while (waited < 3000 && !(channel_active[0].size() > 0 && job_fill_beats[channel_active[0][0]] >= 32)) begin
@@ -2032,16 +2057,12 @@ module sayama_rpe_tb;
     $display("%s: trst_n cleared SEGSEL and selected IDCODE", test_name);
   endtask
 
-  function automatic void expected_break(output logic [9:0] expected_fail [CHANNELS], output bit given);
-    string path;
-    int part = -1;
+  // partition and fail bit of a macro path, or part = -1
+  function automatic void place_macro(string path, output int part, output int fail_bit);
     int bank = -1;
     int kind = -1;
-    for (int p = 0; p < CHANNELS; p++)
-      expected_fail[p] = '0;
-    given = $value$plusargs("break_macro=%s", path);
-    if (!given)
-      return;
+    part = -1;
+    fail_bit = -1;
     for (int i = 0; i + 7 < path.len(); i++)
       if (path.substr(i, i + 6) == "g_part[")
         part = path.substr(i + 7, i + 7).atoi();
@@ -2059,12 +2080,56 @@ module sayama_rpe_tb;
         kind = 8;
         bank = path.substr(i + 11, i + 11).atoi();
       end
-    if (part < 0 || part >= CHANNELS || kind < 0 || bank < 0 || kind + bank > 9) begin
-      report($sformatf("bench cannot place +break_macro=%s", path));
+    if (part < 0 || part >= CHANNELS || kind < 0 || bank < 0 || kind + bank > 9 || (kind < 8 && bank > 3))
+      part = -1;
+    else
+      fail_bit = kind + bank;
+  endfunction
+
+  function automatic void expect_broken(string path, string how, inout logic [9:0] expected_fail [CHANNELS]);
+    int part;
+    int fail_bit;
+    place_macro(path, part, fail_bit);
+    if (part < 0) begin
+      report($sformatf("bench cannot place the broken macro %s", path));
       return;
     end
-    expected_fail[part][kind + bank] = 1'b1;
-    $display("%s: +break_macro=%s, expecting fail bit %0d of partition %0d alone", test_name, path, kind + bank, part);
+    expected_fail[part][fail_bit] = 1'b1;
+    $display("%s: %s %s, expecting fail bit %0d of partition %0d", test_name, how, path, fail_bit, part);
+  endfunction
+
+  // the macro paths of a list plusarg, whose entries are PATH:NUMBER[:NUMBER]
+  function automatic void expect_list(string name, inout logic [9:0] expected_fail [CHANNELS], inout bit given);
+    string list;
+    int start = 0;
+    if (!$value$plusargs({name, "=%s"}, list))
+      return;
+    given = 1'b1;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list.substr(i, i) == ",") begin
+        string entry = list.substr(start, i - 1);
+        int colon = -1;
+        for (int j = 0; j < entry.len() && colon < 0; j++)
+          if (entry.substr(j, j) == ":")
+            colon = j;
+        if (colon <= 0)
+          report($sformatf("+%s entry '%s' has no PATH:NUMBER form", name, entry));
+        else
+          expect_broken(entry.substr(0, colon - 1), {"+", name}, expected_fail);
+        start = i + 1;
+      end
+  endfunction
+
+  // fail bits that the fault plusargs of the macro models must set, and no others
+  function automatic void expected_break(output logic [9:0] expected_fail [CHANNELS], output bit given);
+    string path;
+    for (int p = 0; p < CHANNELS; p++)
+      expected_fail[p] = '0;
+    given = $value$plusargs("break_macro=%s", path);
+    if (given)
+      expect_broken(path, "+break_macro", expected_fail);
+    expect_list("break_bridge", expected_fail, given);
+    expect_list("break_couple", expected_fail, given);
   endfunction
 
   task automatic run_bist(bit broken);
@@ -2082,9 +2147,9 @@ module sayama_rpe_tb;
     watchdog_cycles = 80000;
     expected_break(expected_fail, given);
     if (broken && !given)
-      report("this run needs +break_macro");
+      report("this run needs a broken macro (+break_macro, +break_bridge or +break_couple)");
     if (!broken && given)
-      report("+break_macro given to a run that expects a clean BIST");
+      report("a broken macro given to a run that expects a clean BIST");
     for (int p = 0; p < CHANNELS; p++)
       any_fail |= |expected_fail[p];
 
@@ -2294,6 +2359,7 @@ module sayama_rpe_tb;
   task automatic run_ordering();
     int waited = 0;
     int fence_channels [2] = '{1, 4};
+    int misses_before [2];
 
     watchdog_cycles = 40000;
     latency_min = 0;
@@ -2328,12 +2394,13 @@ module sayama_rpe_tb;
     begin
       int found = 0;
       for (int k = 0; k < CHANNELS && found < 2; k++)
-        if (k != 6 && channel_pending[k].size() > 0)
+        if (k != 6 && channel_pending[k].size() > 0 && channel_pending[k][0] != offer_id)
           fence_channels[found++] = k;
       if (found < 2)
         report("bench: fewer than two channels still have a job to send for the fence case");
     end
-    controller_delay = 700;
+    // long enough to outlast a fill that back-to-back hits slow to a quarter of its pace
+    controller_delay = 2500;
     foreach (fence_channels[i]) begin
       int k = fence_channels[i];
       job_hold[channel_pending[k][0]] = 1'b1;
@@ -2342,7 +2409,9 @@ module sayama_rpe_tb;
     end
     send_enable = 1'b1;
     waited = 0;
-    while (waited < 2000 && (miss_count[fence_channels[0]] < 3 || miss_count[fence_channels[1]] < 3)) begin
+    misses_before[0] = miss_count[fence_channels[0]];
+    misses_before[1] = miss_count[fence_channels[1]];
+    while (waited < 2000 && (miss_count[fence_channels[0]] < misses_before[0] + 3 || miss_count[fence_channels[1]] < misses_before[1] + 3)) begin
       @(posedge clk);
       waited++;
     end
@@ -2356,15 +2425,23 @@ module sayama_rpe_tb;
     repeat (400) @(posedge clk);
     check_counters(job_count, 0);
     $display("%s: read latency 0 to 40 cycles and 75%% ready on every channel, never two reads outstanding", test_name);
-    foreach (fence_channels[i]) begin
-      int k = fence_channels[i];
-      int id = channel_last_done[k];
-      longint fill_end = (id >= 0) ? job_fill_cycle[id][PAGE_BEATS - 1] : -1;
-      longint fence_end = (id >= 0) ? job_fence_cycle[id] : -1;
-      $display("%s: channel %0d: %0d controller reads after MISS returned the old page, the fence was accepted %0d cycles after the last fill beat",
-               test_name, k, controller_reads[k], fence_end - fill_end);
-      if (controller_reads[k] == 0 || fill_end < 0 || fence_end < fill_end + 50)
-        report($sformatf("channel %0d: the controller reads did not hold the fence past the fill", k));
+    // Which hits of a channel meet its held page is random, and on some seeds one of
+    // the two channels issues no read that outlasts the fill, so the case must be shown
+    // on at least one of them.
+    begin
+      int held = 0;
+      foreach (fence_channels[i]) begin
+        int k = fence_channels[i];
+        int id = channel_last_done[k];
+        longint fill_end = (id >= 0) ? job_fill_cycle[id][PAGE_BEATS - 1] : -1;
+        longint fence_end = (id >= 0) ? job_fence_cycle[id] : -1;
+        $display("%s: channel %0d: %0d controller reads after MISS returned the old page, the fence was accepted %0d cycles after the last fill beat",
+                 test_name, k, controller_reads[k], fence_end - fill_end);
+        if (controller_reads[k] > 0 && fill_end >= 0 && fence_end >= fill_end + 50)
+          held++;
+      end
+      if (held == 0)
+        report("the controller reads did not hold the fence past the fill on either channel");
     end
   endtask
 

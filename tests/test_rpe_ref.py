@@ -370,6 +370,43 @@ def test_weak_algorithm_misses_faults():
     assert ref.bist_detects(128, 64, ref.Fault("data", 3, 1), weak)
 
 
+def march_with(monkeypatch, element, ascending):
+    changed = [(number, ascending if number == element else up, ops)
+               for number, up, ops in ref.MARCH_C_MINUS]
+    monkeypatch.setattr(ref, "MARCH_C_MINUS", changed)
+
+
+@pytest.mark.parametrize("depth,width,bit", [(128, 64, 6), (128, 64, 0), (64, 256, 2)])
+def test_bridge_needs_walking_data(depth, width, bit):
+    fault = ref.Fault("bridge", bit, 0)
+    march = [op for op in ref.bist_operations(depth, width) if op.element < ref.WALK_WRITE_ELEM]
+    assert ref.bist_detects(depth, width, fault)
+    assert not ref.bist_detects(depth, width, fault, march)
+
+
+def test_bridge_on_bits_6_and_7_needs_lfsr_bit_7():
+    # with bit 7 of the lfsr forced low, data bits 6 and 7 stay zero and the bridge hides
+    ops = ref.bist_operations(128, 64)
+    for op in ops:
+        if op.element >= ref.WALK_WRITE_ELEM:
+            op.data &= ref.repeat_byte(0x3F, 64)
+    assert not ref.bist_detects(128, 64, ref.Fault("bridge", 6, 0), ops)
+
+
+def test_couple_upwards_needs_ascending_r0w1(monkeypatch):
+    fault = ref.Fault("couple", 5, 9)
+    assert ref.bist_detects(128, 64, fault)
+    march_with(monkeypatch, 1, False)
+    assert not ref.bist_detects(128, 64, fault)
+
+
+def test_couple_downwards_needs_descending_r0w1(monkeypatch):
+    fault = ref.Fault("couple", 10, 6)
+    assert ref.bist_detects(128, 64, fault)
+    march_with(monkeypatch, 3, True)
+    assert not ref.bist_detects(128, 64, fault)
+
+
 # committed vectors
 
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -489,6 +526,47 @@ def test_sizes_coverage():
     assert any(old == 0 and job.size == 64 for job, _, old, _ in entries)
     assert any(old == 64 and job.size == 0 for job, _, old, _ in entries)
     assert any(job.generation == 255 and job.size <= 64 for job, *_ in entries)
+
+
+def test_small_has_a_meta_base_per_channel():
+    folder = os.path.join(CASES, "small")
+    bases = [read_hex(os.path.join(folder, "meta_base.hex"))[channel] << 6 for channel in range(8)]
+    assert len(set(bases)) == 8
+    jobs = decode_jobs(os.path.join(folder, "jobs.hex"))
+    for job in jobs:
+        base = bases[job.channel]
+        assert (job.page + 1) * ref.PAGE_BYTES <= base
+        assert ref.meta_address(job.page + 1, base) <= ref.CHANNEL_BYTES
+
+
+def test_workload_hits_last_cache_entry():
+    entries = all_jobs("workload")
+    assert any(hit and job.page % 64 == 63 and job.channel == 0 for job, hit, _, _ in entries)
+
+
+def test_sizes_fills_a_channel_queue():
+    entries = all_jobs("sizes")
+    pages = {}
+    for job, *_ in entries:
+        pages.setdefault(job.channel, set()).add(job.page)
+    assert max(len(found) for found in pages.values()) >= 7
+
+
+def test_sizes_shrinks_by_more_than_a_row_on_every_channel():
+    folder, memories, phases = replay("sizes")
+    shrinks = {}
+    fresh = [ref.ChannelMemory() for _ in range(8)]
+    for channel, memory in enumerate(fresh):
+        load_image(memory, os.path.join(folder, f"mem_ch{channel}.hex"))
+    for job, *_ in phases[0]:
+        sizes = ref.unpack_meta(fresh[job.channel].read_meta(job.page)).sizes
+        offset = ref.slot_offsets(sizes)[job.line]
+        if job.size <= 64 and job.size - sizes[job.line] <= -33 and offset > 0:
+            shrinks.setdefault(job.channel, set()).add(job.size - sizes[job.line])
+        ref.run_job(fresh[job.channel], job)
+    assert sorted(shrinks) == list(range(8))
+    deltas = set().union(*shrinks.values())
+    assert -64 in deltas and -33 in deltas
 
 
 def test_hits_coverage():
