@@ -698,7 +698,9 @@ Test-Logic-Reset state select IDCODE.
      - 1 bit
 
 In SEGDATA, ``tdi`` enters the top segment and partition 7's segment drives ``tdo``.
-The order is top, partition 0, 1 to 7. A segment captures in Capture-DR and shifts
+The order is top, partition 0, 1 to 7. When the top segment is not selected, a
+one-bit register takes its place, so the path is one bit longer than the selected
+partition segments, and with nothing selected that bit is the bypass. A segment captures in Capture-DR and shifts
 towards ``tdo`` in Shift-DR, bit 0 first. The top segment is 2 bits (bit 0 done,
 bit 1 busy). A partition segment is 11 bits: bits 3:0 the source buffer banks 0 to 3,
 bits 7:4 the repacked buffer banks 0 to 3, bits 9:8 the metadata macros 0 and 1,

@@ -206,9 +206,11 @@ module rpe_tap (
     end
   end
 
-  // segment chain: top segment, then partitions 0 to 7
+  // Segment chain: the top segment, or one register in its place, then partitions 0 to 7.
+  // tdi never passes the partitions' bypasses unregistered, because the falling-edge tdo
+  // flop would leave that path no time after the input delay.
   assign part_selected = |segsel_q[8:1];
-  assign seg_tdi = segsel_q[0] ? dr_shift_q[0] : tdi;
+  assign seg_tdi = dr_shift_q[0];
   assign dr_out = ir_q == IR_SEGDATA && part_selected ? seg_tdo : dr_shift_q[0];
 
   always_ff @(negedge tck or negedge trst_n) begin

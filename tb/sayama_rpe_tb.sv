@@ -1409,12 +1409,13 @@ module sayama_rpe_tb;
     return -1;
   endfunction
 
+  // the top segment, or the one register in its place, then each selected partition
   function automatic int segment_length(logic [8:0] select);
-    int length = select[0] ? 2 : 0;
+    int length = select[0] ? 2 : 1;
     for (int p = 0; p < CHANNELS; p++)
       if (select[1 + p])
         length += 11;
-    return length == 0 ? 1 : length;
+    return length;
   endfunction
 
   task automatic tap_idcode(input string when);
@@ -2024,7 +2025,7 @@ module sayama_rpe_tb;
       if ((bits & mask) != '0)
         report($sformatf("SEGDATA with SEGSEL %09b captured %0h before any BIST, expected zeros", select, bits & mask));
     end
-    $display("%s: SEGDATA length checked for SEGSEL none (1 bit), top (2), partition 3 (11), partition 7 (11), top and partition 0 (13), 0x0a5 (35) and all (90), zeros captured",
+    $display("%s: SEGDATA length checked for SEGSEL none (1 bit), top (2), partition 3 (12), partition 7 (12), top and partition 0 (13), 0x0a5 (35) and all (90), zeros captured",
              test_name);
 
     // TESTCTL
