@@ -1230,6 +1230,15 @@ module sayama_rpe_tb;
         int line = hit_queue_line[k].pop_front();
         longint accepted = hit_queue_cycle[k].pop_front();
         check_hit(k, page, line, accepted, hit_rsp_status[k], hit_rsp_data[k], hit_rsp_last[k], beats, second);
+        // the port stays closed while a hit holds the source buffer and one cycle after:
+        // reads in t+2 for any hit and t+3 too for DATA
+        if (hit_queue_cycle[k].size() > 0) begin
+          longint gap = hit_queue_cycle[k][0] - accepted;
+          longint least = (hit_rsp_status[k] == HIT_DATA) ? 5 : 4;
+          if (gap < least)
+            report($sformatf("channel %0d hit accepted %0d cycles after a %s hit, at least %0d expected",
+                             k, gap, status_name(hit_rsp_status[k]), least));
+        end
         rsp_left[k] = beats - 1;
         rsp_second[k] = second;
       end

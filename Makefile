@@ -1,0 +1,62 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+BUILD := build
+JOBS ?= 8
+PYTHON ?= python3
+PYTEST ?= $(if $(wildcard $(BUILD)/venv/bin/python),$(BUILD)/venv/bin/python,$(PYTHON)) -m pytest
+SIGNOFF_FLAGS ?= -j 4
+LEVELS := rpe_partition sayama_rpe
+
+-include flow/flow.mk
+
+.PHONY: help ci model model-tests cases cases-check function mutants early check-floorplan signoff
+
+help:
+	@echo "make ci              the CI checks (README)"
+	@echo "make function        signoff lock, design and bench at both levels"
+	@echo "make mutants         signoff mutants at both levels"
+	@echo "make model           Murphi models (outside CI)"
+	@echo "make cases           regenerate tests/cases from the reference model"
+	@echo "make early           signoff --early at both levels"
+	@echo "make signoff         every level to GDS and a whole signoff run"
+
+ci:
+	scripts/ci_steps.sh
+
+# reference model and its vectors
+model-tests:
+	$(PYTEST) -q tests/test_rpe_ref.py
+
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+cases-check:
+	$(PYTHON) model/gen_cases.py --out tests/cases --check
+
+# protocol models, outside CI
+model:
+	model/murphi/run.sh
+
+# function sign-off on the RTL
+function: $(addprefix function-,$(LEVELS))
+
+function-%:
+	signoff run signoff/$*.toml --only lock,design,bench $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*.function
+
+mutants: $(addprefix mutants-,$(LEVELS))
+
+mutants-%:
+	signoff run signoff/$*.toml --only mutants $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*.mutants
+
+# floorplan and scan targets: the partition as CI places it, the top's floorplan
+check-floorplan: $(BUILD)/flow/rpe_partition/3_1_global.odb $(BUILD)/flow/sayama_rpe/2_floorplan.odb
+	openroad -python -no_init -exit scripts/check_floorplan.py --level rpe_partition --odb $(BUILD)/flow/rpe_partition/3_1_global.odb
+	openroad -python -no_init -exit scripts/check_floorplan.py --level sayama_rpe --odb $(BUILD)/flow/sayama_rpe/2_floorplan.odb
+
+# the same check on a partition with a source bank turned and a port moved must fail on both
+check-floorplan-bad:
+	! $(PYTHON) scripts/check_floorplan.py --level rpe_partition --facts tests/cases/floorplan/bad_partition.json > $(BUILD)/floorplan_bad.log
+	grep -q "FAIL macro/source/orient" $(BUILD)/floorplan_bad.log
+	grep -q "FAIL pins/all/edge" $(BUILD)/floorplan_bad.log
