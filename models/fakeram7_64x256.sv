@@ -12,6 +12,7 @@ module fakeram7_64x256 (
   logic [5:0]   addr_mask;
   logic [5:0]   addr_used;
   logic [255:0] bridge_mask;
+  int           bridge_word;
   int           couple_from;
   int           couple_to;
   string        instance_path;
@@ -68,6 +69,7 @@ module fakeram7_64x256 (
     data_mask = '1;
     addr_mask = '1;
     bridge_mask = '0;
+    bridge_word = -1;
     couple_from = -1;
     couple_to = -1;
     instance_path = $sformatf("%m");
@@ -89,7 +91,8 @@ module fakeram7_64x256 (
     end
   end
 
-  // bridge: the bit reads as the OR of itself and the bit above it, which only mixed data shows
+  // bridge: the bit reads as the OR of itself and the bit above it, which only mixed data
+  // shows, in every word or in the one word given after the bit
   // couple: a write that raises a bit of one word also sets that bit in another word
   initial begin
     string list;
@@ -100,7 +103,8 @@ module fakeram7_64x256 (
         $fatal(1, "%s: +break_bridge bit %0d has no bit above it", instance_path, first);
       end
       bridge_mask[first] = 1'b1;
-      $display("%s: data bit %0d reads as the OR with bit %0d", instance_path, first, first + 1);
+      bridge_word = second;
+      $display("%s: data bit %0d reads as the OR with bit %0d, in word %0d (-1: every word)", instance_path, first, first + 1, second);
     end
     if ($value$plusargs("break_couple=%s", list) && list_entry(list, instance_path, first, second)) begin
       if (first < 0 || first > 63 || second < 0 || second > 63 || first == second) begin
@@ -126,7 +130,10 @@ module fakeram7_64x256 (
       else if (we_in !== 1'b0) begin
         mem[addr_used] <= 'x;
       end
-      rd_out <= (mem[addr_used] | ((mem[addr_used] >> 1) & bridge_mask)) & data_mask;
+      if (bridge_word < 0 || int'(addr_used) == bridge_word)
+        rd_out <= (mem[addr_used] | ((mem[addr_used] >> 1) & bridge_mask)) & data_mask;
+      else
+        rd_out <= mem[addr_used] & data_mask;
     end
     else if (ce_in !== 1'b0) begin
       rd_out <= 'x;
