@@ -90,7 +90,8 @@
   "model": "model/rpe_ref.py",
   "macros": [
     "fakeram7_128x64",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "rpe_partition"
   ],
   "platform": "asap7",
   "flow": {

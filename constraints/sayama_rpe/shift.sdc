@@ -1,0 +1,16 @@
+set sdc_mode shift
+set sdc_dir [file dirname [info script]]
+source [file join $sdc_dir clocks.sdc]
+
+# TESTCTL is the flop u_tap.test_mode, whose inverted output logic takes directly as well as through
+# test_mode, so the held value is set on that output (1 for test_mode low)
+set testctl_output [get_pins -of_objects [get_cells u_tap.test_mode*] -filter "direction == output"]
+
+# scan shift from the tester
+set_case_analysis 1 [get_ports scan_en]
+# TESTCTL is set before scan starts
+set_case_analysis 0 $testctl_output
+
+source [file join $sdc_dir ports.sdc]
+source [file join $sdc_dir resets.sdc]
+source [file join $sdc_dir crossings.sdc]

@@ -1,0 +1,9 @@
+run,date,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow (GCells),DRC count,area (um2),cells
+partition-place-1,2026-12-20,rpe_partition,placement (picture failed),-100.6,-100.6,-7.3,0,not routed,10344.6,32045
+partition-place-2,2026-12-20,rpe_partition,placement and abstract,92.5,0.0,-7.4,16,not routed,10423.7,32336
+top-place-1,2026-12-20,sayama_rpe,global placement (stopped by check_setup),-2585.7,-5332.6,not measured,not run,not routed,not measured,not measured
+partition-place-3,2026-12-20,rpe_partition,placement and abstract,103.0,0.0,-7.3,6,not routed,10351.9,31412
+top-place-2,2026-12-20,sayama_rpe,placement,-2701.0,-4643.1,29.8,820,not routed,149260.8,19040
+top-place-3,2026-12-20,sayama_rpe,placement,-2432.4,-3181.6,20.8,820,not routed,149261.0,19040
+partition-place-4,2026-12-20,rpe_partition,placement and abstract,103.0,0.0,-7.3,6,not routed,10351.9,31412
+top-place-4,2026-12-20,sayama_rpe,placement,-2327.1,-2334.6,19.6,410,not routed,149217.9,18918

@@ -1,0 +1,120 @@
+include = "signoff/sayama_rpe.limits.toml"
+design = "designs/sayama_rpe.json"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sayama_rpe/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/sayama_rpe/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sayama_rpe/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/sayama_rpe/capture.sdc"]
+
+[[mode]]
+name = "tap"
+sdc = ["constraints/sayama_rpe/tap.sdc"]
+
+# every input is driven through a BUFx4 from the package and every output loads 10 fF of package and board,
+# and the scan ports, and rst_n in test modes, take the job stream's budget from the tester
+[[timing.port]]
+name = "*"
+modes = ["func", "bist", "shift", "capture", "tap"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# BIST status from clk to tck, read by the TAP in Capture-DR
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_seq.bist_done", "u_bist_seq.busy", "u_bist_seq.fail_any"]
+reason = "each flag crosses to tck through its own two-flop synchronizer in the TAP"
+
+# BIST start from tck to clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_start"]
+gated_by = ["core_rst_n"]
+reason = "BISTCTL's start bit crosses to clk through u_bist_seq.u_start_sync, which the core reset clears"
+
+# handshake flags between hclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_handshake.request_q", "u_cdc_handshake.ack_q", "u_cdc_handshake.core_armed_q", "u_job_queue.cfg_loaded"]
+gated_by = ["core_rst_n", "fabric_rst_n"]
+reason = "four-phase handshake: request, acknowledge, core-up and configuration-loaded flags each pass a two-flop synchronizer that its domain's reset clears"
+
+# handshake words, held until the other side has seen the flag
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_handshake.request_write_q", "u_cdc_handshake.request_index_q", "u_cdc_handshake.request_wdata_q", "u_cdc_handshake.ack_rdata_q"]
+reason = "the request word is held while the request flag is up and taken on clk after its synchronizer, and the read word likewise on hclk after the acknowledge"
+
+# core and fabric resets, outside the test modes that bypass their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func", "bist"]
+reason = "each reset is asserted and released through its two-flop synchronizer"
+
+# test_mode is free in tap mode and set in capture, so the bypass can pass either reset past its synchronizer
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["tap", "capture"]
+reason = "the synchronizer bypass selects the raw reset only with test_mode set, when the tester drives the resets on its own clock"
+
+# the TAP reset
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 TRST clears the TAP's controller, IR, SEGSEL, TESTCTL and BISTCTL asynchronously, bounded in the SDC"
+
+# test mode from the TAP
+[[crossing]]
+scheme = "static"
+from = ["u_tap.test_mode"]
+reason = "TESTCTL is written through the TAP before scan starts and held while the core and fabric clocks run"
+
+# partition outputs that are constant inside the partition
+[[crossing]]
+scheme = "static"
+from = ["g_part[*].u_part.ch_req_addr", "g_part[*].u_part.ch_req_len", "g_part[*].u_part.job_done_status"]
+reason = "bits tied inside the partition (64-byte aligned request addresses, lengths of 127 and 1, status bit 1), which its timing view gives no clock"
+
+# scan flops are swapped in at the floorplan with SE on scan_en; the scan ports stand in the RTL, outputs tied low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "SDFH flops replace the plain ones after synthesis, with SE on scan_en and SI on the flop's own QN until the chains are stitched"
+
+[files]
+synth = "build/flow/sayama_rpe/1_synth.v"
+odb = "build/flow/sayama_rpe/3_place.odb"
+
+# the latch and AND model the kit's ICG; rewritten by Yosys they race with the ungated clock in Verilator
+[[mutants.keep]]
+module = "rpe_clock_gate"
+reason = "behavioural model of the ICG cell; the latch must open on the clock's low phase as written"
+
+# the hardened partition, from the abstract of its placed database (an estimate until it is routed)
+[[macro]]
+name = "rpe_partition"
+lef = "build/flow/rpe_partition/abstract/rpe_partition.lef"
+lib = { slow = "build/flow/rpe_partition/abstract/rpe_partition_slow.lib", typical = "build/flow/rpe_partition/abstract/rpe_partition_typical.lib", fast = "build/flow/rpe_partition/abstract/rpe_partition_fast.lib" }
