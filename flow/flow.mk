@@ -148,6 +148,8 @@ $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP)/place.sum
 
 # constraints and taps of both levels before routing: the partition as placed by ci-place, the top as synthesized
 
-early: $(PARTITION)/3_1_global.odb $(TOP)/1_synth.v
+# the top's early run reads the partition's views, so it waits for the partition's abstract
+early: $(PARTITION)/3_1_global.odb $(TOP)/1_synth.v $(PARTITION)/abstract/rpe_partition.lef \
+    $(foreach corner,$(ABSTRACT_CORNERS),$(PARTITION)/abstract/rpe_partition_$(corner).lib)
 	cd $(RPE_ROOT) && signoff run signoff/rpe_partition.toml --early $(PARTITION)/3_1_global.odb --out $(FLOW_BUILD)/early_rpe_partition
 	cd $(RPE_ROOT) && signoff run signoff/sayama_rpe.toml --early $(TOP)/1_synth.v --out $(FLOW_BUILD)/early_sayama_rpe
