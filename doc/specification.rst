@@ -635,6 +635,18 @@ both over the core, and an aspect of 1.3:1. All figures are derived.
      - 154 x 119.5 um
      - core and a 2 um margin on each side, 1.29:1
 
+Synthesis gave more cells than the estimate: 33,638 at the first synthesis and 31,412
+after placement of the current RTL (runs partition-place-1 and partition-place-3),
+with 4,876 flops. In the 154 x 119 um outline that is 58.4% after placement. The
+outline is therefore 160.2 x 123.7 um (2,966 sites by 458 rows, 1.30:1), which brings
+the same cells back to about 54%, and the top follows from it: 378 x 542 um, 1.43:1.
+These sizes are fixed at RTL freeze.
+
+``MOVER_BYTES`` moves the count little. At 16 the partition synthesizes to 31,536
+cells, 6% fewer, but the workload's page time rises to 486 cycles (run mover-width), over the 450 of
+the specification. A width of 24 does not divide the 32-byte row, which the mover
+does not support, and the testbench fails with it. ``MOVER_BYTES`` stays at 32.
+
 The master has every port on its west edge, which faces the die edge at the top.
 The west edge holds 1,060 pins. On the horizontal layers M4 (48 nm pitch) and M6
 (64 nm pitch) the 119.5 um edge has about 4,300 tracks, so the pins use one track in
