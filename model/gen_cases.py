@@ -382,6 +382,9 @@ def check(folder):
         generate(scratch, quiet=True)
         expected = relative_files(scratch)
         present = relative_files(folder) if os.path.isdir(folder) else set()
+        # other folders of test inputs are not the generator's
+        scenarios = {name.split(os.sep)[0] for name in expected}
+        present = {name for name in present if name.split(os.sep)[0] in scenarios}
         problems = []
         for name in sorted(expected | present):
             shown = os.path.join(folder, name)
