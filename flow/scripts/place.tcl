@@ -20,6 +20,7 @@ check_constraints $stage_dir/check_setup.txt
 check_macros $block
 if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
   detailed_placement
+  global_connect
   check_placement -verbose
   check_supplies $block
   puts "global placement checks passed"
