@@ -50,10 +50,10 @@ mutants: $(addprefix mutants-,$(LEVELS))
 mutants-%:
 	signoff run signoff/$*.toml --only mutants $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*.mutants
 
-# floorplan and scan targets: the partition as CI places it, the top's floorplan
-check-floorplan: $(BUILD)/flow/rpe_partition/3_1_global.odb $(BUILD)/flow/sayama_rpe/2_floorplan.odb
-	openroad -python -no_init -exit scripts/check_floorplan.py --level rpe_partition --odb $(BUILD)/flow/rpe_partition/3_1_global.odb
-	openroad -python -no_init -exit scripts/check_floorplan.py --level sayama_rpe --odb $(BUILD)/flow/sayama_rpe/2_floorplan.odb
+# floorplan and scan targets: the placed partition and the top's floorplan
+check-floorplan: $(PARTITION)/3_place.odb $(TOP)/2_floorplan.odb
+	openroad -python -no_init -exit scripts/check_floorplan.py --level rpe_partition --odb $(PARTITION)/3_place.odb
+	openroad -python -no_init -exit scripts/check_floorplan.py --level sayama_rpe --stage floorplan --odb $(TOP)/2_floorplan.odb
 
 # the same check on a partition with a source bank turned and a port moved must fail on both
 check-floorplan-bad:

@@ -72,7 +72,7 @@ def edge_of(pin_box, die):
     return min(distances, key=distances.get)
 
 
-def check(level, facts, targets, settings):
+def check(level, facts, targets, settings, stage="placement"):
     goal = targets[level]
     failures, lines = [], []
 
@@ -88,8 +88,10 @@ def check(level, facts, targets, settings):
           f"{width:.1f} x {height:.1f} um is {aspect:.3f}:1, target {goal['aspect']} +- {goal['aspect_tolerance']}")
 
     placed = [inst for inst in facts["instances"] if inst["kind"] in ("cell", "macro", "tap")]
-    unplaced = [inst["name"] for inst in placed if not inst["placed"]]
-    judge("placed", not unplaced, f"{len(unplaced)} instances not placed {unplaced[:5]}")
+    # a floorplan places only its macros
+    judged = [inst for inst in placed if stage == "placement" or inst["kind"] == "macro"]
+    unplaced = [inst["name"] for inst in judged if not inst["placed"]]
+    judge("placed", not unplaced, f"{len(unplaced)} of {len(judged)} instances not placed at {stage} {unplaced[:5]}")
 
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     if "utilization_pct" in goal:
@@ -175,6 +177,7 @@ def main():
     parser.add_argument("--odb")
     parser.add_argument("--facts")
     parser.add_argument("--write-facts")
+    parser.add_argument("--stage", choices=["floorplan", "placement"], default="placement")
     arguments = parser.parse_args()
     targets = tomllib.loads(TARGETS.read_text())
     if arguments.level not in targets:
@@ -190,7 +193,7 @@ def main():
         sys.exit("give --odb or --facts")
     if arguments.write_facts:
         Path(arguments.write_facts).write_text(json.dumps(facts))
-    failures, lines = check(arguments.level, facts, targets, settings)
+    failures, lines = check(arguments.level, facts, targets, settings, arguments.stage)
     print("\n".join(lines))
     print(f"{arguments.level}: {len(failures)} floorplan checks failed" if failures else f"{arguments.level}: floorplan checks pass")
     sys.exit(1 if failures else 0)
