@@ -695,8 +695,8 @@ Top
 ~~~
 
 Partitions 0 to 3 form the west column, north to south, and 4 to 7 the east column.
-Every channel between partitions is 12 um wide, including the one between the
-columns. The top's own logic sits in two strips of 23 um between the die edges and
+The channel between the columns is 12 um wide and those between partition rows
+10.8 um, a multiple of the 2.16 um macro grid. The top's own logic sits in two strips of 23 um between the die edges and
 the partition columns. Each strip contains the queues and bus registers of its four
 partitions beside their ports, and their channel pins cross it. The west strip also
 contains the job port and the AHB-Lite slave and register file at its north end, and
@@ -709,14 +709,14 @@ the TAP, the BIST sequencer and the reset synchronizers at its south end.
      - Size
      - Derivation
    * - width
-     - 366 um
-     - 23 + 154 + 12 + 154 + 23
+     - 378.3 um
+     - 23 + 160.2 + 12 + 160.2 + 23
    * - height
-     - 522 um
-     - 4 + 4 x 119.5 + 3 x 12 + 4
+     - 541.6 um
+     - 6.5 + 4 x 123.7 + 3 x 10.8 + 8.1
    * - aspect
      - 1.43:1
-     - 522 / 366
+     - 541.6 / 378.3
    * - top logic
      - about 1,960 um\ :sup:`2`
      - 14,000 cells of about 0.14 um\ :sup:`2` (estimate)
