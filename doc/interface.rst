@@ -572,7 +572,8 @@ cycle after the partition receives ``job_delivered`` for its completion, which
 arrives within 8 cycles of the acceptance on ``job_done_*``. A job with a
 size error never makes its page current. A hit is looked up at a single cycle, and
 the status reflects the state of that cycle. ``ch_hit_req_ready`` is low in reset,
-while an accepted hit holds the source buffer, and for one cycle after.
+while an accepted hit holds the source buffer, and for one cycle after. In reset
+``ch_hit_rsp_valid``, ``ch_hit_rsp_last`` and ``ch_hit_rsp_status`` are 0.
 
 Where requests meet
 -------------------

@@ -847,9 +847,10 @@ gets 700 ps and the top keeps 300 ps.
        160 ps
    * - ``tap_sel``, ``tap_capture``, ``tap_shift``, ``tap_tdi``, ``test_mode``,
        ``tap_tdo``
-     - 5 ns, on ``tck``
-     - a quarter of the 20 ns period each, so a segment passed by keeps half the
-       period and the wiring across the die the rest
+     - 9 ns, on ``tck``
+     - the segment's bypass from ``tap_tdi`` to ``tap_tdo`` keeps 2 ns of the 20 ns
+       period; at the top the chain starts at a register, so eight bypasses and the
+       wiring across the die share the half period up to the falling-edge ``tdo`` flop
    * - ``scan_in``, ``scan_out``
      - 300 ps
      - as the other ``clk`` ports, far inside the 10 ns shift period
