@@ -54,7 +54,7 @@ ASAP7 platform, KLayout, and Python 3. The protocol models need the Debian packa
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: reference model tests, vectors against their generator, `signoff` lock, design and bench at both levels, mutants, the partition through global placement, `signoff --early` at both levels and the floorplan check |
+| `make ci` | the test command of CI (about 31 minutes here, in three parallel lanes): reference model tests, vectors against their generator, `signoff` lock, design and bench at both levels, mutants at both levels, the partition through placement, `signoff --early` at both levels, and the floorplan check with its bad-input case; it ends with a line "N passed, N failed" |
 | `make function` | `signoff run --only lock,design,bench` at both levels |
 | `make mutants` | `signoff run --only mutants` at both levels |
 | `make model` | the Murphi models (outside CI) |
