@@ -11,11 +11,12 @@ LEVELS := rpe_partition sayama_rpe
 
 -include flow/flow.mk
 
-.PHONY: help ci model model-tests cases cases-check function mutants early check-floorplan signoff
+.PHONY: help ci model model-tests cases cases-check function coverage mutants early check-floorplan signoff own-checks
 
 help:
 	@echo "make ci              the CI checks (README)"
 	@echo "make function        signoff lock, design and bench at both levels"
+	@echo "make coverage        signoff coverage at both levels"
 	@echo "make mutants         signoff mutants at both levels"
 	@echo "make model           Murphi models (outside CI)"
 	@echo "make cases           regenerate tests/cases from the reference model"
@@ -45,18 +46,43 @@ function: $(addprefix function-,$(LEVELS))
 function-%:
 	signoff run signoff/$*.toml --only lock,design,bench $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*.function
 
+coverage: $(addprefix coverage-,$(LEVELS))
+
+coverage-%:
+	signoff run signoff/$*.toml --only coverage $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*.coverage
+
 mutants: $(addprefix mutants-,$(LEVELS))
 
 mutants-%:
 	signoff run signoff/$*.toml --only mutants $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*.mutants
 
 # floorplan and scan targets: the placed partition and the top's floorplan
-check-floorplan: $(PARTITION)/3_place.odb $(TOP)/2_floorplan.odb
+check-floorplan: $(PARTITION)/3_place.odb $(TOP_PLACED)/2_floorplan.odb
 	openroad -python -no_init -exit scripts/check_floorplan.py --level rpe_partition --odb $(PARTITION)/3_place.odb
-	openroad -python -no_init -exit scripts/check_floorplan.py --level sayama_rpe --stage floorplan --odb $(TOP)/2_floorplan.odb
+	openroad -python -no_init -exit scripts/check_floorplan.py --level sayama_rpe --stage floorplan --odb $(TOP_PLACED)/2_floorplan.odb
+
+# scan chains of the placed partition
+check-scan-placed: $(PARTITION)/3_place.odb
+	$(MAKE) --no-print-directory check-scan-partition CHECK_STAGE=3_place
 
 # the same check on a partition with a source bank turned and a port moved must fail on both
 check-floorplan-bad:
 	! $(PYTHON) scripts/check_floorplan.py --level rpe_partition --facts tests/cases/floorplan/bad_partition.json > $(BUILD)/floorplan_bad.log
 	grep -q "FAIL macro/source/orient" $(BUILD)/floorplan_bad.log
 	grep -q "FAIL pins/all/edge" $(BUILD)/floorplan_bad.log
+
+# whole sign-off: both levels to GDS, the command at each level, then the project's own checks
+signoff-%:
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
+
+signoff: final-partition abstract-partition
+	$(MAKE) signoff-rpe_partition
+	$(MAKE) final-top abstract-top handoff
+	$(MAKE) signoff-sayama_rpe
+	$(MAKE) own-checks
+
+own-checks: check-targets scan-sim xsim bist-netlist flat-timing
+
+-include scripts/checks.mk
+-include scripts/gate.mk
+-include scripts/timing.mk

@@ -68,7 +68,7 @@ $(PARTITION)/floorplan.sum: FORCE
 	  $(RPE_ROOT)/flow/scripts/checks.tcl $(RPE_ROOT)/flow/rpe_partition/config.mk $(PARTITION_SDC) -- $(FLOW_SETTINGS)
 
 $(PARTITION)/place.sum: FORCE
-	@$(FLOW_STAMP) $@ $(COMMON_SCRIPTS) $(RPE_ROOT)/flow/scripts/place.tcl $(RPE_ROOT)/flow/scripts/report.tcl \
+	@$(FLOW_STAMP) $@ $(COMMON_SCRIPTS) $(RPE_ROOT)/flow/scripts/place.tcl $(RPE_ROOT)/flow/scripts/scan_stitch.tcl $(RPE_ROOT)/flow/scripts/report.tcl \
 	  $(RPE_ROOT)/flow/scripts/checks.tcl $(PARTITION_SDC) -- $(FLOW_SETTINGS)
 
 PARTITION_ENV = LEVEL=rpe_partition STAGE_DIR=$(PARTITION) \
@@ -95,22 +95,78 @@ $(PARTITION)/3_1_global.odb: $(PARTITION)/2_floorplan.odb $(PARTITION)/place.sum
 	$(RPE_ROOT)/flow/scripts/unmatched.sh $(PARTITION)/3_ci_place.log
 	test -f $@
 
-# abstract of the placed partition: one session for the LEF and one for each corner's Liberty
+# clock tree, routing and the final database of a level, each stage restarted from its input's database
+
+LEVEL_STAGE_SCRIPTS = $(COMMON_SCRIPTS) $(RPE_ROOT)/flow/scripts/corners.tcl $(RPE_ROOT)/flow/scripts/checks.tcl
+
+define later_stages
+cts-$(1): $(2)/4_cts.odb
+route-$(1): $(2)/5_route.odb
+final-$(1): $(2)/6_final.odb $(2)/6_final.gds $(2)/6_final.png
+.PHONY: cts-$(1) route-$(1) final-$(1)
+
+$(2)/cts.sum: FORCE
+	@$$(FLOW_STAMP) $$@ $$(LEVEL_STAGE_SCRIPTS) $$(RPE_ROOT)/flow/scripts/cts.tcl $(3) -- $$(FLOW_SETTINGS)
+
+$(2)/route.sum: FORCE
+	@$$(FLOW_STAMP) $$@ $$(LEVEL_STAGE_SCRIPTS) $$(RPE_ROOT)/flow/scripts/route.tcl $(3) -- $$(FLOW_SETTINGS)
+
+$(2)/final.sum: FORCE
+	@$$(FLOW_STAMP) $$@ $$(LEVEL_STAGE_SCRIPTS) $$(RPE_ROOT)/flow/scripts/finish.tcl $$(RPE_ROOT)/flow/scripts/gds.sh $(3) -- $$(FLOW_SETTINGS)
+
+$(2)/4_cts.odb: $(2)/3_place.odb $(2)/cts.sum
+	cd $$(RPE_ROOT) && $$($(4)) $$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(2)/4_cts.log
+	$$(RPE_ROOT)/flow/scripts/unmatched.sh $(2)/4_cts.log
+	test -f $$@
+
+$(2)/5_route.odb: $(2)/4_cts.odb $(2)/route.sum
+	cd $$(RPE_ROOT) && $$($(4)) $$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(2)/5_route.log
+	test -f $$@
+
+$(2)/6_final.odb: $(2)/5_route.odb $(2)/final.sum
+	cd $$(RPE_ROOT) && $$($(4)) $$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(2)/6_final.log
+	test -f $$@
+
+$(2)/6_final.png: $(2)/6_final.odb $$(RPE_ROOT)/flow/scripts/picture.py
+	openroad -python -exit $$(RPE_ROOT)/flow/scripts/picture.py $$< $$@ 600
+endef
+
+$(PARTITION)/6_final.gds: $(PARTITION)/6_final.odb
+	$(RPE_ROOT)/flow/scripts/gds.sh $(PARTITION) rpe_partition 2>&1 | tee $(PARTITION)/6_gds.log
+	test -f $@
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(PARTITION)/6_final.gds $(PARTITION)/abstract/rpe_partition.lef
+	$(RPE_ROOT)/flow/scripts/gds.sh $(TOP) sayama_rpe $(PARTITION)/abstract/rpe_partition.lef $(PARTITION)/6_final.gds 2>&1 | tee $(TOP)/6_gds.log
+	test -f $@
+
+# abstracts of the partition: one session for the LEF and one for each corner's Liberty, from the placed
+# database for CI's early runs and from the final one for the top
 
 ABSTRACT_CORNERS := slow typical fast
 abstract-partition: $(PARTITION)/abstract/rpe_partition.lef $(foreach corner,$(ABSTRACT_CORNERS),$(PARTITION)/abstract/rpe_partition_$(corner).lib)
+abstract-placed: $(PARTITION)/abstract_placed/rpe_partition.lef $(foreach corner,$(ABSTRACT_CORNERS),$(PARTITION)/abstract_placed/rpe_partition_$(corner).lib)
 
 $(PARTITION)/abstract.sum: FORCE
-	@$(FLOW_STAMP) $@ $(COMMON_SCRIPTS) $(RPE_ROOT)/flow/scripts/abstract.tcl $(PARTITION_SDC) -- $(FLOW_SETTINGS)
+	@$(FLOW_STAMP) $@ $(COMMON_SCRIPTS) $(RPE_ROOT)/flow/scripts/corners.tcl $(RPE_ROOT)/flow/scripts/abstract.tcl $(PARTITION_SDC) -- $(FLOW_SETTINGS)
 
-$(PARTITION)/abstract/rpe_partition.lef: $(PARTITION)/3_place.odb $(PARTITION)/abstract.sum
+$(PARTITION)/abstract_placed/rpe_partition.lef: $(PARTITION)/3_place.odb $(PARTITION)/abstract.sum
 	mkdir -p $(@D)
-	cd $(RPE_ROOT) && $(PARTITION_ENV) VIEW=lef $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(PARTITION)/abstract/lef.log
+	cd $(RPE_ROOT) && $(PARTITION_ENV) VIEW=lef SOURCE=3_place VIEW_DIR=$(@D) $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(@D)/lef.log
 	test -f $@
 
-$(PARTITION)/abstract/rpe_partition_%.lib: $(PARTITION)/3_place.odb $(PARTITION)/abstract.sum
+$(PARTITION)/abstract_placed/rpe_partition_%.lib: $(PARTITION)/3_place.odb $(PARTITION)/abstract.sum
 	mkdir -p $(@D)
-	cd $(RPE_ROOT) && $(PARTITION_ENV) VIEW=$* $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(PARTITION)/abstract/$*.log
+	cd $(RPE_ROOT) && $(PARTITION_ENV) VIEW=$* SOURCE=3_place VIEW_DIR=$(@D) $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(@D)/$*.log
+	test -f $@
+
+$(PARTITION)/abstract/rpe_partition.lef: $(PARTITION)/6_final.odb $(PARTITION)/abstract.sum
+	mkdir -p $(@D)
+	cd $(RPE_ROOT) && $(PARTITION_ENV) VIEW=lef SOURCE=6_final VIEW_DIR=$(@D) $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(@D)/lef.log
+	test -f $@
+
+$(PARTITION)/abstract/rpe_partition_%.lib: $(PARTITION)/6_final.odb $(PARTITION)/abstract.sum
+	mkdir -p $(@D)
+	cd $(RPE_ROOT) && $(PARTITION_ENV) VIEW=$* SOURCE=6_final VIEW_DIR=$(@D) $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(@D)/$*.log
 	test -f $@
 
 # floorplan and placement of the top
@@ -127,10 +183,10 @@ $(TOP)/floorplan.sum: FORCE
 	  $(RPE_ROOT)/flow/scripts/checks.tcl $(RPE_ROOT)/flow/sayama_rpe/config.mk $(TOP_SDC) -- $(FLOW_SETTINGS)
 
 $(TOP)/place.sum: FORCE
-	@$(FLOW_STAMP) $@ $(COMMON_SCRIPTS) $(RPE_ROOT)/flow/scripts/place.tcl $(RPE_ROOT)/flow/scripts/report.tcl \
+	@$(FLOW_STAMP) $@ $(COMMON_SCRIPTS) $(RPE_ROOT)/flow/scripts/place.tcl $(RPE_ROOT)/flow/scripts/scan_stitch.tcl $(RPE_ROOT)/flow/scripts/report.tcl \
 	  $(RPE_ROOT)/flow/scripts/checks.tcl $(TOP_SDC) -- $(FLOW_SETTINGS)
 
-TOP_ENV = LEVEL=sayama_rpe STAGE_DIR=$(TOP) PARTITION_DIR=$(PARTITION) \
+TOP_ENV = LEVEL=sayama_rpe STAGE_DIR=$(TOP) PARTITION_VIEWS=$(PARTITION)/abstract \
   SDC_FILE=$(RPE_ROOT)/constraints/sayama_rpe/func.sdc \
   MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER,sayama_rpe) \
   MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER,sayama_rpe)
@@ -141,6 +197,24 @@ $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(TOP)/floorplan.sum $(PARTITION)/abstr
 	$(RPE_ROOT)/flow/scripts/unmatched.sh $(TOP)/2_floorplan.log
 	test -f $@
 
+# the top's floorplan on the placed partition's views, which CI checks without routing the partition
+TOP_PLACED := $(FLOW_BUILD)/sayama_rpe_placed
+TOP_PLACED_ENV = $(TOP_ENV) STAGE_DIR=$(TOP_PLACED) PARTITION_VIEWS=$(PARTITION)/abstract_placed
+
+$(TOP_PLACED)/1_synth.v: $(TOP)/1_synth.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_PLACED)/floorplan.sum: $(TOP)/floorplan.sum
+	mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
+
+$(TOP_PLACED)/2_floorplan.odb: $(TOP_PLACED)/1_synth.v $(TOP_PLACED)/floorplan.sum $(PARTITION)/abstract_placed/rpe_partition.lef \
+    $(PARTITION)/abstract_placed/rpe_partition_slow.lib
+	cd $(RPE_ROOT) && $(TOP_PLACED_ENV) $(OPENROAD) flow/scripts/floorplan_top.tcl 2>&1 | tee $(TOP_PLACED)/2_floorplan.log
+	$(RPE_ROOT)/flow/scripts/unmatched.sh $(TOP_PLACED)/2_floorplan.log
+	test -f $@
+
 $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP)/place.sum
 	cd $(RPE_ROOT) && $(TOP_ENV) $(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(TOP)/3_place.log
 	$(RPE_ROOT)/flow/scripts/unmatched.sh $(TOP)/3_place.log
@@ -148,8 +222,47 @@ $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP)/place.sum
 
 # constraints and taps of both levels before routing: the partition as placed by ci-place, the top as synthesized
 
-# the top's early run reads the partition's views, so it waits for the partition's abstract
-early: $(PARTITION)/3_1_global.odb $(TOP)/1_synth.v $(PARTITION)/abstract/rpe_partition.lef \
-    $(foreach corner,$(ABSTRACT_CORNERS),$(PARTITION)/abstract/rpe_partition_$(corner).lib)
+# the top's early run reads the placed partition's views
+early: $(PARTITION)/3_1_global.odb $(TOP)/1_synth.v $(PARTITION)/abstract_placed/rpe_partition.lef \
+    $(foreach corner,$(ABSTRACT_CORNERS),$(PARTITION)/abstract_placed/rpe_partition_$(corner).lib)
 	cd $(RPE_ROOT) && signoff run signoff/rpe_partition.toml --early $(PARTITION)/3_1_global.odb --out $(FLOW_BUILD)/early_rpe_partition
-	cd $(RPE_ROOT) && signoff run signoff/sayama_rpe.toml --early $(TOP)/1_synth.v --out $(FLOW_BUILD)/early_sayama_rpe
+	cd $(RPE_ROOT) && signoff run signoff/sayama_rpe.toml -D partition_views=build/flow/rpe_partition/abstract_placed \
+	  --early $(TOP)/1_synth.v --out $(FLOW_BUILD)/early_sayama_rpe
+
+$(eval $(call later_stages,partition,$(PARTITION),$(PARTITION_SDC),PARTITION_ENV))
+$(eval $(call later_stages,top,$(TOP),$(TOP_SDC),TOP_ENV))
+
+# views of the whole design for integration, from the top's final database
+abstract-top: $(TOP)/abstract/sayama_rpe.lef $(foreach corner,$(ABSTRACT_CORNERS),$(TOP)/abstract/sayama_rpe_$(corner).lib)
+
+$(TOP)/abstract.sum: FORCE
+	@$(FLOW_STAMP) $@ $(COMMON_SCRIPTS) $(RPE_ROOT)/flow/scripts/corners.tcl $(RPE_ROOT)/flow/scripts/abstract.tcl $(TOP_SDC) -- $(FLOW_SETTINGS)
+
+$(TOP)/abstract/sayama_rpe.lef: $(TOP)/6_final.odb $(TOP)/abstract.sum
+	mkdir -p $(@D)
+	cd $(RPE_ROOT) && $(TOP_ENV) VIEW=lef SOURCE=6_final VIEW_DIR=$(@D) $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(@D)/lef.log
+	test -f $@
+
+$(TOP)/abstract/sayama_rpe_%.lib: $(TOP)/6_final.odb $(TOP)/abstract.sum
+	mkdir -p $(@D)
+	cd $(RPE_ROOT) && $(TOP_ENV) VIEW=$* SOURCE=6_final VIEW_DIR=$(@D) $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(@D)/$*.log
+	test -f $@
+
+# pin orders of both levels
+$(FLOW_BUILD)/%/pins.csv: $(FLOW_BUILD)/%/6_final.odb $(RPE_ROOT)/flow/scripts/pin_order.py
+	openroad -python -exit $(RPE_ROOT)/flow/scripts/pin_order.py $< $@
+
+# hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC, pin orders and the TAP sequences
+HANDOFF := $(RPE_ROOT)/build/handoff
+handoff: final-partition final-top abstract-partition abstract-top $(PARTITION)/pins.csv $(TOP)/pins.csv
+	rm -rf $(HANDOFF)
+	for level in rpe_partition sayama_rpe; do \
+	  mkdir -p $(HANDOFF)/$$level/sdc; \
+	  cp $(FLOW_BUILD)/$$level/6_final.gds $(FLOW_BUILD)/$$level/6_final.v $(FLOW_BUILD)/$$level/6_final.spef \
+	    $(FLOW_BUILD)/$$level/pins.csv $(FLOW_BUILD)/$$level/abstract/$$level.lef $(FLOW_BUILD)/$$level/abstract/$${level}_*.lib \
+	    $(HANDOFF)/$$level/; \
+	  cp $(RPE_ROOT)/constraints/$$level/*.sdc $(HANDOFF)/$$level/sdc/; \
+	done
+	cp -r $(RPE_ROOT)/tb/sequences $(HANDOFF)/tap_sequences
+	ls -R $(HANDOFF)
+.PHONY: handoff abstract-top

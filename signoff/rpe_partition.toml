@@ -72,13 +72,30 @@ reason = "fail bits are static once BIST is done, and Capture-DR masks them with
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "SDFH flops replace the plain ones after synthesis, with SE on scan_en and SI on the flop's own QN until the chains are stitched"
+reason = "SDFH flops replace the plain ones after synthesis, with SE on scan_en, and the chains are stitched after global placement through DLLx1 lockup latches to scan_out"
 
 [files]
 synth = "build/flow/rpe_partition/1_synth.v"
-odb = "build/flow/rpe_partition/3_place.odb"
+odb = "build/flow/rpe_partition/6_final.odb"
+gds = "build/flow/rpe_partition/6_final.gds"
 
 # the latch and AND model the kit's ICG; rewritten by Yosys they race with the ungated clock in Verilator
 [[mutants.keep]]
 module = "rpe_clock_gate"
 reason = "behavioural model of the ICG cell; the latch must open on the clock's low phase as written"
+
+# code that no input reaches
+[[coverage.exclude]]
+module = "rpe_job_ctrl"
+text = ["default:"]
+reason = "the state register holds one of the eight codes of its enum in four bits, and every transition names one of them, so the default arm is never taken"
+
+[[coverage.exclude]]
+module = "rpe_meta_cache"
+text = ["end else if (update) begin"]
+reason = "the entry register's clock gate is enabled by capture, beat_valid or update, so one of the three arms runs on every gated edge. The hold arm is reached only when scan_en forces the gate open, and every functional run holds scan_en low"
+
+[[coverage.exclude]]
+module = "rpe_mover"
+text = ["emit_valid && !emit_last", "if (emit_chunk == CHUNK_W'(c))"]
+reason = "MOVER_BYTES is 32, so a row is one chunk. emit_chunk stays 0 and emit_last is high whenever emit_valid is, and these arms serve only a 16-byte mover"

@@ -1,6 +1,9 @@
 include = "signoff/sayama_rpe.limits.toml"
 design = "designs/sayama_rpe.json"
 
+[vars]
+partition_views = "build/flow/rpe_partition/abstract"
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
@@ -102,19 +105,42 @@ reason = "bits tied inside the partition (64-byte aligned request addresses, len
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "SDFH flops replace the plain ones after synthesis, with SE on scan_en and SI on the flop's own QN until the chains are stitched"
+reason = "SDFH flops replace the plain ones after synthesis, with SE on scan_en, and the chains are stitched after global placement through DLLx1 lockup latches to scan_out"
 
 [files]
 synth = "build/flow/sayama_rpe/1_synth.v"
-odb = "build/flow/sayama_rpe/3_place.odb"
+odb = "build/flow/sayama_rpe/6_final.odb"
+gds = "build/flow/sayama_rpe/6_final.gds"
 
 # the latch and AND model the kit's ICG; rewritten by Yosys they race with the ungated clock in Verilator
 [[mutants.keep]]
 module = "rpe_clock_gate"
 reason = "behavioural model of the ICG cell; the latch must open on the clock's low phase as written"
 
-# the hardened partition, from the abstract of its placed database (an estimate until it is routed)
+# code that no input reaches
+[[coverage.exclude]]
+module = "rpe_job_ctrl"
+text = ["default:"]
+reason = "the state register holds one of the eight codes of its enum in four bits, and every transition names one of them, so the default arm is never taken"
+
+[[coverage.exclude]]
+module = "rpe_meta_cache"
+text = ["end else if (update) begin"]
+reason = "the entry register's clock gate is enabled by capture, beat_valid or update, so one of the three arms runs on every gated edge. The hold arm is reached only when scan_en forces the gate open, and every functional run holds scan_en low"
+
+[[coverage.exclude]]
+module = "rpe_mover"
+text = ["emit_valid && !emit_last", "if (emit_chunk == CHUNK_W'(c))"]
+reason = "MOVER_BYTES is 32, so a row is one chunk. emit_chunk stays 0 and emit_last is high whenever emit_valid is, and these arms serve only a 16-byte mover"
+
+[[coverage.exclude]]
+module = "rpe_bist_seq"
+text = ["default: begin"]
+reason = "the sequencer's enum has six states in three bits and every transition names one of them, so codes 6 and 7 and the default arm are never reached"
+
+# the hardened partition, from the views of its final database; CI's early run takes those of the placed one
 [[macro]]
 name = "rpe_partition"
-lef = "build/flow/rpe_partition/abstract/rpe_partition.lef"
-lib = { slow = "build/flow/rpe_partition/abstract/rpe_partition_slow.lib", typical = "build/flow/rpe_partition/abstract/rpe_partition_typical.lib", fast = "build/flow/rpe_partition/abstract/rpe_partition_fast.lib" }
+lef = "$partition_views/rpe_partition.lef"
+gds = "build/flow/rpe_partition/6_final.gds"
+lib = { slow = "$partition_views/rpe_partition_slow.lib", typical = "$partition_views/rpe_partition_typical.lib", fast = "$partition_views/rpe_partition_fast.lib" }

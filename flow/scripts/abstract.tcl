@@ -1,22 +1,29 @@
 set scripts [file dirname [info script]]
 set stage_dir $::env(STAGE_DIR)
 set view $::env(VIEW)
-if {$view ne "lef"} {
-  set ::env(FLOW_CORNER) $view
-}
-source $scripts/libraries.tcl
+set ::env(FLOW_CORNERS) [expr {$view eq "lef" ? "slow" : $view}]
+source $scripts/corners.tcl
 
-read_db $stage_dir/3_place.odb
+read_db $stage_dir/$::env(SOURCE).odb
 source $scripts/settings.tcl
 
 # the top's wires drive the ports, so the views carry no driver of their own
 set ::sdc_ideal_drivers 1
+set ::clock_tree_built [expr {$::env(SOURCE) eq "6_final"}]
 read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
 
-file mkdir $stage_dir/abstract
-if {$view eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $stage_dir/abstract/rpe_partition.lef
+# the final views carry the tree's latency and the extracted wires, the placed ones an estimate
+if {$::env(SOURCE) eq "6_final"} {
+  read_spef $stage_dir/6_final.spef
+  set_propagated_clock [all_clocks]
 } else {
-  write_timing_model -library_name rpe_partition_$view -cell_name rpe_partition $stage_dir/abstract/rpe_partition_$view.lib
+  estimate_parasitics -placement
+}
+
+set view_dir $::env(VIEW_DIR)
+file mkdir $view_dir
+if {$view eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$::env(LEVEL).lef
+} else {
+  write_timing_model -library_name $::env(LEVEL)_$view -cell_name $::env(LEVEL) $view_dir/$::env(LEVEL)_$view.lib
 }

@@ -150,6 +150,31 @@ pdngen
 source $scripts/scan_swap.tcl
 global_connect
 
+# the top's own cells stay in the strips along the west and east edges and in the north and south margins, so
+# that the channels between partitions keep their tracks for the buses; repair buffers join no group and may
+# still be placed in the channels
+set columns_top [expr {$south_margin + 4 * $partition_height + 3 * $row_gap}]
+set region [odb::dbRegion_create $block top_logic]
+$region setRegionType INCLUSIVE
+foreach box [list \
+    [list $margin $margin $strip [expr {$die_height - $margin}]] \
+    [list [expr {$die_width - $strip}] $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
+    [list $margin $margin [expr {$die_width - $margin}] $south_margin] \
+    [list $margin $columns_top [expr {$die_width - $margin}] [expr {$die_height - $margin}]]] {
+  lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+}
+set group [odb::dbGroup_create $region top_logic]
+set grouped 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP" && ![string match TAPCELL* [$master getName]]} {
+    $group addInst $inst
+    incr grouped
+  }
+}
+puts "$grouped cells held to the strips and margins"
+
 check_macros $block
 check_supplies $block floorplan
 

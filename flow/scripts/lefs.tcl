@@ -12,5 +12,5 @@ foreach macro {fakeram7_128x64 fakeram7_64x256} {
 
 # the hardened partition at the top
 if {$::env(LEVEL) eq "sayama_rpe"} {
-  read_lef $::env(PARTITION_DIR)/abstract/rpe_partition.lef
+  read_lef $::env(PARTITION_VIEWS)/rpe_partition.lef
 }

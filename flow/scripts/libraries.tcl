@@ -16,5 +16,5 @@ foreach macro {fakeram7_128x64 fakeram7_64x256} {
 
 # the hardened partition at the top
 if {$::env(LEVEL) eq "sayama_rpe"} {
-  read_liberty $::env(PARTITION_DIR)/abstract/rpe_partition_${corner}.lib
+  read_liberty $::env(PARTITION_VIEWS)/rpe_partition_${corner}.lib
 }

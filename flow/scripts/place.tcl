@@ -13,6 +13,17 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 
 # global placement, driven by timing at the slow corner
 global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
+
+# the top's region has kept its cells in the strips and margins; legalization and repair buffers are free of it
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# scan chains by the flops' global placement
+source $scripts/scan_stitch.tcl
 write_db $stage_dir/3_1_global.odb
 
 # the checks that stop a landing

@@ -1,0 +1,33 @@
+set scripts [file dirname [info script]]
+set stage_dir $::env(STAGE_DIR)
+source $scripts/corners.tcl
+source $scripts/checks.tcl
+
+read_db $stage_dir/5_route.odb
+source $scripts/settings.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set block [ord::get_db_block]
+
+# fill, which carries only the rails, so the routed wires stay as they are
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+check_supplies $block
+
+write_db $stage_dir/6_final.odb
+write_def $stage_dir/6_final.def
+write_verilog -remove_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R TAPCELL_ASAP7_75t_L} $stage_dir/6_final.v
+
+# extracted timing at each corner, one after the other
+set reports $stage_dir/reports
+file mkdir $reports
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stage_dir/6_final.spef
+set_propagated_clock [all_clocks]
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock -fields {fanout capacitance slew} -digits 1 -corner slow > $reports/final_setup.txt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock -digits 1 -corner fast > $reports/final_hold.txt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
