@@ -10,3 +10,4 @@ top-place-4,2026-12-20,sayama_rpe,placement,-2327.1,-2334.6,19.6,410,not routed,
 mover-width,2026-12-20,rpe_partition,synthesis and bench at MOVER_BYTES 16 and 24,not timed,not timed,not timed,not run,not routed,not measured,31536 (16) and 30805 (24)
 partition-place-5,2026-12-20,rpe_partition,placement,72.6,0.0,-7.3,not measured,not routed,10354.5,31465
 top-place-5,2026-12-20,sayama_rpe,placement,-21.0,-21.0,40.3,1921,not routed,161358.7,19454
+top-region,2026-12-21,sayama_rpe,placement with regions (two trials),not meaningful (placed views),not meaningful,not measured,21377 and 9921,not routed,not measured,19060

@@ -1,4 +1,4 @@
-include = "signoff/sayama_rpe.limits.toml"
+include = ["signoff/sayama_rpe.limits.toml", "signoff/sayama_rpe.bumps.toml"]
 design = "designs/sayama_rpe.json"
 
 [vars]

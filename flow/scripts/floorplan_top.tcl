@@ -132,8 +132,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0
+# M8 and M9 at their widest and 12.5 um apart, which an early drop run on the placed top needed for the
+# top's 1.9% share (2.64% with 1.6 um at 25 um); wide straps need 1 um of spacing
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 12.5 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 12.5 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -149,31 +151,6 @@ pdngen
 # scan flops in place of the plain ones
 source $scripts/scan_swap.tcl
 global_connect
-
-# the top's own cells stay in the strips along the west and east edges and in the north and south margins, so
-# that the channels between partitions keep their tracks for the buses; repair buffers join no group and may
-# still be placed in the channels
-set columns_top [expr {$south_margin + 4 * $partition_height + 3 * $row_gap}]
-set region [odb::dbRegion_create $block top_logic]
-$region setRegionType INCLUSIVE
-foreach box [list \
-    [list $margin $margin $strip [expr {$die_height - $margin}]] \
-    [list [expr {$die_width - $strip}] $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
-    [list $margin $margin [expr {$die_width - $margin}] $south_margin] \
-    [list $margin $columns_top [expr {$die_width - $margin}] [expr {$die_height - $margin}]]] {
-  lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
-  odb::dbBox_create $region $x1 $y1 $x2 $y2
-}
-set group [odb::dbGroup_create $region top_logic]
-set grouped 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP" && ![string match TAPCELL* [$master getName]]} {
-    $group addInst $inst
-    incr grouped
-  }
-}
-puts "$grouped cells held to the strips and margins"
 
 check_macros $block
 check_supplies $block floorplan
