@@ -234,11 +234,10 @@ module rpe_cdc_handshake (
     end
   end
 
+  // no reset, because the fabric can still be taking the word while a core reset
+  // clears the acknowledge on its way across
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ack_rdata_q <= 32'd0;
-    end
-    else if (core_state == CORE_BUSY && core_done) begin
+    if (rst_n && core_state == CORE_BUSY && core_done) begin
       ack_rdata_q <= core_rdata;
     end
   end

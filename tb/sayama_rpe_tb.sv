@@ -1404,6 +1404,47 @@ module sayama_rpe_tb;
       data_out[i] = u_tap.recorded_bit(i);
   endtask
 
+  // IR or DR scan that leaves Shift after bit first - 1 through Exit1, Pause (three cycles) and
+  // Exit2, and shifts the rest
+  task automatic tap_scan_paused(input bit ir, input int length, input int first, input logic [255:0] data_in,
+                                 output logic [255:0] data_out);
+    u_tap.begin_sequence();
+    u_tap.push(1'b1, 1'b0);
+    if (ir)
+      u_tap.push(1'b1, 1'b0);
+    u_tap.push(1'b0, 1'b0);
+    u_tap.push(1'b0, 1'b0);
+    for (int i = 0; i < length; i++) begin
+      u_tap.push(i == first - 1 || i == length - 1, data_in[i], 1'b1);
+      if (i == first - 1) begin
+        repeat (3) u_tap.push(1'b0, 1'b0);
+        u_tap.push(1'b1, 1'b0);
+        u_tap.push(1'b0, 1'b0);
+      end
+    end
+    u_tap.push(1'b1, 1'b0);
+    u_tap.push(1'b0, 1'b0);
+    tap_wait();
+    data_out = '0;
+    for (int i = 0; i < length; i++)
+      data_out[i] = u_tap.recorded_bit(i);
+  endtask
+
+  // Capture, Exit1, Pause, Exit2 and Update with no shift, so the register is updated with what it captured
+  task automatic tap_scan_empty(input bit ir);
+    u_tap.begin_sequence();
+    u_tap.push(1'b1, 1'b0);
+    if (ir)
+      u_tap.push(1'b1, 1'b0);
+    u_tap.push(1'b0, 1'b0);
+    u_tap.push(1'b1, 1'b0);
+    u_tap.push(1'b0, 1'b0);
+    u_tap.push(1'b1, 1'b0);
+    u_tap.push(1'b1, 1'b0);
+    u_tap.push(1'b0, 1'b0);
+    tap_wait();
+  endtask
+
   function automatic int chain_length(logic [255:0] sent, logic [255:0] got, int total);
     for (int length = 0; length <= total - 24; length++) begin
       bit match = 1'b1;
@@ -1794,6 +1835,137 @@ module sayama_rpe_tb;
 
     wait_jobs(10000);
     check_counters(job_count, 0);
+
+    resets_across_reads();
+  endtask
+
+  task automatic wait_job_ready(input string when);
+    int waited = 0;
+    while (!job_ready && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!job_ready)
+      report($sformatf("job_ready did not rise within 500 cycles %s", when));
+  endtask
+
+  task automatic expect_config(input string when);
+    u_ahb.clear();
+    for (int k = 0; k < CHANNELS; k++)
+      u_ahb.add(1'b0, REG_META_BASE + 12'(4 * k), '0);
+    u_ahb.add(1'b0, REG_ID, '0);
+    ahb_run();
+    for (int k = 0; k < CHANNELS; k++)
+      if (u_ahb.batch_resp[k] != RESP_OKAY || u_ahb.batch_rdata[k] != {2'b00, meta_base[k]})
+        report($sformatf("META_BASE%0d %s: %s %08x, expected %08x", k, when, resp_name(u_ahb.batch_resp[k]),
+                         u_ahb.batch_rdata[k], {2'b00, meta_base[k]}));
+    if (u_ahb.batch_resp[CHANNELS] != RESP_OKAY || u_ahb.batch_rdata[CHANNELS] != ID_VALUE)
+      report($sformatf("ID %s: %s %08x", when, resp_name(u_ahb.batch_resp[CHANNELS]), u_ahb.batch_rdata[CHANNELS]));
+  endtask
+
+  // resets that land inside a register access or a reload, with the engine idle. A read that a
+  // reset cuts may end in ERROR or go unanswered, but an OKAY must carry the right value.
+  // +known_miss=reset_ack_word turns the one known wrong OKAY into a printed known miss, and the run
+  // fails if that miss no longer occurs, so the plusarg is removed with the fix.
+  task automatic resets_across_reads();
+    logic [31:0] data;
+    int resp;
+    int ended [3];
+    int wrong = 0;
+    string known_miss = "";
+
+    void'($value$plusargs("known_miss=%s", known_miss));
+
+    // rst_n 0.5 to 22.5 ns after a META_BASE read starts, one hclk cycle apart, which spans the read
+    ended = '{0, 0, 0};
+    for (int delay = 0; delay < 24; delay += 2) begin
+      int k = (delay / 2) % CHANNELS;
+      @(posedge hclk);
+      fork
+        ahb_read(REG_META_BASE + 12'(4 * k), data, resp);
+        begin
+          #(real'(delay) + 0.5);
+          rst_n = 1'b0;
+        end
+      join
+      ended[resp]++;
+      if (resp == RESP_OKAY && data != {2'b00, meta_base[k]}) begin
+        string message = $sformatf("META_BASE%0d read with rst_n %0d.5 ns after its start: OKAY %08x, expected %08x or ERROR",
+                                   k, delay, data, {2'b00, meta_base[k]});
+        wrong++;
+        if (known_miss == "reset_ack_word")
+          $display("%s: known miss reset_ack_word (the core reset clears the acknowledge word of rpe_cdc_handshake while the acknowledge crosses to hclk): %s",
+                   test_name, message);
+        else
+          report(message);
+      end
+      if (resp == RESP_ABORTED)
+        report($sformatf("META_BASE%0d read with rst_n %0d.5 ns after its start got no response", k, delay));
+      repeat (12) @(posedge clk);
+      #0.1;
+      rst_n = 1'b1;
+      wait_job_ready($sformatf("of rst_n %0d.5 ns into a read", delay));
+    end
+    expect_config("after rst_n during twelve reads");
+    if (ended[RESP_OKAY] == wrong || ended[RESP_ERROR] == 0)
+      report("bench: the core resets did not give both a right OKAY and an ERROR");
+    if (known_miss == "reset_ack_word" && wrong == 0)
+      report("known miss reset_ack_word no longer occurs: remove +known_miss=reset_ack_word from the runs");
+    else if (known_miss != "" && known_miss != "reset_ack_word")
+      report($sformatf("unknown +known_miss=%s", known_miss));
+    $display("%s: rst_n 0.5 to 22.5 ns into a META_BASE read: %0d OKAY with the right value, %0d OKAY with a wrong one, %0d ERROR, configuration reloaded each time",
+             test_name, ended[RESP_OKAY] - wrong, wrong, ended[RESP_ERROR]);
+
+    // a second rst_n while the core reloads its configuration from the first
+    for (int i = 0; i < 3; i++) begin
+      @(posedge clk);
+      #0.1;
+      rst_n = 1'b0;
+      repeat (12) @(posedge clk);
+      #0.1;
+      rst_n = 1'b1;
+      repeat (30 + 45 * i) @(posedge clk);
+      #0.1;
+      rst_n = 1'b0;
+      repeat (12) @(posedge clk);
+      #0.1;
+      rst_n = 1'b1;
+      wait_job_ready($sformatf("of a reset %0d cycles into the reload", 30 + 45 * i));
+    end
+    expect_config("after resets during the reload");
+    expect_read(REG_STATUS, 32'h0000_0800, 32'h0000_0f00);
+    $display("%s: rst_n 30, 75 and 120 cycles into the reload, META_BASE0-7 read back and STATUS shows the configuration loaded",
+             test_name);
+
+    // hresetn 0.5 to 23.5 ns after a META_BASE read starts, twice in each hclk cycle, because a reset
+    // between the address phase and the next edge is seen by the slave but not by the bus
+    ended = '{0, 0, 0};
+    for (int delay = 0; delay < 24; delay++) begin
+      int k = (delay + 3) % CHANNELS;
+      @(posedge hclk);
+      fork
+        ahb_read(REG_META_BASE + 12'(4 * k), data, resp);
+        begin
+          #(real'(delay) + 0.5);
+          hresetn = 1'b0;
+        end
+      join
+      ended[resp]++;
+      if (resp == RESP_OKAY && data != {2'b00, meta_base[k]})
+        report($sformatf("META_BASE%0d read with hresetn %0d.5 ns after its start: OKAY %08x, expected %08x",
+                         k, delay, data, {2'b00, meta_base[k]}));
+      repeat (4) @(posedge hclk);
+      #0.3;
+      hresetn = 1'b1;
+      expect_config($sformatf("after hresetn %0d.5 ns into a read", delay));
+    end
+    if (ended[RESP_OKAY] == 0 || ended[RESP_ABORTED] == 0)
+      report("bench: the fabric resets did not give both OKAY and cut reads");
+    $display("%s: hresetn 0.5 to 23.5 ns into a META_BASE read: %0d OKAY with the right value, %0d ERROR, %0d cut, each followed by a read of every META_BASE and ID",
+             test_name, ended[RESP_OKAY], ended[RESP_ERROR], ended[RESP_ABORTED]);
+
+    expect_read(REG_DONE_COUNT, 32'd0);
+    expect_read(REG_ERROR_COUNT, 32'd0);
   endtask
 
   task automatic run_ahb();
@@ -2023,6 +2195,24 @@ module sayama_rpe_tb;
     if (data[8:0] != 9'h0aa)
       report($sformatf("SEGSEL read back %09b, expected 010101010", data[8:0]));
     $display("%s: SEGSEL written and read back (0x155, 0x0aa, 0)", test_name);
+
+    // scans through Pause-IR and Pause-DR, and scans with no shift
+    tap_scan_paused(1'b1, 4, 2, 256'(IR_SEGSEL), data);
+    if (data[3:0] != 4'b0001)
+      report($sformatf("IR captured %04b in a scan through Pause-IR, expected 0001", data[3:0]));
+    tap_scan_paused(1'b0, 9, 4, 256'h0a5, data);
+    if (data[8:0] != 9'h000)
+      report($sformatf("SEGSEL captured %09b in a scan through Pause-DR, expected 0", data[8:0]));
+    tap_scan_empty(1'b0);
+    tap_scan_paused(1'b0, 9, 5, 256'h000, data);
+    if (data[8:0] != 9'h0a5)
+      report($sformatf("SEGSEL read back %09b after a scan through Pause-DR and one with no shift, expected 010100101",
+                       data[8:0]));
+    tap_ir(IR_BYPASS);
+    tap_scan_empty(1'b1);
+    tap_idcode("after an IR scan with no shift, which updates the IR with its captured 0001");
+    $display("%s: IR and SEGSEL scanned through Pause and Exit2, a DR scan with no shift left SEGSEL unchanged, an IR scan with no shift selected IDCODE",
+             test_name);
 
     // SEGDATA length for several selections, fail and done bits zero before any BIST
     for (int i = 0; i < 7; i++) begin
