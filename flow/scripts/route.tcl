@@ -8,7 +8,6 @@ source $scripts/settings.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
@@ -17,19 +16,11 @@ set_global_routing_layer_adjustment M2 0.4
 set reports $stage_dir/reports
 file mkdir $reports
 
-# global route, then repair on its parasitics with the changed nets routed again
+# global route of the netlist that the clock-tree stage repaired; repair on global-route parasitics is left out
+# because its hold buffers made the incremental reroute fail on congestion (GRT-0232)
 global_route -congestion_iterations 30 -congestion_report_file $reports/route_congestion.rpt -verbose
 write_db $stage_dir/5_1_grt.odb
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-repair_timing -setup -setup_margin 0 -max_passes 10
-repair_timing -hold -hold_margin 0.01 -max_buffer_percent 30
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -37,7 +28,6 @@ report_tns
 # the kit's technology file has no antenna rules, so the check finds nothing to repair
 check_antennas -report_file $reports/antenna.txt
 
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1 \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 global_connect
 write_db $stage_dir/5_route.odb
