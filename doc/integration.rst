@@ -134,7 +134,10 @@ Scan
 
 Channel ``t`` contains top chain ``t`` followed by chains ``2t`` and ``2t+1`` of
 partitions 3, 2, 1, 0, 4, 5, 6 and 7, with a lockup latch at the end of every chain.
-The channel length comes from scan insertion and is not yet known.
+A partition's chains hold 303 or 304 flops (partition-route-1) and the top's 459 or
+460 (the second placement of run top-region), so a channel holds about 5,320 flops
+and takes as many shift cycles. ``build/flow/<level>/scan_chains.txt`` lists every
+chain of a build.
 
 BIST
 ~~~~
@@ -168,6 +171,105 @@ and the last two are the top segment's done and busy. Each partition passes with
 ten fail bits at 0 and done at 1, and the fail bits name the failing macro as Interface,
 TAP, gives them. The whole test takes about 5,000 core cycles (Specification, BIST).
 
+TAP sequences
+-------------
+
+The TAP operations for scan and BIST are delivered as text files in
+``tb/sequences/``, one operation per line. The testbench and the gate-level
+simulations replay the same files, so a tester that applies them applies what was
+simulated. Every sequence starts and ends in Run-Test/Idle, and ``reset`` reaches
+Run-Test/Idle from any state. ``#`` starts a comment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Action
+   * - ``reset``
+     - five ``tck`` cycles with ``tms`` high, then one with ``tms`` low
+   * - ``idle N``
+     - ``N`` ``tck`` cycles in Run-Test/Idle
+   * - ``ir VALUE``
+     - 4-bit IR scan, expecting the captured 0b0001 at ``tdo``
+   * - ``dr LENGTH TDI [EXPECT MASK]``
+     - DR scan of ``LENGTH`` bits, expecting ``tdo & MASK`` to equal ``EXPECT``
+   * - ``poll LIMIT IDLE LENGTH TDI EXPECT MASK``
+     - ``IDLE`` cycles in Run-Test/Idle and a DR scan, repeated until ``tdo & MASK``
+       equals ``EXPECT``, at most ``LIMIT`` times
+
+Counts and lengths are decimal. IR values and DR data are hexadecimal, and bit 0 is
+the first bit shifted in at ``tdi`` and the first bit seen at ``tdo``. An IR scan
+takes 10 ``tck`` cycles and a DR scan ``LENGTH + 5``. A ``tdo`` bit that is X or Z
+never meets an expectation, and a ``poll`` whose expectation is not met within
+``LIMIT`` scans fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Operations
+     - Expected
+   * - ``scan_setup.seq``
+     - ``reset``, IR TESTCTL, shift 1
+     - TESTCTL captures 0, and ``test_mode`` rises at Update-DR
+   * - ``scan_exit.seq``
+     - IR TESTCTL, shift 0
+     - TESTCTL captures 1, so ``test_mode`` was kept through the shift
+   * - ``bist_start.seq``
+     - ``reset``, IR BISTCTL, shift 0b0001
+     - the start bit captures 0
+   * - ``bist_poll.seq``
+     - IR BISTCTL, then BISTCTL scans with 0b0001 until done
+     - done 1, busy 0 and start 1 within 220 scans (39,600 ns, under the 40,000 core
+       cycles of the limit), then any-fail 0
+   * - ``bist_results.seq``
+     - IR SEGSEL, shift 0x1FF, IR SEGDATA, shift 122 bits
+     - every fail bit 0, every done bit 1, top segment done 1 and busy 0, and the
+       32-bit marker from ``tdi`` after exactly 90 bits
+   * - ``bist_clear.seq``
+     - IR BISTCTL, shift 0b0000
+     - done 1 and busy 0; the job port opens again
+
+The scan steps around the sequences are those of Scan above. ``rst_n`` and
+``hresetn`` are held low with ``clk`` and ``hclk`` running while
+``scan_setup.seq`` and ``scan_exit.seq`` are applied, and ``tck`` is held still
+while the chains shift. For BIST the order is ``bist_start.seq``,
+``bist_poll.seq``, ``bist_results.seq`` and ``bist_clear.seq``. In the 122-bit
+SEGDATA scan, bits 0 to 87 are the segments of partitions 7 down to 0 (11 bits each,
+bit 10 done and bits 9 to 0 the fail bits of Interface, TAP), bits 88 and 89 the top
+segment's done and busy, and bits 90 to 121 the marker 0x8D2F5A1B. A failing macro
+shows as a 1 at its fail bit and as a mismatch of the ``bist_poll.seq`` and
+``bist_results.seq`` expectations.
+
+Replaying the sequences
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The task ``run_sequence`` of the testbench's TAP driver (``tb/rpe_tb_tap.sv``) reads
+a file, drives ``tms`` and ``tdi`` on the falling edge of ``tck``, takes ``tdo`` on
+the rising edge and returns the number of expectations that were not met. A file
+that is missing or has a line that does not parse stops the simulation. The plusarg
+``+tap_sequences=DIR`` replays the files of another folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Run
+   * - ``make scan-sim``
+     - scan flush of every chain of the partition netlist and of the eight top
+       channels through the top and partition netlists, with ``test_mode`` set by
+       ``scan_setup.seq`` (Verilator)
+   * - ``make xsim``
+     - four-state reset of the whole netlist with ``tck`` held still (Icarus)
+   * - ``make bist-netlist``
+     - BIST of the whole netlist through the four BIST sequences (Verilator)
+   * - ``make scan-sim-bad``, ``xsim-bad``, ``bist-netlist-bad``
+     - the same runs on a bad input, each of which must fail
+
+The runs take the newest netlists in ``build/flow`` (``6_final.v``, else
+``3_place.v``), or those given as ``GATE_NETLISTS="--top FILE --partition FILE"``,
+and write their reports to ``build/gate``.
+
 Views
 -----
 
@@ -180,32 +282,29 @@ Views
      - ``sayama_rpe``, and ``rpe_partition`` inside it
    * - LEF abstract and pin order
      - ``sayama_rpe`` and ``rpe_partition``
-   * - Liberty timing model, at the slow and fast corners
+   * - Liberty timing model, at the slow, typical and fast corners
      - ``sayama_rpe`` and ``rpe_partition``
    * - Verilog netlist after routing
      - both levels
-   * - SPEF, at the slow and fast corners
+   * - SPEF, extracted with the kit's one set of RC rules
      - both levels
    * - SDC, one for each mode (``func``, ``bist``, ``shift``, ``capture``, ``tap``)
      - both levels, from ``constraints/``
+   * - TAP sequences
+     - ``tb/sequences``
 
-The views are built by the repository's Makefile from a clean checkout with the
-installed tools.
+``make handoff`` builds the views from a clean checkout with the installed tools and
+collects them under ``build/handoff``. Pin orders are CSV files with each port's
+direction, edge, layer and centre. The SDC files source the helper procedures of the
+sign-off tool's ``sdc.tcl``, which an integrator's timer needs beside them.
 
 Not yet done
 ------------
 
 The following items were open when this document was written.
 
-* No level has been signed off, and no figure of this document is measured. The
-  flow in the Makefile reaches placement and the partition's placed abstract.
-  Routing, extraction and the targets that write the views above are not yet there.
-* The top-level testbench ``sayama_rpe_tb`` and its runs named in the Design review
-  are not yet in the repository. The testbench's TAP, AHB-Lite and channel models
-  are.
-* ``model/murphi/rpe_pipeline.m`` is not yet written. No result of
-  ``model/murphi/rpe_protocol.m`` is recorded.
-* The four-state Icarus simulation with ``tck`` held still through reset, and the
-  early IR-drop run on the placed top, do not exist yet.
-* The scan chains are not yet inserted, so ``scan_out`` is tied low and the chain
-  lengths are unknown.
+* No level has been signed off. The flow reaches detailed routing of the partition
+  (run partition-route-1); the top, and so the views above, wait for the partition's
+  final database.
+* The SRAM timing is the fakeram macros' typical-only model, so every timing figure
+  is an estimate.

@@ -685,8 +685,9 @@ drain returns over the mover on M5 and M6 to the west edge. The cells take about
 of the area left between the macros, which leaves room for the mover's byte lanes.
 
 The 15 x 15 um keep-out for the droop detector sits in the north half of the logic
-column beside the mover, with its lower-left corner at (70, 78) um in the master's
-coordinates, so its centre is about 26 um from the partition's centre. It is a hard
+column beside the mover, with its lower-left corner at (68.04, 67.77) um in the
+master's coordinates, 14 um west of B's pin edge and 6 um north of the core's centre
+line, so its centre is about 14 um from the partition's centre. It is a hard
 placement blockage with routing blocked on M1 to M4. The power grid runs through it
 unbroken, rails included. The mover's byte lanes, the scan chains and the BIST wiring
 route around it.
@@ -777,12 +778,152 @@ short distances. The macros alone load a partition with 24 mW (eight macros at 2
 and two at 4 mW, estimates) over 0.0184 mm\ :sup:`2`, which is 1.3 W/mm\ :sup:`2`, and
 the die with 192 mW, about 274 mA at 0.7 V or 7.8 mA for each VDD bump (derived). The
 logic's share comes from the workload run. The M8 and M9 straps are sized for the
-top's share and are to be checked with an early drop run on the placed top with the
-real bump map.
+top's share by an early drop run on the placed top with the real bump map (Early drop
+of the top, below).
 
 The heavier load is whichever of the workload run (every engine repacking) and the
 BIST run (every macro active) gives more power, and the power of the other is recorded
 beside it.
+
+Bump map
+~~~~~~~~
+
+The top is fed from 70 bumps at 50 um pitch, seven columns by ten rows, with VDD and
+VSS alternating along both rows and columns and VDD at the south-west corner. The M9
+straps stand in VDD and VSS pairs at 25 um pitch, and the M8 straps likewise, so the
+array is aligned to the grid. Each column sits over a pair of M9 straps (x = 32.08 um
+plus multiples of 50 um) and each row over a pair of M8 straps (y = 57.08 um plus
+multiples of 50 um). The offsets are chosen so that every bump's 50 um cell lies on
+the die and the array is as close to the die centre as the grid allows.
+
+A bump feeds its rail at one source point, where the rail's M9 strap crosses the
+rail's M8 strap under the bump. That crossing holds the M8 to M9 vias, which gives the
+solver a node under each source. ``scripts/bumps.py`` reads the die and the straps
+from the top's floorplan database and writes ``signoff/sayama_rpe.bumps.toml`` with
+``power.sources`` for both rails (35 points each), for the top's sign-off
+configuration to include. ``make bumps`` rewrites it after any change of the outline or
+the M8 and M9 straps. If the M9 pitch is reduced so that several straps of one rail
+lie under a pad, each of them should get a point.
+
+A partition needs no sources of its own. Its supply pins are the M6 straps, and
+sign-off feeds a hardened block over its pins on their highest layer. At the top, the
+M7 straps reach those pins through the partition macro grid's M6 to M7 vias every
+10.8 um along each strap.
+
+Power workloads
+~~~~~~~~~~~~~~~
+
+Sign-off takes power from the run that ``[power] workload`` names, or from the run
+named ``workload`` when the key is absent, over an optional window (``from_ns`` and
+``to_ns``). At the top each partition copy counts with the power of the partition's
+own sign-off run, so both levels must name the same run. Both loads are computed on
+the final netlists:
+
+#. ``signoff run signoff/rpe_partition.toml --only power``, then the same for
+   ``sayama_rpe``, give the workload figures.
+#. A variant configuration for each level includes the level's configuration and adds
+   ``[power] workload = "test=bist"``. Run with ``--only power`` and ``--out`` to a
+   folder of its own, it gives the BIST figures. The top's variant also sets
+   ``macro_mw.rpe_partition`` to the partition's BIST figure, because by default the
+   top takes the partition's power from the partition's main run.
+#. The heavier of the two becomes ``[power] workload`` in both configurations, and
+   the other figure is recorded beside it.
+
+The BIST run spends most of its time in TAP traffic, and BIST itself takes 1,500 of
+its 7,942 cycles. A fair comparison therefore needs a window over the BIST alone,
+which needs the bench to print the BIST's start and end times as figures. The
+workload run likewise includes its reset and configuration.
+
+The fakeram Liberty has power tables of its own. ``macro_mw`` adds to them, so
+setting ``macro_mw`` to the 2 mW and 4 mW of the macro figures would count the macros
+twice. The estimates below use the macro figures in place of the Liberty's.
+
+Sign-off's power check stops at extraction on a database that is not routed, but its
+gate-level run records the activity of every pin. That activity, with placement
+parasitics at the typical corner, gives these estimates for one partition (the
+``early-ir`` partition step).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run and database
+     - Logic (mW)
+     - Macros by the Liberty (mW)
+     - Partition with the macro figures (mW)
+   * - ``test=workload``, placed
+     - 3.31
+     - 28.19
+     - 27.3
+   * - ``test=bist``, placed
+     - 2.09
+     - 28.20
+     - 26.1
+   * - ``test=workload``, after the clock tree
+     - 5.73
+     - 28.19
+     - 29.7
+   * - every net at 0.2 transitions a cycle, placed
+     - 16.89
+     - 28.57
+     - 40.9
+
+Each run is taken whole (2,038 cycles for the workload, 7,942 for BIST). The clock
+tree adds 2.4 mW to the workload's logic. Over whole runs the workload is the heavier
+load.
+
+Early drop of the top
+~~~~~~~~~~~~~~~~~~~~~
+
+``make early-ir`` (``scripts/early_ir.tcl``) loads the placed top with the partition's
+abstract and feeds each rail at the bump points of ``signoff/sayama_rpe.bumps.toml``
+only. M8 and M9 get 0.401 ohm a square, the figure that sign-off uses for these
+layers. Each partition draws the power of the partition step above, and the top's own
+cells draw their power at 0.2 transitions a cycle (8.8 mW, placed, without a clock
+tree). The drop is read at the partitions' pins and at the top's cells, and is judged
+against the top's share of 1.9% at the load itself.
+
+The M8 and M9 resistance is then scaled to stand in for straps of another width or
+pitch, since the mesh resistance follows pitch over width. The scaling leaves out the
+extra vias that a denser grid brings, so the drop it gives is, if anything, too high.
+The worst rail is shown (VDD in every case).
+
+.. list-table::
+   :header-rows: 1
+
+   * - M8 and M9 straps
+     - Pitch over width
+     - Workload after the clock tree, 247 mW
+     - Every net at 0.2, placed, 336 mW
+   * - 1.6 um at 25 um (as built)
+     - 15.6
+     - 2.64%
+     - 3.63%
+   * - 1.6 um at 12.5 um
+     - 7.8
+     - 1.88%
+     - 2.58%
+   * - 2.0 um at 12.5 um
+     - 6.25
+     - 1.69%
+     - 2.33%
+   * - 2.0 um at 6.25 um
+     - 3.1
+     - 1.27%
+     - 1.74%
+
+The figures come from ``make early-ir`` on the placed top, with ``FLAT_ACTIVITY`` set
+to the workload run's activity file on the partition after its clock tree, or to 0.2 on
+the placed partition. The grid as built misses the share by 39% at the workload's
+load. With the M8 and M9 resistance scaled to 5% at the 336 mW load, the drop is still
+1.19%, which is the part taken by M7 and the partition grid.
+
+M8 and M9 are therefore 2.0 um wide, the layers' maximum width, at 12.5 um pitch for
+each rail. That meets the share at the workload's load with 11% to spare, and 1.6 um
+straps at that pitch would leave 1%. If the load grows toward the 0.2 bound, the pitch
+goes to 6.25 um. Both pitches divide the bump pitch, so the bump map keeps its form.
+Straps wider than 1 um need 1.0 um of spacing on M8 and M9 over a parallel run of
+1.8 um by the technology LEF, which the grid now has. The scaled figures above stand
+in for the rebuilt grid until sign-off's drop check reads it.
 
 Timing budgets
 --------------
@@ -862,3 +1003,369 @@ The clock-to-output figure is that of ``DFFHQNx1`` with about 5 fF of load, and 
 setup figure that of the same flop with slow input slew. The clock skew allowance
 covers the difference between the top's clock tree and the insertion delay of a
 partition's own tree.
+
+Flat timing
+~~~~~~~~~~~
+
+Sign-off times the top with the partition's Liberty view, so paths inside the
+partitions and the difference between the view and the placed partition are not seen
+there. ``make flat-timing`` (``scripts/flat_timing.sh`` and ``scripts/flat_timing.tcl``)
+therefore times both levels as one design in one STA session for each mode and corner.
+It reads the corner's ASAP7 Liberty (LVT, RVT, SLVT) and the fakeram Liberty, links the
+top with ``rpe_partition`` as a module from its netlist, reads the top's SPEF and each
+partition copy's SPEF under its instance path, and reads the top's constraints for the
+mode with the variables that sign-off gives them. The constraints carry the 5% derate.
+The partition's 10% derate on the fakeram macros is added, because the top's
+constraints do not see the macros.
+
+The inputs are sign-off's final netlists and extracted SPEF of both levels. Until both
+levels have them, the run takes the newest database of each level, writes its netlist,
+and estimates its parasitics from placement. Clocks are propagated only when both
+levels have a clock tree. The ICG's clock arcs are read without their ``when``
+condition, because OpenSTA passes no rising edge through an ICG whose enable is held at
+1 by case analysis and would leave the gated registers of shift mode untimed.
+
+A session fails on a missing input, a cell without Liberty, a driver with loads but no
+parasitics, and any line of a report that it cannot parse. Negative slack fails
+nothing. ``make flat-timing-bad`` shows the run failing on a partition SPEF that is
+missing and on one that holds a single net.
+
+Every path through a partition pin is classed by where it starts and ends (top,
+port or partition), and the worst path of each class and clock group is reported.
+
+The first run on the placed databases (estimated parasitics, ideal clocks) gave the
+figures below, in ps. Failing counts are endpoints with negative slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Failing (setup, hold)
+     - Worst across the boundary (setup, hold)
+   * - func
+     - slow
+     - -130.1
+     - -6800
+     - 2.4
+     - 89, 0
+     - -130.1, 2.4
+   * - func
+     - fast
+     - 229.3
+     - 0
+     - -5.2
+     - 0, 1824
+     - 229.3, -4.4
+   * - bist
+     - slow
+     - -130.1
+     - -6859
+     - 2.4
+     - 91, 0
+     - -130.1, 2.4
+   * - bist
+     - fast
+     - 229.3
+     - 0
+     - -5.2
+     - 0, 1824
+     - 229.3, -4.4
+   * - shift
+     - slow
+     - 625.4
+     - 0
+     - 2.9
+     - 0, 0
+     - 5175.4, 2.9
+   * - shift
+     - fast
+     - 798.2
+     - 0
+     - -5.2
+     - 0, 1824
+     - 6569.0, -4.4
+   * - capture
+     - slow
+     - 625.4
+     - 0
+     - 2.4
+     - 0, 0
+     - 5175.4, 2.4
+   * - capture
+     - fast
+     - 798.2
+     - 0
+     - -5.2
+     - 0, 1824
+     - 6569.0, -4.4
+   * - tap
+     - slow
+     - -180.7
+     - -7396
+     - 2.4
+     - 93, 0
+     - -180.7, 2.4
+   * - tap
+     - fast
+     - 52.3
+     - 0
+     - -5.2
+     - 0, 1824
+     - 52.3, -4.4
+
+The worst failing setup paths cross the boundary. In func and bist the worst runs from
+the top's reset register to the partitions' synchronous resets. Synthesis merged the
+eight per-partition copies of that register into one, so one flop drives all eight
+partitions across the die. The path from a partition's ``job_done_valid`` to the
+queue's ``part_done_ready`` misses by 83.9 ps, and the top's side of it takes 850 ps
+where the budget leaves 700 ps. In tap mode, where ``bist_sel`` is free, its single
+broadcast register drives every partition over one unbuffered net and misses by
+180.7 ps. At the fast corner the worst hold miss lies inside a partition, at a
+metadata macro's data input, and the worst across the boundary at a channel input.
+Neither level had a clock tree or hold repair in this run. Scan chains through the
+partitions are not yet stitched at the top, so no shift path crosses the boundary.
+
+Implementation
+--------------
+
+Both levels run the same Tcl stages after synthesis, each saving a database that the
+next one reads. ``make final-partition`` and ``make final-top`` run them, and a stage
+runs again only when the content of its scripts, constraints or settings has changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Work
+   * - synthesis
+     - ORFS, ``flow/<level>/config.mk``
+     - Yosys at the slow corner with LVT, RVT and SLVT, no ABC, plain adders,
+       ``DFFHQx4`` barred so that every flop has a scan twin
+   * - floorplan
+     - ``floorplan_partition.tcl``, ``floorplan_top.tcl``
+     - outline, macros and pins by query, taps, power grid, scan flops in place of
+       the plain ones
+   * - placement
+     - ``place.tcl``, ``scan_stitch.tcl``
+     - timing-driven global placement, scan stitching, electrical and setup repair,
+       legalization
+   * - clock tree
+     - ``cts.tcl``
+     - trees of ``clk``, ``hclk`` and ``tck``, repair of setup and hold at the slow and
+       fast corners
+   * - routing
+     - ``route.tcl``
+     - global routing and detailed routing
+   * - final
+     - ``finish.tcl``, ``gds.sh``
+     - fill, the final database, DEF, netlist and extracted parasitics, GDS
+   * - views
+     - ``abstract.tcl``, ``pin_order.py``
+     - LEF and one Liberty file for each corner, pin orders
+
+Scan insertion
+~~~~~~~~~~~~~~
+
+The floorplan stage replaces each ``DFFHQN`` with the ``SDFH`` of the same drive and
+threshold, with ``SE`` on ``scan_en``. After global placement ``scan_stitch.tcl``
+returns the flops on ``tck`` to plain flops, binds each synchronizer's first stage
+to its second so that it feeds nothing else, and cuts the remaining flops into 16
+bands (8 at the top) of equal count from south to north. A chain runs east along the
+upper half of its band and back west along the lower half, so both of its ends are
+near the scan pins, and its flops are ordered by clock tree with a ``DLLx1`` at each
+change and at the end. The lockup latches are held against resizing. At the top the
+script then threads each channel through the partitions' chains in the order of the
+Scan section. ``build/flow/<level>/scan_chains.txt`` lists every chain.
+
+Clock trees
+~~~~~~~~~~~
+
+The tree is built on M5 wires (``set_wire_rc -clock -layer M5``) with a ``BUFx12``
+root and ``BUFx4`` to ``BUFx12`` branches, LVT throughout. The SRAMs are taken off the
+clock net while the tree is built. The builder would otherwise give them a separate
+macro tree whose arrival differs from the registers' by tens of picoseconds, and hold
+repair then fills their inputs with buffers. Each SRAM is then joined to the ungated
+leaf buffer of its own clock nearest to it. At the top the partitions are macro sinks
+whose insertion delay comes from the clock tree path of their Liberty views, so the
+top's tree is balanced against the partitions' own trees. After the tree the
+constraints are read again with ``::clock_tree_built`` set, so that the port budgets
+count from the tree's mean arrival.
+
+Repair works at the slow and fast corners in one session, with ``scan_en`` left free
+so that the shift paths between chain elements get their hold buffers. The setup
+repair of this stage therefore also works on the paths from ``scan_en`` to the scan
+enables at the 1 GHz clock, which every mode holds static, and is to hold
+``scan_en`` at 0 in the next pass.
+
+Routing and final database
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Partitions route on M2 to M6 and the top on M2 to M7, with clock nets on M4 and above.
+Repair on global-route parasitics is left out: its hold buffers made the incremental
+reroute fail on congestion (GRT-0232), and the last repairs are left to an ECO on the
+routed database.
+The fill cells (``FILLER`` and ``FILLERxp5``) carry only the rails. The GDS is streamed
+from the final DEF with the kit's cell layouts, and at the top with the partition's
+GDS. The fakeram macros have no layout in the kit, so their cells are empty in the
+stream and only their LEF describes them.
+
+Views
+~~~~~
+
+Each level's LEF and its Liberty files at the slow, typical and fast corners are
+written from its final database and extracted parasitics, each in an OpenROAD session
+of its own, because with several corners loaded a view takes the slow corner's
+clock-to-output. The views are written with the ports undriven, since
+``write_timing_model`` would otherwise count the driving cell of the clock port into
+every arc. ``make handoff`` collects the GDS, LEF, Liberty, netlist, SPEF, SDC and
+pin order of both levels and the TAP sequences under ``build/handoff``.
+
+Target checks
+-------------
+
+The targets that the sign-off command does not measure are held by the project's own
+scripts in ``scripts/``. They read the final database of each level
+(``build/flow/<level>/6_final.odb``) and the bench output. Each prints one line per
+item (``PASS`` or ``FAIL``, the item's name, its figure and its limit) and exits
+non-zero on any FAIL. A missing or unreadable input is a FAIL. Another database can be
+named with ``--odb``, and the output then states the stage that was read and lists
+as ``SKIP`` what that stage cannot show (routing before the route stage).
+``make check-targets`` runs every check, and ``make check-targets-bad`` runs each on
+the bad inputs in ``tests/cases/targets/`` and requires the expected FAIL lines.
+
+Floorplan, layers and thresholds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``check_floorplan.py`` takes its limits from ``scripts/floorplan_targets.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Partition
+     - Top
+   * - utilization (cells, taps and macros over the core)
+     - 54% within 3 points
+     - not judged
+   * - aspect of the die
+     - 1.3:1 within 0.05
+     - 1.4:1 within 0.05
+   * - channels between neighbouring partitions
+     - none
+     - 10 channels, each at most 12 um
+   * - macro orientation
+     - source buffer ``MY``, repacked buffer and metadata ``R0``
+     - partitions 0 to 3 ``R0``, 4 to 7 ``MY``
+   * - pin edges
+     - every port west
+     - ``ch0`` to ``ch3`` west, ``ch4`` to ``ch7`` east, job streams and AHB-Lite
+       north, TAP, scan, ``clk`` and ``rst_n`` south
+   * - highest layer of a pin or signal wire
+     - M6
+     - M7
+   * - SLVT share of the standard cells
+     - at most 32%
+     - at most 32%
+
+Fill and decap cells are left out of the utilization. The SLVT share counts the
+level's own standard cells, so tap cells (``TAPCELL``), fill (``FILLER``) and decap
+(``DECAP``) cells, macros and partitions are not counted, and at the top the
+partitions' cells are not included.
+
+The keep-out must be one 15 x 15 um hard placement blockage at least 5 um from the
+core's centre, with routing obstructions on M1 to M4. No instance stands in it, fill
+included, and no signal wire or via has metal on M1 to M4 inside it. An M1 and an M2
+rail runs across it along every row edge, every supply strap that reaches it crosses
+it, and every crossing of a vertical strap with a rail of its own net keeps its
+whole via stack.
+
+Scan chains
+~~~~~~~~~~~
+
+``check_scan.py`` traces each chain from ``scan_in[i]`` through the SI and QN pins of
+``SDFH`` flops and the D and Q pins of latches to ``scan_out[i]``, passing buffers and
+inverters. A flop's clock tree is the clock port that its clock pin comes from,
+through buffers, inverters and clock gates. A partition at the top counts as a tree of
+its own. Chain lengths count flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - chains
+     - 16 in a partition and 8 at the top, each from ``scan_in[i]`` to ``scan_out[i]``
+       with no fork, loop or open end
+   * - balance
+     - the longest chain within 2% of the shortest (at the top, the top's own part)
+   * - end
+     - every chain, and at the top the top's part of it, ends in a ``DLLx1`` on the
+       clock of its last flop
+   * - lockup
+     - a flop is followed by an element on another clock tree only through a latch
+   * - coverage
+     - no flop is off a chain, except flops on ``tck``, which the TAP owns
+   * - synchronizers
+     - a first stage (``u_*sync.meta_q``) is followed by the flop that it feeds, drives
+       nothing else, and no chain or chain segment ends on one
+   * - scan enable
+     - ``SE`` of every chain flop and every clock gate comes from ``scan_en``
+   * - channel order (top)
+     - channel ``t`` runs through the top's part, then chains ``2t`` and ``2t+1`` of
+       partitions 3, 2, 1, 0, 4, 5, 6 and 7, with no top flop after the first partition
+   * - channel balance (top)
+     - the top's part plus the partition chains, counted in the partition's own
+       database, within 2% between the longest and shortest channel
+
+Clock arrival
+~~~~~~~~~~~~~
+
+``check_clocks.tcl`` reads a level's database, the slow-corner Liberty of the flow
+(LVT, RVT and SLVT, the macros, and at the top the partition's slow view) and the
+``func`` constraints, with all clocks propagated. Parasitics come from the sign-off
+run's slow-corner SPEF under ``build/signoff/<level>/parasitics/`` when it exists, and
+otherwise from a fresh global route, which the output states. It measures the
+arrival of the rising edge at every register's clock pin for ``clk``, ``tck`` and
+``hclk``, from the clock's source edge, and at the clock pins of the macros and
+partitions. ``check_clocks.py`` judges the figures.
+
+No limit is stated for the skew or the insertion delay within one level, so the
+earliest and latest arrival and the spread of the late arrival are reported with the
+word ``REPORT`` and fail only when a clock reaches no register or an arrival cannot be
+read. Between the levels, the port budgets of the partition allow 60 ps of clock skew
+(Timing budgets). For each partition the check takes the late arrival at its ``clk``
+pin plus the mean insertion delay of the partition's own registers, less the mean
+arrival at the top registers that drive the partition's inputs, and this must lie
+within 60 ps either way. The top's check needs the partition's figures and fails
+without them.
+
+Bench figures
+~~~~~~~~~~~~~
+
+``check_bench.py`` builds the bench with Verilator as the sign-off command builds it,
+with a monitor bound into ``sayama_rpe`` that follows every demand hit at the top's
+ports, and runs every run of ``designs/sayama_rpe.json``. The monitor counts from the
+edge that accepts a request to the edge that samples its first beat, as the bench
+does, and prints ``FIGURE hit_first_beat_max``. Hits open across a reset of ``rst_n``
+are dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Source
+     - Limit
+   * - ``bench/page_cycles``
+     - ``FIGURE page_cycles`` of the workload run
+     - at most 450 cycles
+   * - ``bench/hit_first_beat``
+     - worst ``FIGURE hit_first_beat_max`` over all runs
+     - at most 8 cycles
+
+A figure counts only from a run whose verdict is ``BENCH PASS``. A missing figure
+line, a run without hits, or a response that matches no open request fails.
