@@ -105,10 +105,10 @@ Later passes brought the count down, at about 20 minutes a pass at 8 threads:
      - 58
    * - 4 and 5
      - 26
-   * - 6
+   * - 6 and 7
      - 20
 
-The run was still in its seventh pass, on the last 20 violations, when this record was
+The run was still in its eighth pass, on the last 20 violations, when this record was
 written, so fill, extraction, GDS and the partition's final views are not reached.
 
 Next

@@ -11,4 +11,4 @@ mover-width,2026-12-20,rpe_partition,synthesis and bench at MOVER_BYTES 16 and 2
 partition-place-5,2026-12-20,rpe_partition,placement,72.6,0.0,-7.3,not measured,not routed,10354.5,31465
 top-place-5,2026-12-20,sayama_rpe,placement,-21.0,-21.0,40.3,1921,not routed,161358.7,19454
 top-region,2026-12-21,sayama_rpe,placement with regions (two trials),not meaningful (placed views),not meaningful,not measured,21377 and 9921,not routed,not measured,19060
-partition-route-1,2026-12-21,rpe_partition,detailed routing (20 violations after pass 6; not ended at landing),-104.9 (after the tree; placement parasitics),-545.6,-19.4,0,13916 after the router's first pass,10850.0 (cells and macros after the tree),36758
+partition-route-1,2026-12-21,rpe_partition,detailed routing (20 violations after pass 7; not ended at landing),-104.9 (after the tree; placement parasitics),-545.6,-19.4,0,13916 after the router's first pass,10850.0 (cells and macros after the tree),36758
