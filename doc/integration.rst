@@ -154,7 +154,7 @@ BIST
      - Load IR with BISTCTL (0b0100) and shift 0b0001 into its 4-bit DR. The job port
        closes, and BIST starts once every partition is idle.
    * - 3
-     - Wait at least 100 ``tck`` cycles in Run-Test/Idle, then shift 0b0001 through
+     - Shift 0b0001 through
        BISTCTL again and read the captured bits: bit 1 done, bit 2 busy, bit 3 any
        fail. Repeat until done is 1 and busy 0.
    * - 4
@@ -175,9 +175,10 @@ TAP sequences
 -------------
 
 The TAP operations for scan and BIST are delivered as text files in
-``tb/sequences/``, one operation per line. The testbench and the gate-level
-simulations replay the same files, so a tester that applies them applies what was
-simulated. Every sequence starts and ends in Run-Test/Idle, and ``reset`` reaches
+``tb/sequences/``, one operation per line. The gate-level simulations replay these
+files. The testbench's TAP driver can replay them (``run_sequence``), but the bench's
+BIST and TAP runs still drive their own scans, so the files are simulated at gate
+level only. Every sequence starts and ends in Run-Test/Idle, and ``reset`` reaches
 Run-Test/Idle from any state. ``#`` starts a comment.
 
 .. list-table::
