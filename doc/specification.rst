@@ -145,7 +145,16 @@ controller model does, the fence costs no cycles.
 The drain reads B from row 0 one row a cycle, requests the page write (128 beats) and
 then the metadata write (2 beats) with the new sizes, tag, total and generation
 ``g+1``, and writes the same entry into the metadata cache. The completion is
-presented after the last write beat has been accepted.
+presented after the last write beat and the metadata write request have both been
+accepted.
+
+The write beats leave through a buffer of two slots, whose head slot drives
+``ch_wr_data``. A row of B or a metadata beat is pushed only when a slot was free at the
+start of the cycle. ``ch_wr_ready`` therefore reaches only the buffer's valid, full and
+head flops, and the reads of B and the clock gates of the slots depend on registered
+state alone. A row that lands while both slots are taken is read again. While the
+channel takes a beat every cycle the buffer holds one beat, and the drain still moves
+one row a cycle.
 
 The drain rewrites every byte of the page. A controller write to another line of the
 page made during the repack would be lost, which is why the controller's writes to
@@ -234,7 +243,8 @@ Units at block level
 --------------------
 
 The partition's units form one pipeline around the two macro columns. Every input is
-registered at the pin.
+registered at the pin, and a ready input reaches only the flops that Interface,
+Partition ``rpe_partition``, lists for it.
 
 ``rpe_job_ctrl``
    Holds the current job (page, generation, line, size, base) and its state: idle,
@@ -258,7 +268,8 @@ registered at the pin.
 ``rpe_fill_drain``
    Issues the channel requests, registers read beats, writes fill rows into A and
    passes them to the mover, raises the fence, reads B for the drain one row a cycle
-   with a one-cycle macro latency, and presents write beats in request order.
+   with a one-cycle macro latency, and presents write beats in request order through
+   a two-slot write buffer.
 
 ``rpe_mover``
    Rotates each fill row by ``delta mod 32``, merges it into the output row by byte

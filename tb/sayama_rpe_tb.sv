@@ -189,6 +189,7 @@ module sayama_rpe_tb;
   int latency_max = 32;
   int ready_percent = 100;
   int controller_delay = 0;
+  int write_wait = 0;
   int channel_errors [CHANNELS];
   int controller_reads [CHANNELS];
 
@@ -200,6 +201,7 @@ module sayama_rpe_tb;
       .latency_max(latency_max),
       .ready_percent(ready_percent),
       .controller_delay(controller_delay),
+      .write_wait(write_wait),
       .req_valid(req_valid[k]),
       .req_ready(req_ready[k]),
       .req_write(req_write[k]),
@@ -737,6 +739,7 @@ module sayama_rpe_tb;
   int          hits_in_drain = 0;
   int          hits_two_beats = 0;
   int          misses_after_done = 0;
+  int          beats_before_request = 0;
   int          miss_count [CHANNELS];
   int          answer_count [CHANNELS];
 
@@ -1043,8 +1046,11 @@ module sayama_rpe_tb;
 
     if (wr_valid[k] && wr_ready[k] && valid_job) begin
       job_write_beats[id]++;
-      if (job_write_beats[id] == 130)
+      if (job_write_beats[id] == 130) begin
         job_written[id] = cycle;
+        if (!job_meta_write[id])
+          beats_before_request++;
+      end
     end
 
     if (fence_valid[k] && !fence_before[k]) begin
@@ -2565,6 +2571,7 @@ module sayama_rpe_tb;
     latency_min = 0;
     latency_max = 40;
     ready_percent = 75;
+    write_wait = 150;
     power_on();
     program_meta_base();
     send_enable = 1'b1;
@@ -2625,6 +2632,10 @@ module sayama_rpe_tb;
     repeat (400) @(posedge clk);
     check_counters(job_count, 0);
     $display("%s: read latency 0 to 40 cycles and 75%% ready on every channel, never two reads outstanding", test_name);
+    $display("%s: write requests held %0d cycles, %0d jobs had all 130 write beats taken before their metadata write request",
+             test_name, write_wait, beats_before_request);
+    if (beats_before_request == 0)
+      report("bench: no job had its write beats taken ahead of its metadata write request");
     // Which hits of a channel meet its held page is random, and on some seeds one of
     // the two channels issues no read that outlasts the fill, so the case must be shown
     // on at least one of them.
