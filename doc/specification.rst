@@ -282,7 +282,12 @@ Partition ``rpe_partition``, lists for it.
 At the top, ``rpe_job_queue`` takes jobs through a two-entry skid buffer, so
 ``job_ready`` comes from a register, and writes them into one of eight queues of four
 by ``job_channel``. A queue's head is dispatched to its partition over a register in
-the strip beside the partition and the partition's input register. Completions are
+the strip beside the partition and the partition's input register. Each partition's
+completion enters a completion register of its own. The register's ready flop takes
+its next state from the register's own flops and the partition's ``job_done_valid``
+alone, and the arbiter's grant reaches the register through one more flop, so no path
+runs from the arbiter to the ready flop. A granted register therefore clears one cycle after the grant, while the
+stage register and the output register still hold the arbiter idle. Completions are
 taken round-robin into the ``job_done_*`` output register, and the partition whose
 completion the controller accepts gets a one-cycle ``job_delivered`` pulse. The
 queue also counts completions and size errors, and closes the job port and stops
