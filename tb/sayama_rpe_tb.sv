@@ -32,6 +32,9 @@ module sayama_rpe_tb;
   localparam longint FILL_MARGIN = 8;
   localparam longint DELIVERED_MARGIN = 16;
   localparam int RESET_MARGIN = 8;
+  // edges from the first edge that samples rst_n low to the edge that resets the partitions:
+  // the synchronizer, the core reset register and the register beside each partition
+  localparam int CORE_RESET_LATENCY = 4;
   localparam longint SIZE_ERROR_LATENCY = 32;
   localparam int BIST_LIMIT = 40000;
 
@@ -810,6 +813,8 @@ module sayama_rpe_tb;
   int          release_edges = 0;
   bit          reset_handled = 1'b0;
   bit          reset_checks = 1'b0;
+  longint      hit_drop_cycle = -1;
+  int          hits_dropped = 0;
   int          read_kind [CHANNELS];
   int          read_left [CHANNELS];
   bit          stray_reported [CHANNELS];
@@ -863,10 +868,6 @@ module sayama_rpe_tb;
       end
       read_kind[k] = 0;
       read_left[k] = 0;
-      hit_queue_page[k].delete();
-      hit_queue_line[k].delete();
-      hit_queue_cycle[k].delete();
-      rsp_left[k] = 0;
       request_held[k] = 1'b0;
       write_held[k] = 1'b0;
       fence_held[k] = 1'b0;
@@ -879,7 +880,20 @@ module sayama_rpe_tb;
     done_wait = 0;
     done_held = 1'b0;
     cache_clear();
+    hit_drop_cycle = cycle + CORE_RESET_LATENCY;
     reset_handled = 1'b1;
+  endfunction
+
+  // the partitions' reset ends every hit whose first beat has not been presented, and a
+  // response after it has no request
+  function automatic void drop_open_hits();
+    for (int k = 0; k < CHANNELS; k++) begin
+      hits_dropped += hit_queue_page[k].size();
+      hit_queue_page[k].delete();
+      hit_queue_line[k].delete();
+      hit_queue_cycle[k].delete();
+      rsp_left[k] = 0;
+    end
   endfunction
 
   function automatic void check_ports_closed(string when);
@@ -1308,6 +1322,9 @@ module sayama_rpe_tb;
       if (job_ready)
         activity_job_ready.push_back(cycle);
     end
+
+    if (cycle == hit_drop_cycle)
+      drop_open_hits();
   end
 
   // AHB-Lite access
@@ -1843,6 +1860,39 @@ module sayama_rpe_tb;
     check_counters(job_count, 0);
 
     resets_across_reads();
+    short_resets_with_hits();
+  endtask
+
+  // rst_n low at a single edge, which resets the core for one cycle, with a hit accepted
+  // 1 to 4 edges after that edge, so that one of them is in its lookup stage when the
+  // partitions' reset lands. Monitors do not run at the edge that samples rst_n low, so no
+  // hit is accepted there
+  task automatic short_resets_with_hits();
+    int k = 3;
+    int dropped_before = hits_dropped;
+    int accepted_before;
+    for (int d = 1; d <= 4; d++) begin
+      repeat (30) @(posedge clk);
+      accepted_before = hits_accepted;
+      #0.1;
+      rst_n = 1'b0;
+      for (int e = 0; e <= 8; e++) begin
+        hit_enable[k] = e == d;
+        @(posedge clk);
+        #0.1;
+        rst_n = 1'b1;
+      end
+      hit_enable[k] = 1'b0;
+      if (hits_accepted != accepted_before + 1)
+        report($sformatf("bench: %0d hits accepted around the one-edge reset with offset %0d, expected 1",
+                         hits_accepted - accepted_before, d));
+      wait_job_ready($sformatf("of a one-edge rst_n with a hit %0d edges after it", d));
+    end
+    repeat (30) @(posedge clk);
+    if (hits_dropped - dropped_before != 4)
+      report($sformatf("%0d of the 4 hits around a one-edge rst_n were dropped, expected all", hits_dropped - dropped_before));
+    $display("%s: rst_n low at one edge, four times, with a hit accepted 1 to 4 edges after it: %0d hits ended by the partitions' reset, none answered after it",
+             test_name, hits_dropped - dropped_before);
   endtask
 
   task automatic wait_job_ready(input string when);
