@@ -1004,6 +1004,17 @@ setup figure that of the same flop with slow input slew. The clock skew allowanc
 covers the difference between the top's clock tree and the insertion delay of a
 partition's own tree.
 
+The scan ports carry data only in shift. In func, bist and tap, which hold ``scan_en``
+at 0, the top's constraints drop the setup checks from the top's ``scan_in`` ports, to
+its ``scan_out`` ports and to the partitions' ``scan_in`` pins, and keep the hold
+checks. The partition's lockup latches at its chain ends launch on the falling edge,
+so these are half-cycle paths at 1 GHz. The item ``scan/isolated`` of
+``scripts/check_scan.py`` is their proof on each level's database: every ``scan_in``
+port or partition ``scan_in`` pin reaches only the ``SI`` pin of its chain's first flop,
+whose ``SE`` is on ``scan_en``, and each ``scan_out`` net feeds its port alone. The
+partition's own constraints still time ``scan_out`` against the 300 ps budget in those
+modes.
+
 Flat timing
 ~~~~~~~~~~~
 
@@ -1148,8 +1159,8 @@ runs again only when the content of its scripts, constraints or settings has cha
        ``DFFHQx4`` barred so that every flop has a scan twin
    * - floorplan
      - ``floorplan_partition.tcl``, ``floorplan_top.tcl``
-     - outline, macros and pins by query, taps, power grid, scan flops in place of
-       the plain ones
+     - outline, macros and pins by query, taps, power grid, at the top a copy of each
+       broadcast register for each partition, scan flops in place of the plain ones
    * - placement
      - ``place.tcl``, ``scan_stitch.tcl``
      - timing-driven global placement, scan stitching, electrical and setup repair,
@@ -1160,10 +1171,11 @@ runs again only when the content of its scripts, constraints or settings has cha
        fast corners
    * - routing
      - ``route.tcl``
-     - global routing and detailed routing
+     - global routing and detailed routing, bounded at six passes
    * - final
-     - ``finish.tcl``, ``gds.sh``
-     - fill, the final database, DEF, netlist and extracted parasitics, GDS
+     - ``finish.tcl``, ``gds.sh``, ``picture.py``, ``gds_picture.py``
+     - fill, the final database, DEF, netlist and extracted parasitics, GDS, pictures
+       of the final database and of the GDS
    * - views
      - ``abstract.tcl``, ``pin_order.py``
      - LEF and one Liberty file for each corner, pin orders
@@ -1182,6 +1194,19 @@ change and at the end. The lockup latches are held against resizing. At the top 
 script then threads each channel through the partitions' chains in the order of the
 Scan section. ``build/flow/<level>/scan_chains.txt`` lists every chain.
 
+Broadcast register copies
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis merges equal registers, so the eight copies of ``part_rst_n`` and the BIST
+broadcast registers become one flop that drives a pin on every partition across the
+die. Before the scan swap, ``clone_broadcast.tcl`` gives every net that a ``clk``
+register drives, directly or through one inverter or buffer, and that reaches pins of
+more than one partition, a copy of that register (and of the inverter or buffer) for
+each further partition, on the same D and clock nets. The first partition on a net
+keeps the original, and loads other than partition pins stay on it. The copies then
+become scan flops like the others. In the present top this copies 19 registers
+(``part_rst_n`` and 18 BIST broadcast bits) seven times each, 133 flops.
+
 Clock trees
 ~~~~~~~~~~~
 
@@ -1197,19 +1222,29 @@ constraints are read again with ``::clock_tree_built`` set, so that the port bud
 count from the tree's mean arrival.
 
 Repair works at the slow and fast corners in one session, with ``scan_en`` left free
-so that the shift paths between chain elements get their hold buffers. The setup
-repair of this stage therefore also works on the paths from ``scan_en`` to the scan
-enables at the 1 GHz clock, which every mode holds static, and is to hold
-``scan_en`` at 0 in the next pass.
+so that the shift paths between chain elements get their hold buffers. A level may
+change two settings in ``flow/<level>/cts_settings.tcl``. The top holds ``scan_en`` at
+0 while setup is repaired, since with it free the repair spent its passes on the
+1 GHz budget of the paths from ``scan_en`` to about 3,900 scan enables, which only
+shift uses at 10 ns (-2,323 ps in a trial on the partition's clock-tree views). The top
+also releases the lockup latches during hold repair, which refused to buffer the net
+of a chain's last flop that also drives a partition pin (RSZ-3009); a check after the
+repair stops the stage if a latch changed its cell. The partition has no settings file
+yet, so its stage keeps scan_en free throughout.
 
 Routing and final database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Partitions route on M2 to M6 and the top on M2 to M7, with clock nets on M4 and above.
+Global routing runs up to 30 rounds against congestion. Detailed routing stops after
+six passes: in partition-route-1 the count fell from 13,916 after the first pass to 26
+after the fifth and then by about one a pass, at six minutes each, so a bounded run
+writes its database and the report lists what is left.
 Repair on global-route parasitics is left out: its hold buffers made the incremental
 reroute fail on congestion (GRT-0232), and the last repairs are left to an ECO on the
 routed database.
-The fill cells (``FILLER`` and ``FILLERxp5``) carry only the rails. The GDS is streamed
+The fill cells (``FILLER`` and ``FILLERxp5`` of each threshold, since every implant
+needs fill of its own flavour) carry only the rails. The GDS is streamed
 from the final DEF with the kit's cell layouts, and at the top with the partition's
 GDS. The fakeram macros have no layout in the kit, so their cells are empty in the
 stream and only their LEF describes them.
@@ -1315,6 +1350,12 @@ its own. Chain lengths count flops.
        nothing else, and no chain or chain segment ends on one
    * - scan enable
      - ``SE`` of every chain flop and every clock gate comes from ``scan_en``
+   * - isolated
+     - every ``scan_in`` port, and at the top every partition ``scan_in`` pin, reaches
+       through buffers and inverters only the ``SI`` pin of its chain's first flop,
+       whose ``SE`` is on ``scan_en``; each top ``scan_out`` port is driven by a
+       partition's ``scan_out``, a lockup latch or a scan flop, and its net feeds the
+       port alone (the proof behind the top's false paths on the scan ports)
    * - channel order (top)
      - channel ``t`` runs through the top's part, then chains ``2t`` and ``2t+1`` of
        partitions 3, 2, 1, 0, 4, 5, 6 and 7, with no top flop after the first partition

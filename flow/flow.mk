@@ -102,14 +102,14 @@ LEVEL_STAGE_SCRIPTS = $(COMMON_SCRIPTS) $(RPE_ROOT)/flow/scripts/corners.tcl $(R
 define later_stages
 cts-$(1): $(2)/4_cts.odb
 route-$(1): $(2)/5_route.odb
-final-$(1): $(2)/6_final.odb $(2)/6_final.gds $(2)/6_final.png
+final-$(1): $(2)/6_final.odb $(2)/6_final.gds $(2)/6_final.png $(2)/6_final_gds.png
 .PHONY: cts-$(1) route-$(1) final-$(1)
 
 $(2)/cts.sum: FORCE
-	@$$(FLOW_STAMP) $$@ $$(LEVEL_STAGE_SCRIPTS) $$(RPE_ROOT)/flow/scripts/cts.tcl $(3) -- $$(FLOW_SETTINGS)
+	@$$(FLOW_STAMP) $$@ $$(LEVEL_STAGE_SCRIPTS) $$(RPE_ROOT)/flow/scripts/cts.tcl $$(wildcard $$(RPE_ROOT)/flow/$(5)/cts_settings.tcl) $(3) -- $$(FLOW_SETTINGS)
 
 $(2)/route.sum: FORCE
-	@$$(FLOW_STAMP) $$@ $$(LEVEL_STAGE_SCRIPTS) $$(RPE_ROOT)/flow/scripts/route.tcl $(3) -- $$(FLOW_SETTINGS)
+	@$$(FLOW_STAMP) $$@ $$(LEVEL_STAGE_SCRIPTS) $$(RPE_ROOT)/flow/scripts/route.tcl $$(wildcard $$(RPE_ROOT)/flow/$(5)/route_settings.tcl) $(3) -- $$(FLOW_SETTINGS)
 
 $(2)/final.sum: FORCE
 	@$$(FLOW_STAMP) $$@ $$(LEVEL_STAGE_SCRIPTS) $$(RPE_ROOT)/flow/scripts/finish.tcl $$(RPE_ROOT)/flow/scripts/gds.sh $(3) -- $$(FLOW_SETTINGS)
@@ -125,11 +125,16 @@ $(2)/5_route.odb: $(2)/4_cts.odb $(2)/route.sum
 
 $(2)/6_final.odb: $(2)/5_route.odb $(2)/final.sum
 	cd $$(RPE_ROOT) && $$($(4)) $$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(2)/6_final.log
+	test -s $(2)/6_final.spef -a -s $(2)/6_final.v -a -s $(2)/6_final.def
 	test -f $$@
 
 $(2)/6_final.png: $(2)/6_final.odb $$(RPE_ROOT)/flow/scripts/picture.py
 	openroad -python -exit $$(RPE_ROOT)/flow/scripts/picture.py $$< $$@ 600
 endef
+
+# picture of a level's GDS, metals from M3 up
+$(FLOW_BUILD)/%/6_final_gds.png: $(FLOW_BUILD)/%/6_final.gds $(RPE_ROOT)/flow/scripts/gds_picture.py
+	klayout -zz -rd gds=$< -rd png=$@ -rd width=800 -r $(RPE_ROOT)/flow/scripts/gds_picture.py
 
 $(PARTITION)/6_final.gds: $(PARTITION)/6_final.odb
 	$(RPE_ROOT)/flow/scripts/gds.sh $(PARTITION) rpe_partition 2>&1 | tee $(PARTITION)/6_gds.log
@@ -179,7 +184,7 @@ $(FLOW_BUILD)/%/3_place.png: $(FLOW_BUILD)/%/3_place.odb $(RPE_ROOT)/flow/script
 	openroad -python -exit $(RPE_ROOT)/flow/scripts/picture.py $< $@ 600
 
 $(TOP)/floorplan.sum: FORCE
-	@$(FLOW_STAMP) $@ $(COMMON_SCRIPTS) $(RPE_ROOT)/flow/scripts/floorplan_top.tcl $(RPE_ROOT)/flow/scripts/scan_swap.tcl \
+	@$(FLOW_STAMP) $@ $(COMMON_SCRIPTS) $(RPE_ROOT)/flow/scripts/floorplan_top.tcl $(RPE_ROOT)/flow/scripts/clone_broadcast.tcl $(RPE_ROOT)/flow/scripts/scan_swap.tcl \
 	  $(RPE_ROOT)/flow/scripts/checks.tcl $(RPE_ROOT)/flow/sayama_rpe/config.mk $(TOP_SDC) -- $(FLOW_SETTINGS)
 
 $(TOP)/place.sum: FORCE
@@ -229,8 +234,8 @@ early: $(PARTITION)/3_1_global.odb $(TOP)/1_synth.v $(PARTITION)/abstract_placed
 	cd $(RPE_ROOT) && signoff run signoff/sayama_rpe.toml -D partition_views=build/flow/rpe_partition/abstract_placed \
 	  --early $(TOP)/1_synth.v --out $(FLOW_BUILD)/early_sayama_rpe
 
-$(eval $(call later_stages,partition,$(PARTITION),$(PARTITION_SDC),PARTITION_ENV))
-$(eval $(call later_stages,top,$(TOP),$(TOP_SDC),TOP_ENV))
+$(eval $(call later_stages,partition,$(PARTITION),$(PARTITION_SDC),PARTITION_ENV,rpe_partition))
+$(eval $(call later_stages,top,$(TOP),$(TOP_SDC),TOP_ENV,sayama_rpe))
 
 # views of the whole design for integration, from the top's final database
 abstract-top: $(TOP)/abstract/sayama_rpe.lef $(foreach corner,$(ABSTRACT_CORNERS),$(TOP)/abstract/sayama_rpe_$(corner).lib)

@@ -105,6 +105,28 @@ class Netlist:
         self.roots[start] = result
         return result
 
+    # the cell output or input port behind a net, through buffers and inverters, with the net that it drives
+    def driver(self, net):
+        seen = set()
+        while net is not None and net.getId() not in seen:
+            seen.add(net.getId())
+            ports = [term for term in net.getBTerms() if term.getIoType() == "INPUT"]
+            drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+            if len(ports) + len(drivers) != 1:
+                return {"pin": f"{len(ports) + len(drivers)} drivers on {net.getName()}", "master": None}, net
+            if ports:
+                return {"pin": ports[0].getName(), "master": "port"}, net
+            inst = drivers[0].getInst()
+            master = inst.getMaster().getName()
+            if not PASS_THROUGH.match(master):
+                found = {"pin": f"{inst.getName()}/{drivers[0].getMTerm().getName()}", "master": master}
+                if self.is_partition(inst):
+                    found["partition"] = True
+                return found, net
+            source = next((iterm for iterm in inst.getITerms() if iterm.isInputSignal()), None)
+            net = source.getNet() if source is not None else None
+        return {"pin": "loop" if net is not None else "unconnected", "master": None}, net
+
     def clock_of(self, inst):
         if self.is_partition(inst):
             return f"partition {inst.getName()}"
@@ -189,6 +211,8 @@ def trace(block, goal):
             chain["elements"].append(described)
             net = output.getNet() if output is not None else None
 
+    facts["isolation"] = isolation(block, netlist, ports_in, ports_out)
+
     for inst in block.getInsts():
         master = inst.getMaster().getName()
         if FLOP.match(master) and inst.getName() not in on_chain:
@@ -196,6 +220,38 @@ def trace(block, goal):
         if CLOCK_GATE.match(master):
             enable = inst.findITerm("SE")
             facts["enables"].append({"name": inst.getName(), "root": netlist.root(enable.getNet() if enable is not None else None)})
+    return facts
+
+
+# what the scan inputs and outputs reach, which the false paths of the modes without scan rely on
+def isolation(block, netlist, ports_in, ports_out):
+    def described(kind, term):
+        if kind == "port":
+            return {"port": term.getName()}
+        inst = term.getInst()
+        sink = {"pin": f"{inst.getName()}/{term.getMTerm().getName()}", "master": inst.getMaster().getName()}
+        if SCAN_FLOP.match(sink["master"]) and term.getMTerm().getName() == "SI":
+            enable = inst.findITerm("SE")
+            sink["enable"] = netlist.root(enable.getNet() if enable is not None else None)
+        return sink
+
+    def entry(name, net):
+        driver, source = netlist.driver(net)
+        start = source if source is not None else net
+        sinks = netlist.sinks(start) if start is not None else []
+        return {"name": name, "driver": driver, "sinks": [described(kind, term) for kind, term in sinks]}
+
+    facts = {"scan_in": [], "partition_scan_in": [], "scan_out": []}
+    facts["scan_in"] = [entry(term.getName(), term.getNet()) for _, term in sorted(ports_in.items())]
+    if netlist.partition_name is None:
+        return facts
+    for inst in block.getInsts():
+        if not netlist.is_partition(inst):
+            continue
+        for iterm in inst.getITerms():
+            if bus_index(iterm.getMTerm().getName(), "scan_in") is not None:
+                facts["partition_scan_in"].append(entry(f"{inst.getName()}/{iterm.getMTerm().getName()}", iterm.getNet()))
+    facts["scan_out"] = [entry(term.getName(), term.getNet()) for _, term in sorted(ports_out.items())]
     return facts
 
 
@@ -308,8 +364,71 @@ def check(facts, goal, verdict):
     verdict.judge("scan/enable", not enables and not gates, f"{len(enables)} chain flops and {len(gates)} clock gates with SE not on scan_en", "0",
                   " ".join(f"{item['name']}:{item.get('enable', item.get('root'))}" for item in (enables + gates)[:3]))
 
+    check_isolation(facts, goal, verdict)
+
     if partitioned or "channel_order" in goal:
         check_channels(facts, goal, whole, verdict)
+
+
+def check_isolation(facts, goal, verdict):
+    found = facts.get("isolation")
+    if not found:
+        verdict.judge("scan/isolated", False, "no isolation facts", "0", "the facts trace no scan_in or scan_out net")
+        return
+
+    def name(sink):
+        if "port" in sink:
+            return f"port {sink['port']}"
+        return f"{sink['pin']} ({sink['master']}" + (f", SE on {sink['enable']}" if "enable" in sink and sink["enable"] != "scan_en" else "") + ")"
+
+    stray, problems = [], []
+
+    def driven(item):
+        driver = item["driver"]
+        if driver.get("master") is None:
+            problems.append(f"{item['name']} has {driver['pin']}")
+            return False
+        return True
+
+    # a scan input port reaches the SI pin of its chain's first flop and nothing else
+    for item in found.get("scan_in", []):
+        if driven(item) and (item["driver"]["master"] != "port" or item["driver"]["pin"] != item["name"]):
+            problems.append(f"{item['name']} driven by {item['driver']['pin']}")
+        first = next((sink for sink in item["sinks"] if "pin" in sink and SCAN_FLOP.match(sink["master"])
+                      and sink["pin"].endswith("/SI") and sink.get("enable") == "scan_en"), None)
+        if first is None:
+            problems.append(f"{item['name']} reaches no SI pin with SE on scan_en")
+        stray += [f"{item['name']} to {name(sink)}" for sink in item["sinks"] if sink is not first]
+
+    # at the top, the net into a partition's scan input feeds that pin alone
+    for item in found.get("partition_scan_in", []):
+        driven(item)
+        if not any(sink.get("pin") == item["name"] for sink in item["sinks"]):
+            problems.append(f"{item['name']} not reached from its driver {item['driver']['pin']}")
+        stray += [f"{item['name']} to {name(sink)}" for sink in item["sinks"] if sink.get("pin") != item["name"]]
+
+    # a scan output is driven from a chain's last element and feeds the port alone
+    lockup = re.compile(goal["lockup_cell"])
+    for item in found.get("scan_out", []):
+        driver = item["driver"]
+        if driven(item):
+            pin = driver["pin"].rsplit("/", 1)[-1]
+            if not ((driver.get("partition") and bus_index(pin, "scan_out") is not None)
+                    or (lockup.fullmatch(driver["master"]) and pin == "Q") or (SCAN_FLOP.match(driver["master"]) and pin == "QN")):
+                problems.append(f"{item['name']} driven by {driver['pin']} ({driver['master']})")
+        stray += [f"{item['name']} to {name(sink)}" for sink in item["sinks"] if sink.get("port") != item["name"]]
+
+    if "channel_order" in goal:
+        expected = {"scan_in": goal["chains"], "partition_scan_in": goal["chains"] * 2 * len(goal["channel_order"]),
+                    "scan_out": goal["chains"]}
+    else:
+        expected = {"scan_in": goal["chains"]}
+    counts = {key: len(found.get(key, [])) for key in expected}
+    problems += [f"{counts[key]} {key} nets, not {expected[key]}" for key in expected if counts[key] != expected[key]]
+    figure = f"{len(stray)} stray sinks on " + " and ".join(f"{counts[key]} {key}" for key in expected) + " nets"
+    if problems:
+        figure += f", {len(problems)} other faults"
+    verdict.judge("scan/isolated", not stray and not problems, figure, "0", "; ".join((stray + problems)[:4]))
 
 
 def check_channels(facts, goal, whole, verdict):

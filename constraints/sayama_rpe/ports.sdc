@@ -35,6 +35,25 @@ set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core_outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
+# The scan channels carry data only while scan_en is high. The modes at 1 GHz hold scan_en low, so the tester
+# neither drives scan_in nor samples scan_out there, and each top scan_in port and each partition's scan_in
+# reaches nothing but the SI pin of its chain's first flop, whose SE is on scan_en, while each scan_out port's
+# net feeds the port alone (check_scan.py, item scan/isolated, proves this on each level's database). The
+# lockup latches at the partitions' chain ends launch on the falling edge, which makes these half-cycle paths
+# in those modes only. Their hold checks stay. The synthesized netlist has no chains yet (its scan ports are
+# tied), so the exceptions start with the scan flops.
+if {$sdc_mode in {func bist tap} && [llength [get_cells -quiet -filter "ref_name =~ SDFH*" *]] > 0} {
+  # a top scan_in port reaches only its first flop's SI, which SE at 0 ignores
+  set_false_path -setup -from [get_ports scan_in*]
+  # the tester samples scan_out only while scan_en is high
+  set_false_path -setup -to [get_ports scan_out*]
+  # a partition's scan_in reaches only its first flop's SI, which SE at 0 ignores
+  set_false_path -setup -to [get_pins -of_objects [get_cells -filter "ref_name == rpe_partition" *] -filter "name =~ scan_in*"]
+}
+
+# the kit's limit on every net, the partitions' output pins included, whose timing views carry none
+set_max_transition 320 [current_design]
+
 # AHB-Lite
 set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}]
 set bus_outputs [get_ports {hreadyout hrdata* hresp}]

@@ -7,6 +7,16 @@ read_db $stage_dir/3_place.odb
 source $scripts/settings.tcl
 read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
+
+# a level's own settings, if it has any: cts_scan_en_held_for_setup holds scan_en at 0 while setup is
+# repaired, so that the 1 GHz budget of a port that only shift uses takes no repair; cts_lockups_free_for_hold
+# lets hold repair buffer the nets into the lockup latches, which it refuses while they are held
+set ::cts_scan_en_held_for_setup 0
+set ::cts_lockups_free_for_hold 0
+set level_settings [file join $scripts .. $::env(LEVEL) cts_settings.tcl]
+if {[file exists $level_settings]} {
+  source $level_settings
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 
 # the SRAMs leave the clock net while the tree is built, so that the builder makes no separate macro tree that
@@ -114,8 +124,29 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_clock_nets
 repair_design -slew_margin 10 -cap_margin 10
+if {$::cts_scan_en_held_for_setup} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 repair_timing -setup -setup_margin 0 -max_passes 20
+if {$::cts_scan_en_held_for_setup} {
+  unset_case_analysis [get_ports scan_en]
+}
+if {$::cts_lockups_free_for_hold} {
+  # a lockup latch may gain buffers on its nets but must stay the cell that the scan checks count
+  set_dont_use {DLLx2_ASAP7_75t_* DLLx3_ASAP7_75t_*}
+  foreach inst $lockups {
+    $inst setDoNotTouch 0
+  }
+}
 repair_timing -hold -hold_margin 0.015 -max_buffer_percent 30
+if {$::cts_lockups_free_for_hold} {
+  foreach inst $lockups {
+    if {![string match DLLx1_* [[$inst getMaster] getName]]} {
+      error "hold repair changed lockup latch [$inst getName] to [[$inst getMaster] getName]"
+    }
+    $inst setDoNotTouch 1
+  }
+}
 
 detailed_placement
 optimize_mirroring

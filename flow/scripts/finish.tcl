@@ -9,15 +9,20 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 
-# fill, which carries only the rails, so the routed wires stay as they are
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# fill, which carries only the rails, so the routed wires stay as they are; each threshold's implant needs
+# fill of its own flavour
+set fillers {}
+foreach tag {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 check_supplies $block
 
 write_db $stage_dir/6_final.odb
 write_def $stage_dir/6_final.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R TAPCELL_ASAP7_75t_L} $stage_dir/6_final.v
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $stage_dir/6_final.v
 
 # extracted timing at each corner, one after the other
 set reports $stage_dir/reports

@@ -148,7 +148,8 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells rpe_partiti
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen
 
-# scan flops in place of the plain ones
+# a copy of each broadcast register for each partition, then scan flops in place of the plain ones
+source $scripts/clone_broadcast.tcl
 source $scripts/scan_swap.tcl
 global_connect
 

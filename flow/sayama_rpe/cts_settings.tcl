@@ -1,0 +1,10 @@
+# the top's clock-tree stage, sourced by flow/scripts/cts.tcl
+
+# scan_en reaches about 3,900 SE pins across the die; with it free, setup repair spent its passes on that
+# 1 GHz input budget (-2,323 ps at the SE pins in a trial on the partition's clock-tree views), which only
+# shift uses at the tester's 10 ns
+set ::cts_scan_en_held_for_setup 1
+
+# the last flop of a top chain drives both its lockup latch and, as a broadcast register copy, a partition
+# pin whose hold needs buffers; with the latch held, hold repair stopped on that net (RSZ-3009)
+set ::cts_lockups_free_for_hold 1
