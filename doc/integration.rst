@@ -176,9 +176,9 @@ TAP sequences
 
 The TAP operations for scan and BIST are delivered as text files in
 ``tb/sequences/``, one operation per line. The gate-level simulations replay these
-files. The testbench's TAP driver can replay them (``run_sequence``), but the bench's
-BIST and TAP runs still drive their own scans, so the files are simulated at gate
-level only. Every sequence starts and ends in Run-Test/Idle, and ``reset`` reaches
+files, and so do the bench's runs ``bist``, ``bist_break``, ``bist_jobs`` and ``tap``
+through the TAP driver's ``run_sequence``: scan setup and exit, BIST start, poll and
+the per-macro read-back all come from the files. Every sequence starts and ends in Run-Test/Idle, and ``reset`` reaches
 Run-Test/Idle from any state. ``#`` starts a comment.
 
 .. list-table::

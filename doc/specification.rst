@@ -829,8 +829,8 @@ the final netlists:
 #. The heavier of the two becomes ``[power] workload`` in both configurations, and
    the other figure is recorded beside it.
 
-The BIST run spends most of its time in TAP traffic, and BIST itself takes 1,500 of
-its 7,942 cycles. A fair comparison therefore needs a window over the BIST alone,
+The BIST run spends most of its time in TAP traffic, and BIST itself takes 1,520 of
+its 8,102 cycles. A fair comparison therefore needs a window over the BIST alone,
 which needs the bench to print the BIST's start and end times as figures. The
 workload run likewise includes its reset and configuration.
 
@@ -867,7 +867,8 @@ parasitics at the typical corner, gives these estimates for one partition (the
      - 28.57
      - 40.9
 
-Each run is taken whole (2,038 cycles for the workload, 7,942 for BIST). The clock
+Each run was taken whole (2,038 cycles for the workload, 7,942 for BIST, before the
+bench replayed the TAP sequence files, which made the BIST run 8,102 cycles). The clock
 tree adds 2.4 mW to the workload's logic. Over whole runs the workload is the heavier
 load.
 

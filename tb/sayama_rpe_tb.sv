@@ -1490,44 +1490,49 @@ module sayama_rpe_tb;
       report($sformatf("SEGDATA with SEGSEL %09b is %0d bits long, expected %0d", select, length, expected));
   endtask
 
-  // BIST through BISTCTL
+  // BIST through the sequence files
 
   realtime bist_start_time = 0;
   realtime bist_done_time = 0;
 
+  // the BIST sequences expect a clean BIST, so with a broken macro the any-fail scan of
+  // bist_poll and the SEGDATA scan of bist_results miss once each, and the caller judges the fail bits
+  task automatic tap_sequence(input string name, input int expected_mismatches);
+    int mismatches;
+    u_tap.run_sequence(name, mismatches);
+    if (mismatches != expected_mismatches)
+      report($sformatf("TAP sequence %s: %0d expectations not met, expected %0d", name, mismatches, expected_mismatches));
+  endtask
+
+  function automatic bit any_expected(input logic [9:0] expected_fail [CHANNELS]);
+    bit any = 1'b0;
+    for (int p = 0; p < CHANNELS; p++)
+      any |= |expected_fail[p];
+    return any;
+  endfunction
+
   task automatic bist_start();
-    logic [255:0] unused;
-    tap_ir(IR_BISTCTL);
-    tap_dr(4, 256'b0001, unused);
+    tap_sequence("bist_start", 0);
     bist_start_time = u_tap.update_time;
   endtask
 
-  task automatic bist_poll(output logic [3:0] value);
-    logic [255:0] data;
-    tap_dr(4, 256'b0001, data);
-    value = data[3:0];
-  endtask
-
-  task automatic bist_wait(output int bist_cycles);
-    logic [3:0] value;
+  // value is the BISTCTL capture of the sequence's last scan
+  task automatic bist_wait(input bit any_fail, output int bist_cycles, output logic [3:0] value);
     bist_cycles = -1;
-    do begin
-      bist_poll(value);
-      if (($realtime - bist_start_time) / clk_period > BIST_LIMIT) begin
-        report($sformatf("BIST not done %0d cycles after its start", BIST_LIMIT));
-        return;
-      end
-    end while (!(value[1] && !value[2]));
-    bist_done_time = u_tap.capture_time;
+    tap_sequence("bist_poll", any_fail ? 1 : 0);
+    value = u_tap.last_capture[3:0];
+    if (!u_tap.poll_met) begin
+      report($sformatf("BISTCTL did not read done 1, busy 0 and start 1 in %0d polls", u_tap.poll_count));
+      return;
+    end
+    bist_done_time = u_tap.poll_time;
     bist_cycles = int'((bist_done_time - bist_start_time) / clk_period);
-    if (value[0] != 1'b1)
-      report($sformatf("BISTCTL start bit reads %0d while set", value[0]));
+    if (value[2:0] != 3'b011)
+      report($sformatf("BISTCTL reads %04b after the poll, expected start 1, done 1 and busy 0", value));
   endtask
 
   task automatic bist_clear();
-    logic [255:0] unused;
-    tap_ir(IR_BISTCTL);
-    tap_dr(4, '0, unused);
+    tap_sequence("bist_clear", 0);
   endtask
 
   function automatic int time_to_cycle(realtime at);
@@ -1537,9 +1542,14 @@ module sayama_rpe_tb;
   // fail bits, done bits and the top segment after BIST
   task automatic check_bist_results(input logic [9:0] expected_fail [CHANNELS], input string when);
     logic [255:0] bits;
-    logic [3:0] value;
+    int length;
     int wrong = 0;
-    read_segments(9'h1ff, bits);
+    tap_sequence("bist_results", any_expected(expected_fail) ? 1 : 0);
+    bits = u_tap.last_capture;
+    length = chain_length(u_tap.last_sent, bits, u_tap.last_length);
+    if (u_tap.last_length != segment_length(9'h1ff) + 32 || length != segment_length(9'h1ff))
+      report($sformatf("SEGDATA scan of %0d bits shows a chain of %0d bits with SEGSEL 111111111, expected %0d",
+                       u_tap.last_length, length, segment_length(9'h1ff)));
     for (int p = 0; p < CHANNELS; p++) begin
       logic [10:0] segment = bits[(7 - p) * 11 +: 11];
       if (segment[9:0] != expected_fail[p] || segment[10] != 1'b1) begin
@@ -1549,7 +1559,7 @@ module sayama_rpe_tb;
     end
     if (bits[89:88] != 2'b01)
       report($sformatf("top segment busy %0d done %0d %s, expected busy 0 done 1", bits[89], bits[88], when));
-    $display("%s: read back 8 partition segments and the top segment through SEGDATA (90 bits) %s, %0d wrong",
+    $display("%s: read back 8 partition segments and the top segment through SEGDATA (90 bits, bist_results.seq) %s, %0d wrong",
              test_name, when, wrong);
   endtask
 
@@ -2156,6 +2166,7 @@ module sayama_rpe_tb;
     logic [255:0] data;
     logic [255:0] bits;
     int length;
+    int waited = 0;
 
     watchdog_cycles = 60000;
     power_on();
@@ -2227,18 +2238,29 @@ module sayama_rpe_tb;
     $display("%s: SEGDATA length checked for SEGSEL none (1 bit), top (2), partition 3 (12), partition 7 (12), top and partition 0 (13), 0x0a5 (35) and all (90), zeros captured",
              test_name);
 
-    // TESTCTL
-    tap_ir(IR_TESTCTL);
-    tap_dr(1, 256'b1, data);
-    if (data[0] != 1'b0)
-      report("TESTCTL captured 1 after reset");
-    tap_dr(1, 256'b0, data);
-    if (data[0] != 1'b1)
-      report("TESTCTL did not read back 1");
+    // TESTCTL through the scan setup and exit sequences, with both resets held as for scan
+    #0.1;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (20) @(posedge clk);
+    tap_sequence("scan_setup", 0);
+    repeat (20) @(posedge clk);
+    tap_sequence("scan_exit", 0);
+    repeat (20) @(posedge clk);
+    #0.3;
+    hresetn = 1'b1;
+    #0.4;
+    rst_n = 1'b1;
+    while (!job_ready && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!job_ready)
+      report("job_ready did not rise within 2000 cycles of the release after scan_exit");
     tap_dr(1, 256'b0, data);
     if (data[0] != 1'b0)
       report("TESTCTL did not read back 0");
-    $display("%s: TESTCTL set, read back and cleared", test_name);
+    $display("%s: TESTCTL set by scan_setup.seq and cleared by scan_exit.seq with rst_n and hresetn low, then read back 0", test_name);
 
     // trst_n clears SEGSEL and selects IDCODE
     tap_ir(IR_SEGSEL);
@@ -2342,7 +2364,7 @@ module sayama_rpe_tb;
     int closed_wrong = 0;
     int waited = 0;
     bit given;
-    bit any_fail = 1'b0;
+    bit any_fail;
 
     watchdog_cycles = 80000;
     expected_break(expected_fail, given);
@@ -2350,18 +2372,16 @@ module sayama_rpe_tb;
       report("this run needs a broken macro (+break_macro, +break_bridge or +break_couple)");
     if (!broken && given)
       report("a broken macro given to a run that expects a clean BIST");
-    for (int p = 0; p < CHANNELS; p++)
-      any_fail |= |expected_fail[p];
+    any_fail = any_expected(expected_fail);
 
     power_on();
     bist_start();
-    bist_wait(bist_cycles);
+    bist_wait(any_fail, bist_cycles, value);
     if (bist_cycles > BIST_LIMIT)
       report($sformatf("BIST took %0d cycles, the specification's limit is %0d", bist_cycles, BIST_LIMIT));
     else if (bist_cycles >= 0)
       $display("FIGURE bist_cycles %0d", bist_cycles);
 
-    bist_poll(value);
     if (value[3] != any_fail)
       report($sformatf("BISTCTL any-fail bit %0d, expected %0d", value[3], any_fail));
     ahb_read(REG_STATUS, data, resp);
@@ -2448,14 +2468,19 @@ module sayama_rpe_tb;
     check_counters(job_count, done_errors);
   endtask
 
+  // read latency of 0 to 8 cycles, so the metadata of a miss arrives before prefix sums started
+  // at the lookup could have finished
   task automatic run_sizes();
     watchdog_cycles = 30000;
+    latency_min = 0;
+    latency_max = 8;
     power_on();
     program_meta_base();
     send_enable = 1'b1;
     wait_jobs(20000);
     check_counters(job_count, done_errors);
     $display("%s: SIZE_ERROR jobs made no channel request and completed within %0d cycles", test_name, SIZE_ERROR_LATENCY);
+    $display("%s: read latency 0 to 8 cycles, %0d metadata misses", test_name, cache_misses);
     if (done_errors == 0)
       report("the sizes scenario has no SIZE_ERROR job");
   endtask
@@ -2489,6 +2514,7 @@ module sayama_rpe_tb;
 
   task automatic run_bist_jobs();
     logic [9:0] expected_fail [CHANNELS];
+    logic [3:0] value;
     int bist_cycles;
     int waited = 0;
     int second_half = job_count / 2;
@@ -2512,7 +2538,7 @@ module sayama_rpe_tb;
     start_status_polling();
     bist_start();
     $display("%s: BIST started with %0d jobs in flight or queued", test_name, second_half - jobs_done_count());
-    bist_wait(bist_cycles);
+    bist_wait(1'b0, bist_cycles, value);
     stop_status_polling();
     bist_clear();
     check_bist_window("with jobs queued");

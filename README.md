@@ -22,7 +22,7 @@ model and are estimates until `signoff` reads a routed database.
 |---|---|---|---|
 | page time without hits, 32-byte mover | at most 450 cycles | 366 cycles | bench run `workload` |
 | demand-hit first beat | within 8 cycles | 6 cycles, asserted on every hit | bench run `hits` |
-| BIST on all 80 macros, RTL | within 40,000 core cycles | 1,500 cycles from the TAP start | bench run `bist` |
+| BIST on all 80 macros, RTL | within 40,000 core cycles | 1,520 cycles from the TAP start, with the TAP sequence files replayed | bench run `bist` |
 | BIST on all 80 macros, netlist | within 40,000 core cycles | 1,520 cycles, on netlists written from the placed databases, not the final ones | `make bist-netlist` |
 | partition cells | about 24,000 | 31,465 after placement | partition-place-5 |
 | top cells | about 14,000 | 19,454 after placement | top-place-5 |
