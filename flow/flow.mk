@@ -164,6 +164,19 @@ $(PARTITION)/abstract_placed/rpe_partition_%.lib: $(PARTITION)/3_place.odb $(PAR
 	cd $(RPE_ROOT) && $(PARTITION_ENV) VIEW=$* SOURCE=3_place VIEW_DIR=$(@D) $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(@D)/$*.log
 	test -f $@
 
+# views of the partition after its clock tree, on which the top is built while the partition routes
+abstract-cts: $(PARTITION)/abstract_cts/rpe_partition.lef $(foreach corner,$(ABSTRACT_CORNERS),$(PARTITION)/abstract_cts/rpe_partition_$(corner).lib)
+
+$(PARTITION)/abstract_cts/rpe_partition.lef: $(PARTITION)/4_cts.odb $(PARTITION)/abstract.sum
+	mkdir -p $(@D)
+	cd $(RPE_ROOT) && $(PARTITION_ENV) VIEW=lef SOURCE=4_cts VIEW_DIR=$(@D) $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(@D)/lef.log
+	test -f $@
+
+$(PARTITION)/abstract_cts/rpe_partition_%.lib: $(PARTITION)/4_cts.odb $(PARTITION)/abstract.sum
+	mkdir -p $(@D)
+	cd $(RPE_ROOT) && $(PARTITION_ENV) VIEW=$* SOURCE=4_cts VIEW_DIR=$(@D) $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(@D)/$*.log
+	test -f $@
+
 $(PARTITION)/abstract/rpe_partition.lef: $(PARTITION)/6_final.odb $(PARTITION)/abstract.sum
 	mkdir -p $(@D)
 	cd $(RPE_ROOT) && $(PARTITION_ENV) VIEW=lef SOURCE=6_final VIEW_DIR=$(@D) $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(@D)/lef.log
@@ -191,13 +204,16 @@ $(TOP)/place.sum: FORCE
 	@$(FLOW_STAMP) $@ $(COMMON_SCRIPTS) $(RPE_ROOT)/flow/scripts/place.tcl $(RPE_ROOT)/flow/scripts/scan_stitch.tcl $(RPE_ROOT)/flow/scripts/report.tcl \
 	  $(RPE_ROOT)/flow/scripts/checks.tcl $(TOP_SDC) -- $(FLOW_SETTINGS)
 
-TOP_ENV = LEVEL=sayama_rpe STAGE_DIR=$(TOP) PARTITION_VIEWS=$(PARTITION)/abstract \
+# the top is built on the partition's clock-tree views, so that both levels run side by side; sign-off times
+# the top with the final views
+TOP_VIEWS := $(PARTITION)/abstract_cts
+TOP_ENV = LEVEL=sayama_rpe STAGE_DIR=$(TOP) PARTITION_VIEWS=$(TOP_VIEWS) \
   SDC_FILE=$(RPE_ROOT)/constraints/sayama_rpe/func.sdc \
   MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER,sayama_rpe) \
   MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER,sayama_rpe)
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(TOP)/floorplan.sum $(PARTITION)/abstract/rpe_partition.lef \
-    $(PARTITION)/abstract/rpe_partition_slow.lib
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(TOP)/floorplan.sum $(TOP_VIEWS)/rpe_partition.lef \
+    $(foreach corner,$(ABSTRACT_CORNERS),$(TOP_VIEWS)/rpe_partition_$(corner).lib)
 	cd $(RPE_ROOT) && $(TOP_ENV) $(OPENROAD) flow/scripts/floorplan_top.tcl 2>&1 | tee $(TOP)/2_floorplan.log
 	$(RPE_ROOT)/flow/scripts/unmatched.sh $(TOP)/2_floorplan.log
 	test -f $@
@@ -270,4 +286,4 @@ handoff: final-partition final-top abstract-partition abstract-top $(PARTITION)/
 	done
 	cp -r $(RPE_ROOT)/tb/sequences $(HANDOFF)/tap_sequences
 	ls -R $(HANDOFF)
-.PHONY: handoff abstract-top
+.PHONY: handoff abstract-top abstract-cts

@@ -9,12 +9,16 @@ source $scripts/settings.tcl
 
 # the top's wires drive the ports, so the views carry no driver of their own
 set ::sdc_ideal_drivers 1
-set ::clock_tree_built [expr {$::env(SOURCE) eq "6_final"}]
+set ::clock_tree_built [expr {$::env(SOURCE) in {4_cts 6_final}}]
 read_sdc $::env(SDC_FILE)
 
-# the final views carry the tree's latency and the extracted wires, the placed ones an estimate
+# the final views carry the tree's latency and the extracted wires, the clock-tree ones the tree's latency and
+# estimated wires, the placed ones ideal clocks and estimated wires
 if {$::env(SOURCE) eq "6_final"} {
   read_spef $stage_dir/6_final.spef
+  set_propagated_clock [all_clocks]
+} elseif {$::env(SOURCE) eq "4_cts"} {
+  estimate_parasitics -placement
   set_propagated_clock [all_clocks]
 } else {
   estimate_parasitics -placement

@@ -13,7 +13,8 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 set_global_routing_layer_adjustment M2 0.4
-# a level's own routing settings, if it has any
+# a level's own routing settings, if it has any; route_passes bounds detailed routing
+set ::route_passes 6
 set level_settings [file join $scripts .. $::env(LEVEL) route_settings.tcl]
 if {[file exists $level_settings]} {
   source $level_settings
@@ -35,6 +36,6 @@ check_antennas -report_file $reports/antenna.txt
 
 # partition-route-1 had 58 violations after its fourth pass and 26 after its fifth, and then gained about one
 # a pass at six minutes each; a bounded run always writes its database, and the report lists what is left
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 6
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter $::route_passes
 global_connect
 write_db $stage_dir/5_route.odb
