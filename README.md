@@ -22,7 +22,7 @@ model and are estimates until `signoff` reads a routed database.
 |---|---|---|---|
 | page time without hits, 32-byte mover | at most 450 cycles | 366 cycles | bench run `workload` |
 | demand-hit first beat | within 8 cycles | 6 cycles, asserted on every hit | bench run `hits` |
-| BIST on all 80 macros, RTL | within 40,000 core cycles | 1,500 cycles from the TAP start | bench run `bist` |
+| BIST on all 80 macros, RTL | within 40,000 core cycles | 1,520 cycles from the TAP start, with the TAP sequence files replayed | bench run `bist` |
 | BIST on all 80 macros, netlist | within 40,000 core cycles | 1,520 cycles, on netlists written from the placed databases, not the final ones | `make bist-netlist` |
 | partition cells | about 24,000 | 31,465 after placement | partition-place-5 |
 | top cells | about 14,000 | 19,454 after placement | top-place-5 |
@@ -56,8 +56,10 @@ The first pass calls for these changes before RTL freeze:
 - The partition's lockup latches drive `scan_out` in the functional modes, where the
   1 GHz output budget fails by up to 105 ps although only the next chain's `SI` reads
   the port, and only with `scan_en` high.
-- The drain's clock gate takes `ch_wr_ready` without an input register, against the
-  interface's rule, and misses setup by about 27 ps once the clock tree is built.
+- The drain's clock gate took `ch_wr_ready` without an input register, against the
+  interface's rule, and missed setup by about 27 ps once the clock tree was built. The
+  RTL now drains through a two-slot write buffer, so `ch_wr_ready` reaches only flops,
+  but the flow has not yet been run on it.
 - Synthesis merges the top's eight per-partition copies of the reset and BIST
   broadcast registers into one, so one flop drives all eight partitions (flat timing,
   -130 ps on placed databases).
