@@ -15,7 +15,7 @@ stage_only=0
 session_seconds=1800
 
 usage() {
-  echo "usage: $0 [--out DIR] [--source auto|signoff|estimate] [--inputs DIR] [--modes LIST] [--corners LIST] [--jobs N] [--stage-only]" >&2
+  echo "usage: $0 [--out DIR] [--source auto|signoff|flow|estimate] [--inputs DIR] [--modes LIST] [--corners LIST] [--jobs N] [--stage-only]" >&2
   exit 2
 }
 
@@ -59,6 +59,22 @@ stage_signoff() {
     done
   done
   printf 'source\tsignoff\nclocks\tpropagated\n' > "$inputs/origin.tsv"
+}
+
+# inputs from the flow: each level's final netlist and the parasitics that its final stage extracted, the same
+# for both corners since ASAP7 has one RC set
+stage_flow() {
+  local level file
+  for level in $levels; do
+    mkdir -p "$inputs/$level"
+    for file in 6_final.v 6_final.spef; do
+      [ -s "$ROOT/build/flow/$level/$file" ] || fail "missing build/flow/$level/$file"
+    done
+    ln -sf "$ROOT/build/flow/$level/6_final.v" "$inputs/$level/netlist.v"
+    ln -sf "$ROOT/build/flow/$level/6_final.spef" "$inputs/$level/SS.spef"
+    ln -sf "$ROOT/build/flow/$level/6_final.spef" "$inputs/$level/FF.spef"
+  done
+  printf 'source\tflow\nclocks\tpropagated\n' > "$inputs/origin.tsv"
 }
 
 # inputs estimated from the newest database of each level: the netlist without physical cells, and the
@@ -129,6 +145,7 @@ if [ -z "$inputs" ]; then
   fi
   case $input_source in
     signoff) stage_signoff ;;
+    flow) stage_flow ;;
     estimate) stage_estimate ;;
     *) usage ;;
   esac

@@ -6,12 +6,14 @@ FLAT_ACTIVITY ?= 0.2
 FLAT_TOP_ACTIVITY ?= 0.2
 FLAT_PARTITION_ODB ?=
 FLAT_IR_SCALES ?= 1.0 0.5 0.4 0.2
+# parasitics: signoff's when both levels have them (auto), the flow's own extraction (flow), or an estimate
+FLAT_SOURCE ?= auto
 
 .PHONY: flat-timing flat-timing-bad bumps early-ir
 
 # every mode at the slow and fast corners on the newest results of both levels
 flat-timing:
-	$(FLAT_ROOT)/scripts/flat_timing.sh --out $(FLAT_BUILD)/timing --jobs $(FLAT_JOBS)
+	$(FLAT_ROOT)/scripts/flat_timing.sh --out $(FLAT_BUILD)/timing --source $(FLAT_SOURCE) --jobs $(FLAT_JOBS)
 
 # the same run must fail on inputs that lack the partition's slow parasitics, and on parasitics that hold
 # only the partition's first net
