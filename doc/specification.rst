@@ -27,6 +27,48 @@ the controller writes a new generation with every such page.
 Ports, encodings, the channel protocol, the controller rules and the registers are
 defined in the Interface document and are referred to here by section.
 
+RTL freeze
+----------
+
+The RTL is frozen as of commit ``f1c82ea``. The first pass through layout and
+sign-off (runs partition-route-3 and top-route-1) called for two last changes, which
+that commit holds: the partition's drain takes ``ch_wr_ready`` into a two-slot write
+buffer, so that the input reaches only flops of the output stage (the clock-tree stage
+of partition-route-1 missed setup by 26.7 ps at the drain's clock gate, against the
+Interface document's rule that every partition input is registered), and the top's
+completion ready depends only on each partition's own completion register (top-place-5
+missed by 21.0 ps, and flat timing of the placed databases by 83.9 ps, on the path
+through the arbiter). The other misses of the first pass are matters of the flow, the
+constraints or the floorplan, not of the RTL.
+
+The outlines are fixed with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Aspect
+     - Derivation
+   * - ``rpe_partition``
+     - 160.2 x 123.7 um (2,966 sites by 458 rows)
+     - 1.30:1
+     - 53.9% utilization after placement in partition-place-5, 57.0% in the final
+       database of partition-route-3 with the clock tree and hold buffers; the drain's
+       write buffer adds about 512 flops and their multiplexers (estimate, not yet
+       synthesized in the flow), within the 54 +- 3% that the target check allows
+   * - ``sayama_rpe``
+     - 378.3 x 541.6 um
+     - 1.43:1
+     - two 160.2 um partition columns, a 12.0 um channel and two 23.0 um strips;
+       four 123.7 um partition rows, three 10.8 um channels and the north and south
+       margins
+
+The layouts recorded so far, partition-route-3 and top-route-1 among them, are of the
+RTL before the two changes (as at commit ``acfc5eb``); the next pass runs on the frozen
+RTL. A later RTL change names the run
+report, review finding or failing test that calls for it.
+
 Levels and units
 ----------------
 
@@ -656,7 +698,7 @@ after placement of the current RTL (runs partition-place-1 and partition-place-3
 with 4,876 flops. In the 154 x 119 um outline that is 58.4% after placement. The
 outline is therefore 160.2 x 123.7 um (2,966 sites by 458 rows, 1.30:1), which brings
 the same cells back to about 54%, and the top follows from it: 378 x 542 um, 1.43:1.
-These sizes are fixed at RTL freeze.
+These sizes are fixed at RTL freeze (section RTL freeze).
 
 ``MOVER_BYTES`` moves the count little. At 16 the partition synthesizes to 31,536
 cells, 6% fewer, but the workload's page time rises to 486 cycles (run mover-width), over the 450 of

@@ -1,0 +1,60 @@
+partition-route-3: the partition to GDS
+=======================================
+
+The routing stage of partition-route-2 again, unchanged, from the clock-tree database
+of partition-route-1 (the RTL before the freeze's two changes), then fill, the final
+database, DEF, netlist, extracted parasitics, GDS and the final views, at 8 threads.
+Make rebuilt nothing before routing, since the earlier stages' inputs were unchanged.
+
+.. figure:: partition-route-3.png
+
+   Cell density of the final database (fill left out): A at the west, the mover
+   region with the keep-out, B, and the metadata macros at the east edge.
+
+.. figure:: partition-route-3-gds.png
+
+   The GDS, M3 to M6 and macro outlines: M5 and M6 straps, the routed signal wires.
+   The fakeram macros have no layout in the kit, so their area shows only their pins'
+   wires.
+
+Routing
+-------
+
+Global routing again had no overflow (556 mm of wire, 37,630 nets). Detailed routing
+repeated partition-route-2 pass for pass (13,916 after the first, 2,375, 1,782, 58,
+26, 20) and wrote its database after the sixth pass with 20 violations, all metal
+spacing (470 mm of wire, 474,354 vias)::
+
+   Viol/Layer          M2     M4
+   Metal Spacing       13      7
+
+The 7 on M4 lie where a macro's ``rdata[0]`` pin meets the macro stacked against it:
+``u_src_bank0.rdata[0]`` against ``u_src_bank1``, and likewise between each pair of
+abutting A, B and metadata macros. The 13 on M2 lie on the west edge of the droop
+detector's keep-out, at x = 68.03 um against the blockage at 68.04 um. Both are
+floorplan matters for the next pass: a gap between stacked macros, and the keep-out's
+edge off the M2 track.
+
+Final database
+--------------
+
+Fill took 239,498 cells of the three thresholds (the first attempt with one flavour
+stopped with DPL-0050, no fill for LVT). The final stage's design area is 10,935 um2,
+57.0% of the core. ``make check-layout-partition``, ``check-scan-partition`` and
+``check-clocks-partition`` pass on the final database: 57.0% utilization (54 +- 3%),
+SLVT 21.0% of 36,758 cells, 16 chains of 303 to 304 flops, every ``scan_in`` isolated
+to its first flop's ``SI``, nothing in the keep-out, every pin on the west edge and no
+wire above M6.
+
+The final stage's own timing report reads the database without the parasitics that it
+has just extracted (it writes the SPEF but does not read it back), so its slack
+(+4.5 ps setup, -56.5 ps hold) is not a figure of this layout; sign-off's run is.
+
+The final views for the top were written from this database, one session for each
+corner, in about a minute.
+
+Sign-off
+--------
+
+The whole ``signoff`` run of this layout is recorded in ``runs/signoff.csv`` and in
+``signoff/pending``, item by item.
