@@ -9,64 +9,61 @@ sequencer, a prefix-sum unit, a 32-byte mover, a demand-hit port, a metadata cac
 and ten SRAM macros. The top `sayama_rpe` holds the job queue, AHB-Lite registers,
 an IEEE 1149.1 TAP and the BIST sequencer. The target is ASAP7 at 1.0 GHz.
 
-![rpe_partition after the clock tree: source buffer A at the west, the mover region with the keep-out, repacked buffer B and the metadata macros at the east](runs/partition-route-1.png)
+![sayama_rpe in GDS: eight partitions in two columns under the M8 and M9 supply mesh](runs/top-route-1-gds.png)
 
 ## Targets and results
 
-Timing figures are the flow's own at the slow corner (SS, 0.63 V, 100 C) with 5% OCV
-and 30 ps uncertainty, after placement with ideal clocks or after the clock tree with
-placement parasitics, as the row says. They rest on the SRAMs' typical-only timing
-model and are estimates until `signoff` reads a routed database.
+Timing figures marked "flow" are OpenROAD's own at the slow corner (SS, 0.63 V,
+100 C) with 5% OCV and 30 ps uncertainty; those marked "sign-off" come from the
+whole `signoff` runs recorded in `runs/signoff.csv`. They rest on the SRAMs'
+typical-only timing model.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | page time without hits, 32-byte mover | at most 450 cycles | 366 cycles | bench run `workload` |
 | demand-hit first beat | within 8 cycles | 6 cycles, asserted on every hit | bench run `hits` |
 | BIST on all 80 macros, RTL | within 40,000 core cycles | 1,520 cycles from the TAP start, with the TAP sequence files replayed | bench run `bist` |
-| BIST on all 80 macros, netlist | within 40,000 core cycles | 1,520 cycles, on netlists written from the placed databases, not the final ones | `make bist-netlist` |
-| partition cells | about 24,000 | 31,465 after placement | partition-place-5 |
-| top cells | about 14,000 | 19,454 after placement | top-place-5 |
-| core clock 1.0 GHz, partition placed | within about 5% of the period | setup WNS +72.6 ps | partition-place-5 |
-| core clock 1.0 GHz, partition after the clock tree | every mode closes | setup WNS -104.9 ps (`scan_out` ports), -26.7 ps at the drain's clock gate; hold -19.4 ps | partition-route-1 |
-| core clock 1.0 GHz, top placed | within about 5% of the period | setup WNS -21.0 ps | top-place-5 |
-| SLVT share | at most 32% of cells | 23.9% partition, 6.1% top | partition-place-5, top-place-5 |
-| partition utilization | 54% | 53.9% | partition-place-5 |
-| partition outline | near 1.3:1 | 160.2 x 123.7 um, 1.30:1 | partition-place-5 |
-| top outline | near 1.4:1 | 378.3 x 541.6 um, 1.43:1 | top-place-5 |
-| channels between partitions | at most 12 um | 12 um and 10.8 um | top-place-5 |
-| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | CI dry run of this landing |
-| mutants, partition | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | CI dry run of this landing |
-| coverage, both levels | 90% of lines and branches | 100% of lines; 99.7% (partition) and 99.8% (top) of branches | `make coverage` |
-| scan chains | 16 per partition, 8 at the top, within 2% | 16 chains of 303 to 304 flops, 16 `DLLx1` lockup latches | partition-route-1 |
-| static IR drop, top's share | 1.9% at the heavier load | 2.64% with the first grid, 1.69% estimated with the present one (estimate) | `make early-ir`, placed top |
-| routing, GDS, sign-off | every mode closes | partition in detailed routing; top not routed | partition-route-1 |
+| BIST on all 80 macros, netlist | within 40,000 core cycles | see "Own checks" below | `make bist-netlist` |
+| partition cells | about 24,000 | 36,758 in the final database (31,465 after placement) | partition-route-3 |
+| top cells | about 14,000 | 25,651 after the clock tree | top-route-1 |
+| SLVT share | at most 32% of cells | 21.0% partition (final) | partition-route-3 |
+| partition utilization | 54% | 53.9% after placement, 57.0% final | partition-place-5, partition-route-3 |
+| partition outline | near 1.3:1 | 160.2 x 123.7 um, 1.30:1 | partition-route-3 |
+| top outline | near 1.4:1 | 378.3 x 541.6 um, 1.43:1 | top-route-1 |
+| channels between partitions | at most 12 um | 12 um and 10.8 um | top-route-1 |
+| scan chains | 16 per partition, 8 at the top, within 2% | 16 chains of 303 to 304 flops per partition; 8 top channels | partition-route-3 |
+| routing | no violation | partition 20 (metal spacing, after six passes), top 0 | partition-route-3, top-route-1 |
+| GDS | both levels | both written; the fakeram macros are empty in the kit | partition-route-3, top-route-1 |
+| static IR drop, top's share | 1.9% at the heavier load | see the sign-off runs | top-route-1 |
+| coverage, both levels | 90% of lines and branches | 100% of lines; 99.7% (partition) and 99.8% (top) of branches | merged RTL, `signoff --only coverage` |
+| mutants | 26 of 30 and 14 of 20 | partition 29 of 30 and 19 of 20; top 29 of 30 and 17 of 20 | merged RTL, `signoff --only mutants` |
 
 ## Status
 
-The design is not signed off. The flow now runs from synthesis through scan
-insertion, clock trees and routing to fill, GDS and the hand-off views, with the
-project's own target checks and gate-level simulations beside `signoff`. Its first
-pass reached detailed routing of the partition (run partition-route-1); the top, the
-whole `signoff` runs of both levels, flat timing on final netlists and RTL freeze
-are still to come, and every check that a whole run would fail is listed in
-`signoff/pending`.
+The design is not signed off. Both levels have been taken to GDS (runs
+partition-route-3 and top-route-1) and through a whole `signoff` run each; every item
+that those runs failed is listed in `signoff/pending` with its figure and cause. The
+RTL is frozen (doc/specification.rst, section RTL freeze); the layouts are of the RTL
+before the freeze's two changes, and the next pass runs the flow on the frozen RTL.
 
-The first pass calls for these changes before RTL freeze:
+Open from the first pass, besides what `signoff/pending` lists:
 
-- The partition's lockup latches drive `scan_out` in the functional modes, where the
-  1 GHz output budget fails by up to 105 ps although only the next chain's `SI` reads
-  the port, and only with `scan_en` high.
-- The drain's clock gate took `ch_wr_ready` without an input register, against the
-  interface's rule, and missed setup by about 27 ps once the clock tree was built. The
-  RTL now drains through a two-slot write buffer, so `ch_wr_ready` reaches only flops,
-  but the flow has not yet been run on it.
-- Synthesis merges the top's eight per-partition copies of the reset and BIST
-  broadcast registers into one, so one flop drives all eight partitions (flat timing,
-  -130 ps on placed databases).
-- Hold at the fast corner misses by up to 19 ps at about 300 endpoints after the
-  clock tree, to be repaired on the routed database.
-- The top's logic is placed without a region, in the channels between partitions,
-  because the regions tried so far routed worse (run top-region).
+- The partition's own constraints still give `scan_out` the 300 ps output budget in
+  the functional modes, where the lockup latches at the chain ends launch on the
+  falling edge; the top already drops these setup checks, with `check_scan.py`'s
+  `scan/isolated` as proof.
+- The stitcher leaves each `scan_out` port's old tie-low net behind under the port's
+  name, so the final netlists show two drivers on `scan_out` (sign-off's structure
+  check).
+- Hold repair at the top cannot add delay on the paths from `scan_en` (about -170 ps),
+  because it works with the 1 GHz constraints, where those paths fail setup; it needs
+  the shift constraints.
+- The top is built on the partition's clock-tree views, not its final ones, and its
+  registers are clocked about 265 ps after the partitions' (flow, slow corner).
+- 20 routing violations are left in the partition: macros stacked without a gap
+  (`rdata[0]` against the next macro) and the keep-out's west edge off the M2 track.
+- The final stage's own timing report does not read back the parasitics that it
+  extracts.
 
 ## Tools and commands
 
@@ -84,10 +81,10 @@ ASAP7 platform, KLayout, and Python 3. The protocol models need the Debian packa
 | `make cases` | regenerates `tests/cases` from `model/gen_cases.py` |
 | `make place-partition`, `make place-top` | synthesis, floorplan and placement of each level |
 | `make final-partition`, `make final-top` | each level through clock tree, routing, fill and GDS |
-| `make abstract-partition`, `make handoff` | the partition's views for the top, and the hand-off views of both levels under `build/handoff` |
+| `make abstract-cts`, `make abstract-partition`, `make handoff` | the partition's views from its clock-tree database (which the top is built on) and from its final one (which sign-off times the top with), and the hand-off views of both levels under `build/handoff` |
 | `make signoff` | both levels to GDS, a whole `signoff` run at each, then the project's own checks (`make own-checks`) |
 | `make check-targets`, `make check-targets-bad` | the target checks that `signoff` does not measure, and their bad-input cases |
-| `make flat-timing`, `make early-ir`, `make bumps` | flat timing of both levels, the early drop run on the placed top, the bump map |
+| `make flat-timing`, `make early-ir`, `make bumps` | flat timing of both levels (`FLAT_SOURCE=flow` reads each level's own extraction instead of sign-off's), the early drop run on the placed top, the bump map |
 | `make gate`, `make gate-bad` | scan flush through every chain, the four-state reset run in Icarus and BIST on the netlists of the whole design, and their bad-input cases |
 
 `build/` holds every result and is made again by `make`.
