@@ -339,29 +339,7 @@ Partition ``rpe_partition``
 ---------------------------
 
 The partition has the channel ports ``ch_*`` of the table above without the number.
-Every input is registered in the partition. A ready input takes effect in the cycle in
-which it arrives, because a transfer takes place in the cycle in which valid and ready
-are both high. For a ready input the rule means that the input reaches only the D inputs
-of the flops in the table below. It reaches no clock-gate enable, macro pin or output.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ready input
-     - Flops that it reaches
-   * - ``ch_req_ready``
-     - ``ch_req_valid``, ``ch_req_write``, ``ch_req_addr``, ``ch_req_len``, and the
-       flags that record the page read request, the page write request and the
-       metadata write request as accepted
-   * - ``ch_wr_ready``
-     - ``ch_wr_valid``, and the full flag and head pointer of the two-slot write buffer
-   * - ``ch_fence_ready``
-     - ``ch_fence_valid`` and the flag that records the fence as accepted
-   * - ``job_done_ready``
-     - ``job_done_valid``, ``job_ready``, the job sequencer's state and its flag for a
-       completion handed to the top
-
-The partition's other ports:
+Every input is registered in the partition. Its other ports:
 
 .. list-table::
    :header-rows: 1
@@ -522,7 +500,7 @@ Writes
 The drain requests the page write (``len`` 127) and then the metadata write
 (``len`` 1), and presents the write beats in request order on ``ch_wr_*``. A beat
 may be presented before its request is accepted. The completion is presented after
-the last write beat and the metadata write request have both been accepted.
+the last write beat has been accepted.
 
 Read fence
 ~~~~~~~~~~

@@ -27,48 +27,6 @@ the controller writes a new generation with every such page.
 Ports, encodings, the channel protocol, the controller rules and the registers are
 defined in the Interface document and are referred to here by section.
 
-RTL freeze
-----------
-
-The RTL is frozen as of commit ``f1c82ea``. The first pass through layout and
-sign-off (runs partition-route-3 and top-route-1) called for two last changes, which
-that commit holds: the partition's drain takes ``ch_wr_ready`` into a two-slot write
-buffer, so that the input reaches only flops of the output stage (the clock-tree stage
-of partition-route-1 missed setup by 26.7 ps at the drain's clock gate, against the
-Interface document's rule that every partition input is registered), and the top's
-completion ready depends only on each partition's own completion register (top-place-5
-missed by 21.0 ps, and flat timing of the placed databases by 83.9 ps, on the path
-through the arbiter). The other misses of the first pass are matters of the flow, the
-constraints or the floorplan, not of the RTL.
-
-The outlines are fixed with it:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Outline
-     - Aspect
-     - Derivation
-   * - ``rpe_partition``
-     - 160.2 x 123.7 um (2,966 sites by 458 rows)
-     - 1.30:1
-     - 53.9% utilization after placement in partition-place-5, 57.0% in the final
-       database of partition-route-3 with the clock tree and hold buffers; the drain's
-       write buffer adds about 512 flops and their multiplexers (estimate, not yet
-       synthesized in the flow), within the 54 +- 3% that the target check allows
-   * - ``sayama_rpe``
-     - 378.3 x 541.6 um
-     - 1.43:1
-     - two 160.2 um partition columns, a 12.0 um channel and two 23.0 um strips;
-       four 123.7 um partition rows, three 10.8 um channels and the north and south
-       margins
-
-The layouts recorded so far, partition-route-3 and top-route-1 among them, are of the
-RTL before the two changes (as at commit ``acfc5eb``); the next pass runs on the frozen
-RTL. A later RTL change names the run
-report, review finding or failing test that calls for it.
-
 Levels and units
 ----------------
 
@@ -187,16 +145,7 @@ controller model does, the fence costs no cycles.
 The drain reads B from row 0 one row a cycle, requests the page write (128 beats) and
 then the metadata write (2 beats) with the new sizes, tag, total and generation
 ``g+1``, and writes the same entry into the metadata cache. The completion is
-presented after the last write beat and the metadata write request have both been
-accepted.
-
-The write beats leave through a buffer of two slots, whose head slot drives
-``ch_wr_data``. A row of B or a metadata beat is pushed only when a slot was free at the
-start of the cycle. ``ch_wr_ready`` therefore reaches only the buffer's valid, full and
-head flops, and the reads of B and the clock gates of the slots depend on registered
-state alone. A row that lands while both slots are taken is read again. While the
-channel takes a beat every cycle the buffer holds one beat, and the drain still moves
-one row a cycle.
+presented after the last write beat has been accepted.
 
 The drain rewrites every byte of the page. A controller write to another line of the
 page made during the repack would be lost, which is why the controller's writes to
@@ -285,8 +234,7 @@ Units at block level
 --------------------
 
 The partition's units form one pipeline around the two macro columns. Every input is
-registered at the pin, and a ready input reaches only the flops that Interface,
-Partition ``rpe_partition``, lists for it.
+registered at the pin.
 
 ``rpe_job_ctrl``
    Holds the current job (page, generation, line, size, base) and its state: idle,
@@ -310,8 +258,7 @@ Partition ``rpe_partition``, lists for it.
 ``rpe_fill_drain``
    Issues the channel requests, registers read beats, writes fill rows into A and
    passes them to the mover, raises the fence, reads B for the drain one row a cycle
-   with a one-cycle macro latency, and presents write beats in request order through
-   a two-slot write buffer.
+   with a one-cycle macro latency, and presents write beats in request order.
 
 ``rpe_mover``
    Rotates each fill row by ``delta mod 32``, merges it into the output row by byte
@@ -324,12 +271,7 @@ Partition ``rpe_partition``, lists for it.
 At the top, ``rpe_job_queue`` takes jobs through a two-entry skid buffer, so
 ``job_ready`` comes from a register, and writes them into one of eight queues of four
 by ``job_channel``. A queue's head is dispatched to its partition over a register in
-the strip beside the partition and the partition's input register. Each partition's
-completion enters a completion register of its own. The register's ready flop takes
-its next state from the register's own flops and the partition's ``job_done_valid``
-alone, and the arbiter's grant reaches the register through one more flop, so no path
-runs from the arbiter to the ready flop. A granted register therefore clears one cycle after the grant, while the
-stage register and the output register still hold the arbiter idle. Completions are
+the strip beside the partition and the partition's input register. Completions are
 taken round-robin into the ``job_done_*`` output register, and the partition whose
 completion the controller accepts gets a one-cycle ``job_delivered`` pulse. The
 queue also counts completions and size errors, and closes the job port and stops
@@ -698,7 +640,7 @@ after placement of the current RTL (runs partition-place-1 and partition-place-3
 with 4,876 flops. In the 154 x 119 um outline that is 58.4% after placement. The
 outline is therefore 160.2 x 123.7 um (2,966 sites by 458 rows, 1.30:1), which brings
 the same cells back to about 54%, and the top follows from it: 378 x 542 um, 1.43:1.
-These sizes are fixed at RTL freeze (section RTL freeze).
+These sizes are fixed at RTL freeze.
 
 ``MOVER_BYTES`` moves the count little. At 16 the partition synthesizes to 31,536
 cells, 6% fewer, but the workload's page time rises to 486 cycles (run mover-width), over the 450 of

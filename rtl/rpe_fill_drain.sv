@@ -238,8 +238,8 @@ module rpe_fill_drain
 
   assign ch_fence_page = job_page;
 
-  // drain reads of the repacked buffer run ahead of the write buffer. a row that lands while
-  // both slots are taken is dropped and read again
+  // drain reads of the repacked buffer run ahead of the write port. a row that lands while the
+  // output register is held is dropped and read again, so no skid storage is needed
   logic       draining;
   logic [7:0] next_row;
   logic [7:0] wanted;
@@ -247,19 +247,16 @@ module rpe_fill_drain
   logic [6:0] read_issued_row;
   logic       landed;
   logic [6:0] landed_row;
-  logic       row_landed;
-  logic       buffer_full;
-  logic       push_page;
-  logic       push_meta;
-  logic       push;
+  logic       output_free;
+  logic       load_page;
+  logic       load_meta;
   logic       reread;
   logic [7:0] issue_row;
 
-  assign row_landed = draining && !wanted[7] && landed && landed_row == wanted[6:0];
-  assign push_page = row_landed && !buffer_full;
-  assign push_meta = draining && wanted[7] && wanted[6:1] == 6'd0 && !buffer_full;
-  assign push = push_page || push_meta;
-  assign reread = row_landed && buffer_full;
+  assign output_free = !ch_wr_valid || ch_wr_ready;
+  assign load_page = draining && !wanted[7] && landed && landed_row == wanted[6:0] && output_free;
+  assign load_meta = draining && wanted[7] && wanted[6:1] == 6'd0 && output_free;
+  assign reread = draining && !wanted[7] && landed && landed_row == wanted[6:0] && !output_free;
   assign issue_row = reread ? wanted : next_row;
   assign drain_read = draining && !issue_row[7];
   assign drain_row = issue_row[6:0];
@@ -278,7 +275,7 @@ module rpe_fill_drain
         next_row <= wanted + 8'd1;
       else if (drain_read)
         next_row <= next_row + 8'd1;
-      if (push)
+      if (load_page || load_meta)
         wanted <= wanted + 8'd1;
       read_issued <= drain_read;
       landed <= read_issued;
@@ -290,55 +287,28 @@ module rpe_fill_drain
     landed_row <= read_issued_row;
   end
 
-  // write buffer of two slots. ch_wr_ready reaches only ch_wr_valid, buffer_full and head_slot,
-  // so that the push, the slot gates and the reads of B depend on registered state alone
-  logic              head_slot;
-  logic              push_slot;
-  logic [BEAT_W-1:0] push_data;
-  logic [BEAT_W-1:0] slot0_data;
-  logic [BEAT_W-1:0] slot1_data;
-  logic              slot0_clk;
-  logic              slot1_clk;
+  logic write_clk;
 
-  assign push_slot = head_slot ^ ch_wr_valid;
-  assign push_data = push_meta ? (wanted[0] ? meta_entry[BEAT_W +: BEAT_W] : meta_entry[0 +: BEAT_W]) : b_rdata;
+  rpe_clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (load_page || load_meta),
+    .test_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (load_meta)
+      ch_wr_data <= wanted[0] ? meta_entry[BEAT_W +: BEAT_W] : meta_entry[0 +: BEAT_W];
+    else
+      ch_wr_data <= b_rdata;
+  end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || job_start) begin
+    if (!rst_n || job_start)
       ch_wr_valid <= 1'b0;
-      buffer_full <= 1'b0;
-      head_slot <= 1'b0;
-    end else begin
-      ch_wr_valid <= push || buffer_full || (ch_wr_valid && !ch_wr_ready);
-      buffer_full <= (push || buffer_full) && ch_wr_valid && !ch_wr_ready;
-      if (ch_wr_valid && ch_wr_ready)
-        head_slot <= !head_slot;
-    end
+    else
+      ch_wr_valid <= load_page || load_meta || (ch_wr_valid && !ch_wr_ready);
   end
-
-  rpe_clock_gate u_slot0_gate (
-    .clk     (clk),
-    .en      (push && !push_slot),
-    .test_en (scan_en),
-    .gclk    (slot0_clk)
-  );
-
-  rpe_clock_gate u_slot1_gate (
-    .clk     (clk),
-    .en      (push && push_slot),
-    .test_en (scan_en),
-    .gclk    (slot1_clk)
-  );
-
-  always_ff @(posedge slot0_clk) begin
-    slot0_data <= push_data;
-  end
-
-  always_ff @(posedge slot1_clk) begin
-    slot1_data <= push_data;
-  end
-
-  assign ch_wr_data = head_slot ? slot1_data : slot0_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n || job_start)

@@ -85,7 +85,6 @@ module rpe_job_queue
   logic [JOB_W-1:0]                      bus_job [NUM_PART];
 
   logic [NUM_PART-1:0]                   done_valid;
-  logic [NUM_PART-1:0]                   done_taken;
   logic [NUM_PART-1:0]                   done_load;
   logic [NUM_PART-1:0]                   done_valid_next;
   logic [NUM_PART-1:0][PAGE_W-1:0]       done_page;
@@ -261,12 +260,11 @@ module rpe_job_queue
     end
   end
 
-  // completion registers. the grant is registered once more for each partition before it
-  // frees the entry, so that part_done_ready and done_valid depend on that partition's flops
+  // completion registers
   always_comb begin
     for (int k = 0; k < NUM_PART; k++) begin
       done_load[k] = part_done_valid[k] && part_done_ready[k];
-      done_valid_next[k] = done_load[k] || (done_valid[k] && !done_taken[k]);
+      done_valid_next[k] = done_load[k] || (done_valid[k] && !grant[k]);
     end
   end
 
@@ -274,7 +272,6 @@ module rpe_job_queue
     for (int k = 0; k < NUM_PART; k++) begin
       if (!rst_n) begin
         done_valid[k] <= 1'b0;
-        done_taken[k] <= 1'b0;
         part_done_ready[k] <= 1'b0;
         done_page[k] <= '0;
         done_gen[k] <= '0;
@@ -282,7 +279,6 @@ module rpe_job_queue
       end
       else begin
         done_valid[k] <= done_valid_next[k];
-        done_taken[k] <= grant[k];
         part_done_ready[k] <= !done_valid_next[k];
         if (done_load[k]) begin
           done_page[k] <= part_done_page[k];
@@ -294,8 +290,7 @@ module rpe_job_queue
   end
 
   // round-robin arbiter with a registered one-hot grant, to keep the paths
-  // across the die short. a granted entry stays valid for one more cycle, and
-  // the stage and the output register keep the arbiter idle until it clears
+  // across the die short
   assign arbitrate = !job_done_valid && !stage_valid && grant == '0;
   assign masked_request = done_valid & priority_mask;
   assign pick = masked_request != '0 ? masked_request : done_valid;

@@ -12,3 +12,7 @@ partition-place-5,2026-12-20,rpe_partition,placement,72.6,0.0,-7.3,not measured,
 top-place-5,2026-12-20,sayama_rpe,placement,-21.0,-21.0,40.3,1921,not routed,161358.7,19454
 top-region,2026-12-21,sayama_rpe,placement with regions (two trials),not meaningful (placed views),not meaningful,not measured,21377 and 9921,not routed,not measured,19060
 partition-route-1,2026-12-21,rpe_partition,detailed routing (20 violations after pass 7; not ended at landing),-104.9 (after the tree; placement parasitics),-545.6,-19.4,0,13916 after the router's first pass,10850.0 (cells and macros after the tree),36758
+partition-route-2,2026-12-21,rpe_partition,detailed routing (20 violations after pass 6; database lost to a script edit),-104.9 (after the tree; placement parasitics),-545.6,-19.4,0,20 after pass 6,not written,36758
+top-trial-cts,2026-12-21,sayama_rpe,global routing; detailed routing stopped in its first pass,-306.0 (global route; before the scan-port constraints),-19971.6,-127.6,0 (2356 after placement),4314 at 80% of the first pass,not measured,25607
+partition-route-3,2026-12-21,rpe_partition,GDS and final views,see runs/signoff.csv,see runs/signoff.csv,see runs/signoff.csv,0,20,10935.0 (final stage; cells and macros),36758
+top-route-1,2026-12-21,sayama_rpe,GDS,-2.0 (placed; ideal clocks),-8.6,-171.4 (after the tree; scan_en paths),0,0,162346.0 (final stage; partitions included),25651

@@ -13,7 +13,6 @@ module rpe_tb_channel
   input  int           latency_max,
   input  int           ready_percent,
   input  int           controller_delay,
-  input  int           write_wait,
 
   // engine side
   input  logic         req_valid,
@@ -66,9 +65,6 @@ module rpe_tb_channel
 
   bit           fence_open = 0;
   logic [23:0]  fence_open_page = '0;
-
-  // cycles for which the request now presented has waited
-  int           request_age = 0;
 
   initial begin
     error_count = 0;
@@ -201,7 +197,6 @@ module rpe_tb_channel
     read_owed = 0;
     beat_presented = 0;
     fence_open = 0;
-    request_age = 0;
   endfunction
 
   // transfers at the rising edge
@@ -220,11 +215,6 @@ module rpe_tb_channel
         order_expect.push_back(pending_expect.pop_front());
         void'(pending_due.pop_front());
       end
-
-      if (!req_valid || req_ready)
-        request_age = 0;
-      else
-        request_age++;
 
       if (req_valid && req_ready) begin
         automatic int first = int'(req_addr >> 5);
@@ -287,8 +277,7 @@ module rpe_tb_channel
       wr_ready <= 1'b0;
       fence_ready <= 1'b0;
     end else begin
-      // a write request waits write_wait cycles while its beats may already flow
-      req_ready <= chance(ready_percent) && !(req_valid && req_write && request_age < write_wait);
+      req_ready <= chance(ready_percent);
       wr_ready <= chance(ready_percent);
       fence_ready <= fence_valid && !reads_pending(fence_page) && chance(ready_percent);
 

@@ -32,9 +32,6 @@ module sayama_rpe_tb;
   localparam longint FILL_MARGIN = 8;
   localparam longint DELIVERED_MARGIN = 16;
   localparam int RESET_MARGIN = 8;
-  // edges from the first edge that samples rst_n low to the edge that resets the partitions:
-  // the synchronizer, the core reset register and the register beside each partition
-  localparam int CORE_RESET_LATENCY = 4;
   localparam longint SIZE_ERROR_LATENCY = 32;
   localparam int BIST_LIMIT = 40000;
 
@@ -192,7 +189,6 @@ module sayama_rpe_tb;
   int latency_max = 32;
   int ready_percent = 100;
   int controller_delay = 0;
-  int write_wait = 0;
   int channel_errors [CHANNELS];
   int controller_reads [CHANNELS];
 
@@ -204,7 +200,6 @@ module sayama_rpe_tb;
       .latency_max(latency_max),
       .ready_percent(ready_percent),
       .controller_delay(controller_delay),
-      .write_wait(write_wait),
       .req_valid(req_valid[k]),
       .req_ready(req_ready[k]),
       .req_write(req_write[k]),
@@ -742,7 +737,6 @@ module sayama_rpe_tb;
   int          hits_in_drain = 0;
   int          hits_two_beats = 0;
   int          misses_after_done = 0;
-  int          beats_before_request = 0;
   int          miss_count [CHANNELS];
   int          answer_count [CHANNELS];
 
@@ -813,8 +807,6 @@ module sayama_rpe_tb;
   int          release_edges = 0;
   bit          reset_handled = 1'b0;
   bit          reset_checks = 1'b0;
-  longint      hit_drop_cycle = -1;
-  int          hits_dropped = 0;
   int          read_kind [CHANNELS];
   int          read_left [CHANNELS];
   bit          stray_reported [CHANNELS];
@@ -868,6 +860,10 @@ module sayama_rpe_tb;
       end
       read_kind[k] = 0;
       read_left[k] = 0;
+      hit_queue_page[k].delete();
+      hit_queue_line[k].delete();
+      hit_queue_cycle[k].delete();
+      rsp_left[k] = 0;
       request_held[k] = 1'b0;
       write_held[k] = 1'b0;
       fence_held[k] = 1'b0;
@@ -880,20 +876,7 @@ module sayama_rpe_tb;
     done_wait = 0;
     done_held = 1'b0;
     cache_clear();
-    hit_drop_cycle = cycle + CORE_RESET_LATENCY;
     reset_handled = 1'b1;
-  endfunction
-
-  // the partitions' reset ends every hit whose first beat has not been presented, and a
-  // response after it has no request
-  function automatic void drop_open_hits();
-    for (int k = 0; k < CHANNELS; k++) begin
-      hits_dropped += hit_queue_page[k].size();
-      hit_queue_page[k].delete();
-      hit_queue_line[k].delete();
-      hit_queue_cycle[k].delete();
-      rsp_left[k] = 0;
-    end
   endfunction
 
   function automatic void check_ports_closed(string when);
@@ -1060,11 +1043,8 @@ module sayama_rpe_tb;
 
     if (wr_valid[k] && wr_ready[k] && valid_job) begin
       job_write_beats[id]++;
-      if (job_write_beats[id] == 130) begin
+      if (job_write_beats[id] == 130)
         job_written[id] = cycle;
-        if (!job_meta_write[id])
-          beats_before_request++;
-      end
     end
 
     if (fence_valid[k] && !fence_before[k]) begin
@@ -1322,9 +1302,6 @@ module sayama_rpe_tb;
       if (job_ready)
         activity_job_ready.push_back(cycle);
     end
-
-    if (cycle == hit_drop_cycle)
-      drop_open_hits();
   end
 
   // AHB-Lite access
@@ -1870,39 +1847,6 @@ module sayama_rpe_tb;
     check_counters(job_count, 0);
 
     resets_across_reads();
-    short_resets_with_hits();
-  endtask
-
-  // rst_n low at a single edge, which resets the core for one cycle, with a hit accepted
-  // 1 to 4 edges after that edge, so that one of them is in its lookup stage when the
-  // partitions' reset lands. Monitors do not run at the edge that samples rst_n low, so no
-  // hit is accepted there
-  task automatic short_resets_with_hits();
-    int k = 3;
-    int dropped_before = hits_dropped;
-    int accepted_before;
-    for (int d = 1; d <= 4; d++) begin
-      repeat (30) @(posedge clk);
-      accepted_before = hits_accepted;
-      #0.1;
-      rst_n = 1'b0;
-      for (int e = 0; e <= 8; e++) begin
-        hit_enable[k] = e == d;
-        @(posedge clk);
-        #0.1;
-        rst_n = 1'b1;
-      end
-      hit_enable[k] = 1'b0;
-      if (hits_accepted != accepted_before + 1)
-        report($sformatf("bench: %0d hits accepted around the one-edge reset with offset %0d, expected 1",
-                         hits_accepted - accepted_before, d));
-      wait_job_ready($sformatf("of a one-edge rst_n with a hit %0d edges after it", d));
-    end
-    repeat (30) @(posedge clk);
-    if (hits_dropped - dropped_before != 4)
-      report($sformatf("%0d of the 4 hits around a one-edge rst_n were dropped, expected all", hits_dropped - dropped_before));
-    $display("%s: rst_n low at one edge, four times, with a hit accepted 1 to 4 edges after it: %0d hits ended by the partitions' reset, none answered after it",
-             test_name, hits_dropped - dropped_before);
   endtask
 
   task automatic wait_job_ready(input string when);
@@ -2647,7 +2591,6 @@ module sayama_rpe_tb;
     latency_min = 0;
     latency_max = 40;
     ready_percent = 75;
-    write_wait = 150;
     power_on();
     program_meta_base();
     send_enable = 1'b1;
@@ -2708,10 +2651,6 @@ module sayama_rpe_tb;
     repeat (400) @(posedge clk);
     check_counters(job_count, 0);
     $display("%s: read latency 0 to 40 cycles and 75%% ready on every channel, never two reads outstanding", test_name);
-    $display("%s: write requests held %0d cycles, %0d jobs had all 130 write beats taken before their metadata write request",
-             test_name, write_wait, beats_before_request);
-    if (beats_before_request == 0)
-      report("bench: no job had its write beats taken ahead of its metadata write request");
     // Which hits of a channel meet its held page is random, and on some seeds one of
     // the two channels issues no read that outlasts the fill, so the case must be shown
     // on at least one of them.

@@ -35,16 +35,24 @@ typical-only timing model.
 | routing | no violation | partition 20 (metal spacing, after six passes), top 0 | partition-route-3, top-route-1 |
 | GDS | both levels | both written; the fakeram macros are empty in the kit | partition-route-3, top-route-1 |
 | static IR drop, top's share | 1.9% at the heavier load | see the sign-off runs | top-route-1 |
-| coverage, both levels | 90% of lines and branches | 100% of lines; 99.7% (partition) and 99.8% (top) of branches | merged RTL, `signoff --only coverage` |
-| mutants | 26 of 30 and 14 of 20 | partition 29 of 30 and 19 of 20; top 29 of 30 and 17 of 20 | merged RTL, `signoff --only mutants` |
+| coverage, both levels | 90% of lines and branches | 100% of lines; 99.7% (partition) and 99.8% (top) of branches | `signoff --only coverage` |
+| mutants | 26 of 30 and 14 of 20 | partition 26 of 30 and 18 of 20; top 29 of 30 and 17 of 20 | `signoff --only mutants` with the TAP-sequence bench, before its three added bridge faults |
 
 ## Status
 
-The design is not signed off. Both levels have been taken to GDS (runs
-partition-route-3 and top-route-1) and through a whole `signoff` run each; every item
-that those runs failed is listed in `signoff/pending` with its figure and cause. The
-RTL is frozen (doc/specification.rst, section RTL freeze); the layouts are of the RTL
-before the freeze's two changes, and the next pass runs the flow on the frozen RTL.
+The design is not signed off, and the RTL is not yet frozen. Both levels have been
+taken to GDS (runs partition-route-3 and top-route-1) and through a whole `signoff`
+run each; every item that those runs failed is listed in `signoff/pending` with its
+figure and cause.
+
+The first pass calls for two RTL changes before freeze: the drain takes
+`ch_wr_ready` into its clock gate's enable (-26.7 ps after the partition's clock tree,
+and against the interface's rule that every partition input is registered), and the
+top's completion ready depends on the arbiter's grant across the die (-21.0 ps after
+the top's placement). A two-slot write buffer in the drain and a registered grant
+pass the bench, coverage and mutants at both levels, but with the write buffer the
+partition's placement stopped in its congestion estimate (`GRT-0229`, vertical edge
+usage 65,535 at one GCell), so they are not in this tree yet.
 
 Open from the first pass, besides what `signoff/pending` lists:
 
