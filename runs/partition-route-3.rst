@@ -2,7 +2,7 @@ partition-route-3: the partition to GDS
 =======================================
 
 The routing stage of partition-route-2 again, unchanged, from the clock-tree database
-of partition-route-1 (the RTL before the freeze's two changes), then fill, the final
+of partition-route-1 (the RTL of this tree), then fill, the final
 database, DEF, netlist, extracted parasitics, GDS and the final views, at 8 threads.
 Make rebuilt nothing before routing, since the earlier stages' inputs were unchanged.
 

@@ -4,7 +4,7 @@ top-route-1: the top to GDS, on the partition's clock-tree views
 The top through every stage to GDS at 8 threads, beside the partition's detailed
 routing (partition-route-3). The top reads the partition's views written from its
 clock-tree database (``make abstract-cts``), and its GDS takes the partition's final
-GDS. The RTL is that before the freeze's two changes.
+GDS. The RTL is that of this tree.
 
 .. figure:: top-route-1.png
 
