@@ -1141,6 +1141,13 @@ metadata macro's data input, and the worst across the boundary at a channel inpu
 Neither level had a clock tree or hold repair in this run. Scan chains through the
 partitions are not yet stitched at the top, so no shift path crosses the boundary.
 
+On the final netlists (runs partition-route-3 and top-route-1), with each level's own
+extraction (``make flat-timing FLAT_SOURCE=flow``), every session stopped before
+timing: the annotation check found 136 partly annotated drivers, the tie cells that
+the scan stitcher leaves on the old ``scan_out`` nets under the ports' names, which
+give each ``scan_out`` port a second driver in the written netlist. Flat timing of the
+final layouts therefore waits for that fix.
+
 Implementation
 --------------
 

@@ -23,7 +23,7 @@ typical-only timing model.
 | page time without hits, 32-byte mover | at most 450 cycles | 366 cycles | bench run `workload` |
 | demand-hit first beat | within 8 cycles | 6 cycles, asserted on every hit | bench run `hits` |
 | BIST on all 80 macros, RTL | within 40,000 core cycles | 1,520 cycles from the TAP start, with the TAP sequence files replayed | bench run `bist` |
-| BIST on all 80 macros, netlist | within 40,000 core cycles | see "Own checks" below | `make bist-netlist` |
+| BIST on all 80 macros, netlist | within 40,000 core cycles | 1,520 core cycles on the final netlists of both levels | `make bist-netlist`, partition-route-3 and top-route-1 |
 | partition cells | about 24,000 | 36,758 in the final database (31,465 after placement) | partition-route-3 |
 | top cells | about 14,000 | 25,651 after the clock tree | top-route-1 |
 | SLVT share | at most 32% of cells | 21.0% partition (final) | partition-route-3 |
@@ -31,7 +31,7 @@ typical-only timing model.
 | partition outline | near 1.3:1 | 160.2 x 123.7 um, 1.30:1 | partition-route-3 |
 | top outline | near 1.4:1 | 378.3 x 541.6 um, 1.43:1 | top-route-1 |
 | channels between partitions | at most 12 um | 12 um and 10.8 um | top-route-1 |
-| scan chains | 16 per partition, 8 at the top, within 2% | 16 chains of 303 to 304 flops per partition; 8 top channels | partition-route-3 |
+| scan chains | 16 per partition, 8 at the top, within 2% | 16 chains of 303 to 304 flops per partition; 8 top channels of 5,332 to 5,340 flops, each flushed end to end in simulation of the final netlists | partition-route-3, top-route-1, `make scan-sim` |
 | routing | no violation | partition 20 (metal spacing, after six passes), top 0 | partition-route-3, top-route-1 |
 | GDS | both levels | both written; the fakeram macros are empty in the kit | partition-route-3, top-route-1 |
 | static IR drop, top's share | 1.9% at the heavier load | see the sign-off runs | top-route-1 |
@@ -72,6 +72,17 @@ Open from the first pass, besides what `signoff/pending` lists:
   (`rdata[0]` against the next macro) and the keep-out's west edge off the M2 track.
 - The final stage's own timing report does not read back the parasitics that it
   extracts.
+- Flat timing of the final netlists did not run: every session stopped on 136 partly
+  annotated drivers, the tie cells left on the old `scan_out` nets (see above).
+- The top's GDS shows 7 shorts in sign-off's trace (lvs), among them VSS to the inside
+  of partitions 3 and 7; their cause is not found yet.
+
+Own checks on the final databases and netlists (runs partition-route-3 and
+top-route-1): the layout, scan and bench-figure checks pass at both levels, and so do
+the scan flush through every chain, the four-state reset run (every control output
+known; only data buses unknown) and BIST of the whole design on the netlists (1,520
+core cycles). The clock-arrival check fails at the top: partitions 0 and 2 are
+clocked +79.3 and -186.6 ps from the top's launch registers (limit +-60 ps).
 
 ## Tools and commands
 
