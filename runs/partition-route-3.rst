@@ -56,5 +56,41 @@ corner, in about a minute.
 Sign-off
 --------
 
-The whole ``signoff`` run of this layout is recorded in ``runs/signoff.csv`` and in
-``signoff/pending``, item by item.
+The whole ``signoff`` run of this layout (``signoff run signoff/rpe_partition.toml
+-j 4 --record``, 56 minutes beside the top's stages) ended::
+
+   SIGNOFF FAIL rpe_partition (not signed off): 12 passed; failed: equiv, rtl, crossings,
+   antenna, power, drc, lvs, corners, parasitics, record; open: gatesim, structure,
+   routing, ir, slack, clocks, electrical; not applicable: frozen, rebuilt, levels,
+   goals, faults
+
+The ten failed checks failed only on rows of ``signoff/pending`` written before the
+layout existed ("nothing fails under the pending row"): their items pass, the DRC
+deck's among them. The open ones are real misses, each now a row of
+``signoff/pending`` with its figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Worst item
+   * - slack
+     - setup -160.4 ps in func and bist at the slow corner (253 endpoints); hold
+       -94.0 ps at the fast corner (661 endpoints, shift paths into ``SI``);
+       ``scan_out`` -92.0 ps
+   * - electrical
+     - 1,254 pins over the 320 ps slew limit at the slow corner (worst 805 ps)
+   * - ir
+     - 0.627% on VDD and 0.646% on VSS against the 0.5% share
+   * - clocks
+     - port registers up to 82.6 ps from the mean arrival (limit 50 ps)
+   * - routing
+     - the router's 20 metal spacing markers
+   * - structure
+     - lockup latches not yet allowed, tied outputs and unread inputs not yet listed,
+       two drivers on each ``scan_out``
+   * - gatesim
+     - the bench run ``bist_break`` fails on both netlists; 11 runs pass
+
+Figures written to ``runs/signoff.csv``: power 58.5 mW on the workload run, setup
+slack -0.160 ns, hold slack -0.094 ns, 470 mm of wire, 57,589 timed endpoints.

@@ -41,9 +41,10 @@ typical-only timing model.
 ## Status
 
 The design is not signed off, and the RTL is not yet frozen. Both levels have been
-taken to GDS (runs partition-route-3 and top-route-1) and through a whole `signoff`
-run each; every item that those runs failed is listed in `signoff/pending` with its
-figure and cause.
+taken to GDS (runs partition-route-3 and top-route-1). The partition has had a whole
+`signoff` run; the top's whole run was started on its GDS and had not ended when this
+was written. Every item that failed is listed in `signoff/pending` with its figure and
+cause.
 
 The first pass calls for two RTL changes before freeze: the drain takes
 `ch_wr_ready` into its clock gate's enable (-26.7 ps after the partition's clock tree,
@@ -53,6 +54,14 @@ the top's placement). A two-slot write buffer in the drain and a registered gran
 pass the bench, coverage and mutants at both levels, but with the write buffer the
 partition's placement stopped in its congestion estimate (`GRT-0229`, vertical edge
 usage 65,535 at one GCell), so they are not in this tree yet.
+
+The partition's whole run (partition-route-3) ended SIGNOFF FAIL: 12 checks passed,
+the DRC deck's and LVS trace among them; ten failed only on pending rows written
+before the layout existed; gatesim, structure, routing, ir, slack, clocks and
+electrical are open with their figures in `signoff/pending` (setup -160.4 ps, hold
+-94.0 ps, 1,254 slew misses, IR 0.65% against 0.5%, power 58.5 mW). The top's whole
+run was still running when this was written; what it had reported is in
+`signoff/pending`.
 
 Open from the first pass, besides what `signoff/pending` lists:
 
