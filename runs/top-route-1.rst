@@ -73,5 +73,20 @@ report does not read back the parasitics that it extracts, so its figures (hold
 Sign-off
 --------
 
-The whole ``signoff`` run of this layout is recorded in ``runs/signoff.csv`` and in
-``signoff/pending``.
+The whole ``signoff`` run of this layout (``-j 4 --record``) was started on the GDS
+and had not ended when this record was written, about 55 minutes in, with routing,
+DRC, timing and mutants still to come. What it had reported:
+
+- pass: lock, design, size, bench, coverage, grid;
+- open: structure (lockups not yet allowed, three unread AHB inputs, two drivers on
+  each ``scan_out``), gatesim (the bench run ``bist_break`` fails on both netlists,
+  as in the partition), equiv (the partitions' ``scan_in`` pins, stitched at the top,
+  need an ``[[inserted]]`` entry), macros (the final LEF differs from the clock-tree
+  LEF in its obstructions), rtl (533 of 3,557 registers' next states differ; cause
+  not found), crossings (the lockup latch at the end of the top's hclk segment feeds a
+  partition's ``scan_in`` on clk), lvs (7 shorts, VSS to the inside of partitions 3
+  and 7 among them), power and ir (the activity bench did not compile);
+- failed only on stale pending rows: antenna, placement.
+
+Each open item is a row of ``signoff/pending``. The run's figures are not yet in
+``runs/signoff.csv``.
