@@ -94,3 +94,43 @@ deck's among them. The open ones are real misses, each now a row of
 
 Figures written to ``runs/signoff.csv``: power 58.5 mW on the workload run, setup
 slack -0.160 ns, hold slack -0.094 ns, 470 mm of wire, 57,589 timed endpoints.
+
+Power of the two heavy workloads
+--------------------------------
+
+``signoff run ... --only power`` on this layout, once with the default run
+(``test=workload``) and once with ``signoff/rpe_partition_bist_power.toml``, which
+names ``test=bist``; both taken over the whole run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - power (mW)
+     - internal
+     - switching
+     - leakage
+     - clock
+     - macro
+   * - ``test=workload`` (2,039 ns)
+     - 58.549
+     - 31.096
+     - 2.039
+     - 1.413
+     - 2.801
+     - 52.255
+   * - ``test=bist`` (8,103 ns)
+     - 56.524
+     - 29.870
+     - 1.223
+     - 1.431
+     - 2.193
+     - 52.206
+
+The workload run is the heavier by 2.0 mW (3.6%), and it is already the default
+``[power]`` run of both configurations. The BIST run spends only about 17% of its time
+in BIST itself, since the bench prints no start and end times to window it. The macro
+figure holds the fakeram's Liberty power (about 2.8 mW per instance, mostly clock-pin
+internal power) and, on top of it, the 24 mW of ``[power.macro_mw]``, so the 24 mW is
+counted twice in both runs (34.5 and 32.5 mW without it).
+
