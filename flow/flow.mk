@@ -102,14 +102,18 @@ LEVEL_STAGE_SCRIPTS = $(COMMON_SCRIPTS) $(RPE_ROOT)/flow/scripts/corners.tcl $(R
 define later_stages
 cts-$(1): $(2)/4_cts.odb
 route-$(1): $(2)/5_route.odb
+eco-$(1): $(2)/5_eco.odb
 final-$(1): $(2)/6_final.odb $(2)/6_final.gds $(2)/6_final.png $(2)/6_final_gds.png
-.PHONY: cts-$(1) route-$(1) final-$(1)
+.PHONY: cts-$(1) route-$(1) eco-$(1) final-$(1)
 
 $(2)/cts.sum: FORCE
 	@$$(FLOW_STAMP) $$@ $$(LEVEL_STAGE_SCRIPTS) $$(RPE_ROOT)/flow/scripts/cts.tcl $$(wildcard $$(RPE_ROOT)/flow/$(5)/cts_settings.tcl) $(3) -- $$(FLOW_SETTINGS)
 
 $(2)/route.sum: FORCE
 	@$$(FLOW_STAMP) $$@ $$(LEVEL_STAGE_SCRIPTS) $$(RPE_ROOT)/flow/scripts/route.tcl $$(wildcard $$(RPE_ROOT)/flow/$(5)/route_settings.tcl) $(3) -- $$(FLOW_SETTINGS)
+
+$(2)/eco.sum: FORCE
+	@$$(FLOW_STAMP) $$@ $$(LEVEL_STAGE_SCRIPTS) $$(RPE_ROOT)/flow/scripts/eco.tcl $$(wildcard $$(RPE_ROOT)/flow/$(5)/eco_settings.tcl) $(3) -- $$(FLOW_SETTINGS)
 
 $(2)/final.sum: FORCE
 	@$$(FLOW_STAMP) $$@ $$(LEVEL_STAGE_SCRIPTS) $$(RPE_ROOT)/flow/scripts/finish.tcl $$(RPE_ROOT)/flow/scripts/gds.sh $(3) -- $$(FLOW_SETTINGS)
@@ -123,8 +127,13 @@ $(2)/5_route.odb: $(2)/4_cts.odb $(2)/route.sum
 	cd $$(RPE_ROOT) && $$($(4)) $$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(2)/5_route.log
 	test -f $$@
 
-$(2)/6_final.odb: $(2)/5_route.odb $(2)/final.sum
-	cd $$(RPE_ROOT) && $$($(4)) $$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(2)/6_final.log
+# repair on the extracted routed database, and the reroute of what it changed
+$(2)/5_eco.odb: $(2)/5_route.odb $(2)/eco.sum
+	cd $$(RPE_ROOT) && $$($(6)) $$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(2)/5_eco.log
+	test -f $$@
+
+$(2)/6_final.odb: $(2)/5_eco.odb $(2)/final.sum
+	cd $$(RPE_ROOT) && $$($(6)) $$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(2)/6_final.log
 	test -s $(2)/6_final.spef -a -s $(2)/6_final.v -a -s $(2)/6_final.def
 	test -f $$@
 
@@ -250,8 +259,14 @@ early: $(PARTITION)/3_1_global.odb $(TOP)/1_synth.v $(PARTITION)/abstract_placed
 	cd $(RPE_ROOT) && signoff run signoff/sayama_rpe.toml -D partition_views=build/flow/rpe_partition/abstract_placed \
 	  --early $(TOP)/1_synth.v --out $(FLOW_BUILD)/early_sayama_rpe
 
-$(eval $(call later_stages,partition,$(PARTITION),$(PARTITION_SDC),PARTITION_ENV,rpe_partition))
-$(eval $(call later_stages,top,$(TOP),$(TOP_SDC),TOP_ENV,sayama_rpe))
+# the top's repair after routing and its final stage time the partitions by their final views
+TOP_FINAL_ENV = $(TOP_ENV) PARTITION_VIEWS=$(PARTITION)/abstract
+
+$(eval $(call later_stages,partition,$(PARTITION),$(PARTITION_SDC),PARTITION_ENV,rpe_partition,PARTITION_ENV))
+$(eval $(call later_stages,top,$(TOP),$(TOP_SDC),TOP_ENV,sayama_rpe,TOP_FINAL_ENV))
+
+$(TOP)/5_eco.odb $(TOP)/6_final.odb: $(PARTITION)/abstract/rpe_partition.lef \
+    $(foreach corner,$(ABSTRACT_CORNERS),$(PARTITION)/abstract/rpe_partition_$(corner).lib)
 
 # views of the whole design for integration, from the top's final database
 abstract-top: $(TOP)/abstract/sayama_rpe.lef $(foreach corner,$(ABSTRACT_CORNERS),$(TOP)/abstract/sayama_rpe_$(corner).lib)

@@ -243,6 +243,7 @@ def isolation(block, netlist, ports_in, ports_out):
 
     facts = {"scan_in": [], "partition_scan_in": [], "scan_out": []}
     facts["scan_in"] = [entry(term.getName(), term.getNet()) for _, term in sorted(ports_in.items())]
+    facts["scan_out"] = [entry(term.getName(), term.getNet()) for _, term in sorted(ports_out.items())]
     if netlist.partition_name is None:
         return facts
     for inst in block.getInsts():
@@ -251,7 +252,6 @@ def isolation(block, netlist, ports_in, ports_out):
         for iterm in inst.getITerms():
             if bus_index(iterm.getMTerm().getName(), "scan_in") is not None:
                 facts["partition_scan_in"].append(entry(f"{inst.getName()}/{iterm.getMTerm().getName()}", iterm.getNet()))
-    facts["scan_out"] = [entry(term.getName(), term.getNet()) for _, term in sorted(ports_out.items())]
     return facts
 
 
@@ -422,7 +422,7 @@ def check_isolation(facts, goal, verdict):
         expected = {"scan_in": goal["chains"], "partition_scan_in": goal["chains"] * 2 * len(goal["channel_order"]),
                     "scan_out": goal["chains"]}
     else:
-        expected = {"scan_in": goal["chains"]}
+        expected = {"scan_in": goal["chains"], "scan_out": goal["chains"]}
     counts = {key: len(found.get(key, [])) for key in expected}
     problems += [f"{counts[key]} {key} nets, not {expected[key]}" for key in expected if counts[key] != expected[key]]
     figure = f"{len(stray)} stray sinks on " + " and ".join(f"{counts[key]} {key}" for key in expected) + " nets"

@@ -104,7 +104,10 @@ check-targets-bad:
 	$(call expect_fail,scan_top,chains/end_latch )
 	! $(PYTHON) scripts/check_scan.py --level rpe_partition --facts $(TARGET_CASES)/scan_isolated_partition.json \
 	  > $(CHECK_DIR)/bad/isolated_partition.log
-	$(call expect_fail,isolated_partition,scan/isolated 1 stray sinks on 16 scan_in nets limit 0  scan_in[5] to _1042_/B)
+	$(call expect_fail,isolated_partition,scan/isolated 1 stray sinks on 16 scan_in and 16 scan_out nets limit 0  scan_in[5] to _1042_/B)
+	! $(PYTHON) scripts/check_scan.py --level rpe_partition --facts $(TARGET_CASES)/scan_isolated_partition_out.json \
+	  > $(CHECK_DIR)/bad/isolated_partition_out.log
+	$(call expect_fail,isolated_partition_out,scan/isolated 1 stray sinks on 16 scan_in and 16 scan_out nets limit 0  scan_out[7] to f7_1/D)
 	! $(PYTHON) scripts/check_scan.py --level sayama_rpe --facts $(TARGET_CASES)/scan_isolated_top.json > $(CHECK_DIR)/bad/isolated_top.log
 	$(call expect_fail,isolated_top,scan/isolated 1 stray sinks on 8 scan_in and 128 partition_scan_in and 8 scan_out nets limit 0  scan_out[3] to u_bist.done_q/D)
 	! $(PYTHON) scripts/check_scan.py --level rpe_partition --odb $(CHECK_DIR)/bad/absent.odb > $(CHECK_DIR)/bad/scan_input.log

@@ -74,6 +74,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "SDFH flops replace the plain ones after synthesis, with SE on scan_en, and the chains are stitched after global placement through DLLx1 lockup latches to scan_out"
 
+# DLLx1 lockup latches, transparent while their flop's clock is low, at each chain's end and where a chain
+# changes clock tree; they carry scan data only
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, added by the stitcher at clock-tree changes and chain ends; SE at 0 leaves their output unread by any functional path"
+
+# requests start on a 64-byte boundary (pages on 4 KB, metadata entries on 64 bytes) and always span an even
+# number of 32-byte beats, and completions report only OK or SIZE_ERROR
+[[allow]]
+what = "constant_output"
+names = ["ch_req_addr[0]", "ch_req_addr[1]", "ch_req_addr[2]", "ch_req_addr[3]", "ch_req_addr[4]", "ch_req_addr[5]",
+  "ch_req_len[0]", "job_done_status[1]"]
+reason = "page reads and writes are 4 KB aligned and 128 beats long, metadata reads 64-byte aligned and 2 beats long, so address bits 5:0 are 0 and the beat count less one is odd; job_done_status codes 2 and 3 are not used"
+
+# inputs that the interface keeps on every partition
+[[allow]]
+what = "unread_input"
+names = ["part_id", "test_mode"]
+reason = "part_id is the channel number tied at each instance, for identification from the netlist only; test_mode bypasses reset synchronizers, and the partition has none because the top delivers rst_n already synchronized"
+
 [files]
 synth = "build/flow/rpe_partition/1_synth.v"
 odb = "build/flow/rpe_partition/6_final.odb"

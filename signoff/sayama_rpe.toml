@@ -100,12 +100,33 @@ scheme = "static"
 from = ["g_part[*].u_part.ch_req_addr", "g_part[*].u_part.ch_req_len", "g_part[*].u_part.job_done_status"]
 reason = "bits tied inside the partition (64-byte aligned request addresses, lengths of 127 and 1, status bit 1), which its timing view gives no clock"
 
-# scan flops are swapped in at the floorplan with SE on scan_en; the scan ports stand in the RTL, outputs tied low
+# a top chain that ends on hclk hands over to a partition chain on clk; the partition's view shows its scan_in
+# as a clk input, though inside it reaches only the first flop's SI
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*_end"]
+to = ["g_part[*].u_part.scan_in"]
+reason = "scan path: each partition scan_in reaches only its first flop's SI (check_scan.py, scan/isolated), which SE at 0 ignores in every mode but shift, where clk and hclk both run at the tester's 10 ns from the lockup latch's low phase"
+
+# scan flops are swapped in at the floorplan with SE on scan_en; the scan ports stand in the RTL, outputs tied
+# low, and so do the partitions' scan inputs, which the top's chains pass through
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "g_part[*].u_part/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "SDFH flops replace the plain ones after synthesis, with SE on scan_en, and the chains are stitched after global placement through DLLx1 lockup latches to scan_out"
+reason = "SDFH flops replace the plain ones after synthesis, with SE on scan_en, and the chains are stitched after global placement through DLLx1 lockup latches to scan_out and through the partitions' scan_in pins, which the RTL ties low; inside a partition each scan_in reaches only its first flop's SI, which SE at 0 ignores"
+
+# DLLx1 lockup latches at the ends of the top's chains and where a chain changes clock tree
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, added by the stitcher at clock-tree changes and chain ends; SE at 0 leaves their output unread by any functional path"
+
+# AHB-Lite inputs that the register file needs no bit of
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[30]", "hwdata[31]"]
+reason = "the slave treats SEQ as NONSEQ and BUSY as IDLE, so only htrans[1] decides a transfer; the widest register field is 30 bits, so write data bits 31:30 are ignored"
 
 [files]
 synth = "build/flow/sayama_rpe/1_synth.v"

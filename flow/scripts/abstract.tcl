@@ -9,6 +9,7 @@ source $scripts/settings.tcl
 
 # the top's wires drive the ports, so the views carry no driver of their own
 set ::sdc_ideal_drivers 1
+set ::sdc_timing_view 1
 set ::clock_tree_built [expr {$::env(SOURCE) in {4_cts 6_final}}]
 read_sdc $::env(SDC_FILE)
 

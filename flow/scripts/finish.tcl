@@ -3,7 +3,7 @@ set stage_dir $::env(STAGE_DIR)
 source $scripts/corners.tcl
 source $scripts/checks.tcl
 
-read_db $stage_dir/5_route.odb
+read_db $stage_dir/5_eco.odb
 source $scripts/settings.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -29,6 +29,9 @@ set reports $stage_dir/reports
 file mkdir $reports
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $stage_dir/6_final.spef
+}
 set_propagated_clock [all_clocks]
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock -fields {fanout capacitance slew} -digits 1 -corner slow > $reports/final_setup.txt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock -digits 1 -corner fast > $reports/final_hold.txt

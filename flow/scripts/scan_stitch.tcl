@@ -46,6 +46,49 @@ proc element_output {block inst} {
   return $net
 }
 
+# a net that a stitch left without loads goes, with the tie or buffer that then drives nothing, so that none
+# is left behind on a name that the netlist would write as a second driver of a scan port; a flop's own
+# output net stays
+proc remove_dead_net {block net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || ![regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]]} {
+      return
+    }
+    lappend drivers $inst
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    if {[driving $inst]} {
+      continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      set other [$iterm getNet]
+      if {$other ne "NULL" && ![$other isSpecial]} {
+        lappend inputs $other
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach other $inputs {
+      remove_dead_net $block $other
+    }
+  }
+}
+
+proc driving {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # lockup latch beside a flop, open while that flop's clock is low
 proc add_lockup {block flop name} {
   set latch [odb::dbInst_create $block $::lockup_master $name]
@@ -199,8 +242,10 @@ for {set index 0} {$index < $chain_count} {incr index} {
       puts $report "$index lockup [$latch getName]"
     }
     set si [$flop findITerm SI]
+    set old [$si getNet]
     $si disconnect
     $si connect $source
+    remove_dead_net $block $old
     puts $report "$index flop [$flop getName] $clock"
     set source [element_output $block $flop]
     set previous $flop
@@ -216,16 +261,26 @@ for {set index 0} {$index < $chain_count} {incr index} {
     foreach part_chain [list [expr {2 * $index}] [expr {2 * $index + 1}]] {
       set part_inst [dict get $partitions $part]
       set part_input [$part_inst findITerm "scan_in\[$part_chain\]"]
+      set old [$part_input getNet]
       $part_input disconnect
       $part_input connect $source
+      remove_dead_net $block $old
       set source [odb::dbNet_create $block "scan_${part}_${part_chain}_stitched"]
-      [$part_inst findITerm "scan_out\[$part_chain\]"] connect $source
+      set part_output [$part_inst findITerm "scan_out\[$part_chain\]"]
+      set old [$part_output getNet]
+      $part_output disconnect
+      $part_output connect $source
+      remove_dead_net $block $old
       puts $report "$index partition [$part_inst getName] $part_chain"
     }
   }
 
   # the scan output was tied low until now
-  [$block findBTerm "scan_out\[$index\]"] connect $source
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set old [$port getNet]
+  $port disconnect
+  $port connect $source
+  remove_dead_net $block $old
   lappend lengths [llength $chain]
 }
 close $report
