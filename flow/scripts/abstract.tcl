@@ -29,6 +29,34 @@ set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$::env(LEVEL).lef
+
+  # the obstructions cover the whole die, so that a view written before routing and fill blocks the same
+  # area as the final one and the top never routes in the strip along the partition's edge
+  set dbu [[ord::get_db_block] getDefUnits]
+  set die [[ord::get_db_block] getDieArea]
+  set die_rect [format "RECT  %g %g %g %g ;" [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+    [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+  set lef [open $view_dir/$::env(LEVEL).lef]
+  set lines [split [read $lef] "\n"]
+  close $lef
+  set in_obs 0
+  set out {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    } elseif {$in_obs && [regexp {^\s*(RECT|POLYGON)} $line]} {
+      if {[lindex $out end] eq "     $die_rect"} {
+        continue
+      }
+      set line "     $die_rect"
+    }
+    lappend out $line
+  }
+  set lef [open $view_dir/$::env(LEVEL).lef w]
+  puts -nonewline $lef [join $out "\n"]
+  close $lef
 } else {
   write_timing_model -library_name $::env(LEVEL)_$view -cell_name $::env(LEVEL) $view_dir/$::env(LEVEL)_$view.lib
 }
