@@ -19,17 +19,42 @@ module fakeram7_64x256 (
   string        target;
   int           fault_bit;
 
-  // the suffix must start at a scope boundary, and bank2.u_macro selects nothing
+  // scopes are compared from the end, and bank2.u_macro selects nothing. A scope may carry one
+  // extra u_ in front, because sign-off's gate-level netlist renames every instance it writes
+  // (u_g_part[3].u_part, u_u_src_bank2.u_macro).
   function automatic bit path_ends_with(string path, string suffix);
-    int start;
-    start = path.len() - suffix.len();
-    if (suffix.len() == 0 || start < 0) begin
+    int path_end;
+    int suffix_end;
+    int path_start;
+    int suffix_start;
+    string have;
+    string want;
+    path_end = path.len();
+    suffix_end = suffix.len();
+    if (suffix_end == 0 || suffix.getc(0) == "." || suffix.getc(suffix_end - 1) == ".") begin
       return 1'b0;
     end
-    if (path.substr(start, path.len() - 1) != suffix) begin
-      return 1'b0;
+    while (suffix_end > 0) begin
+      if (path_end <= 0) begin
+        return 1'b0;
+      end
+      suffix_start = suffix_end;
+      while (suffix_start > 0 && suffix.getc(suffix_start - 1) != ".") begin
+        suffix_start--;
+      end
+      path_start = path_end;
+      while (path_start > 0 && path.getc(path_start - 1) != ".") begin
+        path_start--;
+      end
+      want = suffix.substr(suffix_start, suffix_end - 1);
+      have = path.substr(path_start, path_end - 1);
+      if (want.len() == 0 || (have != want && have != {"u_", want})) begin
+        return 1'b0;
+      end
+      suffix_end = suffix_start - 1;
+      path_end = path_start - 1;
     end
-    return start == 0 || path.substr(start - 1, start - 1) == ".";
+    return 1'b1;
   endfunction
 
   // entries of a list plusarg are PATH:NUMBER[:NUMBER], separated by commas
