@@ -259,14 +259,13 @@ early: $(PARTITION)/3_1_global.odb $(TOP)/1_synth.v $(PARTITION)/abstract_placed
 	cd $(RPE_ROOT) && signoff run signoff/sayama_rpe.toml -D partition_views=build/flow/rpe_partition/abstract_placed \
 	  --early $(TOP)/1_synth.v --out $(FLOW_BUILD)/early_sayama_rpe
 
-# the top's repair after routing and its final stage time the partitions by their final views
-TOP_FINAL_ENV = $(TOP_ENV) PARTITION_VIEWS=$(PARTITION)/abstract
+# the top's repair after routing and its final stage time the partitions by their clock-tree views too, so that
+# the top's stages never wait for the partition's; sign-off times the top with the final views
+TOP_FINAL_ENV = $(TOP_ENV)
 
 $(eval $(call later_stages,partition,$(PARTITION),$(PARTITION_SDC),PARTITION_ENV,rpe_partition,PARTITION_ENV))
 $(eval $(call later_stages,top,$(TOP),$(TOP_SDC),TOP_ENV,sayama_rpe,TOP_FINAL_ENV))
 
-$(TOP)/5_eco.odb $(TOP)/6_final.odb: $(PARTITION)/abstract/rpe_partition.lef \
-    $(foreach corner,$(ABSTRACT_CORNERS),$(PARTITION)/abstract/rpe_partition_$(corner).lib)
 
 # views of the whole design for integration, from the top's final database
 abstract-top: $(TOP)/abstract/sayama_rpe.lef $(foreach corner,$(ABSTRACT_CORNERS),$(TOP)/abstract/sayama_rpe_$(corner).lib)
