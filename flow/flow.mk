@@ -127,12 +127,13 @@ $(2)/5_route.odb: $(2)/4_cts.odb $(2)/route.sum
 	cd $$(RPE_ROOT) && $$($(4)) $$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(2)/5_route.log
 	test -f $$@
 
-# repair on the extracted routed database, and the reroute of what it changed
+# repair on the extracted routed database, and the reroute of what it changed; a stage of its own that the
+# final database does not take yet
 $(2)/5_eco.odb: $(2)/5_route.odb $(2)/eco.sum
 	cd $$(RPE_ROOT) && $$($(6)) $$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(2)/5_eco.log
 	test -f $$@
 
-$(2)/6_final.odb: $(2)/5_eco.odb $(2)/final.sum
+$(2)/6_final.odb: $(2)/5_route.odb $(2)/final.sum
 	cd $$(RPE_ROOT) && $$($(6)) $$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(2)/6_final.log
 	test -s $(2)/6_final.spef -a -s $(2)/6_final.v -a -s $(2)/6_final.def
 	test -f $$@

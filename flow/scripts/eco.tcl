@@ -219,7 +219,8 @@ detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
-optimize_mirroring
+# no optimize_mirroring here: a routed cell turned over keeps its wires on the old pin positions (it turned
+# 5,436 cells of the partition and 8,237 of the top, and the reroute started from 24,994 violations)
 global_connect
 check_placement -verbose
 
