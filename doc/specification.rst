@@ -53,10 +53,10 @@ The outlines are fixed with it:
    * - ``rpe_partition``
      - 160.2 x 123.7 um (2,966 sites by 458 rows)
      - 1.30:1
-     - 53.9% utilization after placement in partition-place-5, 57.0% in the final
-       database of partition-route-3 with the clock tree and hold buffers; the drain's
-       write buffer adds about 512 flops and their multiplexers (estimate, not yet
-       synthesized in the flow), within the 54 +- 3% that the target check allows
+     - 55% utilization after placement of the frozen RTL (partition-route-4), within
+       the 54 +- 3% of the target; 58.2% in its final database with 5,016 hold
+       buffers, which the target check fails. The write buffer added 868 cells to
+       synthesis
    * - ``sayama_rpe``
      - 378.3 x 541.6 um
      - 1.43:1
@@ -64,9 +64,8 @@ The outlines are fixed with it:
        four 123.7 um partition rows, three 10.8 um channels and the north and south
        margins
 
-The layouts recorded so far, partition-route-3 and top-route-1 among them, are of the
-RTL before the two changes (as at commit ``acfc5eb``); the next pass runs on the frozen
-RTL. A later RTL change names the run
+partition-route-4 and top-route-2 are the first layouts of the frozen RTL; the runs
+before them are of the RTL as at commit ``acfc5eb``. A later RTL change names the run
 report, review finding or failing test that calls for it.
 
 Levels and units

@@ -16,3 +16,5 @@ partition-route-2,2026-12-21,rpe_partition,detailed routing (20 violations after
 top-trial-cts,2026-12-21,sayama_rpe,global routing; detailed routing stopped in its first pass,-306.0 (global route; before the scan-port constraints),-19971.6,-127.6,0 (2356 after placement),4314 at 80% of the first pass,not measured,25607
 partition-route-3,2026-12-21,rpe_partition,GDS and final views,see runs/signoff.csv,see runs/signoff.csv,see runs/signoff.csv,0,20,10935.0 (final stage; cells and macros),36758
 top-route-1,2026-12-21,sayama_rpe,GDS,-2.0 (placed; ideal clocks),-8.6,-171.4 (after the tree; scan_en paths),0,0,162346.0 (final stage; partitions included),25651
+partition-route-4,2026-12-21,rpe_partition,GDS and final views (final from the routed database; ECO stage stopped),-308.6 (sign-off),-19500 (sign-off),-46.8 (sign-off),0,18,11165 (final stage; cells and macros),38223
+top-route-2,2026-12-21,sayama_rpe,GDS (final from the routed database; ECO stage stopped),-184.8 (sign-off),-5119 (sign-off),-110.5 (sign-off),0,0,162368 (final stage; partitions included),25861
