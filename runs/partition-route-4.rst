@@ -142,3 +142,13 @@ partition-route-3:
 
 Own checks on the final database: scan chains and bench figures pass; the layout check
 fails on utilization (58.2% against 54 +- 3%), with SLVT at 15.6%.
+
+After the run, ``make eco-partition FLOW_THREADS=4`` was started for a trial of the
+repaired ECO stage. The thread count is part of every stage's stamp, so make began the
+partition again from its floorplan; it was stopped in placement, but the build folder
+lost ``3_place.odb`` and holds a floorplan and global placement of that 4-thread run.
+The clock-tree, routed and final databases and the views of this record are those of
+the 8-thread run. The ECO trial then ran by hand on a copy of ``5_route.odb`` at 8 threads. It
+repeated the repair of the first attempt (352 port buffers, 4,708 hold buffers,
+10,349 nets touched, 5,172 wires removed) and then did not leave its incremental global
+route in over an hour, beside the top's sign-off run; it was stopped with no result.

@@ -99,3 +99,88 @@ next make built the floorplan again and started the placement, which was stopped
 floorplan database was then that rebuild of the same inputs, and the later databases
 were touched after it. The placement log of this run is therefore the stopped one; the
 figures above come from the first placement's output.
+
+Flat timing
+-----------
+
+``make flat-timing FLAT_SOURCE=flow`` read both final netlists, with the partition's
+netlist and SPEF for each of the eight instances and each level's own extraction, in
+all five modes at both corners (10 sessions, every endpoint constrained):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup WNS, slow
+     - Hold WNS, fast
+     - Worst functional boundary path, slow
+   * - func, bist, tap
+     - -765.0 ps
+     - -115.8 ps
+     - -102.0 ps, ``ch6_rd_valid`` into partition 6
+   * - shift, capture
+     - -650.5 ps
+     - -128.5 ps
+     - (10 ns clock)
+
+The worst setup paths in the 1 GHz modes are chain hops from a lockup latch into a
+flop's SI pin inside a partition (``scan_lockup_7_end`` to
+``g_part[3].u_part/u_hit_port.size[3][0]/SI``). The levels' constraints drop those
+setup checks at the partitions' ``scan_in`` pins, which no longer exist in the flat
+netlist. Across the boundary the functional paths read -102.0 ps (port to partition),
+-77.6 ps (partition to top, ``job_done_valid`` to ``part_done_ready``) and -62.3 ps
+(partition to port), and the worst boundary hold -60.4 ps at the slow corner.
+
+Sign-off
+--------
+
+The whole run (``signoff run signoff/sayama_rpe.toml -j 8 --record``, with the
+partition's final views and GDS, beside the partition's run) ended::
+
+    SIGNOFF FAIL sayama_rpe (not signed off): 11 passed; failed: gatesim, equiv, rtl,
+    structure, crossings, macros, routing, power, ir, drc, lvs, corners, parasitics,
+    constrained, record; open: slack, clocks, electrical, levels
+
+It took 118 minutes, most of it in the DRC deck on 418 of the die's 2,090 windows.
+
+Against what top-route-1's unfinished run had reported:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-route-1
+     - top-route-2
+   * - lvs
+     - 7 shorts (the top routed in the strip that the clock-tree LEF left open)
+     - trace clean
+   * - gatesim
+     - ``bist_break`` fails on both netlists
+     - 12 of 12 runs on both netlists
+   * - rtl
+     - 533 registers differ
+     - pass, with ``scan_en`` and the partitions' ``scan_in`` held at 0
+   * - power, ir
+     - the activity bench did not build
+     - IR 0.96% on VDD and 1.02% on VSS against 1.9%
+   * - macros
+     - final LEF differs from the clock-tree LEF
+     - pass
+   * - crossings
+     - a lockup latch into a partition's ``scan_in`` without an entry
+     - pass
+   * - setup, slow corner
+     - not reached
+     - -184.8 ps (210 endpoints, copy registers into the partitions' ``rst_n``)
+   * - hold, fast corner
+     - not reached
+     - -110.5 ps (1,340 endpoints, scan paths)
+   * - constrained
+     - not reached
+     - two scan hops between clk and hclk with no bound in func, bist and tap
+
+Those that failed only on their old pending rows were lvs, ir, equiv, rtl, crossings,
+gatesim, macros, power, parasitics, corners, structure, routing, drc and record; the
+rows are removed. In shift and capture the run also reads setup -722.1 ps from
+``scan_in[7]`` into ``u_ahb_regs.hrdata[18]/SI`` and hold -182.5 ps from ``rst_n`` into
+its synchronizer. ``levels`` stays open until the partition's own run says PASS. The open items are rows of ``signoff/pending`` with their figures.

@@ -24,7 +24,7 @@ partition-route-4 and top-route-2).
 | page time without hits, 32-byte mover | at most 450 cycles | 366 cycles | bench run `workload`, `make check-targets` |
 | demand-hit first beat | within 8 cycles | 6 cycles, worst of 3,345 responses over 12 runs | bench, `make check-targets` |
 | BIST on all 80 macros, RTL | within 40,000 core cycles | 1,520 cycles from the TAP start, with the TAP sequence files replayed | bench run `bist`, partition-route-4 sign-off |
-| BIST on all 80 macros, netlist | within 40,000 core cycles | BISTNETLIST | `make bist-netlist`, partition-route-4 and top-route-2 |
+| BIST on all 80 macros, netlist | within 40,000 core cycles | 1,520 core cycles on the final netlists of both levels together | `make bist-netlist`, partition-route-4 and top-route-2 |
 | partition cells | about 24,000 | 38,223 standard cells in the final database (32,646 after synthesis) | partition-route-4 |
 | top cells | about 14,000 | 25,861 in the final database | top-route-2 |
 | SLVT share | at most 32% of cells | 15.6% partition, 5.6% top (final) | partition-route-4, top-route-2 |
@@ -32,12 +32,12 @@ partition-route-4 and top-route-2).
 | partition outline | near 1.3:1 | 160.2 x 123.7 um, 1.30:1 | partition-route-4 |
 | top outline | near 1.4:1 | 378.3 x 541.6 um, 1.43:1 | top-route-2 |
 | channels between partitions | at most 12 um | 12 um and 10.8 um | top-route-2 |
-| scan chains | 16 per partition, 8 at the top, within 2% | 16 chains of 320 to 321 flops per partition; 8 top channels of 5,596 to 5,605 flops, SCANSIM | partition-route-4, top-route-2, `make scan-sim` |
+| scan chains | 16 per partition, 8 at the top, within 2% | 16 chains of 320 to 321 flops per partition; 8 top channels of 5,596 to 5,605 flops, each flushed end to end in simulation of the final netlists | partition-route-4, top-route-2, `make scan-sim` |
 | clock arrival between levels | within 60 ps | partitions -129.2 to +20.7 ps from the top's launch registers (5 of 8 over) | top-route-2, `make check-targets` |
 | routing | no violation | partition 18 (metal spacing, after six passes), top 0 | partition-route-4, top-route-2 |
 | GDS | both levels | both written; the fakeram macros are empty in the kit | partition-route-4, top-route-2 |
 | static IR drop, partition's share | 0.5% | 0.666% (VDD) | partition-route-4 sign-off |
-| static IR drop, top's share | 1.9% at the heavier load | TOPIR | top-route-2 sign-off |
+| static IR drop, top's share | 1.9% at the heavier load | 0.96% on VDD and 1.02% on VSS at the bumps, with the partitions' power from their views (estimate) | top-route-2 sign-off |
 | coverage, both levels | 90% of lines and branches | the check passes at both levels | partition-route-4, top-route-2 sign-off |
 | mutants | 26 of 30 and 14 of 20 | the check passes at both levels | partition-route-4, top-route-2 sign-off |
 
@@ -53,13 +53,29 @@ equivalence, rtl, crossings, gate-level simulation and mutants among them. Two c
 failed only on pending rows that this layout no longer needs (structure and gatesim,
 now removed), and five are open: setup -308.6 ps and hold -46.8 ps (no repair after
 routing in this pass), 1,316 slew misses, IR 0.666% against 0.5%, port skew 79.4 ps
-against 50 ps, and 18 metal spacing markers. TOPSTATUS
+against 50 ps, and 18 metal spacing markers.
+
+The top's whole run ended SIGNOFF FAIL with 11 checks passed (bench, coverage, mutants,
+placement, grid, exceptions and sdc among them). Of the 15 that failed, 14 failed only
+on pending rows that this layout no longer needs, now removed: the LVS trace is clean
+(the shorts of top-route-1 are gone with the partition's full-die obstructions), IR is
+0.96% against 1.9%, DRC passed on 418 of the die's 2,090 windows, and equivalence, rtl,
+crossings, gate-level simulation and macros passed. The one real failure is
+constrained: two scan hops between clk and hclk have no bound in the 1 GHz modes. Open
+are setup -184.8 ps (into the partitions' reset pins, which the top clocks up to 129 ps
+early) and hold -110.5 ps (scan paths), in shift and capture setup -722.1 ps from
+`scan_in[7]` into a chain's first flop on hclk and hold -182.5 ps from `rst_n`, slew up
+to 4.17 ns at the partitions' tie and test-mode pins, port skew 68.7 ps, clock slew
+268.3 ps, and levels (the partition's run is no PASS).
 
 The ECO stage (`flow/scripts/eco.tcl`, `make eco-partition`, `make eco-top`) repairs
 the routed database on its own extraction and reroutes what it changed. Its first runs
 reached setup +10.7 ps and hold +15.0 ps in the partition before the reroute, but they
 also turned thousands of routed cells with `optimize_mirroring` and were stopped; the
-final databases of this pass are therefore made from the routed ones. ECORESULT
+final databases of this pass are therefore made from the routed ones. A trial of the
+stage without the mirroring, on a copy of the partition's routed database, repeated the repair (4,708 hold buffers, 10,349
+nets touched) and then sat in its incremental global route for over an hour beside
+the top's sign-off run, and was stopped.
 
 Open besides what `signoff/pending` lists:
 
@@ -74,7 +90,7 @@ Open besides what `signoff/pending` lists:
 Own checks on the final databases and netlists (runs partition-route-4 and
 top-route-2): the scan and bench-figure checks pass at both levels, the layout checks
 at the top; the partition's final utilization (58.2%) and the clock arrival between the
-levels fail. GATESUMMARY Flat timing of both final netlists with each level's own
+levels fail. The scan flush through every chain, the four-state reset run (every control output known, `job_ready` 167 cycles after the reset) and BIST of the whole design on the final netlists (1,520 core cycles) pass. Flat timing of both final netlists with each level's own
 extraction ran in all five modes at both corners (`make flat-timing FLAT_SOURCE=flow`):
 across the boundary in func the worst setup is -102.0 ps (port to partition,
 `ch6_rd_valid`), -77.6 ps (partition to top) and -62.3 ps (partition to port), and the
