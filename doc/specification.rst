@@ -1280,9 +1280,11 @@ root and ``BUFx4`` to ``BUFx12`` branches, LVT throughout. The SRAMs are taken o
 clock net while the tree is built. The builder would otherwise give them a separate
 macro tree whose arrival differs from the registers' by tens of picoseconds, and hold
 repair then fills their inputs with buffers. Each SRAM is then joined to the ungated
-leaf buffer of its own clock nearest to it. At the top the partitions are macro sinks
-whose insertion delay comes from the clock tree path of their Liberty views, so the
-top's tree is balanced against the partitions' own trees. After the tree the
+leaf buffer of its own clock nearest to it. At the top the partitions are macro sinks.
+The builder does not read the clock-tree paths of their Liberty views (a copy with both
+paths set to the partition's mean flop arrival gave the same tree in top-route-2), so
+the top's tree is not balanced against the partitions' own trees, and the partitions'
+flops run up to 129 ps ahead of the top's. After the tree the
 constraints are read again with ``::clock_tree_built`` set, so that the port budgets
 count from the tree's mean arrival.
 
