@@ -243,6 +243,7 @@ module rpe_fill_drain
   logic       draining;
   logic [7:0] next_row;
   logic [7:0] wanted;
+  logic [7:0] wanted_next;
   logic       read_issued;
   logic [6:0] read_issued_row;
   logic       landed;
@@ -268,7 +269,6 @@ module rpe_fill_drain
     if (!rst_n || job_start) begin
       draining <= 1'b0;
       next_row <= '0;
-      wanted <= '0;
       read_issued <= 1'b0;
       landed <= 1'b0;
     end else begin
@@ -278,11 +278,22 @@ module rpe_fill_drain
         next_row <= wanted + 8'd1;
       else if (drain_read)
         next_row <= next_row + 8'd1;
-      if (push)
-        wanted <= wanted + 8'd1;
       read_issued <= drain_read;
       landed <= read_issued;
     end
+  end
+
+  always_comb begin
+    if (!rst_n || job_start)
+      wanted_next = '0;
+    else if (push)
+      wanted_next = wanted + 8'd1;
+    else
+      wanted_next = wanted;
+  end
+
+  always_ff @(posedge clk) begin
+    wanted <= wanted_next;
   end
 
   always_ff @(posedge clk) begin
@@ -292,6 +303,8 @@ module rpe_fill_drain
 
   // write buffer of two slots. ch_wr_ready reaches only ch_wr_valid, buffer_full and head_slot,
   // so that the push, the slot gates and the reads of B depend on registered state alone
+  localparam int LANES = BEAT_W / 8;
+
   logic              head_slot;
   logic              push_slot;
   logic [BEAT_W-1:0] push_data;
@@ -301,7 +314,23 @@ module rpe_fill_drain
   logic              slot1_clk;
 
   assign push_slot = head_slot ^ ch_wr_valid;
-  assign push_data = push_meta ? (wanted[0] ? meta_entry[BEAT_W +: BEAT_W] : meta_entry[0 +: BEAT_W]) : b_rdata;
+
+  // data select, registered from wanted's next value because a push takes a metadata beat when
+  // wanted[7] is set. one copy per byte lane sits beside the lane's slot flops, and keep stops
+  // synthesis from merging the copies
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic meta_select;
+    logic meta_upper;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      meta_select <= wanted_next[7];
+      meta_upper <= wanted_next[0];
+    end
+
+    assign push_data[8*lane +: 8] = !meta_select ? b_rdata[8*lane +: 8] :
+                                    meta_upper ? meta_entry[BEAT_W + 8*lane +: 8] : meta_entry[8*lane +: 8];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || job_start) begin
