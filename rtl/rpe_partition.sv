@@ -73,6 +73,14 @@ module rpe_partition
   output logic [15:0]         scan_out
 );
 
+  // reset register. the pin loads this flop alone, so that the top's path across the channel ends
+  // at one endpoint, and the partition's reset lands one cycle after the pin's
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   // BIST broadcast
   logic        bist_sel_q;
   logic        bist_valid_q;
@@ -85,7 +93,7 @@ module rpe_partition
   logic [9:0]  macro_fail;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       bist_sel_q <= 1'b0;
       bist_valid_q <= 1'b0;
       bist_clear_q <= 1'b0;
@@ -133,7 +141,7 @@ module rpe_partition
 
   rpe_job_ctrl u_job_ctrl (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_n_q),
     .bist_sel        (bist_sel_q),
     .cfg_meta_base   (cfg_meta_base),
     .job_valid       (job_valid),
@@ -184,7 +192,7 @@ module rpe_partition
 
   rpe_meta_cache u_meta_cache (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_n_q),
     .scan_en      (scan_en),
     .bist_sel     (bist_sel_q),
     .lookup       (job_start),
@@ -216,7 +224,7 @@ module rpe_partition
 
   rpe_prefix_sum u_prefix_sum (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (rst_n_q),
     .scan_en     (scan_en),
     .start       (prefix_start),
     .sizes       (entry[64*SIZE_W-1:0]),
@@ -250,7 +258,7 @@ module rpe_partition
 
   rpe_fill_drain u_fill_drain (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_n_q),
     .scan_en         (scan_en),
     .job_start       (job_start),
     .job_page        (page),
@@ -294,7 +302,7 @@ module rpe_partition
   // mover
   rpe_mover u_mover (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (rst_n_q),
     .scan_en     (scan_en),
     .arm         (prefix_done),
     .line_offset (line_offset),
@@ -315,7 +323,7 @@ module rpe_partition
   // demand hits
   rpe_hit_port u_hit_port (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (rst_n_q),
     .scan_en           (scan_en),
     .ch_hit_req_valid  (ch_hit_req_valid),
     .ch_hit_req_ready  (ch_hit_req_ready),
@@ -343,7 +351,7 @@ module rpe_partition
   // source buffer A
   rpe_sram_128x64 u_src_bank0 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_n_q),
     .ce         (src_ce),
     .we         (src_we),
     .addr       (src_addr),
@@ -361,7 +369,7 @@ module rpe_partition
 
   rpe_sram_128x64 u_src_bank1 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_n_q),
     .ce         (src_ce),
     .we         (src_we),
     .addr       (src_addr),
@@ -379,7 +387,7 @@ module rpe_partition
 
   rpe_sram_128x64 u_src_bank2 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_n_q),
     .ce         (src_ce),
     .we         (src_we),
     .addr       (src_addr),
@@ -397,7 +405,7 @@ module rpe_partition
 
   rpe_sram_128x64 u_src_bank3 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_n_q),
     .ce         (src_ce),
     .we         (src_we),
     .addr       (src_addr),
@@ -416,7 +424,7 @@ module rpe_partition
   // repacked buffer B
   rpe_sram_128x64 u_dst_bank0 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_n_q),
     .ce         (dst_ce),
     .we         (dst_we),
     .addr       (dst_addr),
@@ -434,7 +442,7 @@ module rpe_partition
 
   rpe_sram_128x64 u_dst_bank1 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_n_q),
     .ce         (dst_ce),
     .we         (dst_we),
     .addr       (dst_addr),
@@ -452,7 +460,7 @@ module rpe_partition
 
   rpe_sram_128x64 u_dst_bank2 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_n_q),
     .ce         (dst_ce),
     .we         (dst_we),
     .addr       (dst_addr),
@@ -470,7 +478,7 @@ module rpe_partition
 
   rpe_sram_128x64 u_dst_bank3 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_n_q),
     .ce         (dst_ce),
     .we         (dst_we),
     .addr       (dst_addr),
@@ -489,7 +497,7 @@ module rpe_partition
   // metadata store, bank 0 holds bits 255:0
   rpe_sram_64x256 u_meta_bank0 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_n_q),
     .ce         (meta_ce),
     .we         (meta_we),
     .addr       (meta_addr),
@@ -507,7 +515,7 @@ module rpe_partition
 
   rpe_sram_64x256 u_meta_bank1 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_n_q),
     .ce         (meta_ce),
     .we         (meta_we),
     .addr       (meta_addr),
@@ -527,7 +535,7 @@ module rpe_partition
   rpe_tap_segment u_tap_segment (
     .tck         (tck),
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (rst_n_q),
     .fail        (macro_fail),
     .bist_done   (bist_done_q),
     .tap_sel     (tap_sel),

@@ -33,8 +33,9 @@ module sayama_rpe_tb;
   localparam longint DELIVERED_MARGIN = 16;
   localparam int RESET_MARGIN = 8;
   // edges from the first edge that samples rst_n low to the edge that resets the partitions:
-  // the synchronizer, the core reset register and the register beside each partition
-  localparam int CORE_RESET_LATENCY = 4;
+  // the synchronizer, the core reset register, the register beside each partition and the
+  // partition's own reset register
+  localparam int CORE_RESET_LATENCY = 5;
   localparam longint SIZE_ERROR_LATENCY = 32;
   localparam int BIST_LIMIT = 40000;
 
