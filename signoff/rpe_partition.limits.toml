@@ -34,3 +34,8 @@ name = "tck"
 modes = ["func", "bist", "shift", "capture", "tap"]
 period_ns = 20.0
 uncertainty_ns = [0.008, 0.030]
+
+# the outline at RTL freeze, 160.2 x 123.7 um (1.3:1 at 54% utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 19810

@@ -68,3 +68,8 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_page_cycles"
 max = 450
+
+# the outline at RTL freeze, 378.3 x 541.6 um (1.4:1 around the eight partitions)
+[[goal]]
+figure = "die_area_um2"
+max = 204910
