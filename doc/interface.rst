@@ -380,7 +380,8 @@ The partition's other ports:
      - in
      - 1
      - ``clk``
-     - core reset, active low, synchronous; the top delivers it already synchronized
+     - core reset, active low, synchronous; the top delivers it already synchronized,
+       and the partition registers it once, so its logic takes the reset a cycle later
    * - ``part_id``
      - in
      - 3

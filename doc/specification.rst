@@ -68,6 +68,34 @@ partition-route-4 and top-route-2 are the first layouts of the frozen RTL; the r
 before them are of the RTL as at commit ``acfc5eb``. A later RTL change names the run
 report, review finding or failing test that calls for it.
 
+Two changes to the partition were made after the freeze, both called for by the
+sign-off timing of those layouts. Neither changes the drain's throughput or the
+channel protocol. The reset change delays the partition's reset by one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The write buffer's data select is registered from the next value of the drain's
+       beat counter, one copy per byte lane (see Job flow).
+     - The sign-off timing report of partition-route-4 has its worst setup path from
+       ``u_fill_drain.write_phase`` to ``slot0_data[140]`` at -308.6 ps at the slow
+       corner, with 373 failing endpoints. The select was decoded from the drain state
+       and the buffer flags and drove all 512 slot flops. ``write_phase`` is the flop
+       that synthesis keeps for the equal flags ``write_phase`` and ``draining``.
+   * - ``rst_n`` is registered once at the partition's pin (see Resets).
+     - In the sign-off timing of top-route-2 the path from the top's reset copy
+       register ``part_rst_n[0]`` to the ``rst_n`` endpoints of ``g_part[2].u_part``
+       misses setup by 184.8 ps. The pin fed about 210 reset endpoints directly.
+
+Synthesis of the changed partition (``make synth-partition``) gives 32,579 cells,
+against 32,646 for partition-route-4. Its netlist holds the 64 select flops
+(``u_fill_drain.g_lane[*].meta_select`` and ``meta_upper``, 32 each) as separate
+cells, and ``rst_n`` loads the one flop ``rst_n_q``. With the select change alone,
+each of the bench's 12 runs printed the same lines as on the frozen RTL, the page
+time (366 cycles) and the workload's end at cycle 2,038 among them.
+
 Levels and units
 ----------------
 
@@ -196,6 +224,15 @@ head flops, and the reads of B and the clock gates of the slots depend on regist
 state alone. A row that lands while both slots are taken is read again. While the
 channel takes a beat every cycle the buffer holds one beat, and the drain still moves
 one row a cycle.
+
+A push takes a metadata beat when bit 7 of the drain's beat counter (``wanted``) is
+set, and bit 0 then chooses the beat. The slots' data select is therefore a copy of
+those two bits, registered from the counter's next value, and no decode lies between
+the select flops and the slots. Each of the 32 byte lanes has its own pair of select
+flops, which drive that lane's 16 slot flops and can be placed beside them. A
+``keep`` attribute stops synthesis from merging the copies. It stands on each lane's
+``always_ff`` block, because ``read_slang`` puts a ``keep`` on a variable on the
+wire alone, and the equal flops behind such wires are still merged.
 
 The drain rewrites every byte of the page. A controller write to another line of the
 page made during the repack would be lost, which is why the controller's writes to
@@ -484,8 +521,12 @@ be presented for one cycle with no job behind it. The synchronizer's output is
 timed as an ordinary single-cycle path, with no exception. Every flop behind it uses
 a synchronous reset, because ASAP7 has no scan flop with an asynchronous reset. The
 top pipelines the synchronized ``rst_n`` to each partition over registers in the
-strips, so a partition's ``rst_n`` input is already synchronous. ``test_mode``
-bypasses the synchronizers so that the tester drives the resets directly.
+strips, so a partition's ``rst_n`` input is already synchronous. The partition
+registers it once more at the pin, so that the pin loads one flop. A partition's
+flops therefore take the reset at the fifth ``clk`` edge after the edge at which the
+synchronizer first samples ``rst_n`` low, two edges after the top's core registers,
+and the release reaches them with the same delay. ``test_mode`` bypasses the
+synchronizers so that the tester drives the resets directly.
 
 The TAP is not scanned. Its controller, IR, SEGSEL, TESTCTL and BISTCTL flops are
 ``DFFASRHQNx1`` cells cleared directly by ``trst_n``, as IEEE 1149.1 requires of TRST.
