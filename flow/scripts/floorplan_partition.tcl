@@ -56,8 +56,12 @@ set metadata_height 46.8
 
 # macro origins sit on multiples of 2.16 um in y, which puts the M4 pins on tracks and the edges on rows
 set macro_pitch_y 2.16
-set column_bottom [expr {$core_bottom + [snap [expr {($core_top - $core_bottom - 4 * $bank_height) / 2}] $macro_pitch_y]}]
-set metadata_bottom [expr {$core_bottom + [snap [expr {($core_top - $core_bottom - 2 * $metadata_height) / 2}] $macro_pitch_y]}]
+
+# stacked macros stand one macro pitch apart, because an rdata pin at a bank's lower edge broke M4 spacing against
+# the bank abutting it (partition-route-4, 7 markers)
+set macro_gap $macro_pitch_y
+set column_bottom [expr {$core_bottom + [snap [expr {($core_top - $core_bottom - 4 * $bank_height - 3 * $macro_gap) / 2}] $macro_pitch_y]}]
+set metadata_bottom [expr {$core_bottom + [snap [expr {($core_top - $core_bottom - 2 * $metadata_height - $macro_gap) / 2}] $macro_pitch_y]}]
 
 # columns from the west: 15 um of channel, fill, drain and hit logic, then A facing east, then the mover,
 # then B facing west, a 12 um strip of metadata-cache logic, and the metadata macros facing west at the east edge
@@ -66,12 +70,12 @@ set metadata_x [snap [expr {$core_right - $metadata_width}] $site_width]
 set repacked_x [snap [expr {$metadata_x - 12.0 - $bank_width}] $site_width]
 
 for {set bank 0} {$bank < 4} {incr bank} {
-  set y [expr {$column_bottom + (3 - $bank) * $bank_height}]
+  set y [expr {$column_bottom + (3 - $bank) * ($bank_height + $macro_gap)}]
   place_macro -macro_name [lindex $source_banks $bank] -location [list $source_x $y] -orientation MY
   place_macro -macro_name [lindex $repacked_banks $bank] -location [list $repacked_x $y] -orientation R0
 }
 for {set bank 0} {$bank < 2} {incr bank} {
-  set y [expr {$metadata_bottom + (1 - $bank) * $metadata_height}]
+  set y [expr {$metadata_bottom + (1 - $bank) * ($metadata_height + $macro_gap)}]
   place_macro -macro_name [lindex $metadata_banks $bank] -location [list $metadata_x $y] -orientation R0
 }
 foreach inst [$block getInsts] {
@@ -80,14 +84,37 @@ foreach inst [$block getInsts] {
   }
 }
 
+# no cells in the gaps between stacked macros
+proc block_gap {block dbu x1 y1 x2 y2} {
+  odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+}
+for {set bank 0} {$bank < 3} {incr bank} {
+  set y [expr {$column_bottom + (3 - $bank) * ($bank_height + $macro_gap) - $macro_gap}]
+  block_gap $block $dbu $source_x $y [expr {$source_x + $bank_width}] [expr {$y + $macro_gap}]
+  block_gap $block $dbu $repacked_x $y [expr {$repacked_x + $bank_width}] [expr {$y + $macro_gap}]
+}
+set y [expr {$metadata_bottom + $metadata_height}]
+block_gap $block $dbu $metadata_x $y [expr {$metadata_x + $metadata_width}] [expr {$y + $macro_gap}]
+
 # keep-out of the droop detector, in the mover region 14 um clear of B's pin edge and 6 um north of the
 # centre line, with cells barred and signal routing on M1 to M4 blocked while the grid crosses it
 set keepout_size 15.0
-set keepout_x [snap [expr {$repacked_x - 14.0 - $keepout_size}] $site_width]
+# its edges lie on the common grid of sites and vertical tracks (0.108 um) and on rows, and cells keep a halo of
+# four rows from it, because cells abutting its M2 obstruction left 11 spacing markers on its west edge
+# (partition-route-4)
+set keepout_grid [expr {2 * $site_width}]
+set keepout_size [expr {[snap $keepout_size $keepout_grid] + $keepout_grid}]
+set keepout_x [snap [expr {$repacked_x - 14.0 - $keepout_size}] $keepout_grid]
 set keepout_y [snap [expr {($core_bottom + $core_top) / 2 + 6.0}] $row_height]
-set keepout [list $keepout_x $keepout_y [expr {$keepout_x + $keepout_size}] [expr {$keepout_y + $keepout_size}]]
+set keepout_y_size [expr {ceil($keepout_size / $row_height) * $row_height}]
+set keepout [list $keepout_x $keepout_y [expr {$keepout_x + $keepout_size}] [expr {$keepout_y + $keepout_y_size}]]
 lassign [lmap value $keepout {expr {round($value * $dbu)}}] keepout_x1 keepout_y1 keepout_x2 keepout_y2
 odb::dbBlockage_create $block $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2
+set halo [expr {round(4 * $row_height * $dbu)}]
+odb::dbBlockage_create $block [expr {$keepout_x1 - $halo}] [expr {$keepout_y1 - $halo}] [expr {$keepout_x2 + $halo}] $keepout_y1
+odb::dbBlockage_create $block [expr {$keepout_x1 - $halo}] $keepout_y2 [expr {$keepout_x2 + $halo}] [expr {$keepout_y2 + $halo}]
+odb::dbBlockage_create $block [expr {$keepout_x1 - $halo}] $keepout_y1 $keepout_x1 $keepout_y2
+odb::dbBlockage_create $block $keepout_x2 $keepout_y1 [expr {$keepout_x2 + $halo}] $keepout_y2
 puts "keep-out at $keepout"
 
 # pins on the west edge in the order of the data flow, north to south: job and requests, then the three
@@ -163,7 +190,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 straps at half the M6 pitch, which halves the rails' longest run to a via stack; the drop at 5.4 um was
+# 0.666% against the partition's 0.5% (partition-route-4)
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
