@@ -13,6 +13,7 @@ set block [ord::get_db_block]
 # lets hold repair buffer the nets into the lockup latches, which it refuses while they are held
 set ::cts_scan_en_held_for_setup 0
 set ::cts_lockups_free_for_hold 0
+set ::cts_partition_trunk 0
 set level_settings [file join $scripts .. $::env(LEVEL) cts_settings.tcl]
 if {[file exists $level_settings]} {
   source $level_settings
@@ -20,7 +21,7 @@ if {[file exists $level_settings]} {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 
 # the SRAMs leave the clock net while the tree is built, so that the builder makes no separate macro tree that
-# clocks them far ahead of their registers; they join the nearest leaf of the register tree afterwards
+# clocks them far ahead of their registers; each gets a buffer of its own on the register tree afterwards
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[string match fakeram7_* [[$inst getMaster] getName]]} {
@@ -39,17 +40,28 @@ foreach inst [$block getInsts] {
   }
 }
 
+if {$::cts_partition_trunk} {
+  source $scripts/clock_trunk.tcl
+  set trunk_root [trunk_detach $block]
+}
+
 # the tree on M5 wires, whose resistance is a third of the platform's clock estimate
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -balance_levels
+if {$::cts_partition_trunk} {
+  trunk_build $block $trunk_root
+}
 set_propagated_clock [all_clocks]
+source $scripts/scan_restitch.tcl
 foreach inst $lockups {
   $inst setDoNotTouch 1
 }
 write_db $stage_dir/4_1_tree.odb
 
-# each SRAM on the ungated leaf buffer of its own clock nearest to its clock pin
+# each SRAM on a buffer of its own beside its clock pin, driven from the net that feeds the nearest ungated leaf
+# buffer of its clock, so that it is clocked with the registers that write it; hung on the leaf itself, an SRAM
+# came late and slow (partition-route-4: 137.9 ps of clock slew, hold misses into wd_in)
 proc clock_root_net {net} {
   while {1} {
     set driver ""
@@ -78,6 +90,7 @@ proc drives_clock_buffer {net} {
   return 0
 }
 set leaves {}
+set sram_buffers 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} {
     continue
@@ -107,8 +120,20 @@ dict for {name record} $sram_clocks {
   if {$best eq ""} {
     error "no leaf of $root found for $name"
   }
-  [$sram findITerm clk] connect $best
-  puts [format "%s clocked from %s, %.1f um away" $name [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set leaf_buffer [lindex [lsearch -inline -index 1 $leaves $best] 0]
+  set feed [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_sram_[incr sram_buffers]"]
+  set net [odb::dbNet_create $block "clk_sram_$sram_buffers"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  [$sram findITerm clk] connect $net
+  set box [$sram getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer_x [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - 2 * $dbu : [$box xMax] + $dbu}]
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s clocked from %s beside it, fed from %s" $name [$buffer getName] [$feed getName]]
 }
 if {[llength $leaves] == 0 && [dict size $sram_clocks] > 0} {
   error "the tree has no leaf buffers"
@@ -123,11 +148,175 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_clock_nets
+if {$::cts_partition_trunk} {
+  set clock_file [open $::env(PARTITION_VIEWS)/rpe_partition_slow.clock]
+  lassign [gets $clock_file] clock_name port_registers insertion
+  close $clock_file
+  trunk_balance $block $insertion
+  estimate_parasitics -placement
+}
+
+# clock pins whose slew the tree left high: a weak leaf is sized up, and a lone far sink gets a buffer beside
+# it (top-route-2 had 268.3 ps at a tck synchronizer placed far from its leaf, and partition-route-4 137.9 ps
+# beside an SRAM, against 60 ps at the typical corner, which is about 80 ps at the slow one)
+proc repair_clock_slew {block limit} {
+  set over {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] > $limit} {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict lappend over [[$iterm getNet] getName] $iterm
+      }
+    }
+  }
+  set resized 0
+  set buffered 0
+  set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  dict for {name iterms} $over {
+    set net [$block findNet $name]
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    set size [expr {$driver eq "" ? -1 : [lsearch $sizes [[$driver getMaster] getName]]}]
+    if {[llength $iterms] > 2 && $size >= 0 && $size < [llength $sizes] - 1} {
+      $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+      incr resized
+      continue
+    }
+    foreach iterm $iterms {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "clkbuf_slew_[$iterm getId]"]
+      set local [odb::dbNet_create $block "clknet_slew_[$iterm getId]"]
+      $local setSigType CLOCK
+      $iterm disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $local
+      $iterm connect $local
+      lassign [$iterm getAvgXY] found x y
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      incr buffered
+    }
+  }
+  puts "clock slew over $limit ps on [dict size $over] nets: $resized drivers sized up, $buffered sinks buffered"
+  return [dict size $over]
+}
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  if {[repair_clock_slew $block 70] == 0} {
+    break
+  }
+}
+estimate_parasitics -placement
+
+# registers next to the ports, through buffers and inverters, by their clock pins
+proc port_register_clock_pins {block} {
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" ||
+        [regexp {^(clk|hclk|tck|scan_en|test_mode|scan_in|scan_out)} [$bterm getName]]} {
+      continue
+    }
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$bterm getIoType] eq "INPUT" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        if {[regexp {^(SDF|DFF)} $master] && [$inst findITerm CLK] ne "NULL"} {
+          dict set found "[$inst getName]/CLK" [$inst findITerm CLK]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+          set next [$inst findITerm [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]]
+          if {[$next getNet] ne "NULL"} {
+            lappend pending [$next getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Port registers within 35 ps of their clock's mean arrival at the slow corner, against 50 ps at sign-off: a
+# late one moves up to the net that feeds its leaf buffer, an early one gets a buffer in front of its clock
+# pin (partition-route-4 had them up to 79.4 ps from the mean, top-route-2 68.7 ps).
+proc balance_port_registers {block window} {
+  set by_clock {}
+  dict for {name iterm} [port_register_clock_pins $block] {
+    set pin [get_pins $name]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      continue
+    }
+    dict lappend by_clock [get_name [lindex $clocks 0]] [list $iterm [get_property $pin arrival_max_rise]]
+  }
+  set moved 0
+  set delayed 0
+  dict for {clock entries} $by_clock {
+    set arrivals [lmap entry $entries {lindex $entry 1}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set worst 0.0
+    foreach entry $entries {
+      lassign $entry iterm arrival
+      set offset [expr {$arrival - $mean}]
+      set worst [expr {max($worst, abs($offset))}]
+      if {$offset > $window} {
+        set net [$iterm getNet]
+        set driver ""
+        foreach candidate [$net getITerms] {
+          if {[$candidate isOutputSignal]} {
+            set driver [$candidate getInst]
+          }
+        }
+        if {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+          $iterm disconnect
+          $iterm connect [[$driver findITerm A] getNet]
+          incr moved
+        }
+      } elseif {$offset < -$window} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "clkbuf_port_[incr ::port_buffers]"]
+        set local [odb::dbNet_create $block "clknet_port_$::port_buffers"]
+        $local setSigType CLOCK
+        set net [$iterm getNet]
+        $iterm disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $local
+        $iterm connect $local
+        lassign [$iterm getAvgXY] found x y
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        incr delayed
+      }
+    }
+    puts [format "port registers on %s: %d, mean %.1f ps, furthest %.1f ps from it" $clock [llength $entries] $mean $worst]
+  }
+  puts "port registers: $moved moved up a level, $delayed delayed by a buffer"
+  return [expr {$moved + $delayed}]
+}
+set ::port_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+  if {[balance_port_registers $block 35.0] == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
 repair_design -slew_margin 10 -cap_margin 10
 if {$::cts_scan_en_held_for_setup} {
   set_case_analysis 0 [get_ports scan_en]
 }
-repair_timing -setup -setup_margin 0 -max_passes 20
+repair_timing -setup -setup_margin 10 -max_passes 20
 if {$::cts_scan_en_held_for_setup} {
   unset_case_analysis [get_ports scan_en]
 }
@@ -138,7 +327,12 @@ if {$::cts_lockups_free_for_hold} {
     $inst setDoNotTouch 0
   }
 }
-repair_timing -hold -hold_margin 0.015 -max_buffer_percent 30
+# the kit's hold cells, which the platform's *xp* pattern bars, delay most for their area; margins are in ps, the
+# Liberty's unit; hold that this stage had repaired to about zero came to -94.0 and -46.8 ps at sign-off in
+# partition-route-3 and -4, which the margin here covers in part and the repair on global-route parasitics and
+# after routing covers in the rest
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+repair_timing -hold -hold_margin 15 -max_buffer_percent 10
 if {$::cts_lockups_free_for_hold} {
   foreach inst $lockups {
     if {![string match DLLx1_* [[$inst getMaster] getName]]} {
@@ -156,10 +350,11 @@ check_supplies $block
 
 write_db $stage_dir/4_cts.odb
 
-# timing at both corners with the tree
+# timing at both corners with the tree, with scan_en held as every 1 GHz mode holds it
 set reports $stage_dir/reports
 file mkdir $reports
 estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_en]
 report_checks -path_delay max -group_path_count 10 -format full_clock -digits 1 -corner slow > $reports/cts_setup.txt
 report_checks -path_delay min -group_path_count 10 -format full_clock -digits 1 -corner fast > $reports/cts_hold.txt
 report_clock_skew -digits 1 > $reports/cts_skew.txt

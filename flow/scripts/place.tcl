@@ -47,7 +47,8 @@ set held [get_ports scan_en]
 unset_case_analysis $held
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $held
-repair_timing -setup -setup_margin 0 -max_passes 20
+# a margin for what the tree and the wires take later
+repair_timing -setup -setup_margin 50 -max_passes 20
 
 # legal placement, and supplies for repair's new cells
 detailed_placement
