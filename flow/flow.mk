@@ -101,13 +101,18 @@ LEVEL_STAGE_SCRIPTS = $(COMMON_SCRIPTS) $(RPE_ROOT)/flow/scripts/corners.tcl $(R
 
 define later_stages
 cts-$(1): $(2)/4_cts.odb
+grt-$(1): $(2)/5_1_grt.odb
 route-$(1): $(2)/5_route.odb
 eco-$(1): $(2)/5_eco.odb
 final-$(1): $(2)/6_final.odb $(2)/6_final.gds $(2)/6_final.png $(2)/6_final_gds.png
-.PHONY: cts-$(1) route-$(1) eco-$(1) final-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1)
 
 $(2)/cts.sum: FORCE
-	@$$(FLOW_STAMP) $$@ $$(LEVEL_STAGE_SCRIPTS) $$(RPE_ROOT)/flow/scripts/cts.tcl $$(wildcard $$(RPE_ROOT)/flow/$(5)/cts_settings.tcl) $(3) -- $$(FLOW_SETTINGS)
+	@$$(FLOW_STAMP) $$@ $$(LEVEL_STAGE_SCRIPTS) $$(RPE_ROOT)/flow/scripts/cts.tcl $$(RPE_ROOT)/flow/scripts/scan_restitch.tcl \
+	  $$(RPE_ROOT)/flow/scripts/clock_trunk.tcl $$(wildcard $$(RPE_ROOT)/flow/$(5)/cts_settings.tcl) $(3) -- $$(FLOW_SETTINGS)
+
+$(2)/grt.sum: FORCE
+	@$$(FLOW_STAMP) $$@ $$(LEVEL_STAGE_SCRIPTS) $$(RPE_ROOT)/flow/scripts/grt.tcl $$(wildcard $$(RPE_ROOT)/flow/$(5)/grt_settings.tcl) $(3) -- $$(FLOW_SETTINGS)
 
 $(2)/route.sum: FORCE
 	@$$(FLOW_STAMP) $$@ $$(LEVEL_STAGE_SCRIPTS) $$(RPE_ROOT)/flow/scripts/route.tcl $$(wildcard $$(RPE_ROOT)/flow/$(5)/route_settings.tcl) $(3) -- $$(FLOW_SETTINGS)
@@ -123,17 +128,22 @@ $(2)/4_cts.odb: $(2)/3_place.odb $(2)/cts.sum
 	$$(RPE_ROOT)/flow/scripts/unmatched.sh $(2)/4_cts.log
 	test -f $$@
 
-$(2)/5_route.odb: $(2)/4_cts.odb $(2)/route.sum
+# port buffers, ties, global route and repair on its parasitics, before detailed routing
+$(2)/5_1_grt.odb: $(2)/4_cts.odb $(2)/grt.sum
+	cd $$(RPE_ROOT) && $$($(4)) $$(OPENROAD) flow/scripts/grt.tcl 2>&1 | tee $(2)/5_1_grt.log
+	$$(RPE_ROOT)/flow/scripts/unmatched.sh $(2)/5_1_grt.log
+	test -f $$@
+
+$(2)/5_route.odb: $(2)/5_1_grt.odb $(2)/route.sum
 	cd $$(RPE_ROOT) && $$($(4)) $$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(2)/5_route.log
 	test -f $$@
 
-# repair on the extracted routed database, and the reroute of what it changed; a stage of its own that the
-# final database does not take yet
+# repair on the extracted routed database, and the reroute of what it changed
 $(2)/5_eco.odb: $(2)/5_route.odb $(2)/eco.sum
 	cd $$(RPE_ROOT) && $$($(6)) $$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(2)/5_eco.log
 	test -f $$@
 
-$(2)/6_final.odb: $(2)/5_route.odb $(2)/final.sum
+$(2)/6_final.odb: $(2)/5_eco.odb $(2)/final.sum
 	cd $$(RPE_ROOT) && $$($(6)) $$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(2)/6_final.log
 	test -s $(2)/6_final.spef -a -s $(2)/6_final.v -a -s $(2)/6_final.def
 	test -f $$@

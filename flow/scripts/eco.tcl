@@ -12,12 +12,12 @@ set block [ord::get_db_block]
 set reports $stage_dir/reports
 file mkdir $reports
 
-# margins in ps; partition-route-3's hold at sign-off was up to 94 ps worse than the clock-tree stage's
-# estimate, and flat timing reads a block's hold a few ps worse than the block alone
-set ::eco_setup_margin 10
-set ::eco_hold_margin 15
+# margins in ps; the repair on global-route parasitics has taken most misses, and flat timing reads a block's
+# hold a few ps worse than the block alone
+set ::eco_setup_margin 5
+set ::eco_hold_margin 5
+set ::eco_hold_buffer_percent 2
 set ::eco_route_passes 8
-set ::eco_tie_repair 0
 set level_settings [file join $scripts .. $::env(LEVEL) eco_settings.tcl]
 if {[file exists $level_settings]} {
   source $level_settings
@@ -72,106 +72,6 @@ foreach net [signal_nets $block] {
 set rewired {}
 
 global_route -start_incremental
-
-# The scan stitcher of partition-route-3 and top-route-1 moved each scan_out port onto its lockup latch but
-# left the port's old tie buffer driving a net of the port's name, which the netlist then wrote as a second
-# driver of the port. Such a net, and the buffer that drives only it, are removed.
-set stale 0
-foreach bterm [$block getBTerms] {
-  set net [$block findNet [$bterm getName]]
-  if {$net eq "NULL" || $net eq [$bterm getNet] || [llength [$net getBTerms]] > 0} {
-    continue
-  }
-  set loads 0
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers [$iterm getInst]
-    } else {
-      incr loads
-    }
-  }
-  if {$loads} {
-    error "net [$net getName] carries a port's name, is off the port and has loads"
-  }
-  foreach inst $drivers {
-    foreach iterm [$inst getITerms] {
-      set other [$iterm getNet]
-      if {$other ne "NULL" && $other ne $net && [$iterm isInputSignal]} {
-        lappend rewired [$other getName]
-      }
-    }
-    odb::dbInst_destroy $inst
-  }
-  odb::dbNet_destroy $net
-  incr stale
-}
-puts "removed $stale stale port nets"
-
-# A port that switches meets one buffer and nothing else. The ports whose net reaches logic, another load or
-# a latch get a buffer of their own beside the pin; the net on the logic's side loses the port's name, so
-# that the netlist keeps one driver for the port.
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set clock_ports {clk tck hclk}
-set buffered 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  set name [$bterm getName]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in $clock_ports} {
-    continue
-  }
-  set iterms [$net getITerms]
-  if {[llength $iterms] == 0 || [llength [$net getBTerms]] > 1} {
-    continue
-  }
-  set first_master [[[lindex $iterms 0] getInst] getMaster]
-  if {[llength $iterms] == 1 && [regexp {^(BUF|INV)} [$first_master getName]]} {
-    continue
-  }
-  # a port wired straight to one partition pin is buffered inside the partition
-  if {[llength $iterms] == 1 && [$first_master isBlock]} {
-    continue
-  }
-  # a constant output stays on its tie cell
-  set tied 0
-  foreach iterm $iterms {
-    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-      set tied 1
-    }
-  }
-  if {$tied} {
-    continue
-  }
-  set inner_name "[regsub -all {[\[\]]} $name _]port"
-  $net rename $inner_name
-  lappend rewired $inner_name
-  $bterm disconnect
-  set port_net [odb::dbNet_create $block $name]
-  $bterm connect $port_net
-  set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$buffered"]
-  if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $net
-  } else {
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
-  }
-  set box [$bterm getBBox]
-  set core [$block getCoreArea]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  incr buffered
-}
-puts "buffered $buffered ports"
-
-# a level whose tie cells reach far loads gives each load a tie of its own beside it
-if {$::eco_tie_repair} {
-  foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
-    repair_tie_fanout -separation 1 [lindex [get_lib_pins */$tie] 0]
-  }
-}
 global_connect
 
 # electrical repair with scan_en free, so that its SE trees count, then setup with scan_en held at 0 as every
@@ -191,13 +91,14 @@ foreach inst [$block getInsts] {
   }
 }
 set_dont_use {DLLx2_ASAP7_75t_* DLLx3_ASAP7_75t_*}
-repair_timing -hold -hold_margin $::eco_hold_margin -max_buffer_percent 20
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+repair_timing -hold -hold_margin $::eco_hold_margin -max_buffer_percent $::eco_hold_buffer_percent
 
 # The shift mode's own constraints, at the tester's 10 ns, then take the hold misses that the 1 GHz setup
 # budgets of scan_en and the chains kept from repair; scan_en is constant in every other mode.
 read_sdc [file join [file dirname $::env(SDC_FILE)] shift.sdc]
 set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin $::eco_hold_margin -max_buffer_percent 20
+repair_timing -hold -hold_margin $::eco_hold_margin -max_buffer_percent $::eco_hold_buffer_percent
 foreach inst $lockups {
   if {![string match DLLx1_* [[$inst getMaster] getName]]} {
     error "hold repair changed lockup latch [$inst getName] to [[$inst getMaster] getName]"
@@ -256,7 +157,20 @@ foreach name [dict keys $touched] {
     incr destroyed
   }
 }
-puts "[dict size $touched] nets touched, $destroyed wires removed"
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_master $name]} {
+    incr added
+  } elseif {[dict get $before_master $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[dict get $before_location $name] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+puts "eco: $added cells added, $resized resized, $moved moved, [dict size $touched] nets touched, $destroyed wires removed"
 
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $::eco_route_passes

@@ -3,7 +3,7 @@ set stage_dir $::env(STAGE_DIR)
 source $scripts/corners.tcl
 source $scripts/checks.tcl
 
-read_db $stage_dir/5_route.odb
+read_db $stage_dir/5_eco.odb
 source $scripts/settings.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

@@ -1,0 +1,146 @@
+set scripts [file dirname [info script]]
+set stage_dir $::env(STAGE_DIR)
+source $scripts/corners.tcl
+source $scripts/checks.tcl
+
+read_db $stage_dir/4_cts.odb
+source $scripts/settings.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set reports $stage_dir/reports
+file mkdir $reports
+
+# margins in ps, the Liberty's unit; the hold buffers this stage may add are capped, because hold repair on
+# global-route parasitics without a cap stopped partition-route-1's incremental route on congestion (GRT-0232)
+set ::grt_setup_margin 5
+set ::grt_hold_margin 10
+set ::grt_hold_buffer_percent 3
+set ::grt_tie_repair 0
+set level_settings [file join $scripts .. $::env(LEVEL) grt_settings.tcl]
+if {[file exists $level_settings]} {
+  source $level_settings
+}
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_global_routing_layer_adjustment M2 0.4
+
+# A port that switches meets one buffer and nothing else. The ports whose net reaches logic, another load or
+# a latch get a buffer of their own beside the pin; the net on the logic's side loses the port's name, so
+# that the netlist keeps one driver for the port.
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set clock_ports {clk tck hclk}
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in $clock_ports} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0 || [llength [$net getBTerms]] > 1} {
+    continue
+  }
+  set first_master [[[lindex $iterms 0] getInst] getMaster]
+  if {[llength $iterms] == 1 && [regexp {^(BUF|INV)} [$first_master getName]]} {
+    continue
+  }
+  # a port wired straight to one partition pin is buffered inside the partition
+  if {[llength $iterms] == 1 && [$first_master isBlock]} {
+    continue
+  }
+  # a constant output stays on its tie cell
+  set tied 0
+  foreach iterm $iterms {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      set tied 1
+    }
+  }
+  if {$tied} {
+    continue
+  }
+  $net rename "[regsub -all {[\[\]]} $name _]port"
+  $bterm disconnect
+  set port_net [odb::dbNet_create $block $name]
+  $bterm connect $port_net
+  set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$buffered"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+puts "buffered $buffered ports"
+
+# a level whose tie cells reach far loads gives each load a tie of its own beside it
+if {$::grt_tie_repair} {
+  foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+    repair_tie_fanout -separation 1 [lindex [get_lib_pins */$tie] 0]
+  }
+}
+detailed_placement
+global_connect
+
+global_route -congestion_iterations 30 -congestion_report_file $reports/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "before repair on global-route parasitics"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+set cells_before [llength [$block getInsts]]
+
+# electrical repair with scan_en free, so that its SE trees count, then setup with scan_en held at 0 as every
+# 1 GHz mode holds it, then hold with it free so that the shift paths into SI are repaired too
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $::grt_setup_margin -max_passes 20
+unset_case_analysis [get_ports scan_en]
+
+# the lockup latches stay DLLx1, as the scan checks count them, but their nets may take hold buffers
+set lockups {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [string match DLLx1_* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+    lappend lockups $inst
+  }
+}
+set_dont_use {DLLx2_ASAP7_75t_* DLLx3_ASAP7_75t_*}
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+repair_timing -hold -hold_margin $::grt_hold_margin -max_buffer_percent $::grt_hold_buffer_percent
+foreach inst $lockups {
+  if {![string match DLLx1_* [[$inst getMaster] getName]]} {
+    error "hold repair changed lockup latch [$inst getName] to [[$inst getMaster] getName]"
+  }
+  $inst setDoNotTouch 1
+}
+
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt
+check_placement -verbose
+check_supplies $block
+puts "repair on global-route parasitics: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
+write_db $stage_dir/5_1_grt.odb
+
+# timing and utilization that detailed routing starts from, with scan_en held as every 1 GHz mode holds it
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+report_checks -path_delay max -group_path_count 10 -format full_clock -digits 1 -corner slow > $reports/grt_setup.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock -digits 1 -corner fast > $reports/grt_hold.txt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
