@@ -8,3 +8,6 @@ set ::cts_scan_en_held_for_setup 1
 # the last flop of a top chain drives both its lockup latch and, as a broadcast register copy, a partition
 # pin whose hold needs buffers; with the latch held, hold repair stopped on that net (RSZ-3009)
 set ::cts_lockups_free_for_hold 1
+
+# the partitions' clk pins get a tree of their own, balanced against the top registers that face them
+set ::cts_partition_trunk 1

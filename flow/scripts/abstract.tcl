@@ -59,4 +59,54 @@ if {$view eq "lef"} {
   close $lef
 } else {
   write_timing_model -library_name $::env(LEVEL)_$view -cell_name $::env(LEVEL) $view_dir/$::env(LEVEL)_$view.lib
+
+  # mean clk arrival at the registers next to the ports, through buffers, which the top's tree aims the clk
+  # pin at; the test-mode inputs, which reach every flop, are left out
+  proc port_registers {net direction} {
+    set found {}
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] ne $direction} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set clock [get_pins -quiet -of_objects $inst -filter "is_register_clock==1"]
+      if {[llength $clock]} {
+        lappend found {*}$clock
+      } elseif {[regexp {^(BUF|INV|HB)} [get_property $inst ref_name]]} {
+        set next [get_pins -of_objects $inst -filter [expr {$direction eq "input" ? "direction==output" : "direction==input"}]]
+        lappend found {*}[port_registers [get_nets -of_objects $next] $direction]
+      }
+    }
+    return $found
+  }
+  set clock_pins {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getName] in {clk tck scan_en test_mode} || $net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set direction [expr {[$bterm getIoType] eq "INPUT" ? "input" : "output"}]
+    lappend clock_pins {*}[port_registers [get_nets [$net getName]] $direction]
+  }
+  set total 0.0
+  set count 0
+  foreach pin [lsort -unique $clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "clk"} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+      continue
+    }
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no clk register next to a port"
+  }
+  set report [open $view_dir/$::env(LEVEL)_$view.clock w]
+  puts $report [format "clk %d %.1f" $count [expr {$total / $count}]]
+  close $report
+  puts [format "mean clk arrival at %d port registers: %.1f ps" $count [expr {$total / $count}]]
 }

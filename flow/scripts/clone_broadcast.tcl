@@ -3,12 +3,13 @@
 # The RTL gives each partition its own reset register (part_rst_n[k]), and the BIST sequencer's outputs are
 # registered once for all eight. Synthesis merges equal registers, so one flop at the top then drives a pin on
 # every partition across the die: flat timing on the placed databases read -130.1 ps in func at the merged
-# reset register and -180.7 ps in tap at the BIST broadcast registers. Here every net that a clk register
-# drives, directly or through one inverter or buffer, and that reaches pins of more than one partition, gets
-# a copy of its register (and of that inverter or buffer) for each further partition, so that the placer can
-# put each copy beside its partition. The copies take the same D and clock nets, so each is the same
-# register; the first partition on the net keeps the original. Loads that are not partition pins stay on the
-# original. Sourced by floorplan_top.tcl before the scan swap, which then turns the copies into scan flops.
+# reset register and -180.7 ps in tap at the BIST broadcast registers, and the TAP's test-mode register drove
+# test_mode to all eight with slews up to 4.17 ns (top-route-2). Here every net that a clk register or the
+# test-mode register drives, directly or through up to three buffers or inverters, and that reaches pins of
+# more than one partition, gets a copy of its register and of those gates for each further partition, so that
+# the placer can put each copy beside its partition. The copies take the same inputs, so each is the same
+# register; the first partition on the net keeps the original, with the loads that are not partition pins.
+# Sourced by floorplan_top.tcl before the scan swap, which then turns the clk copies into scan flops.
 
 proc clone_driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -19,11 +20,15 @@ proc clone_driver_of {net} {
   return NULL
 }
 
+# a clk register, or the TAP's test-mode register on tck
 proc clone_is_clk_flop {inst clock_net} {
-  if {![regexp {^DFFHQNx[123]_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName]]} {
+  if {![regexp {^DFF[A-Z]*x[123]_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName]]} {
     return 0
   }
-  return [expr {[[$inst findITerm CLK] getNet] eq $clock_net}]
+  if {[[$inst findITerm CLK] getNet] eq $clock_net} {
+    return 1
+  }
+  return [regexp {^u_tap\.(test_mode|testctl_q)\$} [$inst getName]]
 }
 
 proc clone_copy_inst {block inst name} {
@@ -71,40 +76,41 @@ proc clone_broadcast {block partitions clock_net} {
     if {$driver eq "NULL"} {
       continue
     }
-    set driver_inst [$driver getInst]
-    set gate NULL
-    if {[clone_is_clk_flop $driver_inst $clock_net]} {
-      set flop $driver_inst
-    } elseif {[regexp {^(INV|BUF)x} [[$driver_inst getMaster] getName]]} {
-      set gate $driver_inst
-      set gate_in_net [[$gate findITerm A] getNet]
+    # the register, and the buffers and inverters between it and the net, nearest the register first
+    set gates {}
+    set flop_output $driver
+    while {[regexp {^(INV|BUF)x} [[[$flop_output getInst] getMaster] getName]] && [llength $gates] < 3} {
+      set gates [linsert $gates 0 [$flop_output getInst]]
+      set gate_in_net [[[$flop_output getInst] findITerm A] getNet]
       if {$gate_in_net eq "NULL"} {
-        continue
+        break
       }
-      set flop_pin [clone_driver_of $gate_in_net]
-      if {$flop_pin eq "NULL" || ![clone_is_clk_flop [$flop_pin getInst] $clock_net]} {
-        continue
+      set flop_output [clone_driver_of $gate_in_net]
+      if {$flop_output eq "NULL"} {
+        break
       }
-      set flop [$flop_pin getInst]
-    } else {
+    }
+    if {$flop_output eq "NULL" || ![clone_is_clk_flop [$flop_output getInst] $clock_net]} {
       continue
     }
-    set data_net [[$flop findITerm D] getNet]
+    set flop [$flop_output getInst]
+    set output_pin [[$flop_output getMTerm] getName]
     foreach index [lrange $indices 1 end] {
       set copy_flop [clone_copy_inst $block $flop "[$flop getName]_p$index"]
-      [$copy_flop findITerm D] connect $data_net
-      [$copy_flop findITerm CLK] connect $clock_net
-      set q_net [clone_new_net $block "[[[$flop findITerm QN] getNet] getName]_p$index"]
-      [$copy_flop findITerm QN] connect $q_net
+      foreach iterm [$flop getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$copy_flop findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set out_net [clone_new_net $block "[[$flop_output getNet] getName]_p$index"]
+      [$copy_flop findITerm $output_pin] connect $out_net
       incr cloned_flops
-      if {$gate ne "NULL"} {
+      foreach gate $gates {
         set copy_gate [clone_copy_inst $block $gate "[$gate getName]_p$index"]
-        [$copy_gate findITerm A] connect $q_net
-        set out_net [clone_new_net $block "${net_name}_p$index"]
+        [$copy_gate findITerm A] connect $out_net
+        set out_net [clone_new_net $block "[[[$gate findITerm Y] getNet] getName]_p$index"]
         [$copy_gate findITerm Y] connect $out_net
         incr cloned_gates
-      } else {
-        set out_net $q_net
       }
       incr cloned_nets
       foreach pin $pins {
