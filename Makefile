@@ -22,6 +22,7 @@ help:
 	@echo "make cases           regenerate tests/cases from the reference model"
 	@echo "make early           signoff --early at both levels"
 	@echo "make signoff         every level to GDS and a whole signoff run"
+	@echo "make handoff         the hand-off views of both levels under build/handoff"
 
 ci:
 	scripts/ci_steps.sh
@@ -86,3 +87,4 @@ own-checks: check-targets scan-sim xsim bist-netlist flat-timing
 -include scripts/checks.mk
 -include scripts/gate.mk
 -include scripts/timing.mk
+-include scripts/handoff.mk

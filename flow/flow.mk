@@ -287,18 +287,4 @@ $(TOP)/abstract/sayama_rpe_%.lib: $(TOP)/6_final.odb $(TOP)/abstract.sum
 # pin orders of both levels
 $(FLOW_BUILD)/%/pins.csv: $(FLOW_BUILD)/%/6_final.odb $(RPE_ROOT)/flow/scripts/pin_order.py
 	openroad -python -exit $(RPE_ROOT)/flow/scripts/pin_order.py $< $@
-
-# hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC, pin orders and the TAP sequences
-HANDOFF := $(RPE_ROOT)/build/handoff
-handoff: final-partition final-top abstract-partition abstract-top $(PARTITION)/pins.csv $(TOP)/pins.csv
-	rm -rf $(HANDOFF)
-	for level in rpe_partition sayama_rpe; do \
-	  mkdir -p $(HANDOFF)/$$level/sdc; \
-	  cp $(FLOW_BUILD)/$$level/6_final.gds $(FLOW_BUILD)/$$level/6_final.v $(FLOW_BUILD)/$$level/6_final.spef \
-	    $(FLOW_BUILD)/$$level/pins.csv $(FLOW_BUILD)/$$level/abstract/$$level.lef $(FLOW_BUILD)/$$level/abstract/$${level}_*.lib \
-	    $(HANDOFF)/$$level/; \
-	  cp $(RPE_ROOT)/constraints/$$level/*.sdc $(HANDOFF)/$$level/sdc/; \
-	done
-	cp -r $(RPE_ROOT)/tb/sequences $(HANDOFF)/tap_sequences
-	ls -R $(HANDOFF)
-.PHONY: handoff abstract-top abstract-cts
+.PHONY: abstract-top abstract-cts
