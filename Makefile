@@ -23,6 +23,7 @@ help:
 	@echo "make early           signoff --early at both levels"
 	@echo "make signoff         every level to GDS and a whole signoff run"
 	@echo "make handoff         the hand-off views of both levels under build/handoff"
+	@echo "make check-handoff   every hand-off view read back, and its bad-input case (check-handoff-bad)"
 
 ci:
 	scripts/ci_steps.sh
