@@ -8,6 +8,10 @@ each DDR5 channel, and the AHB-Lite fabric. The test logic is reached through an
 1149.1 TAP and eight scan channels. Ports and protocols are defined in the Interface
 document, and the design in the Specification.
 
+The views described here are those of the last full pass, partition-route-4 and
+top-route-2. Neither level is signed off, and the items still open are listed at the
+end.
+
 Instantiation
 -------------
 
@@ -43,41 +47,135 @@ views are built for that value. Every port is a scalar or a packed vector.
      - the chip's scan channels, with ``scan_en`` and ``scan_in`` tied low in
        functional use
 
-Channel pins 0 to 3 are on the west edge and 4 to 7 on the east edge. The job
-stream, ``hclk``, ``hresetn`` and AHB-Lite are on the north edge, and the TAP, the scan
-ports, ``clk`` and ``rst_n`` on the south edge. The port budgets that the chip must
-meet are the Specification's (Timing budgets).
+Pin order
+~~~~~~~~~
 
-Clocks and resets
------------------
+The block is 378.324 um by 541.620 um. Its 7,241 signal pins lie on all four edges
+(top-route-2).
 
-``clk`` (1.0 GHz), ``hclk`` (500 MHz) and ``tck`` (50 MHz) are asynchronous to each
-other, and the block synchronizes every crossing itself. The chip's constraints need
-no relation between them.
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Order along the edge
+   * - west
+     - M4
+     - 3,520
+     - channels 3, 2, 1 and 0 from south to north, 880 pins each over about 85 um,
+       starting at y = 27.2, 161.7, 296.1 and 430.6 um
+   * - east
+     - M4
+     - 3,520
+     - channels 7, 6, 5 and 4 from south to north, at the same heights as the west edge
+   * - north
+     - M5
+     - 177
+     - from x = 1.1 um to 18.0 um, ``hclk`` and ``hresetn``, the AHB-Lite signals, the
+       job stream and the completion stream
+   * - south
+     - M5
+     - 24
+     - from x = 1.1 um to 3.3 um, ``trst_n``, ``tck``, ``tms``, ``tdi``, ``tdo``,
+       ``scan_en``, ``scan_in``, ``scan_out``, ``rst_n`` and ``clk``
+
+``sayama_rpe_pins.csv`` gives every pin with its direction, edge, layer and centre,
+sorted by edge (north, east, south, west) and then west to east or south to north.
+``rpe_partition_pins.csv`` does the same for the partition, whose 1,060 pins are all
+on its west edge on M4.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function, BIST and TAP modes
+     - Shift and capture
+     - Domain
+   * - ``clk``
+     - 1.0 GHz
+     - 100 MHz
+     - partitions, job queue, BIST sequencer, core side of the handshake
+   * - ``hclk``
+     - 500 MHz
+     - 100 MHz
+     - AHB-Lite slave and register file
+   * - ``tck``
+     - 50 MHz
+     - 50 MHz in the constraints, held still by the tester
+     - TAP and the partitions' segments
+
+In functional use the three clocks are asynchronous to each other, and the block
+synchronizes every crossing itself. The chip's constraints need no relation between
+them. Each clock drives its own tree inside the block. At the slow corner the top's
+registers are clocked about 1,040 ps after the edge at ``clk`` (top-route-2, after the
+clock tree), and the partitions' registers up to 129.2 ps earlier than the top's
+(top-route-2, final database).
+
+Test clocking
+~~~~~~~~~~~~~
+
+In shift and capture one 100 MHz tester source drives ``clk`` and ``hclk`` in phase,
+and ``tck`` is held still while the chains shift. The constraints will time ``clk``
+and ``hclk`` as synchronous in these two modes. Those of top-route-2 still bound every
+crossing between them to one core period, as in the functional modes.
+
+Resets
+------
 
 All flops behind ``rst_n`` and ``hresetn`` have a synchronous reset, and both the
 assertion and the release pass a two-flop synchronizer. A reset therefore acts only
-while its clock runs. The chip must keep these rules:
+while its clock runs. ``trst_n`` clears the TAP directly, with or without ``tck``.
 
-* ``trst_n`` is asserted at power-on, for example from the chip's power-on reset. It
-  clears the TAP with or without ``tck``, and until then ``test_mode`` is undefined.
-* ``rst_n`` is held low for at least 16 cycles of a running ``clk``, and ``hresetn``
-  for at least 16 cycles of a running ``hclk``. This covers the synchronizers and the
-  reset's pipeline to the partitions.
-* While ``rst_n`` is low the channels ignore the block's channel outputs, drop its
-  outstanding read beats and end its unfinished write (Interface, Controller rules,
-  rule 5).
-* ``rst_n`` and ``hresetn`` may be released in either order. ``job_ready`` rises once
-  the core has loaded its configuration, which ``STATUS`` bit 11 also shows.
+.. list-table::
+   :header-rows: 1
 
-After a reset of both domains every ``META_BASE<k>`` is 0. The controller writes the
-base of each channel before it sends that channel's first job. A job samples the base
-when its partition accepts it, and the write completes on AHB-Lite only after the core
-has taken the value, so a job sent after the write's completion uses the new base.
-What a reset of one domain alone does is given in the Specification (Resets). The
-core domain is reset alone only when every partition is idle (``STATUS`` bits 7:0
-clear and no job queued) or after a fatal error, because a page in its drain is left
-partly written.
+   * - Reset alone
+     - Effect
+   * - ``rst_n``
+     - Clears the partitions, the job queue, the BIST sequencer and the core's copy of
+       the configuration. Queued and running jobs are dropped without completion, and
+       a running BIST is abandoned. ``job_ready``, ``ch<k>_hit_req_ready`` and
+       ``ch<k>_rd_ready`` stay low until the core has reloaded its configuration. Core
+       registers answer ERROR on AHB-Lite meanwhile. A page in its drain is left partly
+       written.
+   * - ``hresetn``
+     - Clears the AHB-Lite slave, the register file and the fabric side of the
+       handshake. The slave reloads the register file from the core's copy before it
+       answers. Jobs continue.
+   * - ``trst_n``
+     - Puts the TAP in Test-Logic-Reset with IDCODE selected, and clears SEGSEL,
+       TESTCTL (``test_mode``) and BISTCTL. A running BIST finishes and its results stay
+       readable.
+
+Only a reset of both ``rst_n`` and ``hresetn`` returns the configuration to its reset
+values, with every ``META_BASE<k>`` at 0. The core domain is reset alone only when
+every partition is idle (``STATUS`` bits 7:0 clear and no job queued) or after a fatal
+error.
+
+Power-up
+~~~~~~~~
+
+#. ``trst_n`` is asserted with the chip's power-on reset. Until then ``test_mode`` is
+   undefined.
+#. ``rst_n`` and ``hresetn`` are held low while ``clk`` and ``hclk`` start, for at
+   least 16 cycles of each running clock. This covers the synchronizers and the
+   reset's pipeline to the partitions.
+#. ``trst_n``, ``rst_n`` and ``hresetn`` are released, in any order.
+#. ``job_ready`` rises once the core has loaded its configuration, which ``STATUS``
+   bit 11 also shows. In the four-state reset run of the final netlists (``make
+   xsim``, partition-route-4 and top-route-2) it rose 167 cycles after the reset, with
+   every control output known.
+#. The controller writes ``META_BASE<k>`` of each channel before it sends that
+   channel's first job. A write completes on AHB-Lite only after the core has taken
+   the value, so a job sent after the completion uses the new base.
+
+While ``rst_n`` is low the channels ignore the block's channel outputs, drop its
+outstanding read beats and end its unfinished write (Interface, Controller rules,
+rule 5).
 
 Controller obligations
 ----------------------
@@ -103,11 +201,189 @@ read fence (Interface, Read fence). In practice this means the following.
 * A page packed afresh is written with a new generation in its metadata (rule 6), and
   the next job for it carries that generation.
 
-Scan and BIST
--------------
+Port budgets
+------------
+
+The chip must meet these external delays at the block's pins. The minimum delay is 0
+for every port, inputs are driven through a ``BUFx4_ASAP7_75t_R`` and outputs load
+10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input and output delay
+     - Clock
+   * - ``ch<k>_*``
+     - 400 ps
+     - ``clk``
+   * - ``job_*``
+     - 500 ps
+     - ``clk``
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 500 ps
+     - ``clk``
+   * - AHB-Lite
+     - 900 ps
+     - ``hclk``
+   * - ``tms``, ``tdi``
+     - 10 ns
+     - ``tck``, rising edge
+   * - ``tdo``
+     - 10 ns
+     - ``tck``, falling edge
+   * - ``rst_n``, ``hresetn`` in shift and capture
+     - 500 ps and 900 ps
+     - ``clk`` and ``hclk``
+
+In the other modes ``rst_n`` and ``hresetn`` are asynchronous and reach only their
+synchronizers, within 1 ns and 2 ns. ``trst_n`` is asynchronous and reaches the TAP
+within one ``tck`` period.
+
+The delays count from the mean clock arrival at the block's registers, not from the
+clock pin, so the chip's launch and capture registers must be balanced against that
+arrival. The constraints state the budgets exactly (sign-off's ``sdc`` check passed on
+top-route-2). Two things keep them from being met yet. Sign-off found port registers
+up to 68.7 ps from the mean arrival at the slow corner, against 50 ps, and output hold
+-21.8 ps at ``ch6_hit_rsp_data`` (top-route-2). The read-back of the hand-off views
+below times the port paths with the hand-off constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Modes
+     - Setup from inputs, slow
+     - Setup to outputs, slow
+     - Hold from inputs, fast
+     - Hold to outputs, fast
+   * - func, bist, tap
+     - -155.0 ps (``ch6_rd_valid`` into partition 6)
+     - +67.4 ps (``ch3_wr_data[146]``)
+     - -93.7 ps (into partition 3's ``ch_req_ready``)
+     - +5.7 ps (``ch6_hit_rsp_data[177]``)
+   * - shift, capture
+     - -722.9 ps (``scan_in[7]``)
+     - +3,906.9 ps
+     - -136.9 ps (``rst_n``)
+     - +5.7 ps
+
+These come from ``make check-handoff`` on the views of partition-route-4 and
+top-route-2, and the ports named in the func row from a session of the same script
+that listed the worst paths. The input paths into the partitions end at the
+partitions' timing models, so they fail where the top's wires to a partition's pins
+are long. The output hold of ``ch6_hit_rsp_data`` is met here but read -21.8 ps in
+sign-off (see Read-back). Flat timing of both final netlists (top-route-2 with partition-route-4)
+read -102.0 ps on the worst path from a port into a partition (``ch6_rd_valid``) and
+-62.3 ps from a partition to a port.
+
+Power and supply
+----------------
+
+The heavier of the two loads is the workload run, in which every engine repacks. The
+BIST run keeps every macro active.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - Run
+   * - partition, workload run
+     - 58.7 mW
+     - partition-route-4, sign-off
+   * - partition, BIST run
+     - 56.5 mW
+     - partition-route-3, ``signoff/rpe_partition_bist_power.toml``
+   * - top, workload run
+     - 12.0 mW
+     - top-route-2, sign-off
+   * - whole block, workload run
+     - about 482 mW
+     - eight partitions and the top (derived)
+
+The top's figure leaves out the partitions, whose timing models carry no power
+tables. The BIST load was not run again on partition-route-4 or at the top. Sign-off's
+partition figures count the macros' 24 mW twice, once from the fakeram Liberty and
+once from ``[power.macro_mw]``, so they are high by about 24 mW (34.5 mW without it in
+partition-route-3).
+
+The supply pins of the block are VDD and VSS on M9, 31 straps of each 2 um wide at
+12.5 um pitch. The partition's own are on M6.
+
+Bump map
+~~~~~~~~
+
+The drop figures assume 70 bumps at 50 um pitch, seven columns by ten rows, with VDD
+and VSS alternating along rows and columns and VDD at the south-west corner. The bump
+in column ``i`` and row ``j`` is centred at (45.08 + 50 ``i``, 45.08 + 50 ``j``) um.
+Each bump feeds its rail at one point, where the rail's M9 strap crosses its M8 strap
+under the bump. ``signoff/sayama_rpe.bumps.toml`` lists the 35 points of each rail and
+is written by ``scripts/bumps.py`` (``make bumps``).
+
+IR drop
+~~~~~~~
+
+The static drop is limited to 3% at 1.25 times the heavier load, which is 2.4% at the
+load itself. The drops of the two levels add, and the budget is shared as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Run
+   * - partition, from its M6 pins to its cells
+     - 0.5%
+     - 0.666%
+     - 0.579%
+     - partition-route-4, sign-off
+   * - top, from the bumps to the partitions' pins
+     - 1.9%
+     - 0.96%
+     - 1.02%
+     - top-route-2, sign-off
+
+The partition is over its share and the top within it. Together they reach 1.63% on
+VDD and 1.60% on VSS, within the 2.4% of the whole (derived).
+
+Test access
+-----------
 
 The TAP is not in the scan chains and keeps its state through scan. Each TAP sequence
 below starts and ends in Run-Test/Idle, and DR values are shifted in bit 0 first.
+
+TAP instructions
+~~~~~~~~~~~~~~~~
+
+The instruction register is 4 bits and captures 0b0001.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+   * - IDCODE
+     - 0b0001
+     - 32 bits, 0x1525_0E01, selected by ``trst_n`` and in Test-Logic-Reset
+   * - SEGSEL
+     - 0b0010
+     - 9 bits, with bit 0 selecting the top segment and bit ``1+k`` partition ``k``
+   * - SEGDATA
+     - 0b0011
+     - the selected segments in series, or a 1-bit bypass when none is selected
+   * - BISTCTL
+     - 0b0100
+     - 4 bits, with the start in bit 0, and done, busy and any fail captured in bits 1
+       to 3
+   * - TESTCTL
+     - 0b0101
+     - 1 bit, ``test_mode``, which it captures
+   * - BYPASS
+     - 0b1111 and every unused code
+     - 1 bit
 
 Scan
 ~~~~
@@ -120,24 +396,64 @@ Scan
    * - 1
      - Assert ``rst_n`` and ``hresetn`` with ``clk`` and ``hclk`` running.
    * - 2
-     - Load IR with TESTCTL (0b0101) and shift 1 into its 1-bit DR. ``test_mode``
-       rises at Update-DR.
+     - Apply ``scan_setup.seq``, which loads IR with TESTCTL and shifts a 1 into its
+       DR. ``test_mode`` rises at Update-DR.
    * - 3
      - Drive ``clk`` and ``hclk`` from the tester at 100 MHz. ``rst_n`` and
-       ``hresetn`` now reach the flops directly and are controlled by the patterns.
+       ``hresetn`` now bypass their synchronizers and are controlled by the patterns.
    * - 4
      - Shift with ``scan_en`` high and capture with ``scan_en`` low, through the eight
        channels ``scan_in[t]`` to ``scan_out[t]``. ``tck`` is held still.
    * - 5
-     - To leave, assert both resets, shift 0 into TESTCTL, and release the resets
-       with the functional clocks running.
+     - To leave, assert both resets, apply ``scan_exit.seq`` (a 0 into TESTCTL), and
+       release the resets with the functional clocks running.
+
+Scan channels
+~~~~~~~~~~~~~
 
 Channel ``t`` contains top chain ``t`` followed by chains ``2t`` and ``2t+1`` of
-partitions 3, 2, 1, 0, 4, 5, 6 and 7, with a lockup latch at the end of every chain.
-A partition's chains hold 303 or 304 flops (partition-route-1) and the top's 459 or
-460 (the second placement of run top-region), so a channel holds about 5,320 flops
-and takes as many shift cycles. ``build/flow/<level>/scan_chains.txt`` lists every
-chain of a build.
+partitions 3, 2, 1, 0, 4, 5, 6 and 7. Every chain ends in a ``DLLx1`` lockup latch,
+and a top chain that changes clock tree has another at the change. A partition chain
+holds 320 flops, except chain 7 with 321 (partition-route-4). A latch adds no shift
+cycle, so a channel takes as many shift cycles as it has flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Top chain
+     - Top lockup latches
+     - Partition chains
+     - Flops
+   * - 0, 1, 4, 5
+     - 477 flops on ``clk``
+     - 1
+     - 16, with 16 latches
+     - 5,597
+   * - 2
+     - 476 flops on ``clk``
+     - 1
+     - 16, with 16 latches
+     - 5,596
+   * - 3
+     - 477 flops on ``clk``
+     - 1
+     - 16, with 16 latches, chain 7 of each partition among them
+     - 5,605
+   * - 6
+     - 379 flops on ``clk``, then 97 on ``hclk``
+     - 2
+     - 16, with 16 latches
+     - 5,596
+   * - 7
+     - 281 flops on ``hclk``, then 196 on ``clk``
+     - 2
+     - 16, with 16 latches
+     - 5,597
+
+The figures are those of top-route-2 and partition-route-4. Every chain was flushed end
+to end in simulation of the final netlists (``make scan-sim``).
+``build/flow/<level>/scan_chains.txt`` lists every chain of a build.
 
 BIST
 ~~~~
@@ -146,40 +462,56 @@ BIST
    :header-rows: 1
 
    * - Step
+     - Sequence
      - Action
    * - 1
-     - Reset the TAP with ``trst_n`` or five cycles with ``tms`` high, and go to
-       Run-Test/Idle.
+     - ``bist_start.seq``
+     - Reset the TAP, load IR with BISTCTL and shift 0b0001. The job port closes, and
+       BIST starts once every partition is idle.
    * - 2
-     - Load IR with BISTCTL (0b0100) and shift 0b0001 into its 4-bit DR. The job port
-       closes, and BIST starts once every partition is idle.
+     - ``bist_poll.seq``
+     - Shift 0b0001 through BISTCTL until done is 1 and busy 0, then check any fail.
    * - 3
-     - Shift 0b0001 through
-       BISTCTL again and read the captured bits: bit 1 done, bit 2 busy, bit 3 any
-       fail. Repeat until done is 1 and busy 0.
+     - ``bist_segments.seq``
+     - Read each segment alone, so that a fail bit names one macro.
    * - 4
-     - Shift 0b0000 into BISTCTL. The job port reopens, and jobs that were queued run.
+     - ``bist_results.seq``
+     - Select every segment with SEGSEL and read all of them in one SEGDATA scan.
    * - 5
-     - Load IR with SEGSEL (0b0010) and shift 0x1FF into its 9-bit DR to select every
-       segment.
-   * - 6
-     - Load IR with SEGDATA (0b0011) and shift 90 bits.
+     - ``bist_clear.seq``
+     - Shift 0b0000 into BISTCTL. The job port reopens, and jobs that were queued run.
 
-``tdo`` gives the captured segments from partition 7 back to the top. The first 11
-bits are partition 7's bits 0 to 10, then partition 6's and so on to partition 0,
-and the last two are the top segment's done and busy. Each partition passes with its
-ten fail bits at 0 and done at 1, and the fail bits name the failing macro as Interface,
-TAP, gives them. The whole test takes about 5,000 core cycles (Specification, BIST).
+Step 3 is needed only to locate a failure, since step 4 reads the same bits. In the
+whole read ``tdo`` gives partition 7's segment first, then partition 6's and so on to
+partition 0, and then the top segment. A partition segment is 11 bits and the top
+segment 2 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit of a partition segment
+     - Meaning when 1
+   * - 0 to 3
+     - source buffer bank 0 to 3 failed
+   * - 4 to 7
+     - repacked buffer bank 0 to 3 failed
+   * - 8, 9
+     - metadata macro 0, 1 failed
+   * - 10
+     - done
+   * - top segment bit 0, bit 1
+     - done, busy
+
+On the final netlists of both levels BIST took 1,520 core cycles from the TAP start
+(``make bist-netlist``, partition-route-4 and top-route-2).
 
 TAP sequences
--------------
+~~~~~~~~~~~~~
 
-The TAP operations for scan and BIST are delivered as text files in
-``tb/sequences/``, one operation per line. The gate-level simulations replay these
-files, and so do the bench's runs ``bist``, ``bist_break``, ``bist_jobs`` and ``tap``
-through the TAP driver's ``run_sequence``: scan setup and exit, BIST start, poll and
-the per-macro read-back all come from the files. Every sequence starts and ends in Run-Test/Idle, and ``reset`` reaches
-Run-Test/Idle from any state. ``#`` starts a comment.
+The TAP operations for scan and BIST are delivered as text files, one operation per
+line, with the expected ``tdo`` in each scan. The gate-level simulations and the bench
+replay them through the TAP driver's ``run_sequence`` (``tb/rpe_tb_tap.sv``). ``#``
+starts a comment.
 
 .. list-table::
    :header-rows: 1
@@ -200,8 +532,9 @@ Run-Test/Idle from any state. ``#`` starts a comment.
 
 Counts and lengths are decimal. IR values and DR data are hexadecimal, and bit 0 is
 the first bit shifted in at ``tdi`` and the first bit seen at ``tdo``. An IR scan
-takes 10 ``tck`` cycles and a DR scan ``LENGTH + 5``. A ``tdo`` bit that is X or Z
-never meets an expectation, and a ``poll`` whose expectation is not met within
+takes 10 ``tck`` cycles and a DR scan ``LENGTH + 5``. ``tms`` and ``tdi`` change on the
+falling edge of ``tck`` and ``tdo`` is taken on the rising edge. A ``tdo`` bit that is
+X or Z never meets an expectation, and a ``poll`` whose expectation is not met within
 ``LIMIT`` scans fails.
 
 .. list-table::
@@ -209,47 +542,52 @@ never meets an expectation, and a ``poll`` whose expectation is not met within
 
    * - File
      - Operations
-     - Expected
+     - Expected ``tdo``
+   * - ``idcode.seq``
+     - ``reset``, a 32-bit scan, IR IDCODE, another 32-bit scan
+     - 0x15250E01 both times
    * - ``scan_setup.seq``
      - ``reset``, IR TESTCTL, shift 1
-     - TESTCTL captures 0, and ``test_mode`` rises at Update-DR
+     - TESTCTL captures 0
    * - ``scan_exit.seq``
      - IR TESTCTL, shift 0
-     - TESTCTL captures 1, so ``test_mode`` was kept through the shift
+     - TESTCTL captures 1, so ``test_mode`` was kept through the patterns
    * - ``bist_start.seq``
      - ``reset``, IR BISTCTL, shift 0b0001
      - the start bit captures 0
    * - ``bist_poll.seq``
      - IR BISTCTL, then BISTCTL scans with 0b0001 until done
-     - done 1, busy 0 and start 1 within 220 scans (39,600 ns, under the 40,000 core
-       cycles of the limit), then any-fail 0
+     - done 1, busy 0 and start 1 within 220 scans, then any fail 0
+   * - ``bist_segments.seq``
+     - IR SEGSEL and a selection of one segment, then IR SEGDATA and a scan of that
+       segment and a 32-bit marker, for the top segment and then partitions 0 to 7
+     - The top segment reads done 1 and busy 0 in a 34-bit scan. Each partition reads
+       its fail bits 0 and done 1, then the 0 of the register that stands in for the
+       top segment, in a 44-bit scan. The marker 0x8D2F5A1B follows the segment, and
+       SEGSEL reads back the previous selection.
    * - ``bist_results.seq``
      - IR SEGSEL, shift 0x1FF, IR SEGDATA, shift 122 bits
-     - every fail bit 0, every done bit 1, top segment done 1 and busy 0, and the
-       32-bit marker from ``tdi`` after exactly 90 bits
+     - Bits 0 to 87 hold the partitions' segments from 7 down to 0, with every fail
+       bit 0 and every done bit 1. Bits 88 and 89 hold the top segment's done 1 and
+       busy 0, and bits 90 to 121 the marker 0x8D2F5A1B.
    * - ``bist_clear.seq``
      - IR BISTCTL, shift 0b0000
-     - done 1 and busy 0; the job port opens again
+     - done 1 and busy 0, after which the job port opens again
 
-The scan steps around the sequences are those of Scan above. ``rst_n`` and
-``hresetn`` are held low with ``clk`` and ``hclk`` running while
-``scan_setup.seq`` and ``scan_exit.seq`` are applied, and ``tck`` is held still
-while the chains shift. For BIST the order is ``bist_start.seq``,
-``bist_poll.seq``, ``bist_results.seq`` and ``bist_clear.seq``. In the 122-bit
-SEGDATA scan, bits 0 to 87 are the segments of partitions 7 down to 0 (11 bits each,
-bit 10 done and bits 9 to 0 the fail bits of Interface, TAP), bits 88 and 89 the top
-segment's done and busy, and bits 90 to 121 the marker 0x8D2F5A1B. A failing macro
-shows as a 1 at its fail bit and as a mismatch of the ``bist_poll.seq`` and
-``bist_results.seq`` expectations.
+The 220 polls of ``bist_poll.seq`` take 39,600 ns, within the 40,000 core cycles of
+the BIST limit. A failing macro shows as a 1 at its fail bit, and as a missed expectation
+in ``bist_poll.seq``, in that partition's scan of ``bist_segments.seq`` and in
+``bist_results.seq``. ``rst_n`` and ``hresetn`` are held low with ``clk`` and ``hclk``
+running while ``scan_setup.seq`` and ``scan_exit.seq`` are applied.
 
 Replaying the sequences
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The task ``run_sequence`` of the testbench's TAP driver (``tb/rpe_tb_tap.sv``) reads
-a file, drives ``tms`` and ``tdi`` on the falling edge of ``tck``, takes ``tdo`` on
-the rising edge and returns the number of expectations that were not met. A file
-that is missing or has a line that does not parse stops the simulation. The plusarg
-``+tap_sequences=DIR`` replays the files of another folder.
+The task ``run_sequence`` reads a file and returns the number of expectations that
+were not met. A file that is missing or has a line that does not parse stops the
+simulation. The plusarg ``+tap_sequences=DIR`` replays the files of another folder.
+The bench's runs ``bist``, ``bist_break``, ``bist_jobs`` and ``tap`` replay the six
+files that they name. ``make check-handoff`` replays the two others as well (below).
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +601,7 @@ that is missing or has a line that does not parse stops the simulation. The plus
    * - ``make xsim``
      - four-state reset of the whole netlist with ``tck`` held still (Icarus)
    * - ``make bist-netlist``
-     - BIST of the whole netlist through the four BIST sequences (Verilator)
+     - BIST of the whole netlist through the four BIST sequences of the bench (Verilator)
    * - ``make scan-sim-bad``, ``xsim-bad``, ``bist-netlist-bad``
      - the same runs on a bad input, each of which must fail
 
@@ -274,38 +612,198 @@ and write their reports to ``build/gate``.
 Views
 -----
 
+``make handoff`` writes the views of both levels from their final databases into
+``build/handoff/<level>/``, with the TAP sequences in ``build/handoff/tap_sequences``
+and a checksum of every file in ``SHA256SUMS``. It needs the final databases and the
+abstracts of both levels and brings them up to date first. ``scripts/handoff_views.sh``
+does the work, and can be run on its own on a build folder that holds them.
+
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Level
+   * - File
+     - View
+     - Written by
+   * - ``<level>.gds``
+     - layout, the top's with the partition's layout placed eight times
+     - ``flow/scripts/gds.sh`` in the final stage
+   * - ``<level>.lef``
+     - abstract with signal pins, supply pins and obstructions over the whole die on
+       every occupied layer
+     - ``flow/scripts/abstract.tcl``
+   * - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model at each corner, one corner a session
+     - ``flow/scripts/abstract.tcl``
+   * - ``<level>.v``
+     - netlist without fill and taps
+     - the final stage
+   * - ``<level>_lvs.v``
+     - netlist with supply pins and every physical cell, for LVS of the chip
+     - ``scripts/handoff_netlist.tcl``
+   * - ``<level>.spef``
+     - parasitics of the final database
+     - the final stage, with the kit's RC rules
+   * - ``sdc/<mode>.sdc``
+     - constraints of each mode (``func``, ``bist``, ``shift``, ``capture``, ``tap``)
+     - ``scripts/handoff_sdc.tcl``
+   * - ``<level>_pins.csv``
+     - pin order
+     - ``flow/scripts/pin_order.py``, sorted by ``scripts/handoff_pins.py``
+
+The timing models are written in the func mode's constraints, with the clocks
+propagated through the trees and the extracted wires. The partition's are written
+with its ports undriven, because ``write_timing_model`` would otherwise count the
+driver of the clock port into every arc. The top's models are written by the hand-off
+itself against the partition's final models, which sign-off also times the top with.
+
+The kit has one set of RC rules, so each level has one SPEF, which serves every
+corner.
+
+The SDC files are self-contained. Each is written by OpenSTA (``write_sdc``) after
+reading ``constraints/<level>/<mode>.sdc`` on the final database with its parasitics,
+the three corners loaded and the trees built. The mode files' sourced files and
+sign-off's ``sdc.tcl`` are thus resolved into plain commands. Every port delay names
+its reference register (``-reference_pin``), the one whose clock arrival lies nearest
+the mean at all three corners. These registers are inside the netlist, so the SDC
+files time the netlist with its SPEF, not the timing models.
+
+The fakeram macros have no layout in the kit, so their cells are empty in both GDS
+files and only their LEF describes them. Their timing is the fakeram's typical-only
+model, so every timing figure above is an estimate.
+
+Read-back
+~~~~~~~~~
+
+``make check-handoff`` reads every view in a fresh tool session and fails on anything
+that it cannot read or that is missing. It prints a ``PASS`` or ``FAIL`` line for each
+item, then ``HANDOFF READBACK PASS`` or ``FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - What is read
+   * - files
+     - Every view must be present and match ``SHA256SUMS``. The pin tables and the
+       Liberty pins must match the LEF, the mean cell delay must fall from slow to
+       typical to fast, and each TAP sequence must parse.
+   * - LEF and netlists
+     - OpenROAD reads the kit's LEF, the partition's LEF at the top, and each netlist.
+       The level's LEF must have a BLOCK macro with obstructions, VDD and VSS, and
+       signal pins that match the netlist's ports by name and direction. The LVS
+       netlist must leave no supply pin open and hold the same logic cells.
+   * - timing
+     - OpenSTA reads the kit's Liberty at the slow and fast corners (with the
+       partition's models at the top), the netlist, the SPEF at both corners and each
+       mode's SDC. Every driver with a load must be annotated and every endpoint
+       constrained.
    * - GDS
-     - ``sayama_rpe``, and ``rpe_partition`` inside it
-   * - LEF abstract and pin order
-     - ``sayama_rpe`` and ``rpe_partition``
-   * - Liberty timing model, at the slow, typical and fast corners
-     - ``sayama_rpe`` and ``rpe_partition``
-   * - Verilog netlist after routing
-     - both levels
-   * - SPEF, extracted with the kit's one set of RC rules
-     - both levels
-   * - SDC, one for each mode (``func``, ``bist``, ``shift``, ``capture``, ``tap``)
-     - both levels, from ``constraints/``
+     - KLayout must find the level's cell as the only top cell, at the LEF's size. In
+       the top's GDS it must find ``rpe_partition`` placed eight times and equal to the
+       partition's own GDS.
    * - TAP sequences
-     - ``tb/sequences``
+     - The bench is built from the RTL and replays the hand-off files, with
+       ``idcode.seq`` ahead of ``scan_setup.seq`` in the run ``tap`` and
+       ``bist_segments.seq`` ahead of ``bist_results.seq`` in the run ``bist``. With
+       one macro of partition 3 broken, only partition 3's scan of
+       ``bist_segments.seq`` and the whole read may miss.
 
-``make handoff`` builds the views from a clean checkout with the installed tools and
-collects them under ``build/handoff``. Pin orders are CSV files with each port's
-direction, edge, layer and centre. The SDC files source the helper procedures of the
-sign-off tool's ``sdc.tcl``, which an integrator's timer needs beside them.
+OpenSTA passes no clock edge through the kit's clock gate while its ``SE`` is held
+at 1, which leaves every register behind a gate untimed in shift. The timing sessions
+therefore read copies of the kit's sequential libraries without the condition on the
+gate's clock arcs. A chip that times the shift mode in OpenSTA needs the same.
 
-Not yet done
-------------
+On the views of partition-route-4 and top-route-2, with four sessions at a time, the
+read-back passed in 520 s, of which the bench's build took 184 s.
 
-The following items were open when this document was written.
+.. list-table::
+   :header-rows: 1
 
-* No level has been signed off. The flow reaches detailed routing of the partition
-  (run partition-route-1); the top, and so the views above, wait for the partition's
-  final database.
-* The SRAM timing is the fakeram macros' typical-only model, so every timing figure
-  is an estimate.
+   * - Level and mode
+     - Session
+     - Endpoints
+     - Setup, slow
+     - Hold, fast
+   * - partition, func, bist, tap
+     - 85 to 89 s
+     - 12,604
+     - -308.6 ps
+     - -46.8 ps
+   * - partition, shift, capture
+     - 87 and 89 s
+     - 12,604
+     - +570.0 ps
+     - -46.8 ps
+   * - top, func, bist, tap
+     - 106 to 107 s
+     - 16,186 to 16,190
+     - -184.8 ps
+     - -110.5 ps
+   * - top, shift, capture
+     - 105 s
+     - 16,188
+     - -722.9 ps
+     - -136.9 ps
+
+The LEF sessions took 4 to 6 s for the netlists and 28 s (partition) and 120 s (top)
+for the LVS netlists, which hold 272,853 and 1,101,104 instances. KLayout read the
+GDS in 8 s and 36 s. In func, bist and tap the worst setup and hold of both levels
+are those that sign-off reported. In shift and capture the top reads setup -722.9 ps
+and hold -136.9 ps where sign-off read -722.1 ps and -182.5 ps, and the output hold
+of ``ch6_hit_rsp_data`` is +5.7 ps here and -21.8 ps in sign-off. Sign-off extracts
+afresh and chooses the reference registers in a session for each corner, and which
+of the two makes the difference was not isolated.
+
+``make check-handoff-bad`` runs the read-back on a copy of the views with the top's
+``tap.sdc`` removed, the partition's SPEF cut after half its lines, the top's SPEF cut
+after the net nearest its middle, and the top's GDS without the ``rpe_partition``
+cell. It passes only if the read-back fails on each of them. On the views above it
+did: the SDC was reported missing, four checksums changed, the partition's timing
+session stopped on a syntax error in the SPEF, the top's found 24,984 drivers with
+loads and no parasitics, and KLayout found no partition cell in the top's GDS.
+
+Open items
+----------
+
+The following items of ``signoff/pending`` are open on partition-route-4 and
+top-route-2.
+
+* The partition's static drop is 0.666% on VDD and 0.579% on VSS against its 0.5%
+  share.
+* The partition has 1,316 pins over the 320 ps slew limit at the slow corner and four
+  outputs over their capacitance limit, because no repair ran after routing.
+* The partition's setup slack is -308.6 ps (the write buffer's data select) and its
+  hold slack -46.8 ps, for the same reason.
+* The partition's routing leaves 18 metal spacing markers, on M4 between stacked
+  macros and on M2 at the keep-out's west edge.
+* The partition's port registers are up to 79.4 ps from the mean clock arrival against
+  50 ps, and its clock slew reaches 137.9 ps against 60 ps.
+* At the top the partitions' ``part_id`` and ``test_mode`` pins have slews up to
+  4.17 ns, driven by tie cells and the TESTCTL register across the die.
+* The top's setup slack is -184.8 ps into the partitions' ``rst_n`` and -722.1 ps from
+  ``scan_in[7]`` in shift and capture. Its hold slack is -110.5 ps on scan paths,
+  -182.5 ps from ``rst_n`` in shift and capture and -21.8 ps at ``ch6_hit_rsp_data``.
+* The top's port registers are up to 68.7 ps from the mean clock arrival against
+  50 ps, and its clock slew reaches 268.3 ps against 60 ps.
+* Two scan hops between ``clk`` and ``hclk`` have no bound in func, bist and tap, since
+  the setup false paths on the scan ports override the crossings' bound.
+* The top cannot pass ``levels`` until the partition's own run passes.
+* The partition's final utilization is 58.2% against 54 +- 3%.
+* The top's tree clocks partitions 0, 1, 2, 4 and 5 between 68.4 and 129.2 ps ahead of
+  the top's launch registers, against 60 ps.
+* Flat timing of both levels reads setup -765.0 ps on chain hops into the partitions,
+  -102.0 ps on functional boundary paths, and hold -115.8 ps.
+
+The hand-off itself leaves these open.
+
+* The timing models are written in the func mode only, so a chip that times the test
+  modes with them sees func constraints inside the block.
+* The top's ``ports.sdc`` gives every input a driving cell, the clock ports included,
+  also when a view is written, so the top's timing models count that driver into
+  their arcs. Against a slow-corner model written on top-route-2's final database from
+  a copy of the constraints without drivers on ``clk``, ``hclk`` and ``tck``, the
+  delivered model's clock-to-output arcs on ``clk`` are 12.4 ps longer and its setup
+  constraints 11.2 ps shorter, and those on ``hclk`` and ``tck`` differ by about 25 ps.
+* ``abstract-top`` still writes the top's timing models against the partition's
+  clock-tree views, and the hand-off does not use them.
+* The LVS netlists were read back but not compared with the GDS here.
