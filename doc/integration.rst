@@ -616,7 +616,9 @@ Views
 ``build/handoff/<level>/``, with the TAP sequences in ``build/handoff/tap_sequences``
 and a checksum of every file in ``SHA256SUMS``. It needs the final databases and the
 abstracts of both levels and brings them up to date first. ``scripts/handoff_views.sh``
-does the work, and can be run on its own on a build folder that holds them.
+does the work, and can be run on its own on a build folder that holds them. On
+partition-route-4 and top-route-2 it took 9 minutes with four tool sessions at a
+time.
 
 .. list-table::
    :header-rows: 1
@@ -714,7 +716,7 @@ therefore read copies of the kit's sequential libraries without the condition on
 gate's clock arcs. A chip that times the shift mode in OpenSTA needs the same.
 
 On the views of partition-route-4 and top-route-2, with four sessions at a time, the
-read-back passed in 520 s, of which the bench's build took 184 s.
+read-back passed in 505 s, of which the bench's build took 174 s.
 
 .. list-table::
    :header-rows: 1
@@ -725,29 +727,29 @@ read-back passed in 520 s, of which the bench's build took 184 s.
      - Setup, slow
      - Hold, fast
    * - partition, func, bist, tap
-     - 85 to 89 s
+     - 87 to 90 s
      - 12,604
      - -308.6 ps
      - -46.8 ps
    * - partition, shift, capture
-     - 87 and 89 s
+     - 83 and 88 s
      - 12,604
      - +570.0 ps
      - -46.8 ps
    * - top, func, bist, tap
-     - 106 to 107 s
+     - 104 to 110 s
      - 16,186 to 16,190
      - -184.8 ps
      - -110.5 ps
    * - top, shift, capture
-     - 105 s
+     - 106 and 110 s
      - 16,188
      - -722.9 ps
      - -136.9 ps
 
-The LEF sessions took 4 to 6 s for the netlists and 28 s (partition) and 120 s (top)
+The LEF sessions took 5 and 6 s for the netlists and 30 s (partition) and 114 s (top)
 for the LVS netlists, which hold 272,853 and 1,101,104 instances. KLayout read the
-GDS in 8 s and 36 s. In func, bist and tap the worst setup and hold of both levels
+GDS in 8 s and 34 s. In func, bist and tap the worst setup and hold of both levels
 are those that sign-off reported. In shift and capture the top reads setup -722.9 ps
 and hold -136.9 ps where sign-off read -722.1 ps and -182.5 ps, and the output hold
 of ``ch6_hit_rsp_data`` is +5.7 ps here and -21.8 ps in sign-off. Sign-off extracts
@@ -803,7 +805,9 @@ The hand-off itself leaves these open.
   their arcs. Against a slow-corner model written on top-route-2's final database from
   a copy of the constraints without drivers on ``clk``, ``hclk`` and ``tck``, the
   delivered model's clock-to-output arcs on ``clk`` are 12.4 ps longer and its setup
-  constraints 11.2 ps shorter, and those on ``hclk`` and ``tck`` differ by about 25 ps.
+  constraints 11.2 ps smaller, and those on ``hclk`` and ``tck`` differ by about 25 ps.
 * ``abstract-top`` still writes the top's timing models against the partition's
   clock-tree views, and the hand-off does not use them.
 * The LVS netlists were read back but not compared with the GDS here.
+* ``idcode.seq`` and ``bist_segments.seq`` were replayed on the RTL bench only. The
+  gate-level runs replay the other six files.
