@@ -22,6 +22,8 @@ help:
 	@echo "make cases           regenerate tests/cases from the reference model"
 	@echo "make early           signoff --early at both levels"
 	@echo "make signoff         every level to GDS and a whole signoff run"
+	@echo "make handoff         the hand-off views of both levels under build/handoff"
+	@echo "make check-handoff   every hand-off view read back, and its bad-input case (check-handoff-bad)"
 
 ci:
 	scripts/ci_steps.sh
@@ -86,3 +88,4 @@ own-checks: check-targets scan-sim xsim bist-netlist flat-timing
 -include scripts/checks.mk
 -include scripts/gate.mk
 -include scripts/timing.mk
+-include scripts/handoff.mk
