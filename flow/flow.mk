@@ -109,7 +109,7 @@ final-$(1): $(2)/6_final.odb $(2)/6_final.gds $(2)/6_final.png $(2)/6_final_gds.
 
 $(2)/cts.sum: FORCE
 	@$$(FLOW_STAMP) $$@ $$(LEVEL_STAGE_SCRIPTS) $$(RPE_ROOT)/flow/scripts/cts.tcl $$(RPE_ROOT)/flow/scripts/scan_restitch.tcl \
-	  $$(RPE_ROOT)/flow/scripts/clock_trunk.tcl $$(wildcard $$(RPE_ROOT)/flow/$(5)/cts_settings.tcl) $(3) -- $$(FLOW_SETTINGS)
+	  $$(if $$(filter sayama_rpe,$(5)),$$(RPE_ROOT)/flow/scripts/clock_trunk.tcl) $$(wildcard $$(RPE_ROOT)/flow/$(5)/cts_settings.tcl) $(3) -- $$(FLOW_SETTINGS)
 
 $(2)/grt.sum: FORCE
 	@$$(FLOW_STAMP) $$@ $$(LEVEL_STAGE_SCRIPTS) $$(RPE_ROOT)/flow/scripts/grt.tcl $$(wildcard $$(RPE_ROOT)/flow/$(5)/grt_settings.tcl) $(3) -- $$(FLOW_SETTINGS)

@@ -5,7 +5,8 @@
 # insertion delay is read from the mean that the partition's view stage measured.
 
 set trunk_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set trunk_tolerance 12.0
+# a delay buffer moves an arrival by about 25 ps at the slow corner, so the window is wider than that
+set trunk_tolerance 20.0
 
 proc trunk_partition_pins {block} {
   set pins {}
@@ -24,32 +25,76 @@ proc trunk_partition_pins {block} {
 proc trunk_detach {block} {
   set pins [trunk_partition_pins $block]
   set root [[dict get $pins [lindex [dict keys $pins] 0]] getNet]
+  set ::trunk_root_name [$root getName]
   dict for {name pin} $pins {
     $pin disconnect
   }
   return $root
 }
 
-# after the main tree: a buffer on the clk port's net feeds a tree of the partition pins alone
-proc trunk_build {block root} {
-  set buffer [odb::dbInst_create $block $::trunk_buffer_master clkbuf_partitions_root]
-  set net [odb::dbNet_create $block clk_partitions]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $root
-  [$buffer findITerm Y] connect $net
-  dict for {name pin} [trunk_partition_pins $block] {
-    $pin connect $net
-  }
-  set port [lindex [$root getBTerms] 0]
-  set box [$port getBBox]
+# after the main tree: a root buffer at the clk port and, for each partition, a chain of repeaters every 80 um
+# along an L from the root to the partition's clk pin; a second tree-builder run in the same session stopped
+# on its buffer characterization (CTS-0065)
+proc trunk_buffer {block master name x y input} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
   set core [$block getCoreArea]
-  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - $margin)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $margin)}]
+  set x [expr {min(max(int($x), [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max(int($y), [$core yMin]), [$core yMax] - 2000)}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  clock_tree_synthesis -clk_nets clk_partitions -root_buf BUFx12_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -balance_levels
+  return $output
+}
+
+proc trunk_build {block root} {
+  set dbu [$block getDbUnitsPerMicron]
+  set step [expr {80 * $dbu}]
+  set port [lindex [$root getBTerms] 0]
+  set box [$port getBBox]
+  set root_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set root_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set trunk [trunk_buffer $block BUFx12_ASAP7_75t_L clkbuf_partitions_root $root_x $root_y $root]
+  set repeaters 0
+  dict for {name pin} [trunk_partition_pins $block] {
+    set index [regsub -all {\D} $name ""]
+    set inst [$pin getInst]
+    lassign [trunk_pin_point $inst clk] pin_x pin_y
+    set net [trunk_buffer $block BUFx8_ASAP7_75t_L "clkbuf_partition${index}_0" $root_x $root_y $trunk]
+    set length [expr {abs($pin_x - $root_x) + abs($pin_y - $root_y)}]
+    set count [expr {max(1, int($length / $step))}]
+    for {set k 1} {$k <= $count} {incr k} {
+      set travelled [expr {$length * $k / double($count + 1)}]
+      set run_x [expr {abs($pin_x - $root_x)}]
+      if {$travelled <= $run_x} {
+        set x [expr {$root_x + ($pin_x > $root_x ? 1 : -1) * $travelled}]
+        set y $root_y
+      } else {
+        set x $pin_x
+        set y [expr {$root_y + ($pin_y > $root_y ? 1 : -1) * ($travelled - $run_x)}]
+      }
+      set net [trunk_buffer $block BUFx12_ASAP7_75t_L "clkbuf_partition${index}_$k" $x $y $net]
+      incr repeaters
+    }
+    $pin connect $net
+  }
+  puts "trunk: $repeaters repeaters to the eight partition clk pins"
+}
+
+# a pin of a block instance, at the instance's edge
+proc trunk_pin_point {inst name} {
+  set iterm [$inst findITerm $name]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set box [$inst getBBox]
+  set dbu [[$inst getBlock] getDbUnitsPerMicron]
+  set x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - 3 * $dbu : [$box xMax] + 2 * $dbu}]
+  return [list $x $y]
 }
 
 # registers of the top that drive or take a partition pin, through buffers
@@ -133,16 +178,34 @@ proc trunk_delay_pin {block iterm name} {
   $buffer setPlacementStatus PLACED
 }
 
+# a buffer between the clk port and every load of its net but the partitions' root buffer
+proc trunk_delay_top {block name} {
+  set root [$block findNet $::trunk_root_name]
+  set buffer [odb::dbInst_create $block $::trunk_buffer_master $name]
+  set delayed [odb::dbNet_create $block "${name}_net"]
+  $delayed setSigType CLOCK
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clkbuf_partitions_root"} {
+      $iterm disconnect
+      $iterm connect $delayed
+    }
+  }
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm Y] connect $delayed
+  set box [[lindex [$root getBTerms] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # slow-corner arrivals on the placement estimate: the top's tree is delayed at its root while a partition
 # comes late, and each early partition gets buffers at its pin until it is within the tolerance
 proc trunk_balance {block insertion} {
   set pins [trunk_partition_pins $block]
-  set root_buffer [$block findInst clkbuf_0_clk]
-  if {$root_buffer eq "NULL"} {
-    error "no root buffer clkbuf_0_clk of the top's tree"
-  }
   set added 0
-  for {set round 0} {$round < 40} {incr round} {
+  for {set round 0} {$round < 60} {incr round} {
     estimate_parasitics -placement
     lassign [trunk_mean_top_arrival $block] count top_arrival
     set worst_late 0.0
@@ -156,20 +219,25 @@ proc trunk_balance {block insertion} {
         set worst_late $offset
       }
       if {$offset < -$::trunk_tolerance} {
-        lappend early $name
+        lappend early [list $name $offset]
       }
     }
     puts [format "trunk round %d: top registers %d at %.1f ps, partitions at %s" $round $count $top_arrival [join $report ", "]]
     if {$worst_late > $::trunk_tolerance} {
-      trunk_delay_pin $block [$root_buffer findITerm A] "clkbuf_top_delay_[incr added]"
+      for {set k 0} {$k < max(1, int($worst_late / 40))} {incr k} {
+        trunk_delay_top $block "clkbuf_top_delay_[incr added]"
+      }
     } elseif {[llength $early]} {
-      foreach name $early {
-        trunk_delay_pin $block [dict get $pins $name] "clkbuf_partition_delay_[incr added]"
+      foreach entry $early {
+        lassign $entry name offset
+        for {set k 0} {$k < max(1, int(-$offset / 40))} {incr k} {
+          trunk_delay_pin $block [dict get $pins $name] "clkbuf_partition_delay_[incr added]"
+        }
       }
     } else {
       puts "trunk balanced with $added delay buffers"
       return $added
     }
   }
-  error "the partitions' clock did not come within $::trunk_tolerance ps of the top's in 40 rounds"
+  error "the partitions' clock did not come within $::trunk_tolerance ps of the top's in 60 rounds"
 }

@@ -181,14 +181,15 @@ proc repair_clock_slew {block limit} {
       }
     }
     set size [expr {$driver eq "" ? -1 : [lsearch $sizes [[$driver getMaster] getName]]}]
-    if {[llength $iterms] > 2 && $size >= 0 && $size < [llength $sizes] - 1} {
+    set repeated [expr {$driver ne "" && [string match clkbuf_slew_* [$driver getName]]}]
+    if {([llength $iterms] > 2 || $repeated) && $size >= 0 && $size < [llength $sizes] - 1} {
       $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
       incr resized
       continue
     }
     foreach iterm $iterms {
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "clkbuf_slew_[$iterm getId]"]
-      set local [odb::dbNet_create $block "clknet_slew_[$iterm getId]"]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "clkbuf_slew_[incr ::slew_buffers]"]
+      set local [odb::dbNet_create $block "clknet_slew_$::slew_buffers"]
       $local setSigType CLOCK
       $iterm disconnect
       [$buffer findITerm A] connect $net
@@ -203,6 +204,7 @@ proc repair_clock_slew {block limit} {
   puts "clock slew over $limit ps on [dict size $over] nets: $resized drivers sized up, $buffered sinks buffered"
   return [dict size $over]
 }
+set ::slew_buffers 0
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
   if {[repair_clock_slew $block 70] == 0} {
@@ -248,7 +250,8 @@ proc port_register_clock_pins {block} {
   return $found
 }
 
-# Port registers within 35 ps of their clock's mean arrival at the slow corner, against 50 ps at sign-off: a
+# Port registers of clk and hclk within 35 ps of their clock's mean arrival at the slow corner, against 50 ps at
+# sign-off (tck's bound is 1 ns, and its falling-edge registers arrive half a period later): a
 # late one moves up to the net that feeds its leaf buffer, an early one gets a buffer in front of its clock
 # pin (partition-route-4 had them up to 79.4 ps from the mean, top-route-2 68.7 ps).
 proc balance_port_registers {block window} {
@@ -256,7 +259,7 @@ proc balance_port_registers {block window} {
   dict for {name iterm} [port_register_clock_pins $block] {
     set pin [get_pins $name]
     set clocks [get_property $pin clocks]
-    if {[llength $clocks] != 1} {
+    if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ni {clk hclk}} {
       continue
     }
     dict lappend by_clock [get_name [lindex $clocks 0]] [list $iterm [get_property $pin arrival_max_rise]]
