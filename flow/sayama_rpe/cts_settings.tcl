@@ -11,3 +11,8 @@ set ::cts_lockups_free_for_hold 1
 
 # the partitions' clk pins get a tree of their own, balanced against the top registers that face them
 set ::cts_partition_trunk 1
+
+# the top's registers lie in strips across a large die, and the builder left 22 wires over 151 um to the clock-net
+# repair, whose buffers took up to 233 ps and skewed neighbouring registers by 150 ps (trial on the clock-tree
+# views); buffers every 60 um are placed by the builder itself and balanced with the rest
+set ::cts_extra_args {-distance_between_buffers 60}

@@ -14,6 +14,7 @@ set block [ord::get_db_block]
 set ::cts_scan_en_held_for_setup 0
 set ::cts_lockups_free_for_hold 0
 set ::cts_partition_trunk 0
+set ::cts_extra_args {}
 set level_settings [file join $scripts .. $::env(LEVEL) cts_settings.tcl]
 if {[file exists $level_settings]} {
   source $level_settings
@@ -48,7 +49,7 @@ if {$::cts_partition_trunk} {
 # the tree on M5 wires, whose resistance is a third of the platform's clock estimate
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -balance_levels
+  -sink_clustering_enable -balance_levels {*}$::cts_extra_args
 if {$::cts_partition_trunk} {
   trunk_build $block $trunk_root
 }

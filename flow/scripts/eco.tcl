@@ -18,6 +18,7 @@ set ::eco_setup_margin 5
 set ::eco_hold_margin 5
 set ::eco_hold_buffer_percent 2
 set ::eco_route_passes 8
+set ::eco_reroute 0
 set level_settings [file join $scripts .. $::env(LEVEL) eco_settings.tcl]
 if {[file exists $level_settings]} {
   source $level_settings
@@ -36,6 +37,32 @@ foreach corner {slow fast} {
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Without a reroute, setup is repaired by threshold swaps alone, which keep every cell's footprint and pins, so
+# the routed wires stand. The reroute of partition-route-5's ECO (26 cells added, 176 nets touched) took up every
+# net's guide and stood at 750,096 violations after 30% of its first pass; it was stopped.
+if {!$::eco_reroute} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  # the global router follows each swap once it is started, and the resizer stopped on a swap without it
+  global_route -start_incremental
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin $::eco_setup_margin -sequence vt_swap -max_passes 20
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+      incr swapped
+    }
+  }
+  puts "eco: $swapped cells swapped to another threshold, no cell added or moved, no wire changed"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  write_db $stage_dir/5_eco.odb
+  exit
+}
 
 proc signal_nets {block} {
   set nets {}
