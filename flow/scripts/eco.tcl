@@ -39,8 +39,10 @@ report_worst_slack -min
 report_tns
 
 # Without a reroute, setup is repaired by threshold swaps alone, which keep every cell's footprint and pins, so
-# the routed wires stand. The reroute of partition-route-5's ECO (26 cells added, 176 nets touched) took up every
-# net's guide and stood at 750,096 violations after 30% of its first pass; it was stopped.
+# the routed wires stand; the swaps are listed and applied to the routed database in a session of their own,
+# because the global router's incremental mode dropped the wires of all 67 nets on the swapped cells. The
+# reroute of partition-route-5's ECO (26 cells added, 176 nets touched) took up every net's guide and stood at
+# 750,096 violations after 30% of its first pass; it was stopped.
 if {!$::eco_reroute} {
   set masters {}
   foreach inst [$block getInsts] {
@@ -51,16 +53,20 @@ if {!$::eco_reroute} {
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $::eco_setup_margin -sequence vt_swap -max_passes 20
   set swapped 0
+  set listing [open $stage_dir/5_eco_swaps.txt w]
   foreach inst [$block getInsts] {
     if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+      puts $listing "[$inst getName] [[$inst getMaster] getName]"
       incr swapped
     }
   }
-  puts "eco: $swapped cells swapped to another threshold, no cell added or moved, no wire changed"
+  close $listing
+  puts "eco: $swapped cells swapped to another threshold, no cell added or moved"
   report_worst_slack -max
   report_worst_slack -min
   report_tns
-  write_db $stage_dir/5_eco.odb
+  exec openroad -python -no_init -exit $scripts/apply_swaps.py $stage_dir/5_route.odb $stage_dir/5_eco_swaps.txt \
+    $stage_dir/5_eco.odb >@ stdout 2>@ stderr
   exit
 }
 
