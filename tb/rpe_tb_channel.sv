@@ -32,12 +32,14 @@ module rpe_tb_channel
   output logic         fence_ready,
 
   output int           error_count,
-  output int           controller_reads
+  output int           controller_reads,
+  output int           controller_writes
 );
 
   localparam int KIND_READ = 0;
   localparam int KIND_WRITE = 1;
   localparam int KIND_CONTROLLER = 2;
+  localparam int KIND_CONTROLLER_WRITE = 3;
 
   logic [255:0] memory [MEMORY_BEATS];
   logic [255:0] expected [MEMORY_BEATS];
@@ -49,6 +51,7 @@ module rpe_tb_channel
   int           order_left [$];
   longint       order_ready [$];
   logic [255:0] order_expect [$];
+  logic [255:0] order_mask [$];
 
   // engine read beats waiting for delivery
   logic [255:0] beat_data [$];
@@ -63,6 +66,13 @@ module rpe_tb_channel
   int           pending_beat [$];
   longint       pending_due [$];
   logic [255:0] pending_expect [$];
+  logic [255:0] pending_mask [$];
+
+  // controller writes not yet accepted, with a byte mask
+  int           write_pending_beat [$];
+  longint       write_pending_due [$];
+  logic [255:0] write_pending_data [$];
+  logic [255:0] write_pending_mask [$];
 
   bit           fence_open = 0;
   logic [23:0]  fence_open_page = '0;
@@ -73,6 +83,7 @@ module rpe_tb_channel
   initial begin
     error_count = 0;
     controller_reads = 0;
+    controller_writes = 0;
     req_ready = 1'b0;
     rd_valid = 1'b0;
     rd_data = '0;
@@ -131,12 +142,29 @@ module rpe_tb_channel
     memory[beat] = value;
   endfunction
 
-  // a read that the controller issues on its own, checked against the data of the time of issue
-  task automatic controller_read(int beat);
+  // a read that the controller issues on its own, of the bytes that mask selects, checked against the data
+  // of the time of issue
+  task automatic controller_read(int beat, logic [255:0] mask);
     pending_beat.push_back(beat);
     pending_due.push_back(cycle + longint'(controller_delay));
     pending_expect.push_back(memory[beat]);
+    pending_mask.push_back(mask);
   endtask
+
+  // a write that the controller issues on its own, of the bytes that mask selects
+  task automatic controller_write(int beat, logic [255:0] data, logic [255:0] mask, int delay);
+    write_pending_beat.push_back(beat);
+    write_pending_due.push_back(cycle + longint'(delay));
+    write_pending_data.push_back(data);
+    write_pending_mask.push_back(mask);
+  endtask
+
+  function automatic bit controller_writes_idle();
+    foreach (order_kind[i])
+      if (order_kind[i] == KIND_CONTROLLER_WRITE)
+        return 1'b0;
+    return write_pending_beat.size() == 0;
+  endfunction
 
   function automatic bit writes_idle();
     foreach (order_kind[i])
@@ -166,9 +194,12 @@ module rpe_tb_channel
         end
       end else if (order_kind[0] == KIND_CONTROLLER) begin
         controller_reads++;
-        if (memory[order_beat[0]] !== order_expect[0])
+        if ((memory[order_beat[0]] & order_mask[0]) !== (order_expect[0] & order_mask[0]))
           report($sformatf("controller read of beat %04x returned %064x, the old page had %064x",
-                           order_beat[0], memory[order_beat[0]], order_expect[0]));
+                           order_beat[0], memory[order_beat[0]] & order_mask[0], order_expect[0] & order_mask[0]));
+      end else if (order_kind[0] == KIND_CONTROLLER_WRITE) begin
+        controller_writes++;
+        memory[order_beat[0]] = (memory[order_beat[0]] & ~order_mask[0]) | (order_expect[0] & order_mask[0]);
       end else begin
         while (order_left[0] > 0 && write_beats.size() > 0) begin
           memory[order_beat[0]] = write_beats.pop_front();
@@ -183,17 +214,19 @@ module rpe_tb_channel
       void'(order_left.pop_front());
       void'(order_ready.pop_front());
       void'(order_expect.pop_front());
+      void'(order_mask.pop_front());
     end
   endfunction
 
   function automatic void drop_engine_work();
     for (int i = order_kind.size() - 1; i >= 0; i--)
-      if (order_kind[i] != KIND_CONTROLLER) begin
+      if (order_kind[i] != KIND_CONTROLLER && order_kind[i] != KIND_CONTROLLER_WRITE) begin
         order_kind.delete(i);
         order_beat.delete(i);
         order_left.delete(i);
         order_ready.delete(i);
         order_expect.delete(i);
+        order_mask.delete(i);
       end
     beat_data.delete();
     beat_ready.delete();
@@ -218,7 +251,17 @@ module rpe_tb_channel
         order_left.push_back(1);
         order_ready.push_back(cycle);
         order_expect.push_back(pending_expect.pop_front());
+        order_mask.push_back(pending_mask.pop_front());
         void'(pending_due.pop_front());
+      end
+      while (write_pending_due.size() > 0 && write_pending_due[0] <= cycle) begin
+        order_kind.push_back(KIND_CONTROLLER_WRITE);
+        order_beat.push_back(write_pending_beat.pop_front());
+        order_left.push_back(1);
+        order_ready.push_back(cycle);
+        order_expect.push_back(write_pending_data.pop_front());
+        order_mask.push_back(write_pending_mask.pop_front());
+        void'(write_pending_due.pop_front());
       end
 
       if (!req_valid || req_ready)
@@ -254,6 +297,7 @@ module rpe_tb_channel
         order_beat.push_back(first);
         order_left.push_back(count);
         order_expect.push_back('0);
+        order_mask.push_back('0);
       end
 
       if (rd_valid && rd_ready) begin

@@ -195,6 +195,7 @@ module sayama_rpe_tb;
   int write_wait = 0;
   int channel_errors [CHANNELS];
   int controller_reads [CHANNELS];
+  int controller_writes [CHANNELS];
 
   for (genvar k = 0; k < CHANNELS; k++) begin : g_chan
     rpe_tb_channel #(.ID(k)) u_chan (
@@ -220,7 +221,8 @@ module sayama_rpe_tb;
       .fence_page(fence_page[k]),
       .fence_ready(fence_ready[k]),
       .error_count(channel_errors[k]),
-      .controller_reads(controller_reads[k])
+      .controller_reads(controller_reads[k]),
+      .controller_writes(controller_writes[k])
     );
   end
 
@@ -378,18 +380,44 @@ module sayama_rpe_tb;
     endcase
   endtask
 
-  task automatic memory_controller_read(int k, int beat);
+  task automatic memory_controller_read(int k, int beat, logic [255:0] mask);
     case (k)
-      0: g_chan[0].u_chan.controller_read(beat);
-      1: g_chan[1].u_chan.controller_read(beat);
-      2: g_chan[2].u_chan.controller_read(beat);
-      3: g_chan[3].u_chan.controller_read(beat);
-      4: g_chan[4].u_chan.controller_read(beat);
-      5: g_chan[5].u_chan.controller_read(beat);
-      6: g_chan[6].u_chan.controller_read(beat);
-      default: g_chan[7].u_chan.controller_read(beat);
+      0: g_chan[0].u_chan.controller_read(beat, mask);
+      1: g_chan[1].u_chan.controller_read(beat, mask);
+      2: g_chan[2].u_chan.controller_read(beat, mask);
+      3: g_chan[3].u_chan.controller_read(beat, mask);
+      4: g_chan[4].u_chan.controller_read(beat, mask);
+      5: g_chan[5].u_chan.controller_read(beat, mask);
+      6: g_chan[6].u_chan.controller_read(beat, mask);
+      default: g_chan[7].u_chan.controller_read(beat, mask);
     endcase
   endtask
+
+  task automatic memory_controller_write(int k, int beat, logic [255:0] data, logic [255:0] mask, int delay);
+    case (k)
+      0: g_chan[0].u_chan.controller_write(beat, data, mask, delay);
+      1: g_chan[1].u_chan.controller_write(beat, data, mask, delay);
+      2: g_chan[2].u_chan.controller_write(beat, data, mask, delay);
+      3: g_chan[3].u_chan.controller_write(beat, data, mask, delay);
+      4: g_chan[4].u_chan.controller_write(beat, data, mask, delay);
+      5: g_chan[5].u_chan.controller_write(beat, data, mask, delay);
+      6: g_chan[6].u_chan.controller_write(beat, data, mask, delay);
+      default: g_chan[7].u_chan.controller_write(beat, data, mask, delay);
+    endcase
+  endtask
+
+  function automatic bit memory_controller_writes_idle(int k);
+    case (k)
+      0: return g_chan[0].u_chan.controller_writes_idle();
+      1: return g_chan[1].u_chan.controller_writes_idle();
+      2: return g_chan[2].u_chan.controller_writes_idle();
+      3: return g_chan[3].u_chan.controller_writes_idle();
+      4: return g_chan[4].u_chan.controller_writes_idle();
+      5: return g_chan[5].u_chan.controller_writes_idle();
+      6: return g_chan[6].u_chan.controller_writes_idle();
+      default: return g_chan[7].u_chan.controller_writes_idle();
+    endcase
+  endfunction
 
   // jobs of the run, in file order
 
@@ -409,6 +437,7 @@ module sayama_rpe_tb;
   bit           job_meta_write [MAX_JOBS];
   bit           job_fenced [MAX_JOBS];
   longint       job_fence_cycle [MAX_JOBS];
+  longint       job_page_read_cycle [MAX_JOBS];
   int           job_meta_beats [MAX_JOBS];
   int           job_fill_beats [MAX_JOBS];
   int           job_write_beats [MAX_JOBS];
@@ -477,6 +506,7 @@ module sayama_rpe_tb;
     job_meta_write[id] = 1'b0;
     job_fenced[id] = 1'b0;
     job_fence_cycle[id] = -1;
+    job_page_read_cycle[id] = -1;
     job_meta_beats[id] = 0;
     job_fill_beats[id] = 0;
     job_write_beats[id] = 0;
@@ -647,6 +677,160 @@ module sayama_rpe_tb;
     return count;
   endfunction
 
+  // the controller's reference copy: the newest bytes of each line that it has written or resized, by
+  // channel, page and line, in the runs that set track_newest
+
+  bit           track_newest = 1'b0;
+  int           newest_size [longint];
+  logic [511:0] newest_data [longint];
+  bit           newest_settled [longint];
+  bit           newest_inplace [longint];
+  logic [511:0] newest_before [longint];
+  bit           write_open [longint];
+  int           resized_own_reads = 0;
+  int           newest_reads = 0;
+
+  function automatic longint line_key(int k, logic [23:0] page, int line);
+    return (longint'(k) << 32) | (longint'(page) << 6) | longint'(line);
+  endfunction
+
+  // offset and size of a line by the metadata that memory holds now
+  function automatic void memory_slot(int k, logic [23:0] page, int line, output int offset, output int size);
+    int beat = meta_beat(k, page);
+    logic [511:0] meta = {memory_peek(k, beat + 1), memory_peek(k, beat)};
+    offset = slot_offset(meta, line);
+    size = slot_size(meta, line);
+  endfunction
+
+  function automatic void memory_line(int k, logic [23:0] page, int line, output int size, output logic [511:0] data);
+    int offset;
+    int base = int'(page) * PAGE_BEATS;
+    logic [255:0] row;
+    memory_slot(k, page, line, offset, size);
+    data = '0;
+    for (int b = 0; b < size && b < 64; b++)
+      if (offset + b < 4096) begin
+        row = memory_peek(k, base + (offset + b) / 32);
+        data[8*b +: 8] = row[8 * ((offset + b) % 32) +: 8];
+      end
+  endfunction
+
+  // backdoor, for undoing in-place writes at the end of a run
+  function automatic void memory_line_poke(int k, logic [23:0] page, int line, logic [511:0] data);
+    int offset;
+    int size;
+    int base = int'(page) * PAGE_BEATS;
+    logic [255:0] row;
+    memory_slot(k, page, line, offset, size);
+    for (int b = 0; b < size && b < 64 && offset + b < 4096; b++) begin
+      row = memory_peek(k, base + (offset + b) / 32);
+      row[8 * ((offset + b) % 32) +: 8] = data[8*b +: 8];
+      memory_poke(k, base + (offset + b) / 32, row);
+    end
+  endfunction
+
+  // From the offer of a job until its page check, which stands for the controller's write of the resized
+  // line, that line is the controller's own. It writes zeros there, as the repack leaves them.
+  function automatic void note_resize(int id);
+    job_t job = job_list[id];
+    longint key = line_key(int'(job.channel), job.page, int'(job.line));
+    if (!track_newest || job.size > 7'd64)
+      return;
+    newest_size[key] = int'(job.size);
+    newest_data[key] = '0;
+    newest_settled[key] = 1'b0;
+    newest_inplace[key] = 1'b0;
+  endfunction
+
+  function automatic void note_resize_written(int id);
+    job_t job = job_list[id];
+    longint key = line_key(int'(job.channel), job.page, int'(job.line));
+    if (newest_size.exists(key) && !newest_inplace[key])
+      newest_settled[key] = 1'b1;
+  endfunction
+
+  // rule 4, and an in-place write still in flight: the controller answers such a line from its own data
+  function automatic bit own_data(int k, logic [23:0] page, int line);
+    longint key = line_key(k, page, line);
+    if (write_open.exists(key))
+      return 1'b1;
+    return newest_size.exists(key) && !newest_inplace[key] && !newest_settled[key];
+  endfunction
+
+  // a memory read that starts now must return the newest value of its line
+  function automatic void check_read_newest(int k, logic [23:0] page, int line);
+    longint key = line_key(k, page, line);
+    int size;
+    logic [511:0] data;
+    if (!newest_size.exists(key))
+      return;
+    newest_reads++;
+    memory_line(k, page, line, size, data);
+    if (size != newest_size[key] || data !== newest_data[key])
+      report($sformatf("channel %0d page %0x line %0d: memory read after MISS returns %0d bytes %0128x, not the newest value, %0d bytes %0128x",
+                       k, page, line, size, data, newest_size[key], newest_data[key]));
+  endfunction
+
+  // the bytes of a slot that lie in one row of the page
+  function automatic logic [255:0] line_mask(int offset, int size, int row);
+    logic [255:0] mask = '0;
+    for (int b = offset; b < offset + size; b++)
+      if (b / 32 == row)
+        mask[8 * (b % 32) +: 8] = 8'hff;
+    return mask;
+  endfunction
+
+  // an in-place write of a line at its present offset that changes every byte
+  task automatic controller_line_write(int k, logic [23:0] page, int line, int delay);
+    longint key = line_key(k, page, line);
+    int offset;
+    int size;
+    logic [511:0] previous;
+    int base = int'(page) * PAGE_BEATS;
+    memory_slot(k, page, line, offset, size);
+    memory_line(k, page, line, size, previous);
+    newest_before[key] = previous;
+    newest_data[key] = '0;
+    for (int b = 0; b < size; b++)
+      newest_data[key][8*b +: 8] = previous[8*b +: 8] ^ 8'ha5;
+    newest_size[key] = size;
+    newest_inplace[key] = 1'b1;
+    newest_settled[key] = 1'b1;
+    write_open[key] = 1'b1;
+    for (int r = offset / 32; r <= (offset + size - 1) / 32; r++) begin
+      logic [255:0] data = '0;
+      for (int b = 0; b < size; b++)
+        if ((offset + b) / 32 == r)
+          data[8 * ((offset + b) % 32) +: 8] = newest_data[key][8*b +: 8];
+      memory_controller_write(k, base + r, data, line_mask(offset, size, r), delay);
+    end
+  endtask
+
+  // the reference copy against memory once the run is idle; in-place writes are then undone by backdoor, so
+  // that the final image is the vectors'
+  function automatic void check_newest();
+    int checked = 0;
+    int wrong = 0;
+    foreach (newest_size[key]) begin
+      int k = int'(key >> 32);
+      logic [23:0] page = 24'(key >> 6);
+      int line = int'(key & 64'd63);
+      int size;
+      logic [511:0] data;
+      memory_line(k, page, line, size, data);
+      checked++;
+      if (size != newest_size[key] || data !== newest_data[key]) begin
+        wrong++;
+        report($sformatf("channel %0d page %0x line %0d at the end: memory holds %0d bytes %0128x, the controller's newest value is %0d bytes %0128x",
+                         k, page, line, size, data, newest_size[key], newest_data[key]));
+      end
+      if (newest_inplace[key])
+        memory_line_poke(k, page, line, newest_before[key]);
+    end
+    $display("%s: %0d lines that the controller wrote or resized hold its newest value at the end, %0d differ",
+             test_name, checked - wrong, wrong);
+  endfunction
+
   // job port of the controller model
 
   bit  send_enable = 1'b0;
@@ -693,6 +877,7 @@ module sayama_rpe_tb;
         if (offer_id >= 0) begin
           job_state[offer_id] = JOB_OFFERED;
           take_snapshot(offer_id);
+          note_resize(offer_id);
           job_channel <= job_list[offer_id].channel;
           job_page <= job_list[offer_id].page;
           job_gen <= job_list[offer_id].gen;
@@ -709,6 +894,7 @@ module sayama_rpe_tb;
       automatic int id = check_queue[i];
       if (memory_writes_idle(int'(job_list[id].channel))) begin
         check_page(id);
+        note_resize_written(id);
         check_queue.delete(i);
         check_since.delete(i);
         i--;
@@ -720,6 +906,16 @@ module sayama_rpe_tb;
         i--;
       end
     end
+
+    // an in-place write stays open until the channel has executed it
+    if (write_open.num() > 0) begin
+      longint written [$];
+      foreach (write_open[key])
+        if (memory_controller_writes_idle(int'(key >> 32)))
+          written.push_back(key);
+      foreach (written[i])
+        write_open.delete(written[i]);
+    end
   end
 
   // demand hits of the controller model
@@ -727,6 +923,10 @@ module sayama_rpe_tb;
   bit          hit_enable [CHANNELS];
   bit          hit_offered [CHANNELS];
   bit          miss_reads [CHANNELS];
+  bit          read_focus [CHANNELS];
+  int          reads_issued [CHANNELS];
+  int          avoid_line [CHANNELS];
+  bit          queued_hits = 1'b0;
   int          hit_gap_percent = 0;
   logic [23:0] hit_queue_page [CHANNELS][$];
   int          hit_queue_line [CHANNELS][$];
@@ -759,10 +959,43 @@ module sayama_rpe_tb;
     return -1;
   endfunction
 
+  // the newest job that the top has accepted for channel k and whose page is not current yet
+  function automatic int queued_job(int k);
+    int count = channel_active[k].size();
+    if (count == 0)
+      return -1;
+    if (job_first[channel_active[k][count - 1]] >= 0 || job_list[channel_active[k][count - 1]].size > 7'd64)
+      return -1;
+    return channel_active[k][count - 1];
+  endfunction
+
+  // a line of the page with bytes in memory, other than the resized one and the one that the run keeps back
+  function automatic int line_with_data(int k, logic [23:0] page, int resized);
+    int start = int'($urandom % 64);
+    for (int i = 0; i < 64; i++) begin
+      int line = (start + i) % 64;
+      int offset;
+      int size;
+      memory_slot(k, page, line, offset, size);
+      if (size > 0 && size <= 64 && line != resized && line != avoid_line[k])
+        return line;
+    end
+    return -1;
+  endfunction
+
   function automatic void choose_hit(int k, output logic [23:0] page, output logic [5:0] line);
     int id = focus_record(k);
     int roll = int'($urandom % 8);
-    if (id < 0 || roll == 0) begin
+    int queued = queued_job(k);
+    if (queued_hits && roll == 1 && queued >= 0) begin
+      page = job_list[queued].page;
+      line = job_list[queued].line;
+    end else if (read_focus[k] && id >= 0) begin
+      // hits that a MISS turns into memory reads of the page
+      int found = line_with_data(k, job_list[id].page, int'(job_list[id].line));
+      page = job_list[id].page;
+      line = (found >= 0) ? 6'(found) : 6'($urandom % 64);
+    end else if (id < 0 || roll == 0) begin
       // pages from 0x800 up never carry a job
       page = 24'h800 + 24'($urandom % 64);
       line = 6'($urandom % 64);
@@ -792,18 +1025,26 @@ module sayama_rpe_tb;
       end
     end
 
-    // reads that the controller issues after a MISS
+    // reads that the controller issues after a MISS, unless it holds the line's newest bytes itself
     while (miss_read_channel.size() > 0) begin
       automatic int k = miss_read_channel.pop_front();
       automatic logic [23:0] page = miss_read_page.pop_front();
       automatic int line = miss_read_line.pop_front();
-      automatic int beat = meta_beat(k, page);
-      automatic logic [511:0] meta = {memory_peek(k, beat + 1), memory_peek(k, beat)};
-      automatic int offset = slot_offset(meta, line);
-      automatic int size = slot_size(meta, line);
-      if (size > 0 && size <= 64)
-        for (int b = offset / 32; b <= (offset + size - 1) / 32; b++)
-          memory_controller_read(k, int'(page) * PAGE_BEATS + b);
+      automatic int offset;
+      automatic int size;
+      memory_slot(k, page, line, offset, size);
+      if (track_newest && own_data(k, page, line)) begin
+        if (!write_open.exists(line_key(k, page, line)))
+          resized_own_reads++;
+      end else begin
+        if (track_newest)
+          check_read_newest(k, page, line);
+        if (size > 0 && size <= 64) begin
+          reads_issued[k]++;
+          for (int r = offset / 32; r <= (offset + size - 1) / 32; r++)
+            memory_controller_read(k, int'(page) * PAGE_BEATS + r, line_mask(offset, size, r));
+        end
+      end
     end
   end
 
@@ -847,6 +1088,9 @@ module sayama_rpe_tb;
       hit_enable[k] = 1'b0;
       hit_offered[k] = 1'b0;
       miss_reads[k] = 1'b0;
+      read_focus[k] = 1'b0;
+      reads_issued[k] = 0;
+      avoid_line[k] = -1;
       rsp_left[k] = 0;
       miss_count[k] = 0;
       answer_count[k] = 0;
@@ -1001,6 +1245,7 @@ module sayama_rpe_tb;
         else if (job_miss[id] && job_meta_beats[id] < 2)
           report({what, ": page read before both metadata beats arrived"});
         job_page_read[id] = 1'b1;
+        job_page_read_cycle[id] = cycle;
         read_kind[k] = 2;
         read_left[k] = PAGE_BEATS;
       end else begin
@@ -1074,6 +1319,10 @@ module sayama_rpe_tb;
         report($sformatf("channel %0d fence for page %0x during the job of page %0x", k, fence_page[k], job_list[id].page));
       else if (job_first[id] < 0 || cycle - job_first[id] < 15)
         report($sformatf("channel %0d fence raised %0d cycles after the job's first request", k, cycle - job_first[id]));
+      // and as soon as both the 17 cycles and the page read request allow
+      else if (job_page_read_cycle[id] < 0 || (cycle > job_first[id] + 15 && cycle > job_page_read_cycle[id] + 2))
+        report($sformatf("channel %0d fence raised %0d cycles after the job's first request and %0d after its page read was accepted",
+                         k, cycle - job_first[id], cycle - job_page_read_cycle[id]));
     end
     fence_before[k] = fence_valid[k];
     if (fence_valid[k] && fence_ready[k] && valid_job) begin
@@ -1717,15 +1966,21 @@ module sayama_rpe_tb;
     end
   endtask
 
+  // Channels 0 and 5 read memory after MISS, and some hits ask for the resized line of a job that waits in
+  // the top's queue, which the controller answers itself (rule 4).
   task automatic run_hits();
     watchdog_cycles = 20000;
     latency_min = 16;
     latency_max = 40;
     ready_percent = 80;
+    track_newest = 1'b1;
+    queued_hits = 1'b1;
     power_on();
     program_meta_base();
     hit_enable[0] = 1'b1;
     hit_enable[5] = 1'b1;
+    miss_reads[0] = 1'b1;
+    miss_reads[5] = 1'b1;
     send_enable = 1'b1;
     wait_jobs(15000);
     repeat (60) @(posedge clk);
@@ -1743,6 +1998,10 @@ module sayama_rpe_tb;
     for (int s = 0; s < 4; s++)
       if (hit_status_count[s] == 0)
         report($sformatf("no hit got %s", status_name(2'(s))));
+    $display("%s: after MISS the controller read memory %0d times (%0d checked against its newest value) and answered %0d resized lines of sent jobs itself",
+             test_name, reads_issued[0] + reads_issued[5], newest_reads, resized_own_reads);
+    if (resized_own_reads == 0)
+      report("bench: no MISS came for the resized line of a sent job, so rule 4 was not exercised");
   endtask
 
   task automatic run_resets();
@@ -1876,14 +2135,17 @@ module sayama_rpe_tb;
   // rst_n low at a single edge, which resets the core for one cycle, with a hit accepted
   // 1 to 4 edges after that edge, so that one of them is in its lookup stage when the
   // partitions' reset lands. Monitors do not run at the edge that samples rst_n low, so no
-  // hit is accepted there
+  // hit is accepted there. The idle job port closes at the edge that resets the job queue,
+  // one register before the partitions, and not earlier, because the assertion is synchronized.
   task automatic short_resets_with_hits();
     int k = 3;
     int dropped_before = hits_dropped;
     int accepted_before;
+    int closed_at;
     for (int d = 1; d <= 4; d++) begin
       repeat (30) @(posedge clk);
       accepted_before = hits_accepted;
+      closed_at = -1;
       #0.1;
       rst_n = 1'b0;
       for (int e = 0; e <= 8; e++) begin
@@ -1891,8 +2153,13 @@ module sayama_rpe_tb;
         @(posedge clk);
         #0.1;
         rst_n = 1'b1;
+        if (!job_ready && closed_at < 0)
+          closed_at = e;
       end
       hit_enable[k] = 1'b0;
+      if (closed_at != CORE_RESET_LATENCY - 1)
+        report($sformatf("job_ready fell %0d edges after the edge that sampled a one-edge rst_n low, expected %0d",
+                         closed_at, CORE_RESET_LATENCY - 1));
       if (hits_accepted != accepted_before + 1)
         report($sformatf("bench: %0d hits accepted around the one-edge reset with offset %0d, expected 1",
                          hits_accepted - accepted_before, d));
@@ -1901,8 +2168,8 @@ module sayama_rpe_tb;
     repeat (30) @(posedge clk);
     if (hits_dropped - dropped_before != 4)
       report($sformatf("%0d of the 4 hits around a one-edge rst_n were dropped, expected all", hits_dropped - dropped_before));
-    $display("%s: rst_n low at one edge, four times, with a hit accepted 1 to 4 edges after it: %0d hits ended by the partitions' reset, none answered after it",
-             test_name, hits_dropped - dropped_before);
+    $display("%s: rst_n low at one edge, four times, with a hit accepted 1 to 4 edges after it: %0d hits ended by the partitions' reset, none answered after it, job_ready low %0d edges after the edge that sampled rst_n",
+             test_name, hits_dropped - dropped_before, CORE_RESET_LATENCY - 1);
   endtask
 
   task automatic wait_job_ready(input string when);
@@ -2574,26 +2841,49 @@ module sayama_rpe_tb;
     int bist_cycles;
     int waited = 0;
     int second_half = job_count / 2;
+    int extra_id;
+    job_t extra;
+    logic [23:0] extra_page [2] = '{24'h040, 24'h000};
+    logic [255:0] saved [2][PAGE_BEATS + 2];
 
     watchdog_cycles = 60000;
     for (int p = 0; p < CHANNELS; p++)
       expected_fail[p] = '0;
     for (int id = second_half; id < job_count; id++)
       job_hold[id] = 1'b1;
+
+    // Page 0x40 of channel 2, sent first, leaves its entry at cache index 0, which BIST fills with zeros.
+    // A job for page 0 with generation 0 after the BISTs matches those zeros and must still miss. Both
+    // pages lie outside the vectors and are put back at the end.
+    foreach (extra_page[j])
+      for (int r = 0; r < PAGE_BEATS + 2; r++)
+        saved[j][r] = memory_peek(2, (r < PAGE_BEATS) ? int'(extra_page[j]) * PAGE_BEATS + r
+                                                      : meta_beat(2, extra_page[j]) + r - PAGE_BEATS);
+    extra = '{channel: 3'd2, page: extra_page[0], gen: 8'h10, line: 6'd5, size: 7'd20};
+    extra_id = add_job(extra, model_done(extra), 1'b0);
+    void'(channel_pending[2].pop_back());
+    channel_pending[2].push_front(extra_id);
     power_on();
     program_meta_base();
     send_enable = 1'b1;
 
-    // BIST started with a job in flight on every channel and more queued
+    // BIST started with a job in flight on every channel and more queued. The controller holds back every
+    // completion until BISTCTL is set, so that the queued jobs still wait in the top's queues then.
     while (waited < 2000 && (channels_in_flight(1'b0) < CHANNELS || channels_in_flight(1'b1) < CHANNELS / 2)) begin
       @(posedge clk);
       waited++;
     end
     if (channels_in_flight(1'b0) < CHANNELS || channels_in_flight(1'b1) < CHANNELS / 2)
       report("bench: no moment with a job in flight on every channel and more queued");
+    done_hold_cycles = 1000000;
     start_status_polling();
     bist_start();
-    $display("%s: BIST started with %0d jobs in flight or queued", test_name, second_half - jobs_done_count());
+    if (channels_in_flight(1'b1) < CHANNELS / 2)
+      report($sformatf("bench: %0d channels had a job queued behind one in flight when BISTCTL was set, %0d expected",
+                       channels_in_flight(1'b1), CHANNELS / 2));
+    $display("%s: BIST started with %0d jobs in flight or queued, %0d channels with a job queued behind one in flight",
+             test_name, second_half - jobs_done_count(), channels_in_flight(1'b1));
+    done_hold_cycles = 0;
     bist_wait(1'b0, bist_cycles, value);
     stop_status_polling();
     bist_clear();
@@ -2635,19 +2925,30 @@ module sayama_rpe_tb;
     check_bist_results(expected_fail, "after a TAP reset during BIST");
 
     wait_jobs(20000);
+    extra = '{channel: 3'd2, page: extra_page[1], gen: 8'h00, line: 6'd3, size: 7'd9};
+    extra_id = add_job(extra, model_done(extra), 1'b0);
+    wait_jobs(5000);
+    $display("%s: page 0 with generation 0 after BIST, its cache index last filled by page 40 before BIST: %s",
+             test_name, job_meta_read[extra_id] ? "metadata read from memory" : "no metadata read");
     check_counters(job_count, 0);
+    foreach (extra_page[j])
+      for (int r = 0; r < PAGE_BEATS + 2; r++)
+        memory_poke(2, (r < PAGE_BEATS) ? int'(extra_page[j]) * PAGE_BEATS + r
+                                        : meta_beat(2, extra_page[j]) + r - PAGE_BEATS, saved[j][r]);
   endtask
 
   task automatic run_ordering();
     int waited = 0;
     int fence_channels [2] = '{1, 4};
-    int misses_before [2];
+    int reads_before [2];
+    int writes_before [2];
 
     watchdog_cycles = 40000;
     latency_min = 0;
     latency_max = 40;
     ready_percent = 75;
     write_wait = 150;
+    track_newest = 1'b1;
     power_on();
     program_meta_base();
     send_enable = 1'b1;
@@ -2686,24 +2987,48 @@ module sayama_rpe_tb;
     controller_delay = 2500;
     foreach (fence_channels[i]) begin
       int k = fence_channels[i];
-      job_hold[channel_pending[k][0]] = 1'b1;
+      int id = channel_pending[k][0];
+      job_hold[id] = 1'b1;
+      avoid_line[k] = line_with_data(k, job_list[id].page, int'(job_list[id].line));
       hit_enable[k] = 1'b1;
       miss_reads[k] = 1'b1;
+      read_focus[k] = 1'b1;
+      reads_before[i] = reads_issued[k];
+      writes_before[i] = controller_writes[k];
     end
     send_enable = 1'b1;
     waited = 0;
-    misses_before[0] = miss_count[fence_channels[0]];
-    misses_before[1] = miss_count[fence_channels[1]];
-    while (waited < 2000 && (miss_count[fence_channels[0]] < misses_before[0] + 3 || miss_count[fence_channels[1]] < misses_before[1] + 3)) begin
+    while (waited < 2000 && (reads_issued[fence_channels[0]] < reads_before[0] + 3 || reads_issued[fence_channels[1]] < reads_before[1] + 3)) begin
       @(posedge clk);
       waited++;
     end
+    foreach (fence_channels[i])
+      if (reads_issued[fence_channels[i]] < reads_before[i] + 3)
+        report($sformatf("bench: channel %0d issued %0d memory reads of its held page after MISS, 3 expected",
+                         fence_channels[i], reads_issued[fence_channels[i]] - reads_before[i]));
+
+    // rule 3: an in-place write of another line of each held page, accepted before the job is sent
+    foreach (fence_channels[i]) begin
+      int k = fence_channels[i];
+      int id = channel_pending[k][0];
+      if (avoid_line[k] < 0)
+        report($sformatf("bench: channel %0d page %0x has no line for an in-place write", k, job_list[id].page));
+      else
+        controller_line_write(k, job_list[id].page, avoid_line[k], 300);
+    end
+    waited = 0;
+    while (write_open.num() > 0 && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+
     foreach (fence_channels[i])
       job_hold[channel_pending[fence_channels[i]][0]] = 1'b0;
     wait_jobs(20000);
     foreach (fence_channels[i]) begin
       hit_enable[fence_channels[i]] = 1'b0;
       miss_reads[fence_channels[i]] = 1'b0;
+      read_focus[fence_channels[i]] = 1'b0;
     end
     repeat (400) @(posedge clk);
     check_counters(job_count, 0);
@@ -2712,23 +3037,21 @@ module sayama_rpe_tb;
              test_name, write_wait, beats_before_request);
     if (beats_before_request == 0)
       report("bench: no job had its write beats taken ahead of its metadata write request");
-    // Which hits of a channel meet its held page is random, and on some seeds one of
-    // the two channels issues no read that outlasts the fill, so the case must be shown
-    // on at least one of them.
+    // Every hit on the two channels asks for a line of the held page with bytes in memory, so each channel's
+    // reads after MISS are still pending when its fill ends, and the fence must hold on both.
     begin
-      int held = 0;
       foreach (fence_channels[i]) begin
         int k = fence_channels[i];
         int id = channel_last_done[k];
         longint fill_end = (id >= 0) ? job_fill_cycle[id][PAGE_BEATS - 1] : -1;
         longint fence_end = (id >= 0) ? job_fence_cycle[id] : -1;
-        $display("%s: channel %0d: %0d controller reads after MISS returned the old page, the fence was accepted %0d cycles after the last fill beat",
-                 test_name, k, controller_reads[k], fence_end - fill_end);
-        if (controller_reads[k] > 0 && fill_end >= 0 && fence_end >= fill_end + 50)
-          held++;
+        $display("%s: channel %0d: %0d memory reads after MISS executed, the fence was accepted %0d cycles after the last fill beat, %0d beats of an in-place write executed before the job was sent",
+                 test_name, k, controller_reads[k], fence_end - fill_end, controller_writes[k] - writes_before[i]);
+        if (controller_reads[k] == 0 || fill_end < 0 || fence_end < fill_end + 50)
+          report($sformatf("channel %0d: the controller reads did not hold the fence past the fill", k));
+        if (controller_writes[k] == writes_before[i])
+          report($sformatf("bench: channel %0d executed no in-place write", k));
       end
-      if (held == 0)
-        report("the controller reads did not hold the fence past the fill on either channel");
     end
   endtask
 
@@ -2767,6 +3090,8 @@ module sayama_rpe_tb;
       default: report($sformatf("unknown test '%s'", test_name));
     endcase
 
+    if (track_newest)
+      check_newest();
     if (scenario != "") begin
       compare_images(scenario);
       print_job_summary();
