@@ -120,3 +120,55 @@ reason = "the entry register's clock gate is enabled by capture, beat_valid or u
 module = "rpe_mover"
 text = ["emit_valid && !emit_last", "if (emit_chunk == CHUNK_W'(c))"]
 reason = "MOVER_BYTES is 32, so a row is one chunk. emit_chunk stays 0 and emit_last is high whenever emit_valid is, and these arms serve only a 16-byte mover"
+
+# fixes of the design review removed one at a time (doc/design_review.rst, tests/faults), each failing the
+# bench run that covers it
+[[fault]]
+patch = "tests/faults/delivered_ignored.patch"
+fails = "bench:run/test=delivered"
+
+[[fault]]
+patch = "tests/faults/generation_ignored.patch"
+fails = "bench:run/test=generation"
+
+[[fault]]
+patch = "tests/faults/cache_kept_in_bist.patch"
+fails = "bench:run/test=bist_jobs"
+
+[[fault]]
+patch = "tests/faults/size_error_off.patch"
+fails = "bench:run/test=sizes"
+
+[[fault]]
+patch = "tests/faults/totals_12_bits.patch"
+fails = "bench:run/test=sizes"
+
+[[fault]]
+patch = "tests/faults/hit_gap_removed.patch"
+fails = "bench:run/test=hits"
+
+[[fault]]
+patch = "tests/faults/fill_open_at_hit.patch"
+fails = "bench:run/test=hits"
+
+[[fault]]
+patch = "tests/faults/fence_ignored.patch"
+fails = "bench:run/test=ordering"
+
+[[fault]]
+patch = "tests/faults/fence_ignored_one_channel.patch"
+fails = "bench:run/test=ordering"
+
+[[fault]]
+patch = "tests/faults/page_before_meta.patch"
+fails = "bench:run/test=ordering"
+
+# the same patch against the run that results.rst names for the protocol model's deadlock
+[[fault]]
+name = "page_before_meta_workload"
+patch = "tests/faults/page_before_meta.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/handoff_not_retry.patch"
+fails = "bench:run/test=delivered"

@@ -165,3 +165,48 @@ name = "rpe_partition"
 lef = "$partition_views/rpe_partition.lef"
 gds = "build/flow/rpe_partition/6_final.gds"
 lib = { slow = "$partition_views/rpe_partition_slow.lib", typical = "$partition_views/rpe_partition_typical.lib", fast = "$partition_views/rpe_partition_fast.lib" }
+
+# fixes of the design review removed one at a time (doc/design_review.rst, tests/faults), each failing the
+# bench run that covers it
+[[fault]]
+patch = "tests/faults/dispatch_during_bist.patch"
+fails = "bench:run/test=bist_jobs"
+
+[[fault]]
+patch = "tests/faults/dispatch_stop_bistctl_only.patch"
+fails = "bench:run/test=bist_jobs"
+
+[[fault]]
+patch = "tests/faults/job_ready_before_reload.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/fabric_no_readback.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/reset_async_assert.patch"
+fails = "bench:run/test=resets"
+
+# the four-state reset run with tck held at 0, on the RTL
+[[fault]]
+patch = "tests/faults/tap_sync_reset.patch"
+command = "sh tests/faults/xsim_rtl.sh"
+says = "control outputs unknown"
+
+# controller rules that live in the bench's controller and channel models
+[[fault]]
+patch = "tests/faults/rule3_off.patch"
+fails = "bench:run/test=ordering"
+
+[[fault]]
+patch = "tests/faults/rule4_off.patch"
+fails = "bench:run/test=hits"
+
+[[fault]]
+patch = "tests/faults/rule5_off.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/fence_unheld_one_channel.patch"
+fails = "bench:run/test=ordering"
