@@ -10,9 +10,9 @@ plan, and their fixes (controller rules 3 to 5, the read fence, the order of the
 metadata and page reads, and the reset synchronizer) were added after it. S7 was
 found by the protocol model.
 
-The last column names the test or run that covers the case. It records no result.
-Bench runs are runs of ``sayama_rpe_tb``, and the Murphi models are run by
-``make model``.
+The last column names the test or run that covers the case, and the planted fault that
+removes the fix (Planted faults, below) or the reason why there is none. Bench runs are
+runs of ``sayama_rpe_tb``, and the Murphi models are run by ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,7 @@ Bench runs are runs of ``sayama_rpe_tb``, and the Murphi models are run by
      - The top sends each partition a delivered pulse when the controller accepts its
        completion. The page stays current, and no new job starts, until then.
      - ``rpe_protocol.m``, bench run ``delivered`` (completion held back, hits to
-       the finished page)
+       the finished page). Fault ``delivered_ignored``
    * - R2
      - high
      - Two jobs for one page are queued back to back. The second one's fill reads the
@@ -42,7 +42,9 @@ Bench runs are runs of ``sayama_rpe_tb``, and the Murphi models are run by
        been received and the resized line's write accepted, and the channel keeps
        the order of requests to one address.
      - ``rpe_protocol.m``, bench run ``ordering`` (the controller model obeys and
-       asserts the rule)
+       asserts rule 1, and the channel model executes requests to one address in
+       acceptance order). No fault, because both rules belong to the controller and
+       the channel, which only the bench models
    * - R3
      - high
      - The controller packs a freed page afresh and writes new sizes to memory. The
@@ -50,7 +52,7 @@ Bench runs are runs of ``sayama_rpe_tb``, and the Murphi models are run by
      - The job carries the page's generation, and an entry with another generation
        is a miss. The engine writes and returns generation plus one.
      - bench run ``generation`` (metadata rewritten in the memory model, then a job
-       for that page)
+       for that page). Fault ``generation_ignored``
    * - R4
      - medium
      - BIST waits for idle partitions but the queues keep dispatching. A queued job
@@ -58,7 +60,9 @@ Bench runs are runs of ``sayama_rpe_tb``, and the Murphi models are run by
        as its page.
      - BISTCTL also stops dispatch. BIST starts only with dispatch stopped, every
        partition idle and no completion undelivered.
-     - bench run ``bist_jobs`` (BIST started with jobs queued)
+     - bench run ``bist_jobs`` (BISTCTL set while the controller holds back the
+       completions, so that jobs wait in the top's queues). Fault
+       ``dispatch_during_bist``
    * - R5
      - medium
      - The workload keeps jobs queued. A page time counted from acceptance on
@@ -66,7 +70,8 @@ Bench runs are runs of ``sayama_rpe_tb``, and the Murphi models are run by
        400.
      - The page time runs from the cycle a job leaves its queue, and the queue wait is
        reported beside it.
-     - bench run ``workload`` (figure ``page_cycles``)
+     - bench run ``workload`` (figure ``page_cycles``). No fault, because the page
+       time is the bench's own measurement and nothing in the RTL carries the fix
    * - R6
      - high
      - TAP flops with a synchronous reset need ``tck`` edges. At power-up with
@@ -74,8 +79,9 @@ Bench runs are runs of ``sayama_rpe_tb``, and the Murphi models are run by
        selects on X, and ``job_ready`` and the state machines load X.
      - The TAP's controller, IR, SEGSEL, TESTCTL and BISTCTL flops are cleared
        directly by ``trst_n``. The fix is in the RTL.
-     - a four-state Icarus simulation with ``tck`` held still through reset, which
-       does not exist yet
+     - the four-state reset run in Icarus with ``tck`` held at 0, ``make xsim`` on
+       the netlists and ``tests/faults/xsim_rtl.sh`` on the RTL. Fault
+       ``tap_sync_reset``
    * - R7
      - high
      - ``META_BASE`` is written and the core alone is reset. The first job fetches
@@ -85,7 +91,8 @@ Bench runs are runs of ``sayama_rpe_tb``, and the Murphi models are run by
        other before it takes traffic, and ``job_ready`` stays low until the core's
        reload is done.
      - bench run ``resets`` (each reset alone in mid-traffic, then an access in the
-       first cycle after), bench run ``ahb``
+       first cycle after), bench run ``ahb``. Faults ``job_ready_before_reload`` and
+       ``fabric_no_readback``
    * - R8
      - high
      - ``trst_n`` pulses during BIST. BISTCTL clears, the job port reopens while BIST
@@ -93,7 +100,9 @@ Bench runs are runs of ``sayama_rpe_tb``, and the Murphi models are run by
        store.
      - The port and dispatch reopen only when BISTCTL is clear and the sequencer's
        busy flag on ``clk`` has fallen, after the valid bits have been cleared.
-     - bench run ``bist_jobs`` (TAP reset during BIST while jobs wait)
+     - bench run ``bist_jobs`` (TAP reset during BIST while jobs wait, then a job
+       that matches the zeros that BIST leaves in the metadata store). Faults
+       ``dispatch_stop_bistctl_only`` and ``cache_kept_in_bist``
    * - R9
      - medium
      - With 64 slots of at most 64 bytes the total never exceeds 4096, so an overflow
@@ -101,7 +110,8 @@ Bench runs are runs of ``sayama_rpe_tb``, and the Murphi models are run by
        the merge window.
      - A size above 64 completes at once with SIZE_ERROR and no channel request.
        Totals are 13 bits.
-     - bench run ``sizes`` (sizes 0, 64 and 65 to 127, lines 0 and 63 resized)
+     - bench run ``sizes`` (sizes 0, 64 and 65 to 127, lines 0 and 63 resized).
+       Faults ``size_error_off`` and ``totals_12_bits``
    * - R10
      - high
      - A 50 um column for the top's logic between the partition columns is a channel
@@ -109,7 +119,9 @@ Bench runs are runs of ``sayama_rpe_tb``, and the Murphi models are run by
        1.63:1 instead of 1.4:1.
      - Every channel is at most 12 um. The top's logic sits in two 23 um strips at
        the die edges, and the partitions' ports face the outer edge.
-     - ``scripts/check_floorplan.py`` in CI (channel widths, aspect, pin edges)
+     - ``scripts/check_floorplan.py`` in CI (channel widths, aspect, pin edges),
+       with its bad-input cases in ``make check-floorplan-bad`` and ``make
+       check-targets-bad``. No fault, because the fix lies in the floorplan
    * - R11
      - high
      - With VDD and VSS bumps alternating at 50 um, one rail's bumps are 71 um apart,
@@ -119,8 +131,9 @@ Bench runs are runs of ``sayama_rpe_tb``, and the Murphi models are run by
      - The 2.4% at the load is shared 0.5% partition and 1.9% top. Each bump is given
        to sign-off as the source points under its pad, and the M8 and M9 straps are
        sized for the top's share.
-     - an early IR-drop run on the placed top with the real bump map, which does not
-       exist yet, and ``signoff`` IR at both levels
+     - ``make early-ir`` on the placed top with the bump map of ``make bumps``, and
+       ``signoff`` IR at both levels. No fault, because the fix lies in the bump map
+       and the straps of the flow
    * - R12
      - high
      - Two hits one cycle apart to a 64-byte slot at old offset 40. The first holds A
@@ -130,7 +143,7 @@ Bench runs are runs of ``sayama_rpe_tb``, and the Murphi models are run by
        after. ``ch_rd_ready`` falls at the edge that accepts the hit, and the fill
        register holds the beat in flight.
      - bench run ``hits`` (back-to-back hits, each asserted within 8 cycles),
-       ``rpe_pipeline.m``
+       ``rpe_pipeline.m``. Faults ``hit_gap_removed`` and ``fill_open_at_hit``
    * - R13
      - medium
      - The page read was issued after a metadata miss, so the channel latency counted
@@ -138,7 +151,9 @@ Bench runs are runs of ``sayama_rpe_tb``, and the Murphi models are run by
      - The page read moved to job acceptance. S4 has since put it back behind the
        metadata on a miss, and the miss case again counts L twice (Specification,
        Cycle budget).
-     - bench run ``workload`` with metadata misses (figure ``page_cycles``)
+     - bench run ``workload`` with metadata misses (figure ``page_cycles``), bounded
+       at 450 cycles by ``make check-targets``. No fault, because S4 has undone
+       the fix in the only case that it changed
    * - S1
      - high
      - The controller writes another line of a page while the page is being repacked.
@@ -146,7 +161,8 @@ Bench runs are runs of ``sayama_rpe_tb``, and the Murphi models are run by
      - Controller rule 3: writes to the page and its metadata are accepted before the
        job, and later ones wait for the completion.
      - ``rpe_protocol.m`` (counterexample with the rule off), bench run ``ordering``
-       (the controller model obeys the rule)
+       (an in-place write of each held page accepted before its job is sent). Fault
+       ``rule3_off`` in the controller model
    * - S2
      - high
      - A hit gets MISS just before the page becomes current, and the controller's
@@ -154,7 +170,9 @@ Bench runs are runs of ``sayama_rpe_tb``, and the Murphi models are run by
        repacked bytes for the old layout.
      - The read fence (``ch_fence_*``). The page write waits until the controller has
        had every read of the page accepted.
-     - ``rpe_protocol.m``, bench run ``ordering``
+     - ``rpe_protocol.m``, bench run ``ordering`` (memory reads after MISS hold the
+       fence past the fill on both fence channels). Faults ``fence_ignored``,
+       ``fence_ignored_one_channel`` and ``fence_unheld_one_channel``
    * - S3
      - high
      - The core is reset while a read is outstanding. The channel still returns the
@@ -162,7 +180,7 @@ Bench runs are runs of ``sayama_rpe_tb``, and the Murphi models are run by
      - Controller rule 5: the channel drops the engine's outstanding read beats and
        ends its unfinished write before ``rst_n`` is released.
      - bench runs ``resets`` and ``ordering``, with a channel model that ``rst_n``
-       does not reset
+       does not reset. Fault ``rule5_off`` in the channel model
    * - S4
      - high
      - On a metadata miss with both reads outstanding, the channel returns the page
@@ -171,7 +189,7 @@ Bench runs are runs of ``sayama_rpe_tb``, and the Murphi models are run by
      - The page read is requested only after both metadata beats have arrived. The
        miss case costs L + 2 more cycles (Specification, Cycle budget).
      - bench run ``ordering`` (random read return latency), ``rpe_protocol.m``,
-       ``rpe_pipeline.m``
+       ``rpe_pipeline.m``. Fault ``page_before_meta``, also against ``workload``
    * - S5
      - high
      - The controller reads the resized line during the repack and gets MISS, or DATA
@@ -179,7 +197,10 @@ Bench runs are runs of ``sayama_rpe_tb``, and the Murphi models are run by
      - Controller rule 4: from sending the job until its write of the resized line is
        accepted, the controller serves that line from its own write data, whatever
        the hit port returns.
-     - ``rpe_protocol.m``, bench runs ``hits`` and ``delivered``
+     - ``rpe_protocol.m``, bench runs ``hits`` (hits to the resized line of a job in
+       the top's queue, every memory read after MISS checked against the
+       controller's newest value) and ``delivered``. Fault ``rule4_off`` in the
+       controller model
    * - S6
      - medium
      - ``rst_n`` is asserted asynchronously into flops with a synchronous reset. They
@@ -189,6 +210,9 @@ Bench runs are runs of ``sayama_rpe_tb``, and the Murphi models are run by
        flops that have no asynchronous clear, and its output is timed as an ordinary
        single-cycle path.
      - timing sign-off of the reset paths in every mode, bench run ``resets``
+       (``job_ready`` falls 3 edges after the edge that samples a one-edge
+       ``rst_n``). Fault ``reset_async_assert``. The constraint has no fault (see
+       Planted faults)
    * - S7
      - high
      - Found by the protocol model. The top has taken a completion and the controller
@@ -199,4 +223,376 @@ Bench runs are runs of ``sayama_rpe_tb``, and the Murphi models are run by
      - From the hand-off of the completion to the top until the delivered pulse, every
        hit to the page is answered RETRY.
      - ``rpe_protocol.m`` with the fix turned off, bench run ``delivered`` (RETRY in
-       every held-completion window)
+       every held-completion window). Fault ``handoff_not_retry``
+
+Planted faults
+--------------
+
+Every fix that lies in the RTL, and every controller rule that the bench's controller
+and channel models keep, has a patch under ``tests/faults`` that removes it by the
+smallest change. The first line of each patch says what it breaks. The patches are
+``[[fault]]`` entries of ``signoff/rpe_partition.toml`` for the partition's RTL, and of
+``signoff/sayama_rpe.toml`` for the top's RTL and the bench's models. The sign-off check
+``faults`` plants each one in a copy of the project and requires the named bench run to
+fail. ``tap_sync_reset`` is judged instead by the four-state reset run of ``make xsim``,
+which ``tests/faults/xsim_rtl.sh`` runs on the RTL and which must report unknown control
+outputs.
+
+The results are from ``signoff run signoff/rpe_partition.toml --only faults -j 4`` (12
+of 12 caught, 974 s) and the same run of ``signoff/sayama_rpe.toml`` (10 of 10 caught,
+957 s), on a machine shared with place-and-route runs. The last column quotes the first
+error of the failing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 30 10 36
+
+   * - Fault
+     - Row
+     - Change
+     - Fails
+     - First error
+   * - ``delivered_ignored``
+     - R1
+     - ``rpe_job_ctrl`` takes every completion as delivered
+     - ``delivered``
+     - hit accepted at 1009: MISS: the page is current
+   * - ``generation_ignored``
+     - R3
+     - the cache lookup compares the tag alone
+     - ``generation``
+     - page read without the metadata read that a cache miss needs
+   * - ``dispatch_during_bist``
+     - R4
+     - the queues pop while BISTCTL is set
+     - ``bist_jobs``
+     - 28 channel request cycles from jobs started while BIST was busy
+   * - ``tap_sync_reset``
+     - R6
+     - the TAP's controller, IR and update flops are cleared by ``trst_n`` only on a
+       ``tck`` edge
+     - ``xsim_rtl.sh``
+     - control outputs unknown in 236 cycles, first in cycle 204 (``job_ready``)
+   * - ``job_ready_before_reload``
+     - R7
+     - ``job_ready`` no longer waits for the configuration
+     - ``resets``
+     - a metadata read from base 0 (address 0c0), not the page or its metadata
+   * - ``fabric_no_readback``
+     - R7
+     - a fabric reset alone does not read the configuration back from the core
+     - ``resets``
+     - META_BASE7 read across a later core reset: OKAY 00000000, expected 00001d2a
+   * - ``dispatch_stop_bistctl_only``
+     - R8
+     - the job port and dispatch follow BISTCTL alone, not the sequencer's busy flag
+     - ``bist_jobs``
+     - 1,371 cycles with ``job_ready`` high while BIST was busy after a TAP reset
+   * - ``cache_kept_in_bist``
+     - R8
+     - BIST leaves the cache's valid bits set
+     - ``bist_jobs``
+     - page 0 read without the metadata read that a cache miss needs
+   * - ``size_error_off``
+     - R9
+     - a size above 64 is taken as valid
+     - ``sizes``
+     - channel 6 request with no repack in flight
+   * - ``totals_12_bits``
+     - R9
+     - page totals of 12 bits
+     - ``sizes``
+     - page 18 beat 12 after the job is zero
+   * - ``hit_gap_removed``
+     - R12
+     - ``ch_hit_req_ready`` rises as soon as a hit has made its last buffer read
+     - ``hits``
+     - hit accepted 3 cycles after a MISS hit, at least 4 expected
+   * - ``fill_open_at_hit``
+     - R12
+     - ``ch_rd_ready`` stays high at the edge that accepts a hit
+     - ``hits``
+     - DATA with the bytes of one row missing
+   * - ``rule3_off``
+     - S1
+     - the controller model sends the job before its in-place write is accepted
+     - ``ordering``
+     - page 3 line 10 at the end differs from the controller's newest value
+   * - ``fence_ignored``
+     - S2
+     - the page write does not wait for the fence
+     - ``ordering``
+     - page write before the fence was accepted
+   * - ``fence_ignored_one_channel``
+     - S2
+     - partition 1 takes its fence as accepted at once
+     - ``ordering``
+     - channel 1 fence changed before it was accepted
+   * - ``fence_unheld_one_channel``
+     - S2
+     - channel 1's controller model answers the fence with reads of the page waiting
+     - ``ordering``
+     - controller read of beat 0880 returned the repacked bytes, and channel 1 did
+       not hold the fence past the fill
+   * - ``rule5_off``
+     - S3
+     - the channel model keeps the engine's read beats and write across ``rst_n``
+     - ``resets``
+     - read accepted while 95 beats of the previous read are owed
+   * - ``page_before_meta``
+     - S4
+     - on a metadata miss the page read follows the first metadata beat
+     - ``ordering``
+     - page read before both metadata beats arrived
+   * - ``page_before_meta_workload``
+     - S4
+     - the same patch
+     - ``workload``
+     - 0 of 32 jobs completed after 15,000 cycles
+   * - ``rule4_off``
+     - S5
+     - the controller model reads the resized line of a sent job from memory
+     - ``hits``
+     - memory read after MISS returns 41 bytes, not the newest value of 38
+   * - ``reset_async_assert``
+     - S6
+     - the assertion of ``rst_n`` passes the synchronizer without waiting for
+       ``clk``
+     - ``resets``
+     - ``job_ready`` fell 1 edge after the edge that sampled a one-edge ``rst_n``,
+       expected 3
+   * - ``handoff_not_retry``
+     - S7
+     - no RETRY between the hand-off of a completion and its delivered pulse
+     - ``delivered``
+     - DATA: the completion was already handed to the top
+
+Three of these faults passed the bench as it first stood, and the runs were changed
+until they failed.
+
+* ``dispatch_during_bist``. ``bist_jobs`` counted the queued jobs when it started the
+  TAP sequence, about 600 cycles before BISTCTL was set, and by then every queued job
+  had been dispatched. The controller model now holds back the completions until
+  BISTCTL is set, so that six channels still have a job waiting in the top's queue
+  behind the one in their partition.
+* ``cache_kept_in_bist``. BIST leaves its March and walking patterns in the metadata
+  store, and no job of the run matched them, so a valid bit left set changed nothing.
+  The run now sends page 0x40 of channel 2 first and ends with a job for page 0 with
+  generation 0 on that channel. Both use cache index 0, which holds zeros after BIST.
+* ``reset_async_assert``. The top registers the synchronized ``rst_n`` twice before any
+  flop uses it, so an assertion that skips the synchronizer only moved the reset two
+  edges earlier, and the run's one-edge resets dropped the same hits. The run now
+  requires the idle ``job_ready`` to fall exactly 3 edges after the edge that samples a
+  one-edge ``rst_n``.
+
+The constraint half of S6, that the synchronizer's output is timed with no exception,
+has no fault. An exception planted on that path keeps the rules of the checks
+``exceptions`` and ``constrained``, and would show only in ``record``, as one more
+exception and more excepted endpoints than ``runs/signoff.csv`` holds. That needs a
+whole timing run of the top's layout, which was not made for this table.
+
+The ordering run
+~~~~~~~~~~~~~~~~
+
+The two fence channels of ``ordering`` hold their first job while hits on them draw
+MISS, and the controller model delays each memory read that follows a MISS by 2,500
+cycles. Their hits now ask only for lines of the held page that have bytes in memory,
+other than the resized line and the line written in place, so every MISS becomes a
+read. The run waits for three such reads on each channel and requires the fence to be
+held past the fill on both channels. Before, the hits were drawn at random, and the
+held jobs were released once both channels had three MISS answers. When one channel
+took long to get its three, the reads of the other were all accepted before its fill
+ended, and the run passed on the strength of one channel. The figures below are from
+runs made by hand with ``+seed=N +verilator+seed+N``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Reads executed, channel 0
+     - Reads executed, channel 1
+     - Fence accepted after the last fill beat, channel 0 (cycles)
+     - Fence accepted after the last fill beat, channel 1 (cycles)
+   * - before, seeds 1 to 40
+     - 69 to 97
+     - 1 to 28
+     - 2,130 to 2,205
+     - -298 to 2,198, and before the fill ended on seeds 1, 29 and 39
+   * - now, seeds 1 to 16
+     - 159 to 175
+     - 81
+     - 2,148 to 2,214
+     - 2,165 to 2,229
+
+``fence_unheld_one_channel`` breaks the controller's side of the fence on channel 1
+alone. The run then reports the reads that return repacked bytes and that channel 1
+did not hold the fence past the fill. The run before this change also catches it on
+seeds 1, 2, 29 and 39, through reads of channel 1 that were executed after its page
+write. The runs ``hits`` and ``ordering`` pass without faults on seeds 1 to 16.
+
+Seeds 1 to 6 of all twelve runs were tried as well. ``sizes`` fails on seeds 4 and 5
+with a SIZE_ERROR that takes 309 and 314 cycles against the bench's bound of 32, and the
+bench before this change fails there in the same way. Channel 7 of that scenario has
+ten jobs, and the likely cause is that its full queue holds the head of the top's
+two-entry job buffer, so that the next job waits there behind it. This was reasoned
+from the scenario and was not traced. The bound does not allow for that wait, and the
+run is left as it is.
+
+Protocol models
+---------------
+
+The Murphi models check the ordering cases on one channel and one partition. The
+message model has two pages of three lines of at most two units and a budget of two
+jobs. The pipeline model has a page of three rows and the hit pipeline at full length.
+They leave out the cases below, which the bench carries on full 4 KB pages of 64 lines
+and all eight channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Left out of the models
+     - Bench runs
+     - Faults
+   * - core reset, and the channel's part in it (controller rule 5)
+     - ``resets``, ``ordering``
+     - ``rule5_off``, ``reset_async_assert``, ``job_ready_before_reload``
+   * - BIST
+     - ``bist``, ``bist_break``, ``bist_jobs``
+     - ``dispatch_during_bist``, ``dispatch_stop_bistctl_only``,
+       ``cache_kept_in_bist``
+   * - size errors
+     - ``sizes``
+     - ``size_error_off``
+   * - pages, lines, sizes and job counts larger than modelled
+     - every run, ``sizes`` for slots of 64 bytes and totals of 4,096
+     - ``totals_12_bits``
+
+Each counterexample of ``model/murphi/results.rst`` has a bench run, and each run fails
+with the fix off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix switched off in the model
+     - Bench run
+     - Fault
+     - The run's report
+   * - delivered pulse (both models)
+     - ``delivered``
+     - ``delivered_ignored``
+     - MISS while the page is current, before the completion is delivered
+   * - read fence
+     - ``ordering``
+     - ``fence_ignored``
+     - page write before the fence was accepted
+   * - controller rule 3
+     - ``ordering``
+     - ``rule3_off``
+     - an in-place write lost by the drain, as in the 4-thread run of that variant
+   * - controller rule 4
+     - ``hits``
+     - ``rule4_off``
+     - memory read is not the newest value
+   * - metadata before page
+     - ``workload``
+     - ``page_before_meta_workload``
+     - no job completes, the bench's form of the deadlock
+   * - generation compare
+     - ``generation``
+     - ``generation_ignored``
+     - a cache hit on a stale entry, and the page repacked with its sizes
+   * - RETRY after the hand-off
+     - ``delivered``
+     - ``handoff_not_retry``
+     - DATA after the completion was handed to the top
+   * - hit ready gap
+     - ``hits``
+     - ``hit_gap_removed``
+     - a hit accepted 3 cycles after a MISS hit
+
+The bench's rule 3 case is an in-place write. The model's shortest trace for rule 3
+packs a page afresh instead, which the bench does not do while a job is open.
+
+Surviving mutants
+-----------------
+
+The mutants of both levels were drawn and run with ``make mutants-rpe_partition`` and
+``make mutants-sayama_rpe`` (``SIGNOFF_FLAGS='-j 4'``), before and after the bench changes
+above. The draw depends on the RTL alone, so both runs drew the same mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Before
+     - After
+   * - ``rpe_partition``
+     - all
+     - 29 of 30
+     - 29 of 30
+   * - ``rpe_partition``
+     - control
+     - 19 of 20
+     - 19 of 20
+   * - ``sayama_rpe``
+     - all
+     - 29 of 30
+     - 29 of 30
+   * - ``sayama_rpe``
+     - control
+     - 17 of 20
+     - 18 of 20
+
+Mutant 98 of the top inverts bit 3 of ``fence_timer`` in partition 7. It raises that
+partition's fence later than the RTL does, and no check saw it. The monitors now require
+the fence to rise no later than 15 cycles after the job's first request or 2 cycles
+after its page read was accepted, whichever is later, which is when the 17 cycles since
+the page became current and the page read request both allow it. Run ``ahb`` now
+reports the mutant's fence 40 cycles after the first request and 4 after the page
+read. Sign-off's proof did not show the other survivors equivalent, but they
+change no output of the design, for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Level, number
+     - Mutant
+     - Why no run can see it
+   * - ``rpe_partition`` 19
+     - ``rpe_mover.sv:93``, ``arm`` stuck at 0 in the logic of ``emit_valid``
+     - ``arm`` is the prefix sums' done pulse. It comes before the first page beat can
+       be taken, because ``ch_rd_ready`` waits for the offsets, and long after the
+       previous job's last step, so ``emit_valid`` is already 0 whenever ``arm`` is 1.
+   * - ``rpe_partition`` 92
+     - ``rpe_sram_128x64.sv:107``, ``bist_op == BIST_WRITE`` stuck at 1, so that every
+       BIST read also writes
+     - The write stores the byte that the read of the same command expects, and the
+       macro model returns the old word on every enabled cycle. A word that reads right
+       already holds that byte, and once a read has failed the macro's fail bit is
+       set and stays, so no fault that the macro models inject is hidden. Outside BIST
+       the collar does not own the macro.
+   * - ``sayama_rpe`` 15
+     - ``sayama_rpe.sv:593``, ``bist_valid_q`` stuck at 1
+     - The collars act only on element codes 0 to 7 and own their macro only while
+       ``bist_sel`` is set, which rises 4 cycles before the first element. The code is
+       then 0 with step 0 after a reset, so the extra commands write zeros to word 0,
+       which the first element writes again. After the last element the code stays at
+       8, which no collar decodes.
+   * - ``sayama_rpe`` 93
+     - ``rpe_job_queue.sv:287``, ``done_load[2]`` stuck at 1, so that the completion
+       register of channel 2 loads in every cycle
+     - The partition sets its completion outputs when it accepts a job and holds them
+       until it accepts the next. It accepts none before its delivered pulse, which
+       follows the acceptance of the completion at the port, long after the arbiter
+       has copied the register.
+   * - ``sayama_rpe`` 110
+     - ``rpe_ahb_regs.sv:132``, ``!reload_needed`` inverted in the idle return of
+       ``reload_index_q`` to 0
+     - The inverted branch is never taken, since ``reload_clear`` or
+       ``reload_launch`` takes every cycle with ``fabric_ready`` and ``reload_needed``.
+       The index then stays away from 0 only after a core reset has cut a sequence
+       between two transfers. The next sequence either clears the file and starts at
+       0, or pushes all eight registers from where the index stopped and wraps round,
+       and the core ends with the same configuration.

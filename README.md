@@ -129,3 +129,14 @@ ASAP7 platform, KLayout, and Python 3. The protocol models need the Debian packa
 - `doc/design_review.rst`: the review findings and the tests that cover them
 - `doc/integration.rst`: notes for chip integration
 - `runs/`: the table of runs and a record of each run that decided something
+
+The protocol models in `model/murphi` (`make model`, results in `model/murphi/results.rst`)
+check the order of demand hits, RETRY, MISS, the read fence, the page rewrite and the
+completion on one channel and one partition, with two pages of three lines of at most two
+units, a page of three rows and at most two jobs. They leave out the core reset and the
+channel's part in it (controller rule 5), BIST, jobs with a size error, other channels,
+and pages, lines, sizes and job counts larger than these. Those cases are left to the
+bench, whose runs use full 4 KB pages of 64 lines on all eight channels. The runs
+`resets` and `ordering` reset the core in mid-traffic, `bist` and `bist_jobs` run BIST,
+and `sizes` sends sizes of 0, 64 and 65 to 127. `doc/design_review.rst` lists the faults
+that each run is shown to catch.
