@@ -36,6 +36,9 @@ module sayama_rpe_tb;
   // the synchronizer, the core reset register, the register beside each partition and the
   // partition's own reset register
   localparam int CORE_RESET_LATENCY = 5;
+  // edges from the first edge that samples rst_n low to job_ready low: the synchronizer and the core reset
+  // register, ahead of the partitions' own reset
+  localparam int JOB_READY_RESET_LATENCY = 3;
   localparam longint SIZE_ERROR_LATENCY = 32;
   localparam int BIST_LIMIT = 40000;
 
@@ -2158,9 +2161,9 @@ module sayama_rpe_tb;
           closed_at = e;
       end
       hit_enable[k] = 1'b0;
-      if (closed_at != CORE_RESET_LATENCY - 1)
+      if (closed_at != JOB_READY_RESET_LATENCY)
         report($sformatf("job_ready fell %0d edges after the edge that sampled a one-edge rst_n low, expected %0d",
-                         closed_at, CORE_RESET_LATENCY - 1));
+                         closed_at, JOB_READY_RESET_LATENCY));
       if (hits_accepted != accepted_before + 1)
         report($sformatf("bench: %0d hits accepted around the one-edge reset with offset %0d, expected 1",
                          hits_accepted - accepted_before, d));
@@ -2170,7 +2173,7 @@ module sayama_rpe_tb;
     if (hits_dropped - dropped_before != 4)
       report($sformatf("%0d of the 4 hits around a one-edge rst_n were dropped, expected all", hits_dropped - dropped_before));
     $display("%s: rst_n low at one edge, four times, with a hit accepted 1 to 4 edges after it: %0d hits ended by the partitions' reset, none answered after it, job_ready low %0d edges after the edge that sampled rst_n",
-             test_name, hits_dropped - dropped_before, CORE_RESET_LATENCY - 1);
+             test_name, hits_dropped - dropped_before, JOB_READY_RESET_LATENCY);
   endtask
 
   task automatic wait_job_ready(input string when);
