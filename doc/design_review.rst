@@ -225,6 +225,110 @@ runs of ``sayama_rpe_tb``, and the Murphi models are run by ``make model``.
      - ``rpe_protocol.m`` with the fix turned off, bench run ``delivered`` (RETRY in
        every held-completion window). Fault ``handoff_not_retry``
 
+Review of the first full pass
+-----------------------------
+
+Rows C1 to C9 are findings of a review of the first layouts of both levels
+(partition-route-4 and top-route-2) and their sign-off reports. Each row names the
+figure that showed the fault and the run or check that covers the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - high
+     - ``shift.sdc`` and ``capture.sdc`` sourced the crossing constraints, so ``clk``
+       and ``hclk`` were timed as asynchronous in the test modes, with a 1 ns bound
+       and no hold check on the chain hops between the two trees. The tester drives
+       both clocks from one source in phase.
+     - The asynchronous bounds and hold exclusions apply in ``func``, ``bist`` and
+       ``tap`` only. In ``shift`` and ``capture`` the two clocks are timed as one
+       synchronous pair, and the hops through the lockup latches are hold-checked.
+     - sign-off timing of the top in ``shift`` and ``capture``
+   * - C2
+     - high
+     - In the 1 GHz modes the setup false paths on the scan ports and on the
+       partitions' ``scan_in`` pins overrode the crossing bound on the two scan hops
+       that change clock, and ``constrained`` failed at the top.
+     - The two hops carry a ``set_max_delay`` bound with a written reason, and the
+       scan ports' input delay counts from the clock edge without a reference pin.
+     - sign-off ``constrained`` and ``exceptions`` at the top
+   * - C3
+     - high
+     - Nothing repaired timing between the clock-tree stage and detailed routing.
+       The partition's setup went from -104.9 ps after the tree to -308.6 ps at
+       sign-off.
+     - A stage of its own (``flow/scripts/grt.tcl``, ``5_1_grt.odb``) buffers the
+       ports, ties each constant load, and repairs slew, setup and hold on
+       global-route parasitics before detailed routing. Placement keeps 50 ps of
+       setup margin. The repair after routing (``eco.tcl``) is in the chain to the
+       final database and reports the cells it changed.
+     - the stage logs of each run (``5_1_grt.log``, ``5_eco.log``)
+   * - C4
+     - high
+     - The write buffer's data select was a decode of the drain state and the
+       buffer flags that fanned out to 512 bits of both slots (worst setup -308.6
+       ps, 373 endpoints, partition-route-4).
+     - The select is registered one cycle early, with one kept copy per byte lane.
+     - bench runs at both levels, mutants, sign-off timing of the partition
+   * - C5
+     - high
+     - The top's tree balanced the partitions' clock pins as plain sinks, and
+       partitions 0, 1, 2, 4 and 5 were clocked 68 to 129 ps ahead of the top
+       registers that face them (worst setup -184.8 ps into the partitions'
+       ``rst_n``).
+     - The partitions' clock pins have a tree of their own, and delay buffers
+       place each partition's port registers on the mean arrival of the top's
+       boundary registers, from the insertion delay that the partition's view
+       stage measures (``flow/scripts/clock_trunk.tcl``). The partition registers
+       ``rst_n`` once before its fan-out.
+     - own check ``check_clocks.py`` (clock arrival between levels), sign-off
+       timing of the top
+   * - C6
+     - medium
+     - Clock slew reached 268.3 ps at a ``tck`` synchronizer at the top and 137.9 ps
+       beside an SRAM in the partition, and port registers were up to 79.4 ps
+       (partition) and 68.7 ps (top) from their clock's mean arrival, against 60
+       and 50 ps.
+     - Each SRAM has a clock buffer of its own beside it. After the tree, a weak
+       leaf is sized up and a lone far sink gets a buffer, and port registers are
+       moved up or delayed until they are within 35 ps of the mean.
+     - sign-off ``clocks`` at both levels
+   * - C7
+     - medium
+     - The partitions' ``part_id`` pins were driven from shared tie cells and
+       ``test_mode`` from one register across the die (slew up to 4.17 ns at 407
+       pins).
+     - Every load gets a tie cell of its own beside it, and the test-mode register
+       is copied for each partition like the other broadcast registers.
+     - sign-off ``electrical`` at the top
+   * - C8
+     - medium
+     - The partition's tree stage added 5,016 hold buffers, which took utilization
+       from 55% to 58.2%. About 770 of the endpoints were SRAM inputs, which need 50
+       ps of hold, and about 500 were scan inputs whose neighbours sat on other leaf
+       buffers. The hold cells were barred and the margin was read as 0.015 ps.
+     - The chains are restitched after the tree so that neighbours share a leaf,
+       the SRAMs are clocked from buffers of their own with their registers, the
+       kit's hold cells are released, and the margins are given in ps.
+     - own check ``check_floorplan.py`` (utilization), ``check_scan.py`` (chains,
+       balance and lockups)
+   * - C9
+     - medium
+     - Seven M4 spacing markers where a macro's ``rdata[0]`` pin met the macro
+       stacked against it, eleven M2 markers on the keep-out's west edge, and a
+       static drop of 0.666% in the partition against its 0.5% share.
+     - Stacked macros stand 2.16 um apart with the gap blocked for cells, the
+       keep-out's edges lie on the 0.108 um grid with a halo of four rows, and
+       the M5 straps stand at 2.7 um in place of 5.4 um.
+     - sign-off ``routing``, ``drc`` and ``ir`` of the partition
+
 Planted faults
 --------------
 

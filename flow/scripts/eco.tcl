@@ -54,14 +54,23 @@ if {!$::eco_reroute} {
   repair_timing -setup -setup_margin $::eco_setup_margin -sequence vt_swap -max_passes 20
   set swapped 0
   set listing [open $stage_dir/5_eco_swaps.txt w]
+  set refused 0
   foreach inst [$block getInsts] {
-    if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
-      puts $listing "[$inst getName] [[$inst getMaster] getName]"
-      incr swapped
+    set before [[ord::get_db] findMaster [dict get $masters [$inst getName]]]
+    set after [$inst getMaster]
+    if {$before eq $after} {
+      continue
     }
+    # the repair may still size a cell up, which would need a reroute; such a change is left out
+    if {[$before getWidth] != [$after getWidth] || [$before getHeight] != [$after getHeight]} {
+      incr refused
+      continue
+    }
+    puts $listing "[$inst getName] [$after getName]"
+    incr swapped
   }
   close $listing
-  puts "eco: $swapped cells swapped to another threshold, no cell added or moved"
+  puts "eco: $swapped cells swapped to another threshold, $refused resized cells left out, no cell added or moved"
   report_worst_slack -max
   report_worst_slack -min
   report_tns
