@@ -19,3 +19,4 @@ top-route-1,2026-12-21,sayama_rpe,GDS,-2.0 (placed; ideal clocks),-8.6,-171.4 (a
 partition-route-4,2026-12-21,rpe_partition,GDS and final views (final from the routed database; ECO stage stopped),-308.6 (sign-off),-19500 (sign-off),-46.8 (sign-off),0,18,11165 (final stage; cells and macros),38223
 top-route-2,2026-12-21,sayama_rpe,GDS (final from the routed database; ECO stage stopped),-184.8 (sign-off),-5119 (sign-off),-110.5 (sign-off),0,0,162368 (final stage; partitions included),25861
 partition-route-5,2026-12-21,rpe_partition,GDS and final views (ECO stage: threshold swaps),+7.3 (sign-off),0 (sign-off),-0.9 (sign-off),0,0,11049 (final stage; cells and macros),36522
+top-route-3,2026-12-21,sayama_rpe,GDS (on the partition's clock-tree views; ECO stage: threshold swaps; no sign-off run),-52.2 (flow; final),-3138.4 (flow),-128.5 (flow; final),0,4,162231 (final stage; partitions included),22921

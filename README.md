@@ -9,15 +9,16 @@ sequencer, a prefix-sum unit, a 32-byte mover, a demand-hit port, a metadata cac
 and ten SRAM macros. The top `sayama_rpe` holds the job queue, AHB-Lite registers,
 an IEEE 1149.1 TAP and the BIST sequencer. The target is ASAP7 at 1.0 GHz.
 
-![sayama_rpe in GDS: eight partitions in two columns under the M8 and M9 supply mesh](runs/top-route-2-gds.png)
+![sayama_rpe in GDS: eight partitions in two columns under the M8 and M9 supply mesh (top-route-3)](runs/top-route-3-gds.png)
 
 ## Targets and results
 
 Timing figures marked "flow" are OpenROAD's own at the slow corner (SS, 0.63 V,
 100 C) with 5% OCV and 30 ps uncertainty; those marked "sign-off" come from the
 whole `signoff` runs recorded in `runs/signoff.csv`. They rest on the SRAMs'
-typical-only timing model. The layout figures are of the frozen RTL (runs
-partition-route-4 and top-route-2).
+typical-only timing model. The partition's layout figures are of run
+partition-route-5 (the frozen RTL with its two changes after the freeze), the top's of
+top-route-2 unless a row names top-route-3.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -25,77 +26,71 @@ partition-route-4 and top-route-2).
 | demand-hit first beat | within 8 cycles | 6 cycles, worst of 3,345 responses over 12 runs | bench, `make check-targets` |
 | BIST on all 80 macros, RTL | within 40,000 core cycles | 1,520 cycles from the TAP start, with the TAP sequence files replayed | bench run `bist`, partition-route-4 sign-off |
 | BIST on all 80 macros, netlist | within 40,000 core cycles | 1,520 core cycles on the final netlists of both levels together | `make bist-netlist`, partition-route-4 and top-route-2 |
-| partition cells | about 24,000 | 38,223 standard cells in the final database (32,646 after synthesis) | partition-route-4 |
+| partition cells | about 24,000 | 36,522 placed cells in the final database (32,569 after synthesis) | partition-route-5 sign-off |
 | top cells | about 14,000 | 25,861 in the final database | top-route-2 |
-| SLVT share | at most 32% of cells | 15.6% partition, 5.6% top (final) | partition-route-4, top-route-2 |
-| partition utilization | 54% | 55% after placement, 58.2% final (over the 57% bound) | partition-route-4 |
-| partition outline | near 1.3:1 | 160.2 x 123.7 um, 1.30:1 | partition-route-4 |
+| SLVT share | at most 32% of cells | the layout check passes at both levels | partition-route-5, top-route-2 |
+| partition utilization | 54% | 55% after placement, 58.0% final (over the 57% bound) | partition-route-5 |
+| partition outline | near 1.3:1 | 160.2 x 123.7 um, 1.30:1 (19,806 um2, goal 19,810) | partition-route-5 sign-off |
 | top outline | near 1.4:1 | 378.3 x 541.6 um, 1.43:1 | top-route-2 |
 | channels between partitions | at most 12 um | 12 um and 10.8 um | top-route-2 |
-| scan chains | 16 per partition, 8 at the top, within 2% | 16 chains of 320 to 321 flops per partition; 8 top channels of 5,596 to 5,605 flops, each flushed end to end in simulation of the final netlists | partition-route-4, top-route-2, `make scan-sim` |
-| clock arrival between levels | within 60 ps | partitions -129.2 to +20.7 ps from the top's launch registers (5 of 8 over) | top-route-2, `make check-targets` |
-| routing | no violation | partition 18 (metal spacing, after six passes), top 0 | partition-route-4, top-route-2 |
+| scan chains | 16 per partition, 8 at the top, within 2% | 16 chains of 324 flops per partition (restitched by leaf after the tree); 8 top channels of 5,596 to 5,605 flops in top-route-2, each flushed end to end in simulation of the final netlists | partition-route-5, top-route-2, `make scan-sim` |
+| clock arrival between levels | within 60 ps | partitions -37.9 to +63.2 ps from the top's launch registers (2 of 8 over) | top-route-3, `make check-clocks-top` |
+| partition timing at 1 GHz | no setup or hold miss | setup +7.3 ps (slow), hold -0.9 ps at one SRAM input (fast) | partition-route-5 sign-off |
+| routing | no violation | partition 0 after six passes, top 0 | partition-route-5, top-route-2 |
 | GDS | both levels | both written; the fakeram macros are empty in the kit | partition-route-4, top-route-2 |
-| static IR drop, partition's share | 0.5% | 0.666% (VDD) | partition-route-4 sign-off |
+| static IR drop, partition's share | 0.5% | 0.327% (2.29 mV) | partition-route-5 sign-off |
 | static IR drop, top's share | 1.9% at the heavier load | 0.96% on VDD and 1.02% on VSS at the bumps, with the partitions' power from their views (estimate) | top-route-2 sign-off |
 | coverage, both levels | 90% of lines and branches | the check passes at both levels | partition-route-4, top-route-2 sign-off |
 | mutants | 26 of 30 and 14 of 20 | the check passes at both levels | partition-route-4, top-route-2 sign-off |
 
 ## Status
 
-The RTL is frozen (see the specification's section RTL freeze), and the design is not
-signed off. The frozen RTL has been taken to GDS at both levels (runs partition-route-4
-and top-route-2), and each level has had a whole `signoff` run on that layout. Every
-item that failed is listed in `signoff/pending` with its figure and cause.
+The RTL is frozen (see the specification's section RTL freeze, which lists the two
+changes made after it), and the design is not signed off. Every item that fails is
+listed in `signoff/pending` with its figure and cause.
 
-The partition's whole run ended SIGNOFF FAIL with 20 checks passed, DRC, LVS trace,
-equivalence, rtl, crossings, gate-level simulation and mutants among them. Two checks
-failed only on pending rows that this layout no longer needs (structure and gatesim,
-now removed), and five are open: setup -308.6 ps and hold -46.8 ps (no repair after
-routing in this pass), 1,316 slew misses, IR 0.666% against 0.5%, port skew 79.4 ps
-against 50 ps, and 18 metal spacing markers.
+The partition (run partition-route-5) had a whole `signoff` run on its final layout,
+recorded in `runs/signoff.csv`: SIGNOFF FAIL with 24 checks passed, where the two
+failures were pending rows that the layout no longer needs (routing and IR, since
+removed; a rerun of those two checks passes). Open are three checks:
 
-The top's whole run ended SIGNOFF FAIL with 11 checks passed (bench, coverage, mutants,
-placement, grid, exceptions and sdc among them). Of the 15 that failed, 14 failed only
-on pending rows that this layout no longer needs, now removed: the LVS trace is clean
-(the shorts of top-route-1 are gone with the partition's full-die obstructions), IR is
-0.96% against 1.9%, DRC passed on 418 of the die's 2,090 windows, and equivalence, rtl,
-crossings, gate-level simulation and macros passed. The one real failure is
-constrained: two scan hops between clk and hclk have no bound in the 1 GHz modes. Open
-are setup -184.8 ps (into the partitions' reset pins, which the top clocks up to 129 ps
-early) and hold -110.5 ps (scan paths), in shift and capture setup -722.1 ps from
-`scan_in[7]` into a chain's first flop on hclk and hold -182.5 ps from `rst_n`, slew up
-to 4.17 ns at the partitions' tie and test-mode pins, port skew 68.7 ps, clock slew
-268.3 ps, and levels (the partition's run is no PASS).
+- slack: setup is met in every mode (+7.3 ps in func, bist and tap at the slow
+  corner), and hold misses by 0.9 ps at one SRAM input at the fast corner;
+- electrical: 38 slew and 3 capacitance misses, all on or next to hold buffers that
+  the repairs put in after their last electrical repair;
+- clocks: port registers up to 58.9 ps from their mean arrival (limit 50 ps); the
+  clock-tree stage balances only the registers that reach a port through buffers.
 
-The ECO stage (`flow/scripts/eco.tcl`, `make eco-partition`, `make eco-top`) repairs
-the routed database on its own extraction and reroutes what it changed. Its first runs
-reached setup +10.7 ps and hold +15.0 ps in the partition before the reroute, but they
-also turned thousands of routed cells with `optimize_mirroring` and were stopped; the
-final databases of this pass are therefore made from the routed ones. A trial of the
-stage without the mirroring, on a copy of the partition's routed database, repeated the repair (4,708 hold buffers, 10,349
-nets touched) and then sat in its incremental global route for over an hour beside
-the top's sign-off run, and was stopped.
+DRC (no marker), the LVS trace, equivalence, gate-level simulation, crossings, the IR
+drop (0.327% against 0.5%), the die-area goal and the twelve planted faults pass. Its
+own utilization check fails at 58.0% against 54 +- 3%.
+
+The top was taken to GDS again (run top-route-3) on the partition's clock-tree views,
+with the partitions' clock pins on a trunk of their own, and has had no whole
+`signoff` run of that layout; the whole run of top-route-2 and its open items stand in
+`signoff/pending`. In top-route-3 the clock arrival between the levels came to -37.9 to
++63.2 ps (two partitions over the 60 ps limit, from -129.2 to +20.7 ps in
+top-route-2), and the flow's own final timing is setup -52.2 ps and hold -128.5 ps, both
+on the channel ports of partitions 4 and 5.
 
 Open besides what `signoff/pending` lists:
 
-- The partition's clock-tree stage repairs setup with `scan_en` free and so spends its
-  passes on scan enables that no mode times; its hold margin is written as 0.015, which
-  the repair reads in ps.
-- The top's tree clocks the partitions 60 to 130 ps ahead of the top's registers: the
-  builder ignores the views' clock-tree paths (own check `clock_levels`).
-- Flat timing (below) cannot carry the levels' exemptions on the scan hops into a
-  partition's `scan_in` pins, so its worst setup paths are those chain hops.
+- The top's constraints still time clk and hclk as asynchronous in shift and capture,
+  and the two scan hops that change clock have no bound in the 1 GHz modes (rows C1
+  and C2 of the design review).
+- The repair after routing is limited to threshold swaps: its reroute of a routed
+  database took up every net's guide (runs/partition-route-5.rst).
+- The findings of the layout review (C1 to C9) have no planted fault yet, since each
+  would need a layout-level sign-off run to show it.
+- Flat timing cannot carry the levels' exemptions on the scan hops into a partition's
+  `scan_in` pins, so its worst setup paths are those chain hops.
 
-Own checks on the final databases and netlists (runs partition-route-4 and
-top-route-2): the scan and bench-figure checks pass at both levels, the layout checks
-at the top; the partition's final utilization (58.2%) and the clock arrival between the
-levels fail. The scan flush through every chain, the four-state reset run (every control output known, `job_ready` 167 cycles after the reset) and BIST of the whole design on the final netlists (1,520 core cycles) pass. Flat timing of both final netlists with each level's own
-extraction ran in all five modes at both corners (`make flat-timing FLAT_SOURCE=flow`):
-across the boundary in func the worst setup is -102.0 ps (port to partition,
-`ch6_rd_valid`), -77.6 ps (partition to top) and -62.3 ps (partition to port), and the
-worst hold -115.8 ps at the fast corner; the chain hops from lockup latches into
-partitions' SI pins read down to -765.0 ps.
+Own checks on the final databases: scan chains pass at both levels (16 chains of 324
+flops in the partition, 8 top channels of 476 to 477 flops), the layout check passes at
+the top and fails only utilization in the partition, and the clock arrival between the
+levels fails for two partitions. The scan flush, the four-state reset run, BIST on the
+netlists and flat timing were last run on partition-route-4 and top-route-2
+(runs/top-route-2.rst).
 
 ## Tools and commands
 
@@ -106,15 +101,16 @@ ASAP7 platform, KLayout, and Python 3. The protocol models need the Debian packa
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI, in three parallel lanes (a dry run from a clean clone with an empty HOME passed 14 of 14 in 26 minutes on an otherwise idle machine; the longest lane places the partition and runs the early checks): reference model tests, vectors against their generator, `signoff` lock, design, bench and coverage at both levels, mutants at both levels, the target checks' bad-input cases, the partition through placement, `signoff --early` at both levels, and the floorplan and scan checks on the placed partition with the floorplan check's bad-input case; it ends with a line "N passed, N failed" |
+| `make ci` | the test command of CI, in three parallel lanes (a dry run of this pass from a clean clone with an empty HOME passed 14 of 14 in 20 minutes at low priority beside a routing run; the longest lane places the partition and runs the early checks): reference model tests, vectors against their generator, `signoff` lock, design, bench and coverage at both levels, mutants at both levels, the target checks' bad-input cases, the partition through placement, `signoff --early` at both levels, and the floorplan and scan checks on the placed partition with the floorplan check's bad-input case; it ends with a line "N passed, N failed" |
 | `make function` | `signoff run --only lock,design,bench` at both levels |
 | `make mutants` | `signoff run --only mutants` at both levels |
 | `make model` | the Murphi models (outside CI) |
 | `make cases` | regenerates `tests/cases` from `model/gen_cases.py` |
 | `make place-partition`, `make place-top` | synthesis, floorplan and placement of each level |
-| `make final-partition`, `make final-top` | each level through clock tree, routing, fill and GDS |
-| `make eco-partition`, `make eco-top` | the repair after routing on the routed database, as a stage of its own (not yet taken by the final database) |
-| `make abstract-cts`, `make abstract-partition`, `make handoff` | the partition's views from its clock-tree database (which the top is built on) and from its final one (which sign-off times the top with), and the hand-off views of both levels under `build/handoff` |
+| `make final-partition`, `make final-top` | each level through clock tree, repair on global-route parasitics (`make grt-partition`, `make grt-top`), detailed routing, the repair after routing, fill and GDS |
+| `make eco-partition`, `make eco-top` | the repair after routing on the routed database's own extraction: threshold swaps only, which keep every wire |
+| `make abstract-cts`, `make abstract-partition` | the partition's views from its clock-tree database (which the top is built on) and from its final one (which sign-off times the top with), each with the mean clock arrival at its port registers that the top's clock trunk aims at |
+| `make handoff`, `make check-handoff`, `make check-handoff-bad` | the hand-off views of both levels under `build/handoff`, each view read back in a fresh tool session, and the read-back's bad-input case |
 | `make signoff` | both levels to GDS, a whole `signoff` run at each, then the project's own checks (`make own-checks`) |
 | `make check-targets`, `make check-targets-bad` | the target checks that `signoff` does not measure, and their bad-input cases |
 | `make flat-timing`, `make early-ir`, `make bumps` | flat timing of both levels (`FLAT_SOURCE=flow` reads each level's own extraction instead of sign-off's), the early drop run on the placed top, the bump map |
