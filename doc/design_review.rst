@@ -700,3 +700,11 @@ change no output of the design, for the reasons below.
        between two transfers. The next sequence either clears the file and starts at
        0, or pushes all eight registers from where the index stopped and wraps round,
        and the core ends with the same configuration.
+
+With the partition's reset register, the draw of the top moved, and mutant 14
+(``rpe_partition.sv:95``, ``g_part[4].u_part.bist_fail`` stuck at 0) is a new survivor:
+28 of 30 are caught at the top, which still meets the 26 asked for. It changes an
+output, and no run sees it, because ``bist_break`` breaks macros in all eight partitions
+and the top's any-fail bit is the OR of them. It needs a BIST run that breaks a macro in
+one partition only and checks that partition's fail bit through ``SEGDATA``; that run is
+not written yet.
