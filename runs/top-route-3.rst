@@ -93,3 +93,30 @@ the trunk aimed at the mean of the port registers (320.9 ps on the clock-tree vi
 which explains most of the late side. The top's ``tck`` registers spread over 698 ps.
 The layout check passes all 23 items and the scan check passes (8 channels of 476 to
 477 flops at the top, balance 0.21%).
+
+Sign-off of slack and electrical
+--------------------------------
+
+``signoff run signoff/sayama_rpe.toml --only slack,clocks,electrical,constrained -j 4``
+on the final layout, with the partition's final views; slack and electrical had ended
+when this record was written, clocks and constrained had not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-route-2 (whole run)
+     - top-route-3
+   * - setup, 1 GHz modes, slow corner
+     - -184.8 ps (into the partitions' ``rst_n``)
+     - -57.4 ps (``g_part[2].u_part/job_done_valid``, 12 endpoints); outputs -65.7 ps
+   * - hold, 1 GHz modes
+     - -110.5 ps (fast)
+     - -82.4 ps (slow), -94.8 ps (fast), channel inputs of partitions 4 and 5 and the
+       job inputs
+   * - setup, shift and capture
+     - -722.1 ps (``scan_in[7]``)
+     - -688.1 ps (``scan_in[7]``), the constraints unchanged
+   * - slew over 320 ps, slow corner
+     - 407 pins, up to 4.17 ns at tie and test-mode pins
+     - 114 pins, up to 1.50 ns at the ``scan_out`` ports
