@@ -67,11 +67,13 @@ own utilization check fails at 58.0% against 54 +- 3%.
 
 The top was taken to GDS again (run top-route-3) on the partition's clock-tree views,
 with the partitions' clock pins on a trunk of their own, and has had no whole
-`signoff` run of that layout; the whole run of top-route-2 and its open items stand in
-`signoff/pending`. In top-route-3 the clock arrival between the levels came to -37.9 to
-+63.2 ps (two partitions over the 60 ps limit, from -129.2 to +20.7 ps in
-top-route-2), and the flow's own final timing is setup -52.2 ps and hold -128.5 ps, both
-on the channel ports of partitions 4 and 5.
+`signoff` run of that layout. The top's rows in `signoff/pending` come from the whole
+run of top-route-2, and for slack and electrical from a run of those checks alone on
+top-route-3: setup -57.4 ps and hold -94.8 ps in the 1 GHz modes (the channel and job
+ports of partitions 4 and 5 and the job queue), -688.1 ps from `scan_in[7]` in shift
+and capture, and 114 slew misses, worst at the `scan_out` ports. In top-route-3 the
+clock arrival between the levels came to -37.9 to +63.2 ps (two partitions over the
+60 ps limit, from -129.2 to +20.7 ps in top-route-2).
 
 Open besides what `signoff/pending` lists:
 
