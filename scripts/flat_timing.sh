@@ -6,6 +6,7 @@ export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export FLAT_VT=${FLAT_VT:-LVT RVT SLVT}
 
 out=$ROOT/build/flat/timing
+constraints=$ROOT/constraints/sayama_rpe
 input_source=auto
 inputs=
 modes="func bist shift capture tap"
@@ -15,7 +16,7 @@ stage_only=0
 session_seconds=1800
 
 usage() {
-  echo "usage: $0 [--out DIR] [--source auto|signoff|flow|estimate] [--inputs DIR] [--modes LIST] [--corners LIST] [--jobs N] [--stage-only]" >&2
+  echo "usage: $0 [--out DIR] [--source auto|signoff|flow|estimate] [--inputs DIR] [--constraints DIR] [--modes LIST] [--corners LIST] [--jobs N] [--stage-only]" >&2
   exit 2
 }
 
@@ -24,6 +25,7 @@ while [ $# -gt 0 ]; do
     --out) out=$2; shift 2 ;;
     --source) input_source=$2; shift 2 ;;
     --inputs) inputs=$2; shift 2 ;;
+    --constraints) constraints=$2; shift 2 ;;
     --modes) modes=$2; shift 2 ;;
     --corners) corners=$2; shift 2 ;;
     --jobs) jobs=$2; shift 2 ;;
@@ -187,7 +189,7 @@ run_session() {
   local mode=$1 corner=$2 dir=$out/$1_$2
   rm -rf "$dir"
   mkdir -p "$dir"
-  FLAT_ROOT=$ROOT FLAT_INPUTS=$inputs FLAT_OUT=$dir FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_LIBERTY=$liberty \
+  FLAT_INPUTS=$inputs FLAT_CONSTRAINTS=$constraints FLAT_OUT=$dir FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_LIBERTY=$liberty \
     FLAT_SOURCE=$origin_source FLAT_CLOCKS=$origin_clocks \
     timeout $session_seconds sta -no_init -no_splash -threads 1 -exit "$ROOT/scripts/flat_timing.tcl" \
     > "$dir/session.log" 2>&1 && echo 0 > "$dir/rc" || echo $? > "$dir/rc"
@@ -196,7 +198,7 @@ run_session() {
 
 running=0
 for mode in $modes; do
-  [ -f "$ROOT/constraints/sayama_rpe/$mode.sdc" ] || fail "missing constraints/sayama_rpe/$mode.sdc"
+  [ -f "$constraints/$mode.sdc" ] || fail "missing $constraints/$mode.sdc"
   for corner in $corners; do
     if [ $running -ge "$jobs" ]; then
       wait -n

@@ -1,4 +1,3 @@
-set root $::env(FLAT_ROOT)
 set inputs $::env(FLAT_INPUTS)
 set out $::env(FLAT_OUT)
 set mode $::env(FLAT_MODE)
@@ -128,7 +127,22 @@ if {$propagated} {
   set ::clock_tree_built 1
 }
 step "constraints of $mode"
-read_sdc [need $root/constraints/sayama_rpe/$mode.sdc]
+set sdc_log $out/constraints.log
+sta::redirect_file_begin $sdc_log
+set failed [catch {read_sdc [need $::env(FLAT_CONSTRAINTS)/$mode.sdc]} message]
+sta::redirect_file_end
+if {$failed} {
+  error $message
+}
+
+# OpenSTA drops an exception on a pin that is no start or end point of the flat netlist, such as a partition's
+# pin in -from or -to, and only warns, so every warning fails the session
+set stream [open $sdc_log]
+set warnings [lsearch -all -inline [split [read $stream] \n] Warning*]
+close $stream
+if {[llength $warnings]} {
+  error "warnings while reading the constraints of $mode ([llength $warnings], see $sdc_log), first: [lindex $warnings 0]"
+}
 if {$propagated} {
   set_propagated_clock [all_clocks]
 }

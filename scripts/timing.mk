@@ -15,11 +15,11 @@ FLAT_SOURCE ?= auto
 flat-timing:
 	$(FLAT_ROOT)/scripts/flat_timing.sh --out $(FLAT_BUILD)/timing --source $(FLAT_SOURCE) --jobs $(FLAT_JOBS)
 
-# the same run must fail on inputs that lack the partition's slow parasitics, and on parasitics that hold
-# only the partition's first net
+# the same run must fail on inputs that lack the partition's slow parasitics, on parasitics that hold only the
+# partition's first net, and on constraints that end an exception at a partition's pin
 flat-timing-bad:
 	rm -rf $(FLAT_BUILD)/bad
-	$(FLAT_ROOT)/scripts/flat_timing.sh --out $(FLAT_BUILD)/bad --stage-only
+	$(FLAT_ROOT)/scripts/flat_timing.sh --out $(FLAT_BUILD)/bad --source $(FLAT_SOURCE) --stage-only
 	cp -r $(FLAT_BUILD)/bad/inputs $(FLAT_BUILD)/bad/missing
 	rm $(FLAT_BUILD)/bad/missing/rpe_partition/SS.spef
 	! $(FLAT_ROOT)/scripts/flat_timing.sh --out $(FLAT_BUILD)/bad/missing_run --inputs $(FLAT_BUILD)/bad/missing \
@@ -32,7 +32,13 @@ flat-timing-bad:
 	  --modes func --corners slow --jobs 1 > $(FLAT_BUILD)/bad/bare.log 2>&1
 	grep -q "drivers with loads have no parasitics" $(FLAT_BUILD)/bad/bare_run/func_slow/session.log
 	grep -q "FAIL 1 of the flat timing sessions failed" $(FLAT_BUILD)/bad/bare.log
-	@echo "flat timing fails on a partition SPEF that is missing or holds one net"
+	cp -r $(FLAT_ROOT)/constraints/sayama_rpe $(FLAT_BUILD)/bad/constraints
+	echo 'set_false_path -setup -to [get_pins {g_part[0].u_part/scan_in[0]}]' >> $(FLAT_BUILD)/bad/constraints/func.sdc
+	! $(FLAT_ROOT)/scripts/flat_timing.sh --out $(FLAT_BUILD)/bad/pin_run --inputs $(FLAT_BUILD)/bad/inputs \
+	  --constraints $(FLAT_BUILD)/bad/constraints --modes func --corners slow --jobs 1 > $(FLAT_BUILD)/bad/pin.log 2>&1
+	grep -q "warnings while reading the constraints of func (1, .*'g_part\[0\].u_part/scan_in\[0\]' is not a valid endpoint" \
+	  $(FLAT_BUILD)/bad/pin_run/func_slow/session.log
+	@echo "flat timing fails on a partition SPEF that is missing or holds one net, and on an exception that ends at a partition's pin"
 
 # the bump map that sign-off takes as the top's power sources, from the top's straps
 bumps: $(FLAT_ROOT)/signoff/sayama_rpe.bumps.toml
