@@ -16,7 +16,9 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # on-chip variation
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
+set early_derate 0.95
+set late_derate 1.05
+set_timing_derate -early $early_derate -cell_delay
+set_timing_derate -late $late_derate -cell_delay
+set_timing_derate -early $early_derate -net_delay
+set_timing_derate -late $late_derate -net_delay

@@ -30,10 +30,23 @@ set_output_delay {*}$core_outside -max 500 $job_outputs
 set_output_delay {*}$core_outside -min 0 $job_outputs
 
 # scan channels and enable, from the tester through the south pads
-set_input_delay {*}$core_outside -max 500 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core_outside -max 500 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_output_delay {*}$core_outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# In the 1 GHz modes the scan_in ports are timed from the clock's edge, without a reference pin, because OpenSTA
+# adds the reference register's clock arrival to the port's arrival even under -ignore_clock_latency, and the
+# bound below on the hop into hclk would then count the tree twice. For the hold checks the early arrival is
+# the registers' mean clock arrival under the early derate. Shift and capture, where the tester drives these
+# ports, keep the reference pin.
+if {$sdc_mode in {shift capture}} {
+  set_input_delay {*}$core_outside -max 500 [get_ports scan_in*]
+  set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+} else {
+  set_input_delay -clock clk -max 500 [get_ports scan_in*]
+  set_input_delay -clock clk -min [expr {$early_derate * [mean_clock_arrival clk]}] [get_ports scan_in*]
+}
 
 # The scan channels carry data only while scan_en is high. The modes at 1 GHz hold scan_en low, so the tester
 # neither drives scan_in nor samples scan_out there, and each top scan_in port and each partition's scan_in
@@ -43,12 +56,30 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 # in those modes only. Their hold checks stay. The synthesized netlist has no chains yet (its scan ports are
 # tied), so the exceptions start with the scan flops.
 if {$sdc_mode in {func bist tap} && [llength [get_cells -quiet -filter "ref_name =~ SDFH*" *]] > 0} {
+  set partitions [get_cells -filter "ref_name == rpe_partition" *]
+  set partition_scan_inputs [get_pins -of_objects $partitions -filter "name =~ scan_in*"]
+
+  # A partition's scan_in pins end these paths where the partition is a block. Flat timing links it as a module,
+  # where they are hierarchical pins that OpenSTA takes only in -through, so the paths are named through them.
+  if {[get_property [lindex $partitions 0] is_hierarchical]} {
+    set into_partition -through
+  } else {
+    set into_partition -to
+  }
+
   # a top scan_in port reaches only its first flop's SI, which SE at 0 ignores
-  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -from [get_ports scan_in*] -to [get_clocks clk]
   # the tester samples scan_out only while scan_en is high
   set_false_path -setup -to [get_ports scan_out*]
   # a partition's scan_in reaches only its first flop's SI, which SE at 0 ignores
-  set_false_path -setup -to [get_pins -of_objects [get_cells -filter "ref_name == rpe_partition" *] -filter "name =~ scan_in*"]
+  set_false_path -setup -from [get_clocks clk] $into_partition $partition_scan_inputs
+
+  # Channel 7 starts on a flop of hclk while scan_in is timed on clk. The hop keeps the crossing's bound of one
+  # core period instead of a false path, which would override that bound and leave a crossing unbounded.
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks hclk]
+  # Channel 6 leaves its hclk segment through a lockup latch into a partition's chain on clk. The hop keeps the
+  # crossing's bound of one core period for the same reason.
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] $into_partition $partition_scan_inputs
 }
 
 # the kit's limit on every net, the partitions' output pins included, whose timing views carry none
