@@ -426,7 +426,10 @@ counterexample of each fix turned off, and what the models leave out.
 Clocks, resets and modes
 ------------------------
 
-The three clocks are asynchronous to each other.
+In the function, BIST and TAP modes the three clocks are asynchronous to each other.
+In shift and capture the tester drives ``clk`` and ``hclk`` from one 100 MHz source,
+in phase at the pins, so there the two are one synchronous pair with the same period
+and edges. ``tck`` is asynchronous to both in every mode.
 
 .. list-table::
    :header-rows: 1
@@ -469,6 +472,11 @@ The three clocks are asynchronous to each other.
    * - ``tck`` to ``clk`` and ``hclk``
      - ``test_mode``
      - static, changed only while both resets are asserted
+
+The constraints bound every path between ``clk`` and ``tck`` to one core period
+(1 ns) with no hold check, and likewise every path between ``clk`` and ``hclk`` in the
+function, BIST and TAP modes. In shift and capture the paths between ``clk`` and
+``hclk`` are timed as paths of one clock, with setup and hold checks.
 
 Clock gates are ``rpe_clock_gate`` instances, mapped to ``ICGx1_ASAP7_75t_R`` with
 ``SE`` driven by ``scan_en``.
@@ -570,6 +578,15 @@ within 2% of the shortest, and chains are ordered by placement. Every chain ends
 a ``DLLx1`` lockup latch on its last flop's clock, and a chain that changes clock tree
 inside a level gets another at the change. The latch is open while its clock is low,
 so the next chain, on another tree, has half a shift cycle of hold margin.
+
+The tester shifts and captures at 100 MHz. It drives ``clk`` and ``hclk`` from one
+source in phase at the pins and holds ``tck`` still. A hop between the two trees
+therefore has half the 10 ns period for setup and half for hold, which covers the
+difference between the trees' insertion delays. In capture both clocks pulse on the
+same edge, so a functional path between ``clk`` and ``hclk`` has one 10 ns cycle and
+needs its hold check like any other. The tester drives ``scan_in`` and samples
+``scan_out`` with the 500 ps external delay of every top port, counted from the
+registers' mean clock arrival, so 9.5 ns of the period remain inside the block.
 
 At the top, scan channel ``t`` (0 to 7) runs from ``scan_in[t]`` through top chain
 ``t`` and then chains ``2t`` and ``2t+1`` of partitions 3, 2, 1, 0, 4, 5, 6 and 7 to
@@ -1063,15 +1080,27 @@ covers the difference between the top's clock tree and the insertion delay of a
 partition's own tree.
 
 The scan ports carry data only in shift. In func, bist and tap, which hold ``scan_en``
-at 0, the top's constraints drop the setup checks from the top's ``scan_in`` ports, to
-its ``scan_out`` ports and to the partitions' ``scan_in`` pins, and keep the hold
-checks. The partition's lockup latches at its chain ends launch on the falling edge,
-so these are half-cycle paths at 1 GHz. The item ``scan/isolated`` of
-``scripts/check_scan.py`` is their proof on each level's database: every ``scan_in``
-port or partition ``scan_in`` pin reaches only the ``SI`` pin of its chain's first flop,
-whose ``SE`` is on ``scan_en``, and each ``scan_out`` net feeds its port alone. The
-partition's own constraints still time ``scan_out`` against the 300 ps budget in those
-modes.
+at 0, the top's constraints drop the setup checks of the scan hops on ``clk`` from the
+top's ``scan_in`` ports, to its ``scan_out`` ports and into the partitions' ``scan_in``
+pins, and keep the hold checks. The partition's lockup latches at its chain ends
+launch on the falling edge, so these are half-cycle paths at 1 GHz. The item
+``scan/isolated`` of ``scripts/check_scan.py`` is their proof on each level's
+database: every ``scan_in`` port or partition ``scan_in`` pin reaches only the ``SI``
+pin of its chain's first flop, whose ``SE`` is on ``scan_en``, and each ``scan_out``
+net feeds its port alone. The partition's own constraints still time ``scan_out``
+against the 300 ps budget in those modes.
+
+A scan hop that changes clock keeps the crossing's bound of one core period instead,
+because a false path would override it. In top-route-2 there are two: ``scan_in[7]``
+into a first flop on ``hclk``, and the lockup latch that ends top chain 6 on ``hclk``
+into chain 12 of partition 3. In these modes the ``scan_in`` ports' input delay counts
+from the clock's edge without a reference register, because OpenSTA adds that
+register's clock arrival even to a bound that ignores clock latency. Their early
+arrival for the hold checks is the registers' mean clock arrival under the early
+derate. Shift and capture, where the tester drives these ports, keep the reference
+register. The exceptions end at the partitions' ``scan_in`` pins where a partition
+is a block. In flat timing, where a partition is a module and its pins are
+hierarchical, they name the paths through those pins instead.
 
 Flat timing
 ~~~~~~~~~~~
