@@ -74,11 +74,11 @@ if {$sdc_mode in {func bist tap} && [llength [get_cells -quiet -filter "ref_name
   # a partition's scan_in reaches only its first flop's SI, which SE at 0 ignores
   set_false_path -setup -from [get_clocks clk] $into_partition $partition_scan_inputs
 
-  # Channel 7 starts on a flop of hclk while scan_in is timed on clk. The hop keeps the crossing's bound of one
-  # core period instead of a false path, which would override that bound and leave a crossing unbounded.
+  # A top chain that starts on hclk takes its scan_in, timed on clk, across to hclk. The hop keeps the crossing's
+  # bound of one core period instead of a false path, which would override that bound and leave it unbounded.
   set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks hclk]
-  # Channel 6 leaves its hclk segment through a lockup latch into a partition's chain on clk. The hop keeps the
-  # crossing's bound of one core period for the same reason.
+  # A top chain that ends on hclk hands over through its lockup latch to a partition's chain on clk. The hop
+  # keeps the crossing's bound of one core period for the same reason.
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] $into_partition $partition_scan_inputs
 }
 
