@@ -2492,8 +2492,12 @@ module sayama_rpe_tb;
   task automatic run_tap();
     logic [255:0] data;
     logic [255:0] bits;
+    logic [9:0] expected_fail [CHANNELS];
     int length;
     int waited = 0;
+    int bist_cycles;
+    int broken_partitions = 0;
+    bit given;
 
     watchdog_cycles = 60000;
     power_on();
@@ -2604,6 +2608,17 @@ module sayama_rpe_tb;
     if (data[8:0] != 9'h000)
       report($sformatf("SEGSEL %09b after trst_n, expected 0", data[8:0]));
     $display("%s: trst_n cleared SEGSEL and selected IDCODE", test_name);
+
+    // BIST with the macros that the run's plusargs break. The any-fail bits are the OR over the partitions,
+    // so a break in one partition alone is the case that shows whether each partition's fail output reaches them.
+    expected_break(expected_fail, given);
+    bist_with_results(expected_fail, bist_cycles);
+    bist_clear();
+    for (int p = 0; p < CHANNELS; p++)
+      if (expected_fail[p] != '0)
+        broken_partitions++;
+    $display("%s: BIST with broken macros in %0d of 8 partitions, BISTCTL any fail, STATUS fail and the segments read back", test_name,
+             broken_partitions);
   endtask
 
   // partition and fail bit of a macro path, or part = -1
@@ -2681,12 +2696,25 @@ module sayama_rpe_tb;
     expect_list("break_couple", expected_fail, given);
   endfunction
 
-  task automatic run_bist(bit broken);
-    logic [9:0] expected_fail [CHANNELS];
+  // BIST through the sequence files, then the any-fail bit of BISTCTL, STATUS and every segment
+  task automatic bist_with_results(input logic [9:0] expected_fail [CHANNELS], output int bist_cycles);
     logic [3:0] value;
     logic [31:0] data;
-    logic [255:0] segment;
     int resp;
+    bit any_fail = any_expected(expected_fail);
+    bist_start();
+    bist_wait(any_fail, bist_cycles, value);
+    if (value[3] != any_fail)
+      report($sformatf("BISTCTL any-fail bit %0d, expected %0d", value[3], any_fail));
+    ahb_read(REG_STATUS, data, resp);
+    if (resp != RESP_OKAY || data[8] != 1'b0 || data[9] != 1'b1 || data[10] != any_fail)
+      report($sformatf("STATUS after BIST %s %08x, expected busy 0, done 1, fail %0d", resp_name(resp), data, any_fail));
+    check_bist_results(expected_fail, "after BIST");
+  endtask
+
+  task automatic run_bist(bit broken);
+    logic [9:0] expected_fail [CHANNELS];
+    logic [255:0] segment;
     int bist_cycles;
     int closed_wrong = 0;
     int waited = 0;
@@ -2702,19 +2730,11 @@ module sayama_rpe_tb;
     any_fail = any_expected(expected_fail);
 
     power_on();
-    bist_start();
-    bist_wait(any_fail, bist_cycles, value);
+    bist_with_results(expected_fail, bist_cycles);
     if (bist_cycles > BIST_LIMIT)
       report($sformatf("BIST took %0d cycles, the specification's limit is %0d", bist_cycles, BIST_LIMIT));
     else if (bist_cycles >= 0)
       $display("FIGURE bist_cycles %0d", bist_cycles);
-
-    if (value[3] != any_fail)
-      report($sformatf("BISTCTL any-fail bit %0d, expected %0d", value[3], any_fail));
-    ahb_read(REG_STATUS, data, resp);
-    if (resp != RESP_OKAY || data[8] != 1'b0 || data[9] != 1'b1 || data[10] != any_fail)
-      report($sformatf("STATUS after BIST %s %08x, expected busy 0, done 1, fail %0d", resp_name(resp), data, any_fail));
-    check_bist_results(expected_fail, "after BIST");
 
     read_segments(9'h010, segment);
     if (segment[9:0] != expected_fail[3])
