@@ -2140,16 +2140,22 @@ module sayama_rpe_tb;
   // 1 to 4 edges after that edge, so that one of them is in its lookup stage when the
   // partitions' reset lands. Monitors do not run at the edge that samples rst_n low, so no
   // hit is accepted there. The idle job port closes at the edge that resets the job queue,
-  // one register before the partitions, and not earlier, because the assertion is synchronized.
+  // and the idle partitions' ch_hit_req_ready two edges later, at the partitions' own reset,
+  // and not earlier, because the assertion is synchronized.
   task automatic short_resets_with_hits();
     int k = 3;
     int dropped_before = hits_dropped;
     int accepted_before;
     int closed_at;
+    int hit_closed_at [CHANNELS];
     for (int d = 1; d <= 4; d++) begin
       repeat (30) @(posedge clk);
       accepted_before = hits_accepted;
       closed_at = -1;
+      for (int c = 0; c < CHANNELS; c++)
+        hit_closed_at[c] = -1;
+      if (hit_req_ready != 8'hff)
+        report($sformatf("bench: ch_hit_req_ready is %08b before a one-edge rst_n, expected every channel idle", hit_req_ready));
       #0.1;
       rst_n = 1'b0;
       for (int e = 0; e <= 8; e++) begin
@@ -2159,11 +2165,18 @@ module sayama_rpe_tb;
         rst_n = 1'b1;
         if (!job_ready && closed_at < 0)
           closed_at = e;
+        for (int c = 0; c < CHANNELS; c++)
+          if (c != k && !hit_req_ready[c] && hit_closed_at[c] < 0)
+            hit_closed_at[c] = e;
       end
       hit_enable[k] = 1'b0;
       if (closed_at != JOB_READY_RESET_LATENCY)
         report($sformatf("job_ready fell %0d edges after the edge that sampled a one-edge rst_n low, expected %0d",
                          closed_at, JOB_READY_RESET_LATENCY));
+      for (int c = 0; c < CHANNELS; c++)
+        if (c != k && hit_closed_at[c] != CORE_RESET_LATENCY)
+          report($sformatf("channel %0d ch_hit_req_ready fell %0d edges after the edge that sampled a one-edge rst_n low, expected %0d",
+                           c, hit_closed_at[c], CORE_RESET_LATENCY));
       if (hits_accepted != accepted_before + 1)
         report($sformatf("bench: %0d hits accepted around the one-edge reset with offset %0d, expected 1",
                          hits_accepted - accepted_before, d));
@@ -2172,8 +2185,8 @@ module sayama_rpe_tb;
     repeat (30) @(posedge clk);
     if (hits_dropped - dropped_before != 4)
       report($sformatf("%0d of the 4 hits around a one-edge rst_n were dropped, expected all", hits_dropped - dropped_before));
-    $display("%s: rst_n low at one edge, four times, with a hit accepted 1 to 4 edges after it: %0d hits ended by the partitions' reset, none answered after it, job_ready low %0d edges after the edge that sampled rst_n",
-             test_name, hits_dropped - dropped_before, JOB_READY_RESET_LATENCY);
+    $display("%s: rst_n low at one edge, four times, with a hit accepted 1 to 4 edges after it: %0d hits ended by the partitions' reset, none answered after it, job_ready low %0d edges and the other channels' ch_hit_req_ready %0d edges after the edge that sampled rst_n",
+             test_name, hits_dropped - dropped_before, JOB_READY_RESET_LATENCY, CORE_RESET_LATENCY);
   endtask
 
   task automatic wait_job_ready(input string when);
