@@ -172,3 +172,8 @@ fails = "bench:run/test=workload"
 [[fault]]
 patch = "tests/faults/handoff_not_retry.patch"
 fails = "bench:run/test=delivered"
+
+# the reset register of C5: without it the partitions' hit ports close one edge early
+[[fault]]
+patch = "tests/faults/partition_reset_unregistered.patch"
+fails = "bench:run/test=resets"
