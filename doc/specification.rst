@@ -704,7 +704,11 @@ busy flag has fallen, so a TAP reset during BIST cannot let a job reach macros t
 BIST still holds. Queued jobs then run.
 
 The macro models can break one named macro's data bit or address pin from a plusarg,
-which the bench's ``bist_break`` run uses to show BIST failing on that macro alone.
+and bridge or couple bits in a list of macros. The bench's ``bist_break`` run breaks
+macros in all eight partitions and checks each fail bit. The ``tap`` run breaks one data
+bit of a metadata macro in partition 4 alone, which must set the any-fail bits of
+BISTCTL and ``STATUS`` by itself, because with failures in several partitions their OR
+cannot show a partition whose ``bist_fail`` never rises.
 
 TAP
 ~~~
