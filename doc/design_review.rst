@@ -230,7 +230,10 @@ Review of the first full pass
 
 Rows C1 to C9 are findings of a review of the first layouts of both levels
 (partition-route-4 and top-route-2) and their sign-off reports. Each row names the
-figure that showed the fault and the run or check that covers the fix.
+figure that showed the fault and the run or check that covers the fix. C1 and C2 are
+fixes in the top's constraints and C4 and C5 in the RTL (C5 also in the flow). C3 and
+C6 to C9 lie in the flow and the floorplan alone, so no planted fault applies to them.
+Why C1, C2 and C4 have none either is set out below the table.
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +253,8 @@ figure that showed the fault and the run or check that covers the fix.
      - The asynchronous bounds and hold exclusions apply in ``func``, ``bist`` and
        ``tap`` only. In ``shift`` and ``capture`` the two clocks are timed as one
        synchronous pair, and the hops through the lockup latches are hold-checked.
-     - sign-off timing of the top in ``shift`` and ``capture``
+     - sign-off ``slack`` of the top in ``shift`` and ``capture``. No fault, because
+       only timing of the top's layout reads the change
    * - C2
      - high
      - In the 1 GHz modes the setup false paths on the scan ports and on the
@@ -258,7 +262,8 @@ figure that showed the fault and the run or check that covers the fix.
        that change clock, and ``constrained`` failed at the top.
      - The two hops carry a ``set_max_delay`` bound with a written reason, and the
        scan ports' input delay counts from the clock edge without a reference pin.
-     - sign-off ``constrained`` and ``exceptions`` at the top
+     - sign-off ``constrained`` and ``exceptions`` at the top. No fault, because
+       only timing of the top's layout reads the change
    * - C3
      - high
      - Nothing repaired timing between the clock-tree stage and detailed routing.
@@ -269,14 +274,17 @@ figure that showed the fault and the run or check that covers the fix.
        global-route parasitics before detailed routing. Placement keeps 50 ps of
        setup margin. The repair after routing (``eco.tcl``) is in the chain to the
        final database and reports the cells it changed.
-     - the stage logs of each run (``5_1_grt.log``, ``5_eco.log``)
+     - the stage logs of each run (``5_1_grt.log``, ``5_eco.log``) and sign-off
+       ``slack`` of each level. A flow fix, with no fault
    * - C4
      - high
      - The write buffer's data select was a decode of the drain state and the
        buffer flags that fanned out to 512 bits of both slots (worst setup -308.6
        ps, 373 endpoints, partition-route-4).
      - The select is registered one cycle early, with one kept copy per byte lane.
-     - bench runs at both levels, mutants, sign-off timing of the partition
+     - sign-off ``slack`` of the partition. No fault, because the change is
+       cycle-equivalent at every port, so no bench run can see it. The bench runs
+       at both levels show the function unchanged
    * - C5
      - high
      - The top's tree balanced the partitions' clock pins as plain sinks, and
@@ -289,7 +297,8 @@ figure that showed the fault and the run or check that covers the fix.
        stage measures (``flow/scripts/clock_trunk.tcl``). The partition registers
        ``rst_n`` once before its fan-out.
      - own check ``check_clocks.py`` (clock arrival between levels), sign-off
-       timing of the top
+       timing of the top. Fault ``partition_reset_unregistered`` removes the reset
+       register, which bench run ``resets`` sees in the partition's reset latency
    * - C6
      - medium
      - Clock slew reached 268.3 ps at a ``tck`` synchronizer at the top and 137.9 ps
@@ -299,7 +308,7 @@ figure that showed the fault and the run or check that covers the fix.
      - Each SRAM has a clock buffer of its own beside it. After the tree, a weak
        leaf is sized up and a lone far sink gets a buffer, and port registers are
        moved up or delayed until they are within 35 ps of the mean.
-     - sign-off ``clocks`` at both levels
+     - sign-off ``clocks`` at both levels. A flow fix, with no fault
    * - C7
      - medium
      - The partitions' ``part_id`` pins were driven from shared tie cells and
@@ -307,7 +316,9 @@ figure that showed the fault and the run or check that covers the fix.
        pins).
      - Every load gets a tie cell of its own beside it, and the test-mode register
        is copied for each partition like the other broadcast registers.
-     - sign-off ``electrical`` at the top
+     - sign-off ``electrical`` at the top. A flow fix, with no fault, because the
+       copies and the ties are made in the database (``clone_broadcast.tcl`` and
+       ``grt.tcl``), and the RTL still has one ``test_mode``
    * - C8
      - medium
      - The partition's tree stage added 5,016 hold buffers, which took utilization
@@ -318,7 +329,7 @@ figure that showed the fault and the run or check that covers the fix.
        the SRAMs are clocked from buffers of their own with their registers, the
        kit's hold cells are released, and the margins are given in ps.
      - own check ``check_floorplan.py`` (utilization), ``check_scan.py`` (chains,
-       balance and lockups)
+       balance and lockups). A flow fix, with no fault
    * - C9
      - medium
      - Seven M4 spacing markers where a macro's ``rdata[0]`` pin met the macro
@@ -327,20 +338,57 @@ figure that showed the fault and the run or check that covers the fix.
      - Stacked macros stand 2.16 um apart with the gap blocked for cells, the
        keep-out's edges lie on the 0.108 um grid with a halo of four rows, and
        the M5 straps stand at 2.7 um in place of 5.4 um.
-     - sign-off ``routing``, ``drc`` and ``ir`` of the partition
+     - sign-off ``routing``, ``drc`` and ``ir`` of the partition. A floorplan and
+       supply fix, with no fault
+
+Faults for rows C1 to C9
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset register of C5 changes what the partition's ports do. A partition's flops
+take the reset at the fifth ``clk`` edge after the edge at which the synchronizer
+first samples ``rst_n`` low (Specification, Resets), one edge later than without the
+register. Bench run ``resets`` requires the idle partitions' ``ch_hit_req_ready`` to
+fall exactly 5 edges after that edge, which ``partition_reset_unregistered`` fails
+(Planted faults). The purpose of the register, one load on the pin in place of about
+210, shows only in timing of the top's layout.
+
+The select of C4 is equal to the old decode in every cycle that loads a slot. A push
+takes a metadata beat exactly when ``wanted[7]`` is set, and the lane registers hold
+``wanted[7]`` and ``wanted[0]`` of the same cycle, while the slots load only on a
+push. The select as it stood before commit 162b547 therefore changes no output in any
+cycle. The bench at the partition level passed with it, run once by hand on a copy of
+the project. Its effect is the fan-out of the select, which only slack of a new
+partition layout shows, and a fault would have to rebuild the partition to GDS inside
+the faults check. That was not tried, because this pass runs no physical design.
+
+C1 and C2 change only the top's SDC files. The sign-off checks that read them
+(``crossings``, ``sdc``, ``constrained``, ``exceptions`` and ``slack``) all need the
+top's database linked with the partition's views, which are written from a placed or
+final partition. No layout of either level was built for this pass, so none of these
+checks can pass on a clean copy here, and a fault could not be seen to fail. The
+exceptions of C2 are also read only when the netlist holds scan flops (``SDFH``),
+which the floorplan stage puts in, so the top's synthesized netlist reads the fixed
+and the reverted files alike. On a final layout the revert of C2 is the state in which
+``constrained`` failed on top-route-2 (the pending row removed in commit c8930ac), so
+a fault with ``release = true`` and ``fails = "constrained"`` could be entered once it
+has been run on such a layout. Without C1, setup in ``shift`` and ``capture`` was
+-722.1 ps on top-route-2, and +647.0 ps with it (``signoff run --only
+timing,constrained``). With the fix, hold in those modes fails at -641.2 ps on the
+handshake paths, and ``slack`` at the top is pending, so no item of ``slack`` is known
+to pass with the fix.
 
 Planted faults
 --------------
 
-Every fix that lies in the RTL, and every controller rule that the bench's controller
-and channel models keep, has a patch under ``tests/faults`` that removes it by the
-smallest change. The first line of each patch says what it breaks. The patches are
-``[[fault]]`` entries of ``signoff/rpe_partition.toml`` for the partition's RTL, and of
-``signoff/sayama_rpe.toml`` for the top's RTL and the bench's models. The sign-off check
-``faults`` plants each one in a copy of the project and requires the named bench run to
-fail. ``tap_sync_reset`` is judged instead by the four-state reset run of ``make xsim``,
-which ``tests/faults/xsim_rtl.sh`` runs on the RTL and which must report unknown control
-outputs.
+Every fix that lies in the RTL, other than C4 (above), and every controller rule that
+the bench's controller and channel models keep, has a patch under ``tests/faults``
+that removes it by the smallest change. The first line of each patch says what it
+breaks. The patches are ``[[fault]]`` entries of ``signoff/rpe_partition.toml`` for
+the partition's RTL, and of ``signoff/sayama_rpe.toml`` for the top's RTL and the
+bench's models. The sign-off check ``faults`` plants each one in a copy of the project
+and requires the named bench run to fail. ``tap_sync_reset`` is judged instead by the
+four-state reset run of ``make xsim``, which ``tests/faults/xsim_rtl.sh`` runs on the
+RTL and which must report unknown control outputs.
 
 The results are from ``signoff run signoff/rpe_partition.toml --only faults -j 4`` (12
 of 12 caught, 974 s) and the same run of ``signoff/sayama_rpe.toml`` (10 of 10 caught,
@@ -470,8 +518,14 @@ error of the failing run.
      - no RETRY between the hand-off of a completion and its delivered pulse
      - ``delivered``
      - DATA: the completion was already handed to the top
+   * - ``partition_reset_unregistered``
+     - C5
+     - the partition's logic takes ``rst_n`` from the pin, without the reset register
+     - ``resets``
+     - channel 0 ``ch_hit_req_ready`` fell 4 edges after the edge that sampled a
+       one-edge ``rst_n`` low, expected 5
 
-Three of these faults passed the bench as it first stood, and the runs were changed
+Four of these faults passed the bench as it first stood, and the runs were changed
 until they failed.
 
 * ``dispatch_during_bist``. ``bist_jobs`` counted the queued jobs when it started the
@@ -488,6 +542,12 @@ until they failed.
   edges earlier, and the run's one-edge resets dropped the same hits. The run now
   requires the idle ``job_ready`` to fall exactly 3 edges after the edge that samples a
   one-edge ``rst_n``.
+* ``partition_reset_unregistered``. Without the partition's reset register the
+  partitions take the reset one edge earlier, and the run's one-edge resets still ended
+  the same hits, so the bench passed with the patch (``signoff run
+  signoff/rpe_partition.toml --only bench`` on a copy of the project, 16 of 16 items).
+  The run now also requires the idle partitions' ``ch_hit_req_ready`` to
+  fall exactly 5 edges after that edge.
 
 The constraint half of S6, that the synchronizer's output is timed with no exception,
 has no fault. An exception planted on that path keeps the rules of the checks
@@ -621,8 +681,12 @@ Surviving mutants
 -----------------
 
 The mutants of both levels were drawn and run with ``make mutants-rpe_partition`` and
-``make mutants-sayama_rpe`` (``SIGNOFF_FLAGS='-j 4'``), before and after the bench changes
-above. The draw depends on the RTL alone, so both runs drew the same mutants.
+``make mutants-sayama_rpe`` (``SIGNOFF_FLAGS='-j 4'``) on the RTL with the changes of C4
+and C5, before and after the two bench changes for rows C1 to C9 (the ``tap`` run's
+BIST with one broken macro, and the partition reset latency in ``resets``). The draw
+depends on the RTL alone, so both runs drew the same mutants. The partition's run
+before the changes already had the ``tap`` run's BIST, with no macro broken, because
+the bench was edited while the top's run was going.
 
 .. list-table::
    :header-rows: 1
@@ -631,31 +695,47 @@ above. The draw depends on the RTL alone, so both runs drew the same mutants.
      - Draw
      - Before
      - After
+     - Survivors after
    * - ``rpe_partition``
      - all
      - 29 of 30
      - 29 of 30
+     - 19
    * - ``rpe_partition``
      - control
      - 19 of 20
      - 19 of 20
+     - 92
    * - ``sayama_rpe``
      - all
+     - 28 of 30
      - 29 of 30
-     - 29 of 30
+     - 15
    * - ``sayama_rpe``
      - control
-     - 17 of 20
      - 18 of 20
+     - 18 of 20
+     - 93, 110
 
-Mutant 98 of the top inverts bit 3 of ``fence_timer`` in partition 7. It raises that
-partition's fence later than the RTL does, and no check saw it. The monitors now require
-the fence to rise no later than 15 cycles after the job's first request or 2 cycles
-after its page read was accepted, whichever is later, which is when the 17 cycles since
-the page became current and the page read request both allow it. Run ``ahb`` now
-reports the mutant's fence 40 cycles after the first request and 4 after the page
-read. Sign-off's proof did not show the other survivors equivalent, but they
-change no output of the design, for the reasons below.
+Mutant 14 of the top (``rpe_partition.sv:95``) holds ``bist_fail`` of partition 4 at 0.
+It changes an output, and no run saw it, because ``bist_break`` breaks macros in all
+eight partitions and the any-fail bits of BISTCTL and ``STATUS`` are the OR of the
+partitions' fail outputs. The ``tap`` run now ends with a BIST in which one data bit of
+a metadata macro of partition 4 is broken and nothing else
+(``+break_macro=g_part[4].u_part.u_meta_bank1.u_macro +break_data=200``), and requires
+both any-fail bits to be set. With the mutant the run reads the any-fail bit of
+BISTCTL as 0 and ``STATUS`` as ``00000a00``. The same mutant in another partition would
+pass the run, and the draw has none.
+
+Mutant 98 of the top inverts bit 3 of ``fence_timer`` in partition 7, which raises that
+partition's fence later than the RTL does. In an earlier pass no check saw it. The
+monitors now require the fence to rise no later than 15 cycles after the job's
+first request or 2 cycles after its page read was accepted, whichever is later, which
+is when the 17 cycles since the page became current and the page read request both
+allow it, and in this draw run ``workload`` is the first to fail on it. Sign-off's
+proof did not show the other survivors equivalent, but they change no output of the
+design, for the reasons below. The changes of C4 and C5 lie outside the logic that
+these reasons rest on.
 
 .. list-table::
    :header-rows: 1
@@ -701,10 +781,3 @@ change no output of the design, for the reasons below.
        0, or pushes all eight registers from where the index stopped and wraps round,
        and the core ends with the same configuration.
 
-With the partition's reset register, the draw of the top moved, and mutant 14
-(``rpe_partition.sv:95``, ``g_part[4].u_part.bist_fail`` stuck at 0) is a new survivor:
-28 of 30 are caught at the top, which still meets the 26 asked for. It changes an
-output, and no run sees it, because ``bist_break`` breaks macros in all eight partitions
-and the top's any-fail bit is the OR of them. It needs a BIST run that breaks a macro in
-one partition only and checks that partition's fail bit through ``SEGDATA``; that run is
-not written yet.

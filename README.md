@@ -82,8 +82,10 @@ Open besides what `signoff/pending` lists:
   and C2 of the design review).
 - The repair after routing is limited to threshold swaps: its reroute of a routed
   database took up every net's guide (runs/partition-route-5.rst).
-- The findings of the layout review (C1 to C9) have no planted fault yet, since each
-  would need a layout-level sign-off run to show it.
+- Of the layout review's findings (C1 to C9), only the partition's reset register of
+  C5 has a planted fault. The constraint fixes C1 and C2 and the select of C4 show
+  only in timing of a layout, and the rest are flow fixes (design review, Faults for
+  rows C1 to C9).
 - Flat timing cannot carry the levels' exemptions on the scan hops into a partition's
   `scan_in` pins, so its worst setup paths are those chain hops.
 
