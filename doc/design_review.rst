@@ -390,10 +390,12 @@ and requires the named bench run to fail. ``tap_sync_reset`` is judged instead b
 four-state reset run of ``make xsim``, which ``tests/faults/xsim_rtl.sh`` runs on the
 RTL and which must report unknown control outputs.
 
-The results are from ``signoff run signoff/rpe_partition.toml --only faults -j 4`` (12
-of 12 caught, 974 s) and the same run of ``signoff/sayama_rpe.toml`` (10 of 10 caught,
-957 s), on a machine shared with place-and-route runs. The last column quotes the first
-error of the failing run.
+The results are from ``signoff run signoff/rpe_partition.toml --only faults -j 4 --out
+build/signoff_faults_rpe_partition`` (13 of 13 caught, 551 s) and the same run of
+``signoff/sayama_rpe.toml`` into ``build/signoff_faults_sayama_rpe`` (10 of 10 caught,
+463 s), with the bench of this pass. With no fault planted, ``make function`` passes at
+both levels (bench 16 of 16 items at the partition and 17 of 17 at the top), and so does
+``make coverage``. The last column quotes the first error of the failing run.
 
 .. list-table::
    :header-rows: 1
@@ -469,7 +471,7 @@ error of the failing run.
      - S1
      - the controller model sends the job before its in-place write is accepted
      - ``ordering``
-     - page 3 line 10 at the end differs from the controller's newest value
+     - page 3 line 9 at the end differs from the controller's newest value
    * - ``fence_ignored``
      - S2
      - the page write does not wait for the fence
