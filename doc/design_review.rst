@@ -687,8 +687,7 @@ The mutants of both levels were drawn and run with ``make mutants-rpe_partition`
 and C5, before and after the two bench changes for rows C1 to C9 (the ``tap`` run's
 BIST with one broken macro, and the partition reset latency in ``resets``). The draw
 depends on the RTL alone, so both runs drew the same mutants. The partition's run
-before the changes already had the ``tap`` run's BIST, with no macro broken, because
-the bench was edited while the top's run was going.
+before the changes was made on a copy of the project at commit c8930ac.
 
 .. list-table::
    :header-rows: 1
