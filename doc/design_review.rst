@@ -361,21 +361,21 @@ the project. Its effect is the fan-out of the select, which only slack of a new
 partition layout shows, and a fault would have to rebuild the partition to GDS inside
 the faults check. That was not tried, because this pass runs no physical design.
 
-C1 and C2 change only the top's SDC files. The sign-off checks that read them
-(``crossings``, ``sdc``, ``constrained``, ``exceptions`` and ``slack``) all need the
-top's database linked with the partition's views, which are written from a placed or
-final partition. No layout of either level was built for this pass, so none of these
-checks can pass on a clean copy here, and a fault could not be seen to fail. The
-exceptions of C2 are also read only when the netlist holds scan flops (``SDFH``),
-which the floorplan stage puts in, so the top's synthesized netlist reads the fixed
-and the reverted files alike. On a final layout the revert of C2 is the state in which
-``constrained`` failed on top-route-2 (the pending row removed in commit c8930ac), so
-a fault with ``release = true`` and ``fails = "constrained"`` could be entered once it
-has been run on such a layout. Without C1, setup in ``shift`` and ``capture`` was
--722.1 ps on top-route-2, and +647.0 ps with it (``signoff run --only
-timing,constrained``). With the fix, hold in those modes fails at -641.2 ps on the
-handshake paths, and ``slack`` at the top is pending, so no item of ``slack`` is known
-to pass with the fix.
+C1 and C2 change only the top's SDC files. The sign-off checks that read them,
+``crossings`` and the timing checks (among them ``constrained``, ``exceptions`` and
+``slack``), all need the top's database linked with the partition's views, which are
+written from a layout of the partition. No layout of either level was built for this
+pass, so none of these checks can pass on a clean copy here, and a fault could not be
+seen to fail. The exceptions of C2 are also read only when the netlist holds scan
+flops (``SDFH``), which the floorplan stage puts in, so the top's synthesized netlist
+reads the fixed and the reverted files alike. On a final layout the revert of C2 is
+the state in which ``constrained`` failed on top-route-2 (the pending row removed in
+commit c8930ac), so a fault with ``release = true`` and ``fails = "constrained"``
+could be entered once it has been run on such a layout. Without C1, setup in ``shift``
+and ``capture`` was -722.1 ps on top-route-2, and +647.0 ps with it (``signoff run
+--only timing,constrained``). With the fix, hold in those modes fails at -641.2 ps on
+the handshake paths, and ``slack`` at the top is pending, so no item of ``slack`` is
+known to pass with the fix.
 
 Planted faults
 --------------
