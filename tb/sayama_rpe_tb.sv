@@ -2140,16 +2140,22 @@ module sayama_rpe_tb;
   // 1 to 4 edges after that edge, so that one of them is in its lookup stage when the
   // partitions' reset lands. Monitors do not run at the edge that samples rst_n low, so no
   // hit is accepted there. The idle job port closes at the edge that resets the job queue,
-  // one register before the partitions, and not earlier, because the assertion is synchronized.
+  // and the idle partitions' ch_hit_req_ready two edges later, at the partitions' own reset,
+  // and not earlier, because the assertion is synchronized.
   task automatic short_resets_with_hits();
     int k = 3;
     int dropped_before = hits_dropped;
     int accepted_before;
     int closed_at;
+    int hit_closed_at [CHANNELS];
     for (int d = 1; d <= 4; d++) begin
       repeat (30) @(posedge clk);
       accepted_before = hits_accepted;
       closed_at = -1;
+      for (int c = 0; c < CHANNELS; c++)
+        hit_closed_at[c] = -1;
+      if (hit_req_ready != 8'hff)
+        report($sformatf("bench: ch_hit_req_ready is %08b before a one-edge rst_n, expected every channel idle", hit_req_ready));
       #0.1;
       rst_n = 1'b0;
       for (int e = 0; e <= 8; e++) begin
@@ -2159,11 +2165,18 @@ module sayama_rpe_tb;
         rst_n = 1'b1;
         if (!job_ready && closed_at < 0)
           closed_at = e;
+        for (int c = 0; c < CHANNELS; c++)
+          if (c != k && !hit_req_ready[c] && hit_closed_at[c] < 0)
+            hit_closed_at[c] = e;
       end
       hit_enable[k] = 1'b0;
       if (closed_at != JOB_READY_RESET_LATENCY)
         report($sformatf("job_ready fell %0d edges after the edge that sampled a one-edge rst_n low, expected %0d",
                          closed_at, JOB_READY_RESET_LATENCY));
+      for (int c = 0; c < CHANNELS; c++)
+        if (c != k && hit_closed_at[c] != CORE_RESET_LATENCY)
+          report($sformatf("channel %0d ch_hit_req_ready fell %0d edges after the edge that sampled a one-edge rst_n low, expected %0d",
+                           c, hit_closed_at[c], CORE_RESET_LATENCY));
       if (hits_accepted != accepted_before + 1)
         report($sformatf("bench: %0d hits accepted around the one-edge reset with offset %0d, expected 1",
                          hits_accepted - accepted_before, d));
@@ -2172,8 +2185,8 @@ module sayama_rpe_tb;
     repeat (30) @(posedge clk);
     if (hits_dropped - dropped_before != 4)
       report($sformatf("%0d of the 4 hits around a one-edge rst_n were dropped, expected all", hits_dropped - dropped_before));
-    $display("%s: rst_n low at one edge, four times, with a hit accepted 1 to 4 edges after it: %0d hits ended by the partitions' reset, none answered after it, job_ready low %0d edges after the edge that sampled rst_n",
-             test_name, hits_dropped - dropped_before, JOB_READY_RESET_LATENCY);
+    $display("%s: rst_n low at one edge, four times, with a hit accepted 1 to 4 edges after it: %0d hits ended by the partitions' reset, none answered after it, job_ready low %0d edges and the other channels' ch_hit_req_ready %0d edges after the edge that sampled rst_n",
+             test_name, hits_dropped - dropped_before, JOB_READY_RESET_LATENCY, CORE_RESET_LATENCY);
   endtask
 
   task automatic wait_job_ready(input string when);
@@ -2492,8 +2505,12 @@ module sayama_rpe_tb;
   task automatic run_tap();
     logic [255:0] data;
     logic [255:0] bits;
+    logic [9:0] expected_fail [CHANNELS];
     int length;
     int waited = 0;
+    int bist_cycles;
+    int broken_partitions = 0;
+    bit given;
 
     watchdog_cycles = 60000;
     power_on();
@@ -2604,6 +2621,17 @@ module sayama_rpe_tb;
     if (data[8:0] != 9'h000)
       report($sformatf("SEGSEL %09b after trst_n, expected 0", data[8:0]));
     $display("%s: trst_n cleared SEGSEL and selected IDCODE", test_name);
+
+    // BIST with the macros that the run's plusargs break. The any-fail bits are the OR over the partitions,
+    // so a break in one partition alone is the case that shows whether each partition's fail output reaches them.
+    expected_break(expected_fail, given);
+    bist_with_results(expected_fail, bist_cycles);
+    bist_clear();
+    for (int p = 0; p < CHANNELS; p++)
+      if (expected_fail[p] != '0)
+        broken_partitions++;
+    $display("%s: BIST with broken macros in %0d of 8 partitions, BISTCTL any fail, STATUS fail and the segments read back", test_name,
+             broken_partitions);
   endtask
 
   // partition and fail bit of a macro path, or part = -1
@@ -2681,12 +2709,25 @@ module sayama_rpe_tb;
     expect_list("break_couple", expected_fail, given);
   endfunction
 
-  task automatic run_bist(bit broken);
-    logic [9:0] expected_fail [CHANNELS];
+  // BIST through the sequence files, then the any-fail bit of BISTCTL, STATUS and every segment
+  task automatic bist_with_results(input logic [9:0] expected_fail [CHANNELS], output int bist_cycles);
     logic [3:0] value;
     logic [31:0] data;
-    logic [255:0] segment;
     int resp;
+    bit any_fail = any_expected(expected_fail);
+    bist_start();
+    bist_wait(any_fail, bist_cycles, value);
+    if (value[3] != any_fail)
+      report($sformatf("BISTCTL any-fail bit %0d, expected %0d", value[3], any_fail));
+    ahb_read(REG_STATUS, data, resp);
+    if (resp != RESP_OKAY || data[8] != 1'b0 || data[9] != 1'b1 || data[10] != any_fail)
+      report($sformatf("STATUS after BIST %s %08x, expected busy 0, done 1, fail %0d", resp_name(resp), data, any_fail));
+    check_bist_results(expected_fail, "after BIST");
+  endtask
+
+  task automatic run_bist(bit broken);
+    logic [9:0] expected_fail [CHANNELS];
+    logic [255:0] segment;
     int bist_cycles;
     int closed_wrong = 0;
     int waited = 0;
@@ -2702,19 +2743,11 @@ module sayama_rpe_tb;
     any_fail = any_expected(expected_fail);
 
     power_on();
-    bist_start();
-    bist_wait(any_fail, bist_cycles, value);
+    bist_with_results(expected_fail, bist_cycles);
     if (bist_cycles > BIST_LIMIT)
       report($sformatf("BIST took %0d cycles, the specification's limit is %0d", bist_cycles, BIST_LIMIT));
     else if (bist_cycles >= 0)
       $display("FIGURE bist_cycles %0d", bist_cycles);
-
-    if (value[3] != any_fail)
-      report($sformatf("BISTCTL any-fail bit %0d, expected %0d", value[3], any_fail));
-    ahb_read(REG_STATUS, data, resp);
-    if (resp != RESP_OKAY || data[8] != 1'b0 || data[9] != 1'b1 || data[10] != any_fail)
-      report($sformatf("STATUS after BIST %s %08x, expected busy 0, done 1, fail %0d", resp_name(resp), data, any_fail));
-    check_bist_results(expected_fail, "after BIST");
 
     read_segments(9'h010, segment);
     if (segment[9:0] != expected_fail[3])
