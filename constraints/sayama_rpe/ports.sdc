@@ -44,8 +44,12 @@ if {$sdc_mode in {shift capture}} {
   set_input_delay {*}$core_outside -max 500 [get_ports scan_in*]
   set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
 } else {
+  # the flow's repair sessions hold the slow and fast corners, where the fast one's mean serves the hold checks
+  if {[catch {mean_clock_arrival clk} scan_in_early]} {
+    set scan_in_early [mean_clock_arrival clk fast]
+  }
   set_input_delay -clock clk -max 500 [get_ports scan_in*]
-  set_input_delay -clock clk -min [expr {$early_derate * [mean_clock_arrival clk]}] [get_ports scan_in*]
+  set_input_delay -clock clk -min [expr {$early_derate * $scan_in_early}] [get_ports scan_in*]
 }
 
 # The scan channels carry data only while scan_en is high. The modes at 1 GHz hold scan_en low, so the tester
