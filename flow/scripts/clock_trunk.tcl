@@ -178,26 +178,73 @@ proc trunk_delay_pin {block iterm name} {
   $buffer setPlacementStatus PLACED
 }
 
-# a buffer between the clk port and every load of its net but the partitions' root buffer
-proc trunk_delay_top {block name} {
-  set root [$block findNet $::trunk_root_name]
+# a buffer between a clock net and every load on it but one
+proc trunk_delay_net {block net name kept} {
   set buffer [odb::dbInst_create $block $::trunk_buffer_master $name]
   set delayed [odb::dbNet_create $block "${name}_net"]
   $delayed setSigType CLOCK
-  foreach iterm [$root getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clkbuf_partitions_root"} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne $kept} {
       $iterm disconnect
       $iterm connect $delayed
     }
   }
-  [$buffer findITerm A] connect $root
+  [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $delayed
-  set box [[lindex [$root getBTerms] 0] getBBox]
+  set box [[lindex [$net getBTerms] 0] getBBox]
   set core [$block getCoreArea]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+}
+
+proc trunk_delay_top {block name} {
+  trunk_delay_net $block [$block findNet $::trunk_root_name] $name clkbuf_partitions_root
+}
+
+# mean slow-corner arrival at the clock pins of the top's own registers of a clock
+proc trunk_mean_register_arrival {block clock} {
+  set total 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp {^(SDF|DFF|DLL)} [$master getName]] || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/CLK"]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $clock} {
+      continue
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no register of $clock found"
+  }
+  return [expr {$total / $count}]
+}
+
+# The tester drives clk and hclk in phase in shift and capture, where the chain hops and the crossings between
+# the two trees are timed as synchronous, so hclk's tree is delayed at its port to the mean of clk's registers,
+# which the trunk's balance put 750 ps after hclk's (a trial of the top on the partition's clock-tree views).
+proc trunk_align_clock {block clock reference} {
+  set net [[$block findBTerm $clock] getNet]
+  set added 0
+  for {set round 0} {$round < 20} {incr round} {
+    estimate_parasitics -placement
+    set offset [expr {[trunk_mean_register_arrival $block $clock] - [trunk_mean_register_arrival $block $reference]}]
+    puts [format "%s registers %+.1f ps from the mean of %s's" $clock $offset $reference]
+    if {$offset > -$::trunk_tolerance} {
+      puts "$clock delayed by $added buffers at its port"
+      return $added
+    }
+    for {set k 0} {$k < max(1, int(-$offset / 40))} {incr k} {
+      trunk_delay_net $block $net "clkbuf_${clock}_delay_[incr added]" ""
+    }
+  }
+  error "$clock did not come within $::trunk_tolerance ps of $reference in 20 rounds"
 }
 
 # slow-corner arrivals on the placement estimate: the top's tree is delayed at its root while a partition
@@ -236,8 +283,10 @@ proc trunk_balance {block insertion} {
       }
     } else {
       puts "trunk balanced with $added delay buffers"
+      trunk_align_clock $block hclk clk
       return $added
     }
   }
   error "the partitions' clock did not come within $::trunk_tolerance ps of the top's in 60 rounds"
 }
+

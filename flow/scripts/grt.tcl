@@ -29,8 +29,10 @@ set_global_routing_layer_adjustment M2 0.4
 
 # A port that switches meets one buffer and nothing else. The ports whose net reaches logic, another load or
 # a latch get a buffer of their own beside the pin; the net on the logic's side loses the port's name, so
-# that the netlist keeps one driver for the port.
+# that the netlist keeps one driver for the port. The buffer of an output, or of an input wired to a partition,
+# drives a long wire and is the larger one.
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set input_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set clock_ports {clk tck hclk}
 set buffered 0
 foreach bterm [$block getBTerms] {
@@ -47,10 +49,6 @@ foreach bterm [$block getBTerms] {
   if {[llength $iterms] == 1 && [regexp {^(BUF|INV)} [$first_master getName]]} {
     continue
   }
-  # a port wired straight to one partition pin is buffered inside the partition
-  if {[llength $iterms] == 1 && [$first_master isBlock]} {
-    continue
-  }
   # a constant output stays on its tie cell
   set tied 0
   foreach iterm $iterms {
@@ -61,22 +59,42 @@ foreach bterm [$block getBTerms] {
   if {$tied} {
     continue
   }
+  set output [expr {[$bterm getIoType] ne "INPUT"}]
   $net rename "[regsub -all {[\[\]]} $name _]port"
   $bterm disconnect
   set port_net [odb::dbNet_create $block $name]
   $bterm connect $port_net
-  set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$buffered"]
-  if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $net
-  } else {
+  set master [expr {$output || [$first_master isBlock] ? $buffer_master : $input_master}]
+  set buffer [odb::dbInst_create $block $master "port_buffer_$buffered"]
+  if {$output} {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $port_net
+  } else {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
   }
   set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  # A partition output wired straight to a port is buffered beside the partition's pin, so that the wire across
+  # the die has a cell driver that the electrical repair can buffer; driven by the partition's pin alone, the
+  # scan_out ports saw 1.50 ns of slew in top-route-3.
+  if {$output && [llength $iterms] == 1 && [$first_master isBlock]} {
+    set partition [[lindex $iterms 0] getInst]
+    lassign [[lindex $iterms 0] getAvgXY] found x y
+    set edge [$partition getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set gaps [list [expr {$x - [$edge xMin]}] [expr {[$edge xMax] - $x}] [expr {$y - [$edge yMin]}] [expr {[$edge yMax] - $y}]]
+    switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+      0 { set x [expr {[$edge xMin] - 3 * $dbu}] }
+      1 { set x [expr {[$edge xMax] + $dbu}] }
+      2 { set y [expr {[$edge yMin] - 2 * $dbu}] }
+      3 { set y [expr {[$edge yMax] + $dbu}] }
+    }
+  }
   set core [$block getCoreArea]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   incr buffered
@@ -120,6 +138,10 @@ foreach inst [$block getInsts] {
 set_dont_use {DLLx2_ASAP7_75t_* DLLx3_ASAP7_75t_*}
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin $::grt_hold_margin -max_buffer_percent $::grt_hold_buffer_percent
+# the hold buffers on long nets broke the slew limit at 38 pins in partition-route-5, so the electrical repair
+# runs again, and hold after it
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin $::grt_hold_margin -max_buffer_percent 1
 foreach inst $lockups {
   if {![string match DLLx1_* [[$inst getMaster] getName]]} {
     error "hold repair changed lockup latch [$inst getName] to [[$inst getMaster] getName]"
