@@ -38,9 +38,9 @@ Stages
    * - final
      - 11,036 um2 of cells and macros, utilization 57.5% (own check)
 
-The first route of this placement was run with the former six passes and stopped at
-five violations (an M2 short and four M3 spacings to VSS), which the seventh and
-eighth passes cleared.
+The first route of this placement was run with the former bound
+(``-droute_end_iter 6``, seven passes) and stopped at five violations (an M2 short and
+four M3 spacings to VSS), which the eighth pass cleared.
 
 Against partition-route-5, the final database holds 2,191 hold cells (221.6 um2, from
 2,322 and 234.7 um2), no dummy clock loads (from 63.6 um2), and 730 port buffers of

@@ -18,16 +18,16 @@ rpe_partition,wire_length_um,434010
 sayama_rpe,bench_bist_cycles,1520
 sayama_rpe,bench_page_cycles,366
 sayama_rpe,bench_queue_wait,1068
-sayama_rpe,cell_area_um2,3558.37
+sayama_rpe,cell_area_um2,4071.52
 sayama_rpe,core_area_um2,202925
 sayama_rpe,die_area_um2,204908
-sayama_rpe,excepted_endpoints,2322
-sayama_rpe,exceptions,30
-sayama_rpe,hold_slack_ns,-0.182492
+sayama_rpe,excepted_endpoints,2092
+sayama_rpe,exceptions,32
+sayama_rpe,hold_slack_ns,-0.123289
 sayama_rpe,max_delays_ns,23
 sayama_rpe,period_ns,1
-sayama_rpe,power_mw,12.0011
-sayama_rpe,setup_slack_ns,-0.722056
+sayama_rpe,power_mw,11.9072
+sayama_rpe,setup_slack_ns,-0.115693
 sayama_rpe,synth_cells,19096
-sayama_rpe,timed_endpoints,78264
-sayama_rpe,wire_length_um,643916
+sayama_rpe,timed_endpoints,78340
+sayama_rpe,wire_length_um,636515

@@ -9,7 +9,7 @@ sequencer, a prefix-sum unit, a 32-byte mover, a demand-hit port, a metadata cac
 and ten SRAM macros. The top `sayama_rpe` holds the job queue, AHB-Lite registers,
 an IEEE 1149.1 TAP and the BIST sequencer. The target is ASAP7 at 1.0 GHz.
 
-![sayama_rpe in GDS: eight partitions in two columns under the M8 and M9 supply mesh (top-route-3)](runs/top-route-3-gds.png)
+![sayama_rpe in GDS: eight partitions in two columns under the M8 and M9 supply mesh (top-route-4)](runs/top-route-4-gds.png)
 
 ## Targets and results
 
@@ -17,31 +17,32 @@ Timing figures marked "flow" are OpenROAD's own at the slow corner (SS, 0.63 V,
 100 C) with 5% OCV and 30 ps uncertainty; those marked "sign-off" come from the
 whole `signoff` runs recorded in `runs/signoff.csv`. They rest on the SRAMs'
 typical-only timing model. The partition's layout figures are of run
-partition-route-5 (the frozen RTL with its two changes after the freeze), the top's of
-top-route-2 unless a row names top-route-3.
+partition-route-6 (the frozen RTL with its two changes after the freeze), the top's of
+top-route-4, which is timed with partition-route-6's final views.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | page time without hits, 32-byte mover | at most 450 cycles | 366 cycles | bench run `workload`, `make check-targets` |
 | demand-hit first beat | within 8 cycles | 6 cycles, worst of 3,345 responses over 12 runs | bench, `make check-targets` |
-| BIST on all 80 macros, RTL | within 40,000 core cycles | 1,520 cycles from the TAP start, with the TAP sequence files replayed | bench run `bist`, partition-route-4 sign-off |
-| BIST on all 80 macros, netlist | within 40,000 core cycles | 1,520 core cycles on the final netlists of both levels together | `make bist-netlist`, partition-route-4 and top-route-2 |
-| partition cells | about 24,000 | 36,522 placed cells in the final database (32,569 after synthesis) | partition-route-5 sign-off |
-| top cells | about 14,000 | 25,861 in the final database | top-route-2 |
-| SLVT share | at most 32% of cells | the layout check passes at both levels | partition-route-5, top-route-2 |
-| partition utilization | 54% | 55% after placement, 58.0% final (over the 57% bound) | partition-route-5 |
-| partition outline | near 1.3:1 | 160.2 x 123.7 um, 1.30:1 (19,806 um2, goal 19,810) | partition-route-5 sign-off |
-| top outline | near 1.4:1 | 378.3 x 541.6 um, 1.43:1 | top-route-2 |
+| BIST on all 80 macros, RTL | within 40,000 core cycles | 1,520 cycles from the TAP start, with the TAP sequence files replayed | bench run `bist`, partition-route-6 sign-off |
+| BIST on all 80 macros, netlist | within 40,000 core cycles | 1,520 core cycles on the final netlists of both levels together | `make bist-netlist`, partition-route-6 and top-route-4 |
+| partition cells | about 24,000 | 35,785 placed cells in the final database (32,569 after synthesis) | partition-route-6 sign-off |
+| top cells | about 14,000 | 29,619 in the final database, 7,133 of them port buffers | top-route-4 sign-off |
+| SLVT share | at most 32% of cells | 15.4% in the partition, 5.5% at the top | partition-route-6, top-route-4 |
+| partition utilization | 54% | 55% after placement, 57.5% final (over the 57% bound) | partition-route-6 |
+| partition outline | near 1.3:1 | 160.2 x 123.7 um, 1.30:1 (19,806 um2, goal 19,810) | partition-route-6 sign-off |
+| top outline | near 1.4:1 | 378.3 x 541.6 um, 1.43:1 | top-route-4 sign-off |
 | channels between partitions | at most 12 um | 12 um and 10.8 um | top-route-2 |
-| scan chains | 16 per partition, 8 at the top, within 2% | 16 chains of 324 flops per partition (restitched by leaf after the tree); 8 top channels of 5,596 to 5,605 flops in top-route-2, each flushed end to end in simulation of the final netlists | partition-route-5, top-route-2, `make scan-sim` |
-| clock arrival between levels | within 60 ps | partitions -37.9 to +63.2 ps from the top's launch registers (2 of 8 over) | top-route-3, `make check-clocks-top` |
-| partition timing at 1 GHz | no setup or hold miss | setup +7.3 ps (slow), hold -0.9 ps at one SRAM input (fast) | partition-route-5 sign-off |
-| routing | no violation | partition 0 after six passes, top 0 | partition-route-5, top-route-2 |
-| GDS | both levels | both written; the fakeram macros are empty in the kit | partition-route-4, top-route-2 |
-| static IR drop, partition's share | 0.5% | 0.327% (2.29 mV) | partition-route-5 sign-off |
-| static IR drop, top's share | 1.9% at the heavier load | 0.96% on VDD and 1.02% on VSS at the bumps, with the partitions' power from their views (estimate) | top-route-2 sign-off |
-| coverage, both levels | 90% of lines and branches | the check passes at both levels | partition-route-4, top-route-2 sign-off |
-| mutants | 26 of 30 and 14 of 20 | the check passes at both levels | partition-route-4, top-route-2 sign-off |
+| scan chains | 16 per partition, 8 at the top, within 2% | 16 chains of 324 flops per partition (restitched by leaf after the tree); 8 top channels of 5,660 to 5,661 flops, each flushed end to end in simulation of the final netlists | partition-route-6, top-route-4, `make scan-sim` |
+| clock arrival between levels | within 60 ps | partitions -48.7 to +67.5 ps from the top's launch registers (6 and 7 over) | top-route-4, `make check-clocks-top` |
+| partition timing at 1 GHz | no setup or hold miss | met in every mode: setup +8.1 ps (slow), hold +2.1 ps (fast) | partition-route-6 sign-off |
+| top timing at 1 GHz | no setup or hold miss | setup -56.0 ps and -115.7 ps at outputs (slow), hold -102.7 ps (fast) | top-route-4 sign-off |
+| routing | no violation | partition 0 after eight passes, top 0 after five | partition-route-6, top-route-4 |
+| GDS | both levels | both written, the partitions merged into the top's; the fakeram macros are empty in the kit | partition-route-6, top-route-4 |
+| static IR drop, partition's share | 0.5% | 0.327% (2.29 mV) | partition-route-6 sign-off |
+| static IR drop, top's share | 1.9% at the heavier load | 0.883%, with the partitions' power from their views (estimate) | top-route-4 sign-off |
+| coverage, both levels | 90% of lines and branches | the check passes at both levels (partition 100% of lines, 99.7% of branches) | partition-route-6, top-route-4 sign-off |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 in the partition, 29 of 30 and 18 of 20 at the top | partition-route-6, top-route-4 sign-off |
 
 ## Status
 
@@ -49,52 +50,50 @@ The RTL is frozen (see the specification's section RTL freeze, which lists the t
 changes made after it), and the design is not signed off. Every item that fails is
 listed in `signoff/pending` with its figure and cause.
 
-The partition (run partition-route-5) had a whole `signoff` run on its final layout,
-recorded in `runs/signoff.csv`: SIGNOFF FAIL with 24 checks passed, where the two
-failures were pending rows that the layout no longer needs (routing and IR, since
-removed; a rerun of those two checks passes). Open are three checks:
+The partition (run partition-route-6) had a whole `signoff` run on its final layout,
+recorded in `runs/signoff.csv`: SIGNOFF OPEN with 27 checks passed, slack met in every
+mode and corner, and two checks open:
 
-- slack: setup is met in every mode (+7.3 ps in func, bist and tap at the slow
-  corner), and hold misses by 0.9 ps at one SRAM input at the fast corner;
-- electrical: 38 slew and 3 capacitance misses, all on or next to hold buffers that
-  the repairs put in after their last electrical repair;
-- clocks: port registers up to 58.9 ps from their mean arrival (limit 50 ps); the
-  clock-tree stage balances only the registers that reach a port through buffers.
+- clocks: port registers up to 68.3 ps from their mean arrival (limit 50 ps), behind
+  the hit port's response clock gate; the clock-tree stage balances only the port
+  registers that it reaches through buffers;
+- electrical: 30 slew misses at the slow corner, 21 at the fast and one at the
+  typical, on long nets of hold cells and their loads after routing.
 
-DRC (no marker), the LVS trace, equivalence, gate-level simulation, crossings, the IR
-drop (0.327% against 0.5%), the die-area goal and the twelve planted faults pass. Its
-own utilization check fails at 58.0% against 54 +- 3%.
+Its own utilization check fails at 57.5% against 54 +- 3%.
 
-The top was taken to GDS again (run top-route-3) on the partition's clock-tree views,
-with the partitions' clock pins on a trunk of their own, and has had no whole
-`signoff` run of that layout. The top's rows in `signoff/pending` come from the whole
-run of top-route-2, and for slack and electrical from a run of those checks alone on
-top-route-3: setup -57.4 ps and hold -94.8 ps in the 1 GHz modes (the channel and job
-ports of partitions 4 and 5 and the job queue), -688.1 ps from `scan_in[7]` in shift
-and capture, and 114 slew misses, worst at the `scan_out` ports. In top-route-3 the
-clock arrival between the levels came to -37.9 to +63.2 ps (two partitions over the
-60 ps limit, from -129.2 to +20.7 ps in top-route-2).
+The top (run top-route-4, built on the partition's clock-tree views and timed with its
+final views) had a whole `signoff` run, also in `runs/signoff.csv`: SIGNOFF OPEN with
+26 checks passed and four open. Slack misses at the channel ports of partitions 4 to 7
+(setup -56.0 ps, -115.7 ps at outputs) and at input ports for hold (-102.7 ps from
+`tms` at the fast corner, -123.3 ps from `rst_n` in shift and capture); electrical
+misses at the `scan_out` ports (1.69 ns of slew); clocks miss on port skew (70.0 ps)
+and one clock pin's slew; levels is open because the partition is not PASS. With clk
+and hclk timed as one synchronous pair in shift and capture, and the hclk tree delayed
+to clk's, setup in those modes is met (+522.8 ps, from -688.1 ps in top-route-3).
 
 Open besides what `signoff/pending` lists:
 
-- The top's constraints still time clk and hclk as asynchronous in shift and capture,
-  and the two scan hops that change clock have no bound in the 1 GHz modes (rows C1
-  and C2 of the design review).
 - The repair after routing is limited to threshold swaps: its reroute of a routed
-  database took up every net's guide (runs/partition-route-5.rst).
+  database took up every net's guide (runs/partition-route-5.rst), and hold swaps on
+  the global-route database broke setup (runs/partition-trial-grt.rst).
 - Of the layout review's findings (C1 to C9), only the partition's reset register of
   C5 has a planted fault. The constraint fixes C1 and C2 and the select of C4 show
   only in timing of a layout, and the rest are flow fixes (design review, Faults for
   rows C1 to C9).
-- Flat timing cannot carry the levels' exemptions on the scan hops into a partition's
-  `scan_in` pins, so its worst setup paths are those chain hops.
+- The top's port paths carry about 90 ps of derate pessimism, because their budgets
+  count from a reference register whose 900 ps of insertion the capture path does not
+  share (runs/top-route-4.rst).
 
 Own checks on the final databases: scan chains pass at both levels (16 chains of 324
-flops in the partition, 8 top channels of 476 to 477 flops), the layout check passes at
-the top and fails only utilization in the partition, and the clock arrival between the
-levels fails for two partitions. The scan flush, the four-state reset run, BIST on the
-netlists and flat timing were last run on partition-route-4 and top-route-2
-(runs/top-route-2.rst).
+flops in the partition, 8 top channels of 5,660 to 5,661 flops), the layout check
+passes at the top and fails only utilization in the partition, the clock arrival
+between the levels fails for partitions 6 and 7, and the scan flush, the four-state
+reset run and BIST on the netlists pass on partition-route-6 and top-route-4.
+Flat timing of both levels on sign-off's parasitics (`make flat-timing`) gives setup
+-152.3 ps and hold -86.4 ps in func, bist and tap, and fails in shift and capture,
+where the constraints' pattern for TESTCTL's output also takes tie cells named after
+that register (`signoff/pending`, row flat_timing).
 
 ## Tools and commands
 
