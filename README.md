@@ -75,8 +75,9 @@ to clk's, setup in those modes is met (+522.8 ps, from -688.1 ps in top-route-3)
 Open besides what `signoff/pending` lists:
 
 - The repair after routing is limited to threshold swaps: its reroute of a routed
-  database took up every net's guide (runs/partition-route-5.rst), and hold swaps on
-  the global-route database broke setup (runs/partition-trial-grt.rst).
+  database took up every net's guide (runs/partition-route-5.rst), and hold swaps
+  tried on the global-route database with placement parasitics broke setup
+  (runs/partition-trial-grt.rst).
 - Of the layout review's findings (C1 to C9), only the partition's reset register of
   C5 has a planted fault. The constraint fixes C1 and C2 and the select of C4 show
   only in timing of a layout, and the rest are flow fixes (design review, Faults for
@@ -104,7 +105,7 @@ ASAP7 platform, KLayout, and Python 3. The protocol models need the Debian packa
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI, in three parallel lanes (a dry run of this pass from a clean clone with an empty HOME passed 14 of 14 in 20 minutes at low priority beside a routing run; the longest lane places the partition and runs the early checks): reference model tests, vectors against their generator, `signoff` lock, design, bench and coverage at both levels, mutants at both levels, the target checks' bad-input cases, the partition through placement, `signoff --early` at both levels, and the floorplan and scan checks on the placed partition with the floorplan check's bad-input case; it ends with a line "N passed, N failed" |
+| `make ci` | the test command of CI, in three parallel lanes (a dry run of this pass from a clean clone with an empty HOME passed 14 of 14 in 12 minutes on an idle machine; the longest lane places the partition and runs the early checks): reference model tests, vectors against their generator, `signoff` lock, design, bench and coverage at both levels, mutants at both levels, the target checks' bad-input cases, the partition through placement, `signoff --early` at both levels, and the floorplan and scan checks on the placed partition with the floorplan check's bad-input case; it ends with a line "N passed, N failed" |
 | `make function` | `signoff run --only lock,design,bench` at both levels |
 | `make mutants` | `signoff run --only mutants` at both levels |
 | `make model` | the Murphi models (outside CI) |
