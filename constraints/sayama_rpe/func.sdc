@@ -3,8 +3,9 @@ set sdc_dir [file dirname [info script]]
 source [file join $sdc_dir clocks.sdc]
 
 # TESTCTL is the flop u_tap.test_mode, whose inverted output logic takes directly as well as through
-# test_mode, so the held value is set on that output (1 for test_mode low)
-set testctl_output [get_pins -of_objects [get_cells u_tap.test_mode*] -filter "direction == output"]
+# test_mode, so the held value is set on that output (1 for test_mode low); the flop's copies, one per partition,
+# match the name too, and the tie cells that the flow's tie repair names after it are left out
+set testctl_output [get_pins -of_objects [get_cells u_tap.test_mode* -filter "ref_name !~ TIE*"] -filter "direction == output"]
 
 # functional mode: TESTCTL clear, no scan
 set_case_analysis 0 [get_ports scan_en]

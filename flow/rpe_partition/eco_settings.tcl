@@ -3,3 +3,9 @@
 # sign-off's extraction put partition-route-6's output paths 12.9 ps below the flow's (+5.7 ps in the flow,
 # -7.2 ps at ch_wr_data[235] at sign-off), so setup is swapped to a margin above that
 set ::eco_setup_margin 20
+
+# partition-route-6 missed the port registers' 50 ps bound by 18.3 ps at the slow corner: the hit port's
+# response branch, behind its clock gate, came late on a 160 um leaf wire; swaps on that branch (its gate and
+# twelve buffers) and at two early leaves brought the spread within +33.3 and -31.4 ps on sign-off's
+# extraction of that run
+set ::eco_port_skew_target 35

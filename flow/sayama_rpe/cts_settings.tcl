@@ -16,3 +16,6 @@ set ::cts_partition_trunk 1
 # repair, whose buffers took up to 233 ps and skewed neighbouring registers by 150 ps (trial on the clock-tree
 # views); buffers every 60 um are placed by the builder itself and balanced with the rest
 set ::cts_extra_args {-distance_between_buffers 60}
+
+# clock pins left over the slew bound take a buffer for each group of sinks, not one each (see cts.tcl)
+set ::cts_cluster_slew_buffers 1

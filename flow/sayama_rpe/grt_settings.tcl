@@ -3,3 +3,9 @@
 # each partition's part_id pins are tied at the top, and top-route-1 and -2 drove them from tie cells up to a
 # partition's width away (slew up to 4.17 ns at the slow corner); each load gets a tie of its own beside it
 set ::grt_tie_repair 1
+
+# the scan_out ports lie at the west end of the south edge, up to 355 um from the partitions' chain ends
+set ::grt_port_repeat_um 80
+
+# TESTCTL's register and its copies, held at 1 on their outputs in the 1 GHz modes (func.sdc)
+set ::grt_case_free {u_tap.test_mode* 1}

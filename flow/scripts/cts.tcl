@@ -15,6 +15,7 @@ set ::cts_scan_en_held_for_setup 0
 set ::cts_lockups_free_for_hold 0
 set ::cts_partition_trunk 0
 set ::cts_extra_args {}
+set ::cts_cluster_slew_buffers 0
 set level_settings [file join $scripts .. $::env(LEVEL) cts_settings.tcl]
 if {[file exists $level_settings]} {
   source $level_settings
@@ -187,6 +188,53 @@ proc repair_clock_slew {block limit} {
     if {([llength $iterms] > 2 || $repeated) && $size >= 0 && $size < [llength $sizes] - 1} {
       $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
       incr resized
+      continue
+    }
+    # With cts_cluster_slew_buffers, sinks take a buffer for each group within 40 um of each other, at the
+    # group's centre, in place of one beside each sink: top-route-4 gave each of the 23 sinks of tck's
+    # falling-edge inverter a buffer of its own, and that one net, 280 um from the TAP's registers to the
+    # TESTCTL copies beside partitions 4 to 7, then carried 732 ps of slew; twelve such buffers on one net of
+    # tck's tree put 196 ps on u_tap.state_q[8]'s clock, and hold from tms missed by 102.7 ps at the fast corner.
+    if {$::cts_cluster_slew_buffers && [llength $iterms] > 1} {
+      set placed {}
+      foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend placed [list $iterm $x $y]
+      }
+      set groups {}
+      set group {}
+      set last ""
+      foreach entry [lsort -real -index 1 $placed] {
+        if {$last ne "" && [lindex $entry 1] - $last > 40 * [$block getDbUnitsPerMicron]} {
+          lappend groups $group
+          set group {}
+        }
+        lappend group $entry
+        set last [lindex $entry 1]
+      }
+      lappend groups $group
+      foreach group $groups {
+        set sx 0
+        set sy 0
+        foreach entry $group {
+          set sx [expr {$sx + [lindex $entry 1]}]
+          set sy [expr {$sy + [lindex $entry 2]}]
+        }
+        set group_master [expr {[llength $group] > 2 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $group_master] "clkbuf_slew_[incr ::slew_buffers]"]
+        set local [odb::dbNet_create $block "clknet_slew_$::slew_buffers"]
+        $local setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $local
+        foreach entry $group {
+          set iterm [lindex $entry 0]
+          $iterm disconnect
+          $iterm connect $local
+        }
+        $buffer setLocation [expr {int($sx / [llength $group])}] [expr {int($sy / [llength $group])}]
+        $buffer setPlacementStatus PLACED
+        incr buffered
+      }
       continue
     }
     foreach iterm $iterms {

@@ -19,6 +19,9 @@ set ::eco_hold_margin 5
 set ::eco_hold_buffer_percent 2
 set ::eco_route_passes 8
 set ::eco_reroute 0
+# the port registers' clock arrivals are brought within this many ps of their mean by threshold swaps on their
+# clock branches (flow/scripts/port_skew.tcl); empty leaves them
+set ::eco_port_skew_target ""
 set level_settings [file join $scripts .. $::env(LEVEL) eco_settings.tcl]
 if {[file exists $level_settings]} {
   source $level_settings
@@ -50,6 +53,12 @@ if {!$::eco_reroute} {
   }
   # the global router follows each swap once it is started, and the resizer stopped on a swap without it
   global_route -start_incremental
+  if {$::eco_port_skew_target ne ""} {
+    source $scripts/port_skew.tcl
+    port_skew_swap $::eco_port_skew_target
+    report_worst_slack -max
+    report_worst_slack -min
+  }
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $::eco_setup_margin -sequence vt_swap -max_passes 20
   set swapped 0

@@ -18,6 +18,12 @@ set ::grt_setup_margin 5
 set ::grt_hold_margin 10
 set ::grt_hold_buffer_percent 3
 set ::grt_tie_repair 0
+# the electrical repairs' slew margin in percent of the limit
+set ::grt_slew_margin 10
+# the spacing of repeaters on a partition output's wire to its port, in um; 0 leaves them out
+set ::grt_port_repeat_um 0
+# cells whose outputs the SDC holds, each with its value, freed for the electrical repair
+set ::grt_case_free {}
 set level_settings [file join $scripts .. $::env(LEVEL) grt_settings.tcl]
 if {[file exists $level_settings]} {
   source $level_settings
@@ -35,6 +41,60 @@ set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set input_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set clock_ports {clk tck hclk}
 set buffered 0
+set repeaters 0
+
+# A partition output that runs far to its port gets repeaters along an L from its buffer to the port: up or
+# down the channel beside the partition, then along the channel at the die's edge. In top-route-4 six scan_out
+# wires ran 355 um from buffers beside partition 7 to ports at the west end of the south edge, and sign-off
+# read up to 1.69 ns of slew there: the global-route stage's electrical repair had buffered two of the eight, and
+# its setup repair may take a repeater out again, so these are placed here and held against removal.
+proc port_repeaters {block bterm buffer port_net x y} {
+  set dbu [$block getDbUnitsPerMicron]
+  set step [expr {$::grt_port_repeat_um * $dbu}]
+  set box [$bterm getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set core [$block getCoreArea]
+  set master [$buffer getMaster]
+  set py [expr {min(max($py, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set px [expr {min(max($px, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  # points every step along the L, the port's end left to the port itself
+  set length [expr {abs($py - $y) + abs($px - $x)}]
+  set count [expr {int($length / $step)}]
+  if {$count == 0} {
+    return 0
+  }
+  set points {}
+  for {set k 1} {$k <= $count} {incr k} {
+    set along [expr {$k * $length / ($count + 1)}]
+    if {$along <= abs($py - $y)} {
+      lappend points [list $x [expr {$y + ($py > $y ? $along : -$along)}]]
+    } else {
+      set rest [expr {$along - abs($py - $y)}]
+      lappend points [list [expr {$x + ($px > $x ? $rest : -$rest)}] $py]
+    }
+  }
+  set name [$bterm getName]
+  set drive $port_net
+  set k 0
+  foreach point $points {
+    set repeater [odb::dbInst_create $block $master "port_repeater_[regsub -all {[\[\]]} $name _][incr k]"]
+    set net [odb::dbNet_create $block "[regsub -all {[\[\]]} $name _]repeat$k"]
+    # the port keeps its own net, which the last repeater drives
+    foreach iterm [$drive getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $drive
+    $repeater setLocation [expr {int([lindex $point 0])}] [expr {int([lindex $point 1])}]
+    $repeater setPlacementStatus PLACED
+    $repeater setDoNotTouch 1
+  }
+  return [llength $points]
+}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   set name [$bterm getName]
@@ -98,8 +158,11 @@ foreach bterm [$block getBTerms] {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   incr buffered
+  if {$output && [llength $iterms] == 1 && [$first_master isBlock] && $::grt_port_repeat_um > 0} {
+    incr repeaters [port_repeaters $block $bterm $buffer $port_net $x $y]
+  }
 }
-puts "buffered $buffered ports"
+puts "buffered $buffered ports, with $repeaters repeaters on the long ones"
 
 # a level whose tie cells reach far loads gives each load a tie of its own beside it
 if {$::grt_tie_repair} {
@@ -118,11 +181,28 @@ report_worst_slack -min
 report_tns
 set cells_before [llength [$block getInsts]]
 
+# The electrical repair skips nets that case analysis holds, so a level's held registers (grt_case_free:
+# a cell pattern and the value that the SDC sets on its outputs) are freed for it: at the top, TESTCTL's
+# copies drive the partitions' test_mode pins across the die, and top-route-4 left their wires unbuffered
+# (563 ps of slew at a copy's output, 1.02 ns at the loads of the buffer after it).
+proc grt_electrical_repair {} {
+  set held {}
+  foreach {pattern value} $::grt_case_free {
+    set pins [get_pins -of_objects [get_cells $pattern -filter "ref_name !~ TIE*"] -filter "direction == output"]
+    unset_case_analysis $pins
+    lappend held $value $pins
+  }
+  repair_design -slew_margin $::grt_slew_margin -cap_margin 10
+  foreach {value pins} $held {
+    set_case_analysis $value $pins
+  }
+}
+
 # electrical repair with scan_en free, so that its SE trees count, then setup with scan_en held at 0 as every
 # 1 GHz mode holds it, then hold with it free so that the shift paths into SI are repaired too
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
+grt_electrical_repair
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::grt_setup_margin -max_passes 20
 unset_case_analysis [get_ports scan_en]
@@ -139,9 +219,11 @@ set_dont_use {DLLx2_ASAP7_75t_* DLLx3_ASAP7_75t_*}
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin $::grt_hold_margin -max_buffer_percent $::grt_hold_buffer_percent
 # the hold buffers on long nets broke the slew limit at 38 pins in partition-route-5, so the electrical repair
-# runs again, and hold after it
-repair_design -slew_margin 10 -cap_margin 10
+# runs again, and hold after it; the last hold pass left HB4xp67 cells on 85 um wires in partition-route-6
+# (366 ps of slew at hold4958/Y), so the electrical repair closes the stage
+grt_electrical_repair
 repair_timing -hold -hold_margin $::grt_hold_margin -max_buffer_percent 1
+grt_electrical_repair
 foreach inst $lockups {
   if {![string match DLLx1_* [[$inst getMaster] getName]]} {
     error "hold repair changed lockup latch [$inst getName] to [[$inst getMaster] getName]"
