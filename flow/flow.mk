@@ -112,7 +112,7 @@ $(2)/cts.sum: FORCE
 	  $$(if $$(filter sayama_rpe,$(5)),$$(RPE_ROOT)/flow/scripts/clock_trunk.tcl) $$(wildcard $$(RPE_ROOT)/flow/$(5)/cts_settings.tcl) $(3) -- $$(FLOW_SETTINGS)
 
 $(2)/grt.sum: FORCE
-	@$$(FLOW_STAMP) $$@ $$(LEVEL_STAGE_SCRIPTS) $$(RPE_ROOT)/flow/scripts/grt.tcl $$(wildcard $$(RPE_ROOT)/flow/$(5)/grt_settings.tcl) $(3) -- $$(FLOW_SETTINGS)
+	@$$(FLOW_STAMP) $$@ $$(LEVEL_STAGE_SCRIPTS) $$(RPE_ROOT)/flow/scripts/grt.tcl $$(if $$(filter sayama_rpe,$(5)),$$(RPE_ROOT)/flow/scripts/clock_trunk.tcl) $$(wildcard $$(RPE_ROOT)/flow/$(5)/grt_settings.tcl) $(3) -- $$(FLOW_SETTINGS)
 
 $(2)/route.sum: FORCE
 	@$$(FLOW_STAMP) $$@ $$(LEVEL_STAGE_SCRIPTS) $$(RPE_ROOT)/flow/scripts/route.tcl $$(wildcard $$(RPE_ROOT)/flow/$(5)/route_settings.tcl) $(3) -- $$(FLOW_SETTINGS)

@@ -9,3 +9,6 @@ set ::grt_port_repeat_um 80
 
 # TESTCTL's register and its copies, held at 1 on their outputs in the 1 GHz modes (func.sdc)
 set ::grt_case_free {u_tap.test_mode* 1}
+
+# the partitions' clock trunk, balanced on the placement estimate at the tree stage, is balanced again here
+set ::grt_trunk_rebalance 1

@@ -290,3 +290,81 @@ proc trunk_balance {block insertion} {
   error "the partitions' clock did not come within $::trunk_tolerance ps of the top's in 60 rounds"
 }
 
+
+# the delay buffer that drives a partition's clk pin, if the trunk balance put one there, is taken out
+proc trunk_undelay_pin {block iterm} {
+  set net [$iterm getNet]
+  set driver ""
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set driver [$candidate getInst]
+    }
+  }
+  if {$driver eq "" || ![string match clkbuf_partition_delay_* [$driver getName]]} {
+    return 0
+  }
+  set feed [[$driver findITerm A] getNet]
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      $load disconnect
+      $load connect $feed
+    }
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  return 1
+}
+
+# The balance above reads the placement estimate, and the routed trunk came later: in top-route-4, partition 5's
+# clk pin was 106 ps later at sign-off than at the tree stage, and its port registers launched 132 ps after the
+# top register that the port budgets count from. On global-route parasitics, with the grid's layers and detours
+# in them, a late partition loses a delay buffer at its pin, or the top's tree gains one at its root where it has
+# none left, and an early one gains one, until all are within the tolerance.
+proc trunk_rebalance {block insertion} {
+  set pins [trunk_partition_pins $block]
+  set ::trunk_root_name [[[$block findBTerm clk] getNet] getName]
+  set removed 0
+  set added 0
+  for {set round 0} {$round < 12} {incr round} {
+    estimate_parasitics -global_routing
+    lassign [trunk_mean_top_arrival $block] count top_arrival
+    set late {}
+    set early {}
+    set report {}
+    dict for {name pin} $pins {
+      set arrival [get_property [get_pins "$name/clk"] arrival_max_rise]
+      set offset [expr {$arrival + $insertion - $top_arrival}]
+      lappend report [format "%s %+.1f" $name $offset]
+      if {$offset > $::trunk_tolerance} {
+        lappend late $name
+      } elseif {$offset < -$::trunk_tolerance} {
+        lappend early $name
+      }
+    }
+    puts [format "trunk on global route, round %d: top registers %d at %.1f ps, partitions at %s" $round $count \
+            $top_arrival [join $report ", "]]
+    if {[llength $late] == 0 && [llength $early] == 0} {
+      puts "trunk rebalanced on global route: $removed delay buffers taken out, $added put in"
+      return
+    }
+    global_route -start_incremental
+    set top_delayed 0
+    foreach name $late {
+      if {[trunk_undelay_pin $block [dict get $pins $name]]} {
+        incr removed
+      } elseif {!$top_delayed} {
+        trunk_delay_top $block "clkbuf_top_redelay_[incr added]"
+        set top_delayed 1
+      }
+    }
+    if {!$top_delayed} {
+      foreach name $early {
+        trunk_delay_pin $block [dict get $pins $name] "clkbuf_partition_redelay_[incr added]"
+      }
+    }
+    detailed_placement
+    global_route -end_incremental
+  }
+  estimate_parasitics -global_routing
+  puts "trunk rebalance on global route stopped after 12 rounds outside the tolerance: $removed delay buffers taken out, $added put in"
+}

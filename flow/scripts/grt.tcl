@@ -24,6 +24,8 @@ set ::grt_slew_margin 10
 set ::grt_port_repeat_um 0
 # cells whose outputs the SDC holds, each with its value, freed for the electrical repair
 set ::grt_case_free {}
+# a level with a clock trunk to its partitions rebalances it after the first global route
+set ::grt_trunk_rebalance 0
 set level_settings [file join $scripts .. $::env(LEVEL) grt_settings.tcl]
 if {[file exists $level_settings]} {
   source $level_settings
@@ -179,6 +181,16 @@ puts "before repair on global-route parasitics"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+# a level with a clock trunk to its partitions rebalances it on these parasitics (flow/scripts/clock_trunk.tcl)
+if {$::grt_trunk_rebalance} {
+  source $scripts/clock_trunk.tcl
+  set clock_file [open $::env(PARTITION_VIEWS)/rpe_partition_slow.clock]
+  lassign [gets $clock_file] clock_name port_registers insertion
+  close $clock_file
+  trunk_rebalance $block $insertion
+  report_worst_slack -max
+  report_worst_slack -min
+}
 set cells_before [llength [$block getInsts]]
 
 # The electrical repair skips nets that case analysis holds, so a level's held registers (grt_case_free:
