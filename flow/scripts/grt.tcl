@@ -79,6 +79,7 @@ proc port_repeaters {block bterm buffer port_net x y} {
   set name [$bterm getName]
   set drive $port_net
   set k 0
+  set repeaters {}
   foreach point $points {
     set repeater [odb::dbInst_create $block $master "port_repeater_[regsub -all {[\[\]]} $name _][incr k]"]
     set net [odb::dbNet_create $block "[regsub -all {[\[\]]} $name _]repeat$k"]
@@ -93,6 +94,10 @@ proc port_repeaters {block bterm buffer port_net x y} {
     [$repeater findITerm Y] connect $drive
     $repeater setLocation [expr {int([lindex $point 0])}] [expr {int([lindex $point 1])}]
     $repeater setPlacementStatus PLACED
+    lappend repeaters $repeater
+  }
+  # held only once the chain is wired, since a held cell's pins cannot be moved
+  foreach repeater $repeaters {
     $repeater setDoNotTouch 1
   }
   return [llength $points]
