@@ -11,7 +11,7 @@ LEVELS := rpe_partition sayama_rpe
 
 -include flow/flow.mk
 
-.PHONY: help ci model model-tests cases cases-check function coverage mutants early check-floorplan signoff own-checks
+.PHONY: help ci model model-tests cases cases-check function coverage mutants early check-floorplan signoff signoff-partition-lane own-checks
 
 help:
 	@echo "make ci              the CI checks (README)"
@@ -77,10 +77,14 @@ check-floorplan-bad:
 signoff-%:
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
 
-signoff: final-partition abstract-partition
+# The partition's run goes beside the top's flow, which needs only the partition's views; the top's run waits
+# for the partition's, whose verdict its levels check reads, and the hand-off views are written beside it.
+signoff-partition-lane: final-partition abstract-partition
 	$(MAKE) signoff-rpe_partition
-	$(MAKE) final-top abstract-top handoff
-	$(MAKE) signoff-sayama_rpe
+
+signoff:
+	$(MAKE) -j2 signoff-partition-lane final-top abstract-top
+	$(MAKE) -j2 signoff-sayama_rpe handoff
 	$(MAKE) own-checks
 
 own-checks: check-targets scan-sim xsim bist-netlist flat-timing

@@ -307,7 +307,12 @@ Why C1, C2 and C4 have none either is set out below the table.
        and 50 ps.
      - Each SRAM has a clock buffer of its own beside it. After the tree, a weak
        leaf is sized up and a lone far sink gets a buffer, and port registers are
-       moved up or delayed until they are within 35 ps of the mean.
+       moved up or delayed until they are within 35 ps of the mean. The clock
+       slew repair at the top buffers sinks within 40 um of each other as one
+       group. After routing, the ECO stage measures the port registers on the
+       routed database's extraction and moves the clock cells of late ones, from
+       the leaf up to their clock gate, one threshold faster, and the leaf and its
+       parent of early ones one slower (``flow/scripts/port_skew.tcl``).
      - sign-off ``clocks`` at both levels. A flow fix, with no fault
    * - C7
      - medium

@@ -49,6 +49,21 @@ Results
 
 B is the flow of partition-route-6.
 
+Trial C: a smaller ``scan_en`` tree at global route
+----------------------------------------------------
+
+The placement's electrical repair builds ``scan_en``'s tree of BUFx16f cells (251
+buffers of 79.0 um2 in partition-route-6), sized for a 1 GHz slew that ``scan_en``
+never needs, since it switches only at the tester's 10 ns and every 1 GHz mode holds
+it. Trial A changed the tree at placement, which moved the placement; trial C took the
+tree's buffers down to BUFx4f at the start of the global-route stage instead, with the
+stage's electrical repair left to size up any that then broke the slew limit, on the
+flow of partition-route-7 (a 25% slew margin and a closing electrical repair). Against
+that flow's own global route (setup +10.3 ps, hold +10.4 ps, 11,064 um2 of cells and
+macros), trial C ended at setup +5.4 ps and hold +6.2 ps with 11,027 um2: 37 um2, or
+0.19% of the core, where the 57% bound needs about 125 um2. The saving is too small for
+the bound and costs 5 ps of setup, so the flow keeps the tree as placed.
+
 Why A failed
 ------------
 

@@ -20,6 +20,6 @@ partition-route-4,2026-12-21,rpe_partition,GDS and final views (final from the r
 top-route-2,2026-12-21,sayama_rpe,GDS (final from the routed database; ECO stage stopped),-184.8 (sign-off),-5119 (sign-off),-110.5 (sign-off),0,0,162368 (final stage; partitions included),25861
 partition-route-5,2026-12-21,rpe_partition,GDS and final views (ECO stage: threshold swaps),+7.3 (sign-off),0 (sign-off),-0.9 (sign-off),0,0,11049 (final stage; cells and macros),36522
 top-route-3,2026-12-21,sayama_rpe,GDS (on the partition's clock-tree views; ECO stage: threshold swaps; no sign-off run),-52.2 (flow; final),-3138.4 (flow),-128.5 (flow; final),0,4,162231 (final stage; partitions included),22921
-partition-trial-grt,2026-12-22,rpe_partition,global route (trials A and B),-340.7 to -12.4 (global route; after repair),not measured,-42.4 to +10.6 (global route),0,not routed,11036 (B; cells and macros),not measured
+partition-trial-grt,2026-12-22,rpe_partition,global route (trials A to C),-340.7 to +5.4 (global route; after repair),not measured,-42.4 to +10.6 (global route),0,not routed,11027 to 11036 (B and C; cells and macros),not measured
 partition-route-6,2026-12-22,rpe_partition,GDS and final views (ECO stage: 60 threshold swaps),+8.1 (sign-off),0 (sign-off),+2.1 (sign-off),0,0,11036 (final stage; cells and macros),35785
 top-route-4,2026-12-22,sayama_rpe,GDS on the partition's clock-tree views (ECO stage: 118 threshold swaps); sign-off with partition-route-6's final views,-115.7 (sign-off; outputs),-2989.3 (flow; final),-123.3 (sign-off; shift),0,0,162881 (final stage; partitions included),29619

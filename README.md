@@ -112,10 +112,10 @@ ASAP7 platform, KLayout, and Python 3. The protocol models need the Debian packa
 | `make cases` | regenerates `tests/cases` from `model/gen_cases.py` |
 | `make place-partition`, `make place-top` | synthesis, floorplan and placement of each level |
 | `make final-partition`, `make final-top` | each level through clock tree, repair on global-route parasitics (`make grt-partition`, `make grt-top`), detailed routing, the repair after routing, fill and GDS |
-| `make eco-partition`, `make eco-top` | the repair after routing on the routed database's own extraction: threshold swaps only, which keep every wire |
+| `make eco-partition`, `make eco-top` | the repair after routing on the routed database's own extraction: threshold swaps only, which keep every wire, for setup and for the port registers' clock arrival (the clock cells of late ones one threshold faster, of early ones one slower) |
 | `make abstract-cts`, `make abstract-partition` | the partition's views from its clock-tree database (which the top is built on) and from its final one (which sign-off times the top with), each with the mean clock arrival at its port registers that the top's clock trunk aims at |
 | `make handoff`, `make check-handoff`, `make check-handoff-bad` | the hand-off views of both levels under `build/handoff`, each view read back in a fresh tool session, and the read-back's bad-input case |
-| `make signoff` | both levels to GDS, a whole `signoff` run at each, then the project's own checks (`make own-checks`) |
+| `make signoff` | both levels to GDS, a whole `signoff` run at each, the hand-off views and the project's own checks (`make own-checks`); the partition's run goes beside the top's flow, and the top's run beside the hand-off views |
 | `make check-targets`, `make check-targets-bad` | the target checks that `signoff` does not measure, and their bad-input cases |
 | `make flat-timing`, `make early-ir`, `make bumps` | flat timing of both levels (`FLAT_SOURCE=flow` reads each level's own extraction instead of sign-off's), the early drop run on the placed top, the bump map |
 | `make gate`, `make gate-bad` | scan flush through every chain, the four-state reset run in Icarus and BIST on the netlists of the whole design, and their bad-input cases |
