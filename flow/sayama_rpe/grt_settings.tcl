@@ -10,5 +10,9 @@ set ::grt_port_repeat_um 80
 # TESTCTL's register and its copies, held at 1 on their outputs in the 1 GHz modes (func.sdc)
 set ::grt_case_free {u_tap.test_mode* 1}
 
-# the partitions' clock trunk, balanced on the placement estimate at the tree stage, is balanced again here
-set ::grt_trunk_rebalance 1
+# The partitions' clock trunk is balanced on the placement estimate at the tree stage. Its second balance on
+# global-route parasitics (trunk_rebalance) met its tolerance in three rounds, each an incremental route, but
+# the stage's electrical repair after it stopped on "[ERROR EST-0104] inconsistent parasitics state". It
+# stopped there again in a session without the freed TESTCTL copies, while a session without the rebalance
+# passed that step, so the rebalance is off until it can be made inside the stage's one incremental route.
+set ::grt_trunk_rebalance 0

@@ -96,8 +96,16 @@ proc port_repeaters {block bterm buffer port_net x y} {
     $repeater setPlacementStatus PLACED
     lappend repeaters $repeater
   }
-  # held only once the chain is wired, since a held cell's pins cannot be moved
+  # held only once the chain is wired and on the supplies, since a held cell's pins cannot be moved and
+  # global_connect skips held cells (ODB-0383: in the first run of this stage all 24 repeaters were left off
+  # VDD and VSS)
   foreach repeater $repeaters {
+    foreach iterm [$repeater getITerms] {
+      switch [[$iterm getMTerm] getSigType] {
+        POWER { $iterm connect [$block findNet VDD] }
+        GROUND { $iterm connect [$block findNet VSS] }
+      }
+    }
     $repeater setDoNotTouch 1
   }
   return [llength $points]
