@@ -119,9 +119,12 @@ Test clocking
 ~~~~~~~~~~~~~
 
 In shift and capture one 100 MHz tester source drives ``clk`` and ``hclk`` in phase,
-and ``tck`` is held still while the chains shift. The constraints will time ``clk``
-and ``hclk`` as synchronous in these two modes. Those of top-route-2 still bound every
-crossing between them to one core period, as in the functional modes.
+and ``tck`` is held still while the chains shift. The constraints time ``clk`` and
+``hclk`` as one synchronous pair in these two modes, with setup and hold checked on
+every path between the two trees, the chain hops through lockup latches included
+(``constraints/sayama_rpe/crossings.sdc``). The bound of one core period on a crossing
+and the exclusion of its hold check apply only in func, bist and tap, where the two
+clocks are asynchronous.
 
 Resets
 ------
