@@ -8,9 +8,12 @@ each DDR5 channel, and the AHB-Lite fabric. The test logic is reached through an
 1149.1 TAP and eight scan channels. Ports and protocols are defined in the Interface
 document, and the design in the Specification.
 
-The views described here are those of the last full pass, partition-route-4 and
-top-route-2. Neither level is signed off, and the items still open are listed at the
-end.
+The views described here are those of the last pass with a hand-off build,
+partition-route-4 and top-route-2; each figure names its run. The layouts have since
+been rebuilt (partition-route-7 and top-route-5, ``runs/``), and the hand-off views
+have not yet been written from them. Neither level is signed off; the items open on
+the newest runs are those of ``signoff/pending``, and the list at the end is that of
+partition-route-4 and top-route-2.
 
 Instantiation
 -------------

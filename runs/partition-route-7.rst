@@ -46,11 +46,13 @@ Stages
    * - repair after routing
      - setup -22.1 ps and hold +1.4 ps on the routed extraction; port registers
        (1,372 on ``clk``) from +65.7 / -35.2 ps of their mean to +34.6 / -28.9 ps
-       with 17 clock cells swapped in two rounds (the hit port's response clock gate
-       and its branch); then 49 setup swaps to +20.1 ps; 66 cells in all, no cell
-       added or moved
+       with 17 clock cells swapped in two rounds (faster: the hit port's response
+       clock gate and 13 buffers of its branch; slower: two buffers of the capture
+       branch and the clock buffer of a chain-end lockup latch); then 49 setup swaps
+       to +20.1 ps; 66 cells in all, no cell added or moved
    * - final
-     - 11,064 um2 of cells and macros; utilization 57.6% (own check)
+     - 11,064 um2 of cells and macros, of them 2,093 HB4xp67 and 98 BUFx2 hold cells
+       (220.7 um2) and 779 clock buffers (146.3 um2); utilization 57.6% (own check)
 
 Sign-off
 --------

@@ -23,3 +23,5 @@ top-route-3,2026-12-21,sayama_rpe,GDS (on the partition's clock-tree views; ECO 
 partition-trial-grt,2026-12-22,rpe_partition,global route (trials A to C),-340.7 to +5.4 (global route; after repair),not measured,-42.4 to +10.6 (global route),0,not routed,11027 to 11036 (B and C; cells and macros),not measured
 partition-route-6,2026-12-22,rpe_partition,GDS and final views (ECO stage: 60 threshold swaps),+8.1 (sign-off),0 (sign-off),+2.1 (sign-off),0,0,11036 (final stage; cells and macros),35785
 top-route-4,2026-12-22,sayama_rpe,GDS on the partition's clock-tree views (ECO stage: 118 threshold swaps); sign-off with partition-route-6's final views,-115.7 (sign-off; outputs),-2989.3 (flow; final),-123.3 (sign-off; shift),0,0,162881 (final stage; partitions included),29619
+partition-route-7,2026-12-22,rpe_partition,GDS and final views (ECO stage: 17 port-skew and 49 setup threshold swaps),+22.7 (sign-off),0 (sign-off),+1.4 (sign-off),0,0,11064 (final stage; cells and macros),35974
+top-route-5,2026-12-23,sayama_rpe,GDS on the partition's clock-tree views (ECO stage: 28 port-skew and 74 setup threshold swaps); sign-off with partition-route-7's final views still in DRC at landing,-103.2 (sign-off; slow),not measured at sign-off,-90.7 (sign-off; shift),0,0,162877 (final stage; partitions included),not counted

@@ -17,8 +17,9 @@ Timing figures marked "flow" are OpenROAD's own at the slow corner (SS, 0.63 V,
 100 C) with 5% OCV and 30 ps uncertainty; those marked "sign-off" come from the
 whole `signoff` runs recorded in `runs/signoff.csv`. They rest on the SRAMs'
 typical-only timing model. The partition's layout figures are of run
-partition-route-6 (the frozen RTL with its two changes after the freeze), the top's of
-top-route-4, which is timed with partition-route-6's final views.
+partition-route-7 (the frozen RTL with its two changes after the freeze); the top's are
+of top-route-4, timed with partition-route-6's final views, where top-route-5's whole
+run had not ended at this landing (its finished checks are in `runs/top-route-5.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -26,20 +27,20 @@ top-route-4, which is timed with partition-route-6's final views.
 | demand-hit first beat | within 8 cycles | 6 cycles, worst of 3,345 responses over 12 runs | bench, `make check-targets` |
 | BIST on all 80 macros, RTL | within 40,000 core cycles | 1,520 cycles from the TAP start, with the TAP sequence files replayed | bench run `bist`, partition-route-6 sign-off |
 | BIST on all 80 macros, netlist | within 40,000 core cycles | 1,520 core cycles on the final netlists of both levels together | `make bist-netlist`, partition-route-6 and top-route-4 |
-| partition cells | about 24,000 | 35,785 placed cells in the final database (32,569 after synthesis) | partition-route-6 sign-off |
+| partition cells | about 24,000 | 35,974 standard cells in the final database, fill and taps left out (32,569 after synthesis) | partition-route-7, sign-off and `make check-targets` |
 | top cells | about 14,000 | 29,619 in the final database, 7,133 of them port buffers | top-route-4 sign-off |
-| SLVT share | at most 32% of cells | 15.4% in the partition, 5.5% at the top | partition-route-6, top-route-4 |
-| partition utilization | 54% | 55% after placement, 57.5% final (over the 57% bound) | partition-route-6 |
-| partition outline | near 1.3:1 | 160.2 x 123.7 um, 1.30:1 (19,806 um2, goal 19,810) | partition-route-6 sign-off |
+| SLVT share | at most 32% of cells | 15.5% in the partition, 5.5% at the top | partition-route-7, top-route-4 |
+| partition utilization | 54% | 55% after placement, 57.6% final (over the 57% bound) | partition-route-7 |
+| partition outline | near 1.3:1 | 160.2 x 123.7 um, 1.30:1 (19,806 um2, goal 19,810) | partition-route-7 sign-off |
 | top outline | near 1.4:1 | 378.3 x 541.6 um, 1.43:1 | top-route-4 sign-off |
 | channels between partitions | at most 12 um | 12 um and 10.8 um | top-route-2 |
 | scan chains | 16 per partition, 8 at the top, within 2% | 16 chains of 324 flops per partition (restitched by leaf after the tree); 8 top channels of 5,660 to 5,661 flops, each flushed end to end in simulation of the final netlists | partition-route-6, top-route-4, `make scan-sim` |
 | clock arrival between levels | within 60 ps | partitions -48.7 to +67.5 ps from the top's launch registers (6 and 7 over) | top-route-4, `make check-clocks-top` |
-| partition timing at 1 GHz | no setup or hold miss | met in every mode: setup +8.1 ps (slow), hold +2.1 ps (fast) | partition-route-6 sign-off |
+| partition timing at 1 GHz | no setup or hold miss | met in every mode: setup +22.7 ps (slow), hold +1.4 ps (fast) | partition-route-7 sign-off |
 | top timing at 1 GHz | no setup or hold miss | setup -56.0 ps and -115.7 ps at outputs (slow), hold -102.7 ps (fast) | top-route-4 sign-off |
-| routing | no violation | partition 0 after eight passes, top 0 after five | partition-route-6, top-route-4 |
+| routing | no violation | partition 0 after eight passes, top 0 after five | partition-route-7, top-route-4 and top-route-5 |
 | GDS | both levels | both written, the partitions merged into the top's; the fakeram macros are empty in the kit | partition-route-6, top-route-4 |
-| static IR drop, partition's share | 0.5% | 0.327% (2.29 mV) | partition-route-6 sign-off |
+| static IR drop, partition's share | 0.5% | 0.327% (2.29 mV) | partition-route-7 sign-off |
 | static IR drop, top's share | 1.9% at the heavier load | 0.883%, with the partitions' power from their views (estimate) | top-route-4 sign-off |
 | coverage, both levels | 90% of lines and branches | the check passes at both levels (partition 100% of lines, 99.7% of branches) | partition-route-6, top-route-4 sign-off |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 in the partition, 29 of 30 and 18 of 20 at the top | partition-route-6, top-route-4 sign-off |
@@ -50,17 +51,25 @@ The RTL is frozen (see the specification's section RTL freeze, which lists the t
 changes made after it), and the design is not signed off. Every item that fails is
 listed in `signoff/pending` with its figure and cause.
 
-The partition (run partition-route-6) had a whole `signoff` run on its final layout,
-recorded in `runs/signoff.csv`: SIGNOFF OPEN with 27 checks passed, slack met in every
-mode and corner, and two checks open:
+The partition (run partition-route-7, rebuilt from an empty `build/`) had a whole
+`signoff` run on its final layout, recorded in `runs/signoff.csv`: SIGNOFF OPEN with 27
+checks passed, slack met in every mode and corner (setup +22.7 ps, hold +1.4 ps), and
+two checks open:
 
-- clocks: port registers up to 68.3 ps from their mean arrival (limit 50 ps), behind
-  the hit port's response clock gate; the clock-tree stage balances only the port
-  registers that it reaches through buffers;
-- electrical: 30 slew misses at the slow corner, 21 at the fast and one at the
-  typical, on long nets of hold cells and their loads after routing.
+- clocks: port registers up to 51.7 ps from their mean arrival at the fast corner
+  (limit 50 ps; 38.8 ps at the slow corner, where the ECO stage measures), behind the
+  hit port's response clock gate;
+- electrical: one slew miss, the port `scan_out[13]` (338.0 ps), whose last wire runs
+  about 200 um from a wire buffer to the pin.
 
-Its own utilization check fails at 57.5% against 54 +- 3%.
+Its own utilization check fails at 57.6% against 54 +- 3%.
+
+The top's run of top-route-5 (on partition-route-7's views) was still in its DRC check
+at landing. Of its finished checks, slack (setup -103.2 ps, outputs -49.0 ps, hold -41.1
+ps, -90.7 ps from `rst_n` in shift and capture), electrical (52 pins, none at
+`scan_out`), clocks (port skew 53.7 ps, clock slew 309.2 ps) are open, and the IR drop
+fails at 3.31% against 1.9% (0.883% in top-route-4), cause not traced; the figures below
+are those of top-route-4's complete run.
 
 The top (run top-route-4, built on the partition's clock-tree views and timed with its
 final views) had a whole `signoff` run, also in `runs/signoff.csv`: SIGNOFF OPEN with
@@ -90,7 +99,10 @@ Own checks on the final databases: scan chains pass at both levels (16 chains of
 flops in the partition, 8 top channels of 5,660 to 5,661 flops), the layout check
 passes at the top and fails only utilization in the partition, the clock arrival
 between the levels fails for partitions 6 and 7, and the scan flush, the four-state
-reset run and BIST on the netlists pass on partition-route-6 and top-route-4.
+reset run and BIST on the netlists pass on partition-route-6 and top-route-4, and again
+on partition-route-7 and top-route-5. Flat timing of top-route-5 with partition-route-7
+now runs in every mode: setup -156.0 ps and hold -43.1 ps in func, bist and tap, and
+hold -80.0 ps in shift and capture, with setup met there (`runs/top-route-5.rst`).
 Flat timing of both levels on sign-off's parasitics (`make flat-timing`) gives setup
 -152.3 ps and hold -86.4 ps in func, bist and tap, and fails in shift and capture,
 where the constraints' pattern for TESTCTL's output also takes tie cells named after
