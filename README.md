@@ -117,7 +117,7 @@ ASAP7 platform, KLayout, and Python 3. The protocol models need the Debian packa
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI, in three parallel lanes (a dry run of this pass from a clean clone with an empty HOME passed 14 of 14 in 12 minutes on an idle machine; the longest lane places the partition and runs the early checks): reference model tests, vectors against their generator, `signoff` lock, design, bench and coverage at both levels, mutants at both levels, the target checks' bad-input cases, the partition through placement, `signoff --early` at both levels, and the floorplan and scan checks on the placed partition with the floorplan check's bad-input case; it ends with a line "N passed, N failed" |
+| `make ci` | the test command of CI, in three parallel lanes (a dry run of 3477512 from a clean clone with an empty HOME passed 14 of 14 in 30 minutes beside the sign-off runs, 12 minutes on an idle machine in the previous pass; the longest lane places the partition and runs the early checks): reference model tests, vectors against their generator, `signoff` lock, design, bench and coverage at both levels, mutants at both levels, the target checks' bad-input cases, the partition through placement, `signoff --early` at both levels, and the floorplan and scan checks on the placed partition with the floorplan check's bad-input case; it ends with a line "N passed, N failed" |
 | `make function` | `signoff run --only lock,design,bench` at both levels |
 | `make mutants` | `signoff run --only mutants` at both levels |
 | `make model` | the Murphi models (outside CI) |
