@@ -8,6 +8,9 @@ import odb
 
 ROOT = Path(__file__).resolve().parent.parent
 BUMP_PITCH = 50.0
+# the bump's pad on M9, and the spacing of the source points along each strap under it
+PAD_SIZE = 20.0
+POINT_STEP = 2.0
 RAILS = ("VDD", "VSS")
 
 
@@ -34,14 +37,18 @@ def straps(block, net_name, layer_name, vertical):
     return sorted(found)
 
 
-# each VDD strap with the VSS strap beside it, as (pair centre, {rail: strap centre})
+# each VDD strap with the VSS strap nearest to it, as (pair centre, {rail: strap centre}); a strap of one rail
+# at the die's edge whose partner would lie off the die stands alone and is left out
 def pairs(block, layer_name, vertical):
     power, ground = (straps(block, rail, layer_name, vertical) for rail in RAILS)
-    if len(power) != len(ground):
-        sys.exit(f"FAIL {layer_name} has {len(power)} VDD and {len(ground)} VSS straps")
     found = []
-    for vdd, vss in zip(power, ground):
+    for vdd in power:
+        vss = min(ground, key=lambda strap: abs(strap - vdd))
         found.append(((vdd + vss) / 2, {"VDD": vdd, "VSS": vss}))
+    if len({pair[1]["VSS"] for pair in found}) != len(found):
+        sys.exit(f"FAIL two {layer_name} VDD straps pair with one VSS strap")
+    if len(ground) - len(found) > 1:
+        sys.exit(f"FAIL {layer_name} has {len(power)} VDD and {len(ground)} VSS straps")
     pitches = {round(b[0] - a[0], 3) for a, b in zip(found, found[1:])}
     if len(pitches) != 1:
         sys.exit(f"FAIL the {layer_name} strap pairs are not evenly spaced: {sorted(pitches)}")
@@ -95,13 +102,21 @@ def main():
     columns = bump_lines(columns_found, column_pitch, die.xMin() / unit, die.xMax() / unit)
     rows = bump_lines(rows_found, row_pitch, die.yMin() / unit, die.yMax() / unit)
 
-    # VDD and VSS alternate along rows and columns, VDD at the south-west corner; each bump feeds its rail
-    # where its rail's M9 strap crosses its rail's M8 strap, which holds the M8-M9 vias under the bump
+    # VDD and VSS alternate along rows and columns, VDD at the south-west corner. A bump feeds its rail along
+    # every M9 strap of that rail whose centre line runs under its pad, at points POINT_STEP apart over the
+    # pad's height.
+    rail_straps = {rail: straps(block, rail, "M9", vertical=True) for rail in RAILS}
+    half = PAD_SIZE / 2
+    count = round(PAD_SIZE / POINT_STEP)
     sources = {rail: [] for rail in RAILS}
     for column, (x, x_straps) in enumerate(columns):
         for row, (y, y_straps) in enumerate(rows):
             rail = RAILS[(column + row) % 2]
-            sources[rail].append((column, row, x, y, x_straps[rail], y_straps[rail]))
+            under = [strap for strap in rail_straps[rail] if abs(strap - x) <= half]
+            if not under:
+                sys.exit(f"FAIL no {rail} M9 strap lies under the pad of bump {column},{row}")
+            points = [(strap, y - half + k * POINT_STEP) for strap in under for k in range(count + 1)]
+            sources[rail].append((column, row, x, y, points))
 
     try:
         source_name = Path(args.odb).absolute().relative_to(ROOT)
@@ -113,13 +128,18 @@ def main():
         f"{width:.3f} x {height:.3f} um, VDD and VSS alternating",
         "[power]",
     ]
+    lines.insert(2, f"# each bump feeds its rail along the rail's M9 straps under its {PAD_SIZE:g} um pad, at points "
+                    f"{POINT_STEP:g} um apart")
     for rail in RAILS:
         lines.append(f"sources.{rail} = [")
-        for column, row, x, y, strap_x, strap_y in sources[rail]:
-            lines.append(f'  ["M9", {strap_x:.3f}, {strap_y:.3f}],  # bump {column},{row} at ({x:.3f}, {y:.3f})')
+        for column, row, x, y, points in sources[rail]:
+            lines.append(f"  # bump {column},{row} at ({x:.3f}, {y:.3f})")
+            for strap_x, point_y in points:
+                lines.append(f'  ["M9", {strap_x:.3f}, {point_y:.3f}],')
         lines.append("]")
     Path(args.out).write_text("\n".join(lines) + "\n")
     print(f"{len(columns)} x {len(rows)} bumps, {len(sources['VDD'])} VDD and {len(sources['VSS'])} VSS, "
+          f"{sum(len(bump[4]) for bump in sources['VDD'])} and {sum(len(bump[4]) for bump in sources['VSS'])} points, "
           f"columns at x = {columns[0][0]:.2f} to {columns[-1][0]:.2f} um, rows at y = {rows[0][0]:.2f} to "
           f"{rows[-1][0]:.2f} um, written to {args.out}")
 

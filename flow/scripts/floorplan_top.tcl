@@ -132,10 +132,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
-# M8 and M9 at their widest and 12.5 um apart, which an early drop run on the placed top needed for the
-# top's 1.9% share (2.64% with 1.6 um at 25 um); wide straps need 1 um of spacing
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 12.5 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 12.5 -offset 5.0
+# M8 and M9 pairs at the deck's widest, 2 um, and 6.25 um apart. Sign-off gives both layers M7's 0.401 ohm
+# per square, and with pairs 12.5 um apart it read 2.40% on VDD and 2.86% on VSS of top-route-5, fed at the
+# bumps' pads, against the top's 1.9% share. Wide straps need 1 um of spacing.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.25 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.25 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
