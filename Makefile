@@ -77,8 +77,8 @@ check-floorplan-bad:
 signoff-%:
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
 
-# The partition's run goes beside the top's flow, which needs only the partition's views; the top's run waits
-# for the partition's, whose verdict its levels check reads, and the hand-off views are written beside it.
+# The partition's run goes beside the top's flow, which starts from the partition's final views; the top's run
+# waits for the partition's, whose verdict its levels check reads, and the hand-off views are written beside it.
 signoff-partition-lane: final-partition abstract-partition
 	$(MAKE) signoff-rpe_partition
 

@@ -313,18 +313,18 @@ partition figures count the macros' 24 mW twice, once from the fakeram Liberty a
 once from ``[power.macro_mw]``, so they are high by about 24 mW (34.5 mW without it in
 partition-route-3).
 
-The supply pins of the block are VDD and VSS on M9, 31 straps of each 2 um wide at
-12.5 um pitch. The partition's own are on M6.
+The supply pins of the block are VDD and VSS on M9, straps 2 um wide at 6.25 um pitch
+(59 of VDD and 60 of VSS). The partition's own are on M6.
 
 Bump map
 ~~~~~~~~
 
 The drop figures assume 70 bumps at 50 um pitch, seven columns by ten rows, with VDD
 and VSS alternating along rows and columns and VDD at the south-west corner. The bump
-in column ``i`` and row ``j`` is centred at (45.08 + 50 ``i``, 45.08 + 50 ``j``) um.
-Each bump feeds its rail at one point, where the rail's M9 strap crosses its M8 strap
-under the bump. ``signoff/sayama_rpe.bumps.toml`` lists the 35 points of each rail and
-is written by ``scripts/bumps.py`` (``make bumps``).
+in column ``i`` and row ``j`` is centred at (38.83 + 50 ``i``, 45.08 + 50 ``j``) um.
+Each bump is taken as a 20 um pad on M9 that feeds its rail along the three M9 straps of
+that rail under it, at eleven points 2 um apart on each. ``signoff/sayama_rpe.bumps.toml``
+lists the 1,155 points of each rail and is written by ``scripts/bumps.py`` (``make bumps``).
 
 IR drop
 ~~~~~~~

@@ -909,20 +909,23 @@ Bump map
 
 The top is fed from 70 bumps at 50 um pitch, seven columns by ten rows, with VDD and
 VSS alternating along both rows and columns and VDD at the south-west corner. The M9
-straps stand in VDD and VSS pairs at 25 um pitch, and the M8 straps likewise, so the
-array is aligned to the grid. Each column sits over a pair of M9 straps (x = 32.08 um
-plus multiples of 50 um) and each row over a pair of M8 straps (y = 57.08 um plus
+straps stand in VSS and VDD pairs at 6.25 um pitch, and the M8 straps likewise, so the
+array is aligned to the grid. Each column is centred on a pair of M9 straps (x = 38.83 um
+plus multiples of 50 um) and each row on a pair of M8 straps (y = 45.08 um plus
 multiples of 50 um). The offsets are chosen so that every bump's 50 um cell lies on
 the die and the array is as close to the die centre as the grid allows.
 
-A bump feeds its rail at one source point, where the rail's M9 strap crosses the
-rail's M8 strap under the bump. That crossing holds the M8 to M9 vias, which gives the
-solver a node under each source. ``scripts/bumps.py`` reads the die and the straps
-from the top's floorplan database and writes ``signoff/sayama_rpe.bumps.toml`` with
-``power.sources`` for both rails (35 points each), for the top's sign-off
-configuration to include. ``make bumps`` rewrites it after any change of the outline or
-the M8 and M9 straps. If the M9 pitch is reduced so that several straps of one rail
-lie under a pad, each of them should get a point.
+Each bump has a 20 um square pad on M9 and feeds its rail along the rail's M9 straps
+whose centre lines run under the pad: three straps, 6.25 um apart, and on each eleven
+source points 2 um apart over the pad's height. A single point per bump concentrates the
+bump's current in one 2 um square of a 2 um strap, and sign-off, which gives M8 and M9
+the resistance of M7 (0.401 ohm per square) since the kit has none for them, then read
+3.31% of drop on VDD and 3.47% on VSS in top-route-5; the pads' points on that run's
+grid (one strap under each pad) gave 2.40% and 2.86% (an IR-only sign-off run on
+top-route-5). ``scripts/bumps.py`` reads the die and the straps from the top's floorplan
+database and writes ``signoff/sayama_rpe.bumps.toml`` with ``power.sources`` for both
+rails (35 bumps and 1,155 points each), for the top's sign-off configuration to include.
+``make bumps`` rewrites it after any change of the outline or the M8 and M9 straps.
 
 A partition needs no sources of its own. Its supply pins are the M6 straps, and
 sign-off feeds a hardened block over its pins on their highest layer. At the top, the
@@ -1037,13 +1040,12 @@ the placed partition. The grid as built misses the share by 39% at the workload'
 load. With the M8 and M9 resistance scaled to 5% at the 336 mW load, the drop is still
 1.19%, which is the part taken by M7 and the partition grid.
 
-M8 and M9 are therefore 2.0 um wide, the layers' maximum width, at 12.5 um pitch for
-each rail. That meets the share at the workload's load with 11% to spare, and 1.6 um
-straps at that pitch would leave 1%. If the load grows toward the 0.2 bound, the pitch
-goes to 6.25 um. Both pitches divide the bump pitch, so the bump map keeps its form.
-Straps wider than 1 um need 1.0 um of spacing on M8 and M9 over a parallel run of
-1.8 um by the technology LEF, which the grid now has. The scaled figures above stand
-in for the rebuilt grid until sign-off's drop check reads it.
+M8 and M9 are therefore 2.0 um wide, the layers' maximum width, at 6.25 um pitch for
+each rail. Straps wider than 1 um need 1.0 um of spacing on M8 and M9 over a parallel
+run of 1.8 um by the technology LEF. The early figures above took the partitions at
+their placed estimate. Sign-off counts each partition with the 58.25 mW of its own run
+(478 mW in all for top-route-5), and with 12.5 um straps it read 2.40% and 2.86%, over
+the share, which set the pitch to 6.25 um.
 
 Timing budgets
 --------------
@@ -1305,12 +1307,21 @@ runs again only when the content of its scripts, constraints or settings has cha
      - timing-driven global placement, scan stitching, electrical and setup repair,
        legalization
    * - clock tree
-     - ``cts.tcl``
-     - trees of ``clk``, ``hclk`` and ``tck``, repair of setup and hold at the slow and
-       fast corners
+     - ``cts.tcl``, ``scan_restitch.tcl``, ``clock_trunk.tcl``
+     - trees of ``clk``, ``hclk`` and ``tck``, at the top a trunk of its own to the
+       partitions' ``clk`` pins, port registers brought toward their mean arrival, repair
+       of setup and hold
+   * - global route
+     - ``grt.tcl``
+     - port buffers and repeaters, double-width rules on the clock nets that feed clock
+       buffers, global routing, and repair of slew, setup and hold on its parasitics
    * - routing
      - ``route.tcl``
-     - global routing and detailed routing, bounded at six passes
+     - detailed routing, bounded in passes by each level's settings
+   * - repair after routing
+     - ``eco.tcl``, ``port_skew.tcl``, ``apply_swaps.py``
+     - threshold swaps on the extracted routed database, for the port registers' clock
+       arrivals at each corner and then for setup, with no cell added or moved
    * - final
      - ``finish.tcl``, ``gds.sh``, ``picture.py``, ``gds_picture.py``
      - fill, the final database, DEF, netlist and extracted parasitics, GDS, pictures
@@ -1354,36 +1365,47 @@ root and ``BUFx4`` to ``BUFx12`` branches, LVT throughout. The SRAMs are taken o
 clock net while the tree is built. The builder would otherwise give them a separate
 macro tree whose arrival differs from the registers' by tens of picoseconds, and hold
 repair then fills their inputs with buffers. Each SRAM is then joined to the ungated
-leaf buffer of its own clock nearest to it. At the top the partitions are macro sinks.
-The builder does not read the clock-tree paths of their Liberty views (a copy with both
-paths set to the partition's mean flop arrival gave the same tree in top-route-2), so
-the top's tree is not balanced against the partitions' own trees, and the partitions'
-flops run up to 129 ps ahead of the top's. After the tree the
-constraints are read again with ``::clock_tree_built`` set, so that the port budgets
-count from the tree's mean arrival.
+leaf buffer of its own clock nearest to it.
 
-Repair works at the slow and fast corners in one session, with ``scan_en`` left free
-so that the shift paths between chain elements get their hold buffers. A level may
-change two settings in ``flow/<level>/cts_settings.tcl``. The top holds ``scan_en`` at
-0 while setup is repaired, since with it free the repair spent its passes on the
+At the top the partitions leave the clock net while the tree is built, and
+``clock_trunk.tcl`` then gives their ``clk`` pins a trunk of their own: a root buffer at
+the port, repeaters every 80 um, and delay buffers until each partition's port registers
+sit on the mean arrival of the top registers that face them. The builder does not read
+the clock-tree paths of the partitions' Liberty views, so the partition's insertion is
+read from the mean that its view stage writes beside each view. The top is built on the
+partition's final views, since on its clock-tree views top-route-5 met setup in the
+flow at +5.3 ps and missed it by 103.2 ps at sign-off.
+
+After the tree the constraints are read again with ``::clock_tree_built`` set, so that
+the port budgets count from the tree's mean arrival.
+
+Repair works at the slow and fast corners in one session, and at the top at the
+typical corner too, with ``scan_en`` left free so that the shift paths between chain
+elements get their hold buffers. Both levels hold ``scan_en`` at 0 while setup is
+repaired, since with it free the repair spent its passes on the
 1 GHz budget of the paths from ``scan_en`` to about 3,900 scan enables, which only
 shift uses at 10 ns (-2,323 ps in a trial on the partition's clock-tree views). The top
 also releases the lockup latches during hold repair, which refused to buffer the net
 of a chain's last flop that also drives a partition pin (RSZ-3009); a check after the
-repair stops the stage if a latch changed its cell. The partition has no settings file
-yet, so its stage keeps scan_en free throughout.
+repair stops the stage if a latch changed its cell.
 
 Routing and final database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Partitions route on M2 to M6 and the top on M2 to M7, with clock nets on M4 and above.
-Global routing runs up to 30 rounds against congestion. Detailed routing stops after
-six passes: in partition-route-1 the count fell from 13,916 after the first pass to 26
-after the fifth and then by about one a pass, at six minutes each, so a bounded run
-writes its database and the report lists what is left.
-Repair on global-route parasitics is left out: its hold buffers made the incremental
-reroute fail on congestion (GRT-0232), and the last repairs are left to an ECO on the
-routed database.
+The global-route stage buffers each switching port beside its pin and puts repeaters
+on an output whose driver stands far from it (at the top, the partition outputs wired
+to ports; in the partition, ``scan_out[13]``, 208 um from its driver). The clock nets
+that feed clock buffers or gates get a rule of twice the width and spacing on M4 to M7,
+since the tree is built on the placement estimate and the routed resistance of these
+nets set the port registers' spread at the fast corner (partition-route-7). Global
+routing runs up to 30 rounds against congestion, and slew, setup and hold are then
+repaired on its parasitics, with the slew aimed 25% under the limit at both levels.
+Detailed routing runs up to the number of passes in ``flow/<level>/route_settings.tcl``.
+The stage after it extracts the routed database at each corner and swaps cells to
+another threshold only, since a swap keeps every footprint and pin and so every wire:
+first the clock cells of port registers more than 35 ps from their mean arrival at any
+corner, then the cells on setup paths.
 The fill cells (``FILLER`` and ``FILLERxp5`` of each threshold, since every implant
 needs fill of its own flavour) carry only the rails. The GDS is streamed
 from the final DEF with the kit's cell layouts, and at the top with the partition's

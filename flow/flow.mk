@@ -224,10 +224,11 @@ $(TOP)/place.sum: FORCE
 	@$(FLOW_STAMP) $@ $(COMMON_SCRIPTS) $(RPE_ROOT)/flow/scripts/place.tcl $(RPE_ROOT)/flow/scripts/scan_stitch.tcl $(RPE_ROOT)/flow/scripts/report.tcl \
 	  $(RPE_ROOT)/flow/scripts/checks.tcl $(TOP_SDC) -- $(FLOW_SETTINGS)
 
-# the top is built on the partition's clock-tree views, so that both levels run side by side; sign-off times
-# the top with the final views
-TOP_VIEWS := $(PARTITION)/abstract_cts
-TOP_ENV = LEVEL=sayama_rpe STAGE_DIR=$(TOP) PARTITION_VIEWS=$(TOP_VIEWS) \
+# The top is built on the partition's final views. On its clock-tree views, top-route-5 closed setup at +5.3 ps
+# in the flow and missed it by 103.2 ps at sign-off, which times the final ones. Its hold is repaired at the
+# typical corner too, where sign-off found tms's hold 29.5 ps short.
+TOP_VIEWS := $(PARTITION)/abstract
+TOP_ENV = LEVEL=sayama_rpe STAGE_DIR=$(TOP) PARTITION_VIEWS=$(TOP_VIEWS) FLOW_CORNERS='slow typical fast' \
   SDC_FILE=$(RPE_ROOT)/constraints/sayama_rpe/func.sdc \
   MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER,sayama_rpe) \
   MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER,sayama_rpe)
@@ -270,8 +271,6 @@ early: $(PARTITION)/3_1_global.odb $(TOP)/1_synth.v $(PARTITION)/abstract_placed
 	cd $(RPE_ROOT) && signoff run signoff/sayama_rpe.toml -D partition_views=build/flow/rpe_partition/abstract_placed \
 	  --early $(TOP)/1_synth.v --out $(FLOW_BUILD)/early_sayama_rpe
 
-# the top's repair after routing and its final stage time the partitions by their clock-tree views too, so that
-# the top's stages never wait for the partition's; sign-off times the top with the final views
 TOP_FINAL_ENV = $(TOP_ENV)
 
 $(eval $(call later_stages,partition,$(PARTITION),$(PARTITION_SDC),PARTITION_ENV,rpe_partition,PARTITION_ENV))

@@ -16,3 +16,8 @@ set ::grt_case_free {u_tap.test_mode* 1}
 # stopped there again in a session without the freed TESTCTL copies, while a session without the rebalance
 # passed that step, so the rebalance is off until it can be made inside the stage's one incremental route.
 set ::grt_trunk_rebalance 0
+
+# detailed routing raised slew over the global route's estimate at 52 pins of top-route-5 (468.1 ps at
+# _21252_/C, wire-dominated nets in the west strip that met the estimate with a 10% margin), so the electrical
+# repair aims a quarter under the limit, as the partition's does
+set ::grt_slew_margin 25

@@ -34,7 +34,7 @@ set_global_routing_layer_adjustment M2 0.4
 # extracted parasitics of the routed database, one corner at a time
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/5_eco_input.spef
-foreach corner {slow fast} {
+foreach corner $corners {
   read_spef -corner $corner $stage_dir/5_eco_input.spef
 }
 report_worst_slack -max

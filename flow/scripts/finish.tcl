@@ -29,7 +29,7 @@ set reports $stage_dir/reports
 file mkdir $reports
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/6_final.spef
-foreach corner {slow fast} {
+foreach corner $corners {
   read_spef -corner $corner $stage_dir/6_final.spef
 }
 set_propagated_clock [all_clocks]

@@ -20,8 +20,12 @@ set ::grt_hold_buffer_percent 3
 set ::grt_tie_repair 0
 # the electrical repairs' slew margin in percent of the limit
 set ::grt_slew_margin 10
-# the spacing of repeaters on a partition output's wire to its port, in um; 0 leaves them out
+# the spacing of repeaters on an output's long wire to its port, in um; 0 leaves them out
 set ::grt_port_repeat_um 0
+# the clock slew in ps, worst over the corners, above which a register's clock pin gets a buffer of its own
+set ::grt_clock_slew_ps 100
+# clock nets that feed clock buffers or gates get a rule of double width and spacing
+set ::grt_clock_ndr 1
 # cells whose outputs the SDC holds, each with its value, freed for the electrical repair
 set ::grt_case_free {}
 # a level with a clock trunk to its partitions rebalances it after the first global route
@@ -50,14 +54,13 @@ set repeaters 0
 # wires ran 355 um from buffers beside partition 7 to ports at the west end of the south edge, and sign-off
 # read up to 1.69 ns of slew there: the global-route stage's electrical repair had buffered two of the eight, and
 # its setup repair may take a repeater out again, so these are placed here and held against removal.
-proc port_repeaters {block bterm buffer port_net x y} {
+proc port_repeaters {block bterm master port_net x y} {
   set dbu [$block getDbUnitsPerMicron]
   set step [expr {$::grt_port_repeat_um * $dbu}]
   set box [$bterm getBBox]
   set px [expr {([$box xMin] + [$box xMax]) / 2}]
   set py [expr {([$box yMin] + [$box yMax]) / 2}]
   set core [$block getCoreArea]
-  set master [$buffer getMaster]
   set py [expr {min(max($py, [$core yMin]), [$core yMax] - [$master getHeight])}]
   set px [expr {min(max($px, [$core xMin]), [$core xMax] - [$master getWidth])}]
   # points every step along the L, the port's end left to the port itself
@@ -121,7 +124,13 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set first_master [[[lindex $iterms 0] getInst] getMaster]
+  # An output whose lone buffer stands far from the pin gets repeaters from it: partition-route-7's scan_out[13]
+  # was driven from 200 um away and read 338 ps of slew at the pin.
   if {[llength $iterms] == 1 && [regexp {^(BUF|INV)} [$first_master getName]]} {
+    if {[$bterm getIoType] ne "INPUT" && $::grt_port_repeat_um > 0} {
+      lassign [[lindex $iterms 0] getAvgXY] found x y
+      incr repeaters [port_repeaters $block $bterm $buffer_master $net $x $y]
+    }
     continue
   }
   # a constant output stays on its tie cell
@@ -174,7 +183,7 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   incr buffered
   if {$output && [llength $iterms] == 1 && [$first_master isBlock] && $::grt_port_repeat_um > 0} {
-    incr repeaters [port_repeaters $block $bterm $buffer $port_net $x $y]
+    incr repeaters [port_repeaters $block $bterm $buffer_master $port_net $x $y]
   }
 }
 puts "buffered $buffered ports, with $repeaters repeaters on the long ones"
@@ -187,6 +196,29 @@ if {$::grt_tie_repair} {
 }
 detailed_placement
 global_connect
+
+# Clock nets that feed clock buffers or gates are routed at double width and spacing. The tree is built on the
+# placement estimate, which missed the resistance of these nets once routed: in partition-route-7 one of them
+# (3.9 kohm, 34 fF) put the hit port's gated response branch 48 ps after the port registers' mean at the fast
+# corner, against 50 ps. On this stage's parasitics, before repair, the rule took the partition's latest port
+# register from +60.3 to +36.9 ps of the mean at the fast corner, and from +65.4 to +40.0 ps at the slow one.
+if {$::grt_clock_ndr} {
+  create_ndr -name clock_wide -width {M1:M3 *1 M4:M7 *2 M8:Pad *1} -spacing {M1:M3 *1 M4:M7 *2 M8:Pad *1}
+  set wide 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        assign_ndr -ndr clock_wide -net [$net getName]
+        incr wide
+        break
+      }
+    }
+  }
+  puts "clock nets at double width and spacing: $wide"
+}
 
 global_route -congestion_iterations 30 -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -221,6 +253,45 @@ proc grt_electrical_repair {} {
   foreach {value pins} $held {
     set_case_analysis $value $pins
   }
+}
+
+# A register clock pin whose slew on these parasitics is over grt_clock_slew_ps gets a buffer beside it, fed from
+# its old net. The tree stage judged slew on the placement estimate, and top-route-5 then read 309.2 ps at
+# sign-off at u_core_reset_sync.meta_q, 170 um from its leaf buffer. The buffers go in an incremental route of
+# their own, with the parasitics estimated again after it: repair_design in the same incremental route as the
+# edit stopped on EST-0104 (inconsistent parasitics state).
+set slow_clock_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] > $::grt_clock_slew_ps} {
+    lappend slow_clock_pins $pin
+  }
+}
+puts "clock pins over $::grt_clock_slew_ps ps of slew: [llength $slow_clock_pins]"
+if {[llength $slow_clock_pins]} {
+  global_route -start_incremental
+  set buffered 0
+  foreach pin $slow_clock_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    puts "  [get_full_name $pin]: [format %.1f [get_property $pin slew_max]] ps, buffered beside it"
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "clkbuf_grt_slew_[incr buffered]"]
+    set local [odb::dbNet_create $block "clknet_grt_slew_$buffered"]
+    $local setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $local
+    $iterm connect $local
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+  }
+  detailed_placement
+  global_connect
+  global_route -end_incremental
+  estimate_parasitics -global_routing
 }
 
 # electrical repair with scan_en free, so that its SE trees count, then setup with scan_en held at 0 as every

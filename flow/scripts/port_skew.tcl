@@ -1,7 +1,7 @@
 # Clock-branch threshold swaps for the port registers' arrival spread, sourced by flow/scripts/eco.tcl.
 #
 # Sign-off holds the registers on port paths within 5% of the period of their mean clock arrival at every
-# corner. A gated branch whose routed wires came later than the tree stage's estimate (partition-route-6:
+# corner, and each corner is measured here. A gated branch whose routed wires came later than the tree stage's estimate (partition-route-6:
 # u_hit_port's response branch, 68.3 ps after the mean at the slow corner, 95 ps of it in one leaf wire) is
 # brought forward by giving the clock cells on its path, from the register up to and including its clock gate,
 # their SLVT twins; a twin keeps the footprint and pins, so the routed wires stand.
@@ -30,9 +30,11 @@ proc port_skew_registers {} {
   return [dict values $registers]
 }
 
-# the late arrival at a register's clock pin, for registers of the clock that sign-off's port budgets count from
+# the late arrival at a register's clock pin at one corner, for registers of the clock that sign-off's port
+# budgets count from; a pin's arrival property is the worst over the loaded corners, so each corner's arrival is
+# read from report_arrival
 set ::port_skew_clock clk
-proc port_skew_arrival {cell} {
+proc port_skew_arrival {cell corner} {
   set pin [get_pins -quiet "[get_full_name $cell]/CLK"]
   if {$pin eq ""} {
     return ""
@@ -40,7 +42,13 @@ proc port_skew_arrival {cell} {
   if {[lsearch -exact [get_name [get_property $pin clocks]] $::port_skew_clock] < 0} {
     return ""
   }
-  return [get_property $pin arrival_max_rise]
+  sta::redirect_string_begin
+  report_arrival -scene $corner $pin
+  set text [sta::redirect_string_end]
+  if {![regexp "\\($::port_skew_clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> arrival]} {
+    error "no rising $::port_skew_clock arrival at [get_full_name $pin] in: $text"
+  }
+  return $arrival
 }
 
 # the clock cells from a register's clock pin up to its clock gate, or up to depth cells where there is none
@@ -79,41 +87,58 @@ proc port_skew_twin {ref side} {
   return $stem[lindex $order $k]
 }
 
-# swaps clock cells on late branches until the late spread is within target_ps, or nothing is left to
-# swap; returns the list of {instance master} swaps
+# swaps clock cells on late branches until every corner's spread is within target_ps of that corner's mean, or
+# nothing is left to swap; a register is late or early by its worst offset over the corners; returns the list
+# of {instance master} swaps
 proc port_skew_swap {target_ps {rounds 3}} {
   set swaps {}
   set registers [port_skew_registers]
+  set corners $::corners
   for {set round 1} {$round <= $rounds} {incr round} {
-    set arrivals {}
-    foreach cell $registers {
-      set arrival [port_skew_arrival $cell]
-      if {$arrival ne ""} {
-        lappend arrivals [list $cell $arrival]
+    set offsets {}
+    foreach corner $corners {
+      set arrivals {}
+      foreach cell $registers {
+        set arrival [port_skew_arrival $cell $corner]
+        if {$arrival ne ""} {
+          lappend arrivals [list $cell $arrival]
+        }
       }
+      set sum 0.0
+      foreach entry $arrivals {
+        set sum [expr {$sum + [lindex $entry 1]}]
+      }
+      set mean [expr {$sum / [llength $arrivals]}]
+      set latest 0.0
+      set earliest 0.0
+      foreach entry $arrivals {
+        lassign $entry cell arrival
+        set offset [expr {$arrival - $mean}]
+        set latest [expr {max($latest, $offset)}]
+        set earliest [expr {min($earliest, $offset)}]
+        set name [get_full_name $cell]
+        if {![dict exists $offsets $name]} {
+          dict set offsets $name [list $cell $offset $offset]
+        } else {
+          lassign [dict get $offsets $name] cell low high
+          dict set offsets $name [list $cell [expr {min($low, $offset)}] [expr {max($high, $offset)}]]
+        }
+      }
+      puts [format "port skew round %d, %s corner: %d port registers, mean %.1f ps, latest %+.1f ps, earliest %+.1f ps" \
+              $round $corner [llength $arrivals] $mean $latest $earliest]
     }
-    set sum 0.0
-    foreach entry $arrivals {
-      set sum [expr {$sum + [lindex $entry 1]}]
-    }
-    set mean [expr {$sum / [llength $arrivals]}]
     set late {}
     set early {}
-    set latest 0.0
-    set earliest 0.0
-    foreach entry $arrivals {
-      lassign $entry cell arrival
-      set latest [expr {max($latest, $arrival - $mean)}]
-      set earliest [expr {max($earliest, $mean - $arrival)}]
-      if {$arrival - $mean > $target_ps} {
+    dict for {name record} $offsets {
+      lassign $record cell low high
+      if {$high > $target_ps} {
         lappend late $cell
-      }
-      if {$mean - $arrival > $target_ps} {
+      } elseif {$low < -$target_ps} {
         lappend early $cell
       }
     }
-    puts [format "port skew round %d: %d port registers, mean %.1f ps, latest %+.1f ps, earliest %+.1f ps, %d late and %d early by over %.0f ps" \
-            $round [llength $arrivals] $mean $latest -$earliest [llength $late] [llength $early] $target_ps]
+    puts [format "port skew round %d: %d late and %d early by over %.0f ps at some corner" $round [llength $late] \
+            [llength $early] $target_ps]
     if {$round == $rounds} {
       break
     }
