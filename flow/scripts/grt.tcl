@@ -22,8 +22,6 @@ set ::grt_tie_repair 0
 set ::grt_slew_margin 10
 # the spacing of repeaters on an output's long wire to its port, in um; 0 leaves them out
 set ::grt_port_repeat_um 0
-# the clock slew in ps, worst over the corners, above which a register's clock pin gets a buffer of its own
-set ::grt_clock_slew_ps 100
 # clock nets that feed clock buffers or gates get a rule of double width and spacing
 set ::grt_clock_ndr 1
 # cells whose outputs the SDC holds, each with its value, freed for the electrical repair
@@ -253,45 +251,6 @@ proc grt_electrical_repair {} {
   foreach {value pins} $held {
     set_case_analysis $value $pins
   }
-}
-
-# A register clock pin whose slew on these parasitics is over grt_clock_slew_ps gets a buffer beside it, fed from
-# its old net. The tree stage judged slew on the placement estimate, and top-route-5 then read 309.2 ps at
-# sign-off at u_core_reset_sync.meta_q, 170 um from its leaf buffer. The buffers go in an incremental route of
-# their own, with the parasitics estimated again after it: repair_design in the same incremental route as the
-# edit stopped on EST-0104 (inconsistent parasitics state).
-set slow_clock_pins {}
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin slew_max] > $::grt_clock_slew_ps} {
-    lappend slow_clock_pins $pin
-  }
-}
-puts "clock pins over $::grt_clock_slew_ps ps of slew: [llength $slow_clock_pins]"
-if {[llength $slow_clock_pins]} {
-  global_route -start_incremental
-  set buffered 0
-  foreach pin $slow_clock_pins {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    puts "  [get_full_name $pin]: [format %.1f [get_property $pin slew_max]] ps, buffered beside it"
-    set net [$iterm getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "clkbuf_grt_slew_[incr buffered]"]
-    set local [odb::dbNet_create $block "clknet_grt_slew_$buffered"]
-    $local setSigType CLOCK
-    $iterm disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $local
-    $iterm connect $local
-    lassign [$iterm getAvgXY] found x y
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-  }
-  detailed_placement
-  global_connect
-  global_route -end_incremental
-  estimate_parasitics -global_routing
 }
 
 # electrical repair with scan_en free, so that its SE trees count, then setup with scan_en held at 0 as every
