@@ -22,8 +22,6 @@ set ::grt_tie_repair 0
 set ::grt_slew_margin 10
 # the spacing of repeaters on an output's long wire to its port, in um; 0 leaves them out
 set ::grt_port_repeat_um 0
-# clock nets that feed clock buffers or gates get a rule of double width and spacing
-set ::grt_clock_ndr 1
 # cells whose outputs the SDC holds, each with its value, freed for the electrical repair
 set ::grt_case_free {}
 # a level with a clock trunk to its partitions rebalances it after the first global route
@@ -194,29 +192,6 @@ if {$::grt_tie_repair} {
 }
 detailed_placement
 global_connect
-
-# Clock nets that feed clock buffers or gates are routed at double width and spacing. The tree is built on the
-# placement estimate, which missed the resistance of these nets once routed: in partition-route-7 one of them
-# (3.9 kohm, 34 fF) put the hit port's gated response branch 48 ps after the port registers' mean at the fast
-# corner, against 50 ps. On this stage's parasitics, before repair, the rule took the partition's latest port
-# register from +60.3 to +36.9 ps of the mean at the fast corner, and from +65.4 to +40.0 ps at the slow one.
-if {$::grt_clock_ndr} {
-  create_ndr -name clock_wide -width {M1:M3 *1 M4:M7 *2 M8:Pad *1} -spacing {M1:M3 *1 M4:M7 *2 M8:Pad *1}
-  set wide 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
-        assign_ndr -ndr clock_wide -net [$net getName]
-        incr wide
-        break
-      }
-    }
-  }
-  puts "clock nets at double width and spacing: $wide"
-}
 
 global_route -congestion_iterations 30 -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
