@@ -1313,8 +1313,8 @@ runs again only when the content of its scripts, constraints or settings has cha
        of setup and hold
    * - global route
      - ``grt.tcl``
-     - port buffers and repeaters, double-width rules on the clock nets that feed clock
-       buffers, global routing, and repair of slew, setup and hold on its parasitics
+     - port buffers and repeaters, global routing, and repair of slew, setup and hold on
+       its parasitics
    * - routing
      - ``route.tcl``
      - detailed routing, bounded in passes by each level's settings
@@ -1395,10 +1395,7 @@ Routing and final database
 Partitions route on M2 to M6 and the top on M2 to M7, with clock nets on M4 and above.
 The global-route stage buffers each switching port beside its pin and puts repeaters
 on an output whose driver stands far from it (at the top, the partition outputs wired
-to ports; in the partition, ``scan_out[13]``, 208 um from its driver). The clock nets
-that feed clock buffers or gates get a rule of twice the width and spacing on M4 to M7,
-since the tree is built on the placement estimate and the routed resistance of these
-nets set the port registers' spread at the fast corner (partition-route-7). Global
+to ports; in the partition, ``scan_out[13]``, 208 um from its driver). Global
 routing runs up to 30 rounds against congestion, and slew, setup and hold are then
 repaired on its parasitics, with the slew aimed 25% under the limit at both levels.
 Detailed routing runs up to the number of passes in ``flow/<level>/route_settings.tcl``.
