@@ -104,3 +104,48 @@ Trials that were dropped
 At the top, the port-register balance by moves oscillated in the same way on a trial
 with every port register counted (furthest 81.0, 98.7, 125.7 and 218.5 ps over four
 rounds); the top keeps the count of the partition-route-5 flow.
+
+Trial D: clock nets at double width from the global route
+---------------------------------------------------------
+
+In partition-route-7 the hit port's response branch, behind its clock gate, was 34.6 ps
+after the port registers' mean clock arrival at the slow corner and 48.0 ps at the fast
+one on the flow's extraction (51.7 ps at sign-off, limit 50 ps). Traced pin by pin at
+both corners, the branch carries 69 ps on one wire at both corners, from
+``clkbuf_2_2__f_u_hit_port.response_clk`` to its ten leaf buffers at the west edge
+(3.9 kohm and 34 fF in the SPEF). Wire delay does not follow the corner while the cells
+do, so the branch that the ECO's swaps had balanced at the slow corner came late at the
+fast one. All its cells but the clock gate were SLVT already, and the ECO's new
+per-corner measure on that database swapped the gate alone (+48.0 to +46.5 ps at FF).
+
+The trial gave the 137 clock nets that feed clock buffers or gates a rule of twice the
+width and spacing on M4 to M7 before the stage's first global route. On the clock-tree
+database, each measured by ``port_skew.tcl`` at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - latest port register from the mean, SS / FF
+   * - placement estimate
+     - +26.2 / +27.6 ps
+   * - placement estimate, 32 clock buffers moved to their sinks' centroid
+     - +51.4 / +32.2 ps
+   * - global route, no rule (before repair)
+     - +65.4 / +60.3 ps
+   * - global route, the rule (before repair)
+     - +40.0 / +36.9 ps
+
+With the rule the stage ended at -33.0 ps of setup (into ``ch_hit_rsp_data[159]``,
+whose branch the rule brought forward) and +10.2 ps of hold. The detailed route did not
+converge: 22,919, 4,786, 4,357, 1,018 and 672 violations after its first five passes
+(23 to 37 minutes each), most of them RECTONLY on M4 and M5 (551 and 231 after the
+fourth pass, 422 and 190 after the fifth), where the wide wires meet pins and vias of
+the plain width. They fell by about a fifth a pass, so the twelve passes allowed would
+have left some, and the run was stopped. Every routing layer from M2 to M7 is RECTONLY in
+the kit's LEF. A first version of the trial gave ``create_ndr`` its widths in a form it
+does not read (``M4:0.048``), and the stage's log check stopped it.
+
+The rule is out of the flow. The lateness is the routed resistance of a few mid-level
+clock nets, which the tree's placement estimate does not see; a wider rule on M6 and M7
+alone, with those nets kept on M6 and above, was not tried.
