@@ -25,3 +25,5 @@ partition-route-6,2026-12-22,rpe_partition,GDS and final views (ECO stage: 60 th
 top-route-4,2026-12-22,sayama_rpe,GDS on the partition's clock-tree views (ECO stage: 118 threshold swaps); sign-off with partition-route-6's final views,-115.7 (sign-off; outputs),-2989.3 (flow; final),-123.3 (sign-off; shift),0,0,162881 (final stage; partitions included),29619
 partition-route-7,2026-12-22,rpe_partition,GDS and final views (ECO stage: 17 port-skew and 49 setup threshold swaps),+22.7 (sign-off),0 (sign-off),+1.4 (sign-off),0,0,11064 (final stage; cells and macros),35974
 top-route-5,2026-12-23,sayama_rpe,GDS on the partition's clock-tree views (ECO stage: 28 port-skew and 74 setup threshold swaps); sign-off with partition-route-7's final views still in DRC at landing,-103.2 (sign-off; slow),not measured at sign-off,-90.7 (sign-off; shift),0,0,162877 (final stage; partitions included),not counted
+partition-route-8,2026-12-23,rpe_partition,GDS and final views (ECO stage: 19 port-skew and 17 setup threshold swaps); whole sign-off run not ended at landing,+21.8 (flow; final),0.0 (flow; final),+5.3 (flow; final),0,0,11058 (final stage; cells and macros),35927
+top-route-6,2026-12-23,sayama_rpe,detailed routing at landing (on partition-route-7's final views; three corners),-168.9 (flow; global route),not measured,-126.7 (flow; global route),0,in detailed routing,162886 (global-route stage; partitions included),not counted

@@ -17,9 +17,11 @@ Timing figures marked "flow" are OpenROAD's own at the slow corner (SS, 0.63 V,
 100 C) with 5% OCV and 30 ps uncertainty; those marked "sign-off" come from the
 whole `signoff` runs recorded in `runs/signoff.csv`. They rest on the SRAMs'
 typical-only timing model. The partition's layout figures are of run
-partition-route-7 (the frozen RTL with its two changes after the freeze); the top's are
-of top-route-4, timed with partition-route-6's final views, where top-route-5's whole
-run had not ended at this landing (its finished checks are in `runs/top-route-5.rst`).
+partition-route-7, the last with a whole sign-off run, and of partition-route-8 where
+marked; the top's are of top-route-4, the last top with a recorded whole run.
+top-route-5's whole run went through every check but stopped at the end of its session
+before it wrote its verdict, so it is not recorded (its checks are in
+`runs/top-route-5.rst`), and top-route-6 was in detailed routing at this landing.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -36,12 +38,12 @@ run had not ended at this landing (its finished checks are in `runs/top-route-5.
 | channels between partitions | at most 12 um | 12 um and 10.8 um | top-route-2 |
 | scan chains | 16 per partition, 8 at the top, within 2% | 16 chains of 324 flops per partition (restitched by leaf after the tree); 8 top channels of 5,660 to 5,661 flops, each flushed end to end in simulation of the final netlists | partition-route-6, top-route-4, `make scan-sim` |
 | clock arrival between levels | within 60 ps | partitions -48.7 to +67.5 ps from the top's launch registers (6 and 7 over) | top-route-4, `make check-clocks-top` |
-| partition timing at 1 GHz | no setup or hold miss | met in every mode: setup +22.7 ps (slow), hold +1.4 ps (fast) | partition-route-7 sign-off |
+| partition timing at 1 GHz | no setup or hold miss | met in every mode: setup +22.7 ps (slow), hold +1.4 ps (fast); +21.8 ps and +5.3 ps in partition-route-8's flow | partition-route-7 sign-off, partition-route-8 flow |
 | top timing at 1 GHz | no setup or hold miss | setup -56.0 ps and -115.7 ps at outputs (slow), hold -102.7 ps (fast) | top-route-4 sign-off |
 | routing | no violation | partition 0 after eight passes, top 0 after five | partition-route-7, top-route-4 and top-route-5 |
 | GDS | both levels | both written, the partitions merged into the top's; the fakeram macros are empty in the kit | partition-route-6, top-route-4 |
 | static IR drop, partition's share | 0.5% | 0.327% (2.29 mV) | partition-route-7 sign-off |
-| static IR drop, top's share | 1.9% at the heavier load | 0.883%, with the partitions' power from their views (estimate) | top-route-4 sign-off |
+| static IR drop, top's share | 1.9% at the heavier load | 3.31% on VDD and 3.47% on VSS with one source point a bump (sign-off now gives M8 and M9 0.401 ohm a square); 2.40% and 2.86% with each bump fed under its pad; the M8 and M9 pairs are now 6.25 um apart, not yet read by sign-off | top-route-5 sign-off and an IR-only sign-off run on it |
 | coverage, both levels | 90% of lines and branches | the check passes at both levels (partition 100% of lines, 99.7% of branches) | partition-route-6, top-route-4 sign-off |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 in the partition, 29 of 30 and 18 of 20 at the top | partition-route-6, top-route-4 sign-off |
 
@@ -51,25 +53,32 @@ The RTL is frozen (see the specification's section RTL freeze, which lists the t
 changes made after it), and the design is not signed off. Every item that fails is
 listed in `signoff/pending` with its figure and cause.
 
-The partition (run partition-route-7, rebuilt from an empty `build/`) had a whole
-`signoff` run on its final layout, recorded in `runs/signoff.csv`: SIGNOFF OPEN with 27
-checks passed, slack met in every mode and corner (setup +22.7 ps, hold +1.4 ps), and
-two checks open:
+The partition's last whole `signoff` run (partition-route-7, recorded in
+`runs/signoff.csv`) gave SIGNOFF OPEN with 27 checks passed, slack met in every mode and
+corner (setup +22.7 ps, hold +1.4 ps), and two checks open:
 
 - clocks: port registers up to 51.7 ps from their mean arrival at the fast corner
-  (limit 50 ps; 38.8 ps at the slow corner, where the ECO stage measures), behind the
-  hit port's response clock gate;
-- electrical: one slew miss, the port `scan_out[13]` (338.0 ps), whose last wire runs
-  about 200 um from a wire buffer to the pin.
+  (limit 50 ps), behind the hit port's response clock gate, whose mid-level clock net
+  carries 69 ps of wire delay at every corner;
+- electrical: one slew miss, the port `scan_out[13]` (338.0 ps), driven from 208 um.
 
-Its own utilization check fails at 57.6% against 54 +- 3%.
+partition-route-8 (`runs/partition-route-8.rst`) puts a repeater halfway along
+`scan_out[13]`'s wire, and its repair after routing measures the port registers at each
+corner: the flow's own extraction then reads +36.0 ps at the fast corner (+45.8 ps
+before the swaps) and +22.4 ps at the slow one, setup +21.8 ps and hold +5.3 ps. Its
+whole run had not ended at this landing. A double-width rule on the clock nets that feed
+clock buffers, tried first, did not converge in detailed routing
+(`runs/partition-trial-grt.rst`, trial D). The partition's own utilization check
+fails at 57.6% against 54 +- 3%.
 
-The top's run of top-route-5 (on partition-route-7's views) was still in its DRC check
-at landing. Of its finished checks, slack (setup -103.2 ps, outputs -49.0 ps, hold -41.1
-ps, -90.7 ps from `rst_n` in shift and capture), electrical (52 pins, none at
-`scan_out`), clocks (port skew 53.7 ps, clock slew 309.2 ps) are open, and the IR drop
-fails at 3.31% against 1.9% (0.883% in top-route-4), cause not traced; the figures below
-are those of top-route-4's complete run.
+The top's drop of 3.31% (top-route-5) was traced to sign-off, which now gives M8 and M9
+M7's 0.401 ohm a square, and to the bump map's single source point a bump. The bump
+map now feeds each bump along its rail's straps under a 20 um pad (2.40% and 2.86% in an
+IR-only run on top-route-5), and the M8 and M9 pairs stand 6.25 um apart instead of
+12.5 um. top-route-6, the first top built on the partition's final views and repaired
+at three corners, carries that grid. Its global-route repair reached +5.7 ps of setup,
+and its hold misses at input ports come from clock repair buffers at the ends of long
+leaf-level nets (`runs/top-route-6.rst`); it was in detailed routing at this landing.
 
 The top (run top-route-4, built on the partition's clock-tree views and timed with its
 final views) had a whole `signoff` run, also in `runs/signoff.csv`: SIGNOFF OPEN with
@@ -91,6 +100,13 @@ Open besides what `signoff/pending` lists:
   C5 has a planted fault. The constraint fixes C1 and C2 and the select of C4 show
   only in timing of a layout, and the rest are flow fixes (design review, Faults for
   rows C1 to C9).
+- The top's shift-mode hold miss from `rst_n` into `core_rst_n` (-90.7 ps in top-route-5)
+  is set by the capture clock, which comes 187 ps after the input delay's reference
+  register through a repair buffer and a leaf on long wires at the west edge. The flow
+  repairs hold in func only, and reading `shift.sdc` on top of `func.sdc` leaves func's
+  hold exception on `rst_n` in force, so the flow cannot see this path that way.
+- The top's registers are clocked about 890 ps after `clk` at the slow corner
+  (top-route-6), because the trunk delays the top's tree to the latest partition.
 - The top's port paths carry about 90 ps of derate pessimism, because their budgets
   count from a reference register whose 900 ps of insertion the capture path does not
   share (runs/top-route-4.rst).
@@ -125,9 +141,9 @@ ASAP7 platform, KLayout, and Python 3. The protocol models need the Debian packa
 | `make place-partition`, `make place-top` | synthesis, floorplan and placement of each level |
 | `make final-partition`, `make final-top` | each level through clock tree, repair on global-route parasitics (`make grt-partition`, `make grt-top`), detailed routing, the repair after routing, fill and GDS |
 | `make eco-partition`, `make eco-top` | the repair after routing on the routed database's own extraction: threshold swaps only, which keep every wire, for setup and for the port registers' clock arrival (the clock cells of late ones one threshold faster, of early ones one slower) |
-| `make abstract-cts`, `make abstract-partition` | the partition's views from its clock-tree database (which the top is built on) and from its final one (which sign-off times the top with), each with the mean clock arrival at its port registers that the top's clock trunk aims at |
+| `make abstract-cts`, `make abstract-partition` | the partition's views from its clock-tree database and from its final one (which the top is built on and timed with), each with the mean clock arrival at its port registers that the top's clock trunk aims at |
 | `make handoff`, `make check-handoff`, `make check-handoff-bad` | the hand-off views of both levels under `build/handoff`, each view read back in a fresh tool session, and the read-back's bad-input case |
-| `make signoff` | both levels to GDS, a whole `signoff` run at each, the hand-off views and the project's own checks (`make own-checks`); the partition's run goes beside the top's flow, and the top's run beside the hand-off views |
+| `make signoff` | both levels to GDS, a whole `signoff` run at each, the hand-off views and the project's own checks (`make own-checks`); the top's flow starts from the partition's final views, the partition's run goes beside it, and the top's run beside the hand-off views |
 | `make check-targets`, `make check-targets-bad` | the target checks that `signoff` does not measure, and their bad-input cases |
 | `make flat-timing`, `make early-ir`, `make bumps` | flat timing of both levels (`FLAT_SOURCE=flow` reads each level's own extraction instead of sign-off's), the early drop run on the placed top, the bump map |
 | `make gate`, `make gate-bad` | scan flush through every chain, the four-state reset run in Icarus and BIST on the netlists of the whole design, and their bad-input cases |
