@@ -77,9 +77,23 @@ mid-level buffers and fourteen leaves) to the next faster threshold, which the s
 corner's measure alone had left at +34.6 ps. At the slow corner the branch is now early
 rather than late, and the earliest register there is one leaf of that branch
 (``u_hit_port.ch_hit_rsp_data[104]``), which the second round slowed again. Sign-off
-read port skew 3.7 ps above the flow at the fast corner in partition-route-7. The whole
-run of partition-route-8 had not ended at this landing, so its sign-off figures for the
-two open checks are not known yet.
+--------
+
+One whole run, ``signoff run signoff/rpe_partition.toml -j6 --record`` (about 41 minutes,
+beside the top's detailed route and a CI dry run). Port skew is within 50 ps at every
+corner, and the clocks group failed only on ``signoff/pending``'s row for it, which the
+run found met ("nothing fails under the pending row rpe_partition:clocks: remove the
+row"); the row is removed. Slack passed 90 of 90, and every other group passed except
+electrical:
+
+- slew over 320 ps at 21 pins at the slow corner (8 typical, 9 fast), worst 366.2 ps at
+  ``_45322_/A2``, on a few long nets driven by hold cells (``hold4704/Y`` 361.7 ps,
+  ``hold4408/Y`` 325.7 ps) and their loads, which met the global route's estimate with
+  the 25% margin; ``scan_out[13]`` is off the list with its repeater.
+
+partition-route-7 had one slew pin, so the same flow's hold repair left different long
+nets this time; the misses are the kind that partition-route-6 had (30 pins), and the
+ECO stage's threshold swaps do not touch slew.
 
 Own checks on the final database (``make check-layout-partition check-scan-partition
 CHECK_STAGE=6_final``): the scan check passes (16 chains of 324 flops, balance 0.00%,

@@ -34,9 +34,10 @@ Stages
        ``dispatch_job[0][95]``) and hold -126.7 ps (``job_size[5]`` into
        ``u_job_queue.skid_entry[0][5]``), 668 cells added
    * - detailed route
-     - TOP_ROUTE
+     - 7,829 violations after its first pass (ten passes allowed); running at this
+       landing
    * - repair after routing and final
-     - TOP_FINAL
+     - not reached at this landing
 
 The hold miss after the global route is set by the capture clock. ``skid_entry[0][5]``
 is clocked at 784.0 ps at the fast corner, 275 ps after the reference register of the
@@ -92,3 +93,11 @@ global-route database found no path into ``core_rst_n``, since the func mode's
 ``set_false_path -hold -from rst_n`` stays in force, so the flow's hold repair cannot
 reach this path by reading the test mode's constraints on top of func's. It is not
 changed in this run.
+
+Not yet run
+-----------
+
+The repair after routing, the final database, the GDS and any sign-off run of this top
+had not been reached at this landing. Its IR drop on the 6.25 um grid therefore has no
+sign-off figure yet: an IR-only run on the global-route database stopped at once,
+because sign-off's extraction found no routed net there.

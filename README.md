@@ -16,9 +16,9 @@ an IEEE 1149.1 TAP and the BIST sequencer. The target is ASAP7 at 1.0 GHz.
 Timing figures marked "flow" are OpenROAD's own at the slow corner (SS, 0.63 V,
 100 C) with 5% OCV and 30 ps uncertainty; those marked "sign-off" come from the
 whole `signoff` runs recorded in `runs/signoff.csv`. They rest on the SRAMs'
-typical-only timing model. The partition's layout figures are of run
-partition-route-7, the last with a whole sign-off run, and of partition-route-8 where
-marked; the top's are of top-route-4, the last top with a recorded whole run.
+typical-only timing model. The partition's layout figures are of runs
+partition-route-7 and partition-route-8, each with a whole sign-off run; the top's are of
+top-route-4, the last top with a recorded whole run.
 top-route-5's whole run went through every check but stopped at the end of its session
 before it wrote its verdict, so it is not recorded (its checks are in
 `runs/top-route-5.rst`), and top-route-6 was in detailed routing at this landing.
@@ -38,7 +38,7 @@ before it wrote its verdict, so it is not recorded (its checks are in
 | channels between partitions | at most 12 um | 12 um and 10.8 um | top-route-2 |
 | scan chains | 16 per partition, 8 at the top, within 2% | 16 chains of 324 flops per partition (restitched by leaf after the tree); 8 top channels of 5,660 to 5,661 flops, each flushed end to end in simulation of the final netlists | partition-route-6, top-route-4, `make scan-sim` |
 | clock arrival between levels | within 60 ps | partitions -48.7 to +67.5 ps from the top's launch registers (6 and 7 over) | top-route-4, `make check-clocks-top` |
-| partition timing at 1 GHz | no setup or hold miss | met in every mode: setup +22.7 ps (slow), hold +1.4 ps (fast); +21.8 ps and +5.3 ps in partition-route-8's flow | partition-route-7 sign-off, partition-route-8 flow |
+| partition timing at 1 GHz | no setup or hold miss | met in every mode (slack 90 of 90 items); flow's final extraction +21.8 ps setup and +5.3 ps hold | partition-route-8 sign-off and flow |
 | top timing at 1 GHz | no setup or hold miss | setup -56.0 ps and -115.7 ps at outputs (slow), hold -102.7 ps (fast) | top-route-4 sign-off |
 | routing | no violation | partition 0 after eight passes, top 0 after five | partition-route-7, top-route-4 and top-route-5 |
 | GDS | both levels | both written, the partitions merged into the top's; the fakeram macros are empty in the kit | partition-route-6, top-route-4 |
@@ -53,7 +53,7 @@ The RTL is frozen (see the specification's section RTL freeze, which lists the t
 changes made after it), and the design is not signed off. Every item that fails is
 listed in `signoff/pending` with its figure and cause.
 
-The partition's last whole `signoff` run (partition-route-7, recorded in
+The partition's whole `signoff` run of partition-route-7 (recorded in
 `runs/signoff.csv`) gave SIGNOFF OPEN with 27 checks passed, slack met in every mode and
 corner (setup +22.7 ps, hold +1.4 ps), and two checks open:
 
@@ -64,9 +64,11 @@ corner (setup +22.7 ps, hold +1.4 ps), and two checks open:
 
 partition-route-8 (`runs/partition-route-8.rst`) puts a repeater halfway along
 `scan_out[13]`'s wire, and its repair after routing measures the port registers at each
-corner: the flow's own extraction then reads +36.0 ps at the fast corner (+45.8 ps
-before the swaps) and +22.4 ps at the slow one, setup +21.8 ps and hold +5.3 ps. Its
-whole run had not ended at this landing. A double-width rule on the clock nets that feed
+corner. Its whole `signoff` run found port skew within 50 ps at every corner (the flow
+reads +36.0 ps at the fast corner) and slack met in every mode, and left electrical
+open: 21 pins over the slew limit at the slow corner (worst 366.2 ps), on long nets of
+hold cells. The run's clocks group failed only on the pending row for port skew that
+it found met, which is now removed. A double-width rule on the clock nets that feed
 clock buffers, tried first, did not converge in detailed routing
 (`runs/partition-trial-grt.rst`, trial D). The partition's own utilization check
 fails at 57.6% against 54 +- 3%.
