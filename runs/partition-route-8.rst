@@ -79,8 +79,10 @@ rather than late, and the earliest register there is one leaf of that branch
 (``u_hit_port.ch_hit_rsp_data[104]``), which the second round slowed again. Sign-off
 --------
 
-One whole run, ``signoff run signoff/rpe_partition.toml -j6 --record`` (about 41 minutes,
-beside the top's detailed route and a CI dry run). Port skew is within 50 ps at every
+One whole run, ``signoff run signoff/rpe_partition.toml -j6 --record``, beside the top's
+detailed route and a CI dry run. Every group had reported after 41 minutes except the
+planted faults, which were still running at this landing, so the verdict line and the
+``--record`` rows are not in ``runs/signoff.csv``. Port skew is within 50 ps at every
 corner, and the clocks group failed only on ``signoff/pending``'s row for it, which the
 run found met ("nothing fails under the pending row rpe_partition:clocks: remove the
 row"); the row is removed. Slack passed 90 of 90, and every other group passed except

@@ -17,7 +17,9 @@ Timing figures marked "flow" are OpenROAD's own at the slow corner (SS, 0.63 V,
 100 C) with 5% OCV and 30 ps uncertainty; those marked "sign-off" come from the
 whole `signoff` runs recorded in `runs/signoff.csv`. They rest on the SRAMs'
 typical-only timing model. The partition's layout figures are of runs
-partition-route-7 and partition-route-8, each with a whole sign-off run; the top's are of
+partition-route-7 and partition-route-8, each with a whole sign-off run (partition-route-8's
+planted-fault group was still running at this landing, so its run is not yet recorded);
+the top's are of
 top-route-4, the last top with a recorded whole run.
 top-route-5's whole run went through every check but stopped at the end of its session
 before it wrote its verdict, so it is not recorded (its checks are in
