@@ -9,3 +9,8 @@ set ::eco_setup_margin 20
 # twelve buffers) and at two early leaves brought the spread within +33.3 and -31.4 ps on sign-off's
 # extraction of that run
 set ::eco_port_skew_target 35
+
+# partition-route-8 read 21 slew misses at the slow corner on four data nets (366.2 ps worst), left by the
+# global-route stage, which now repairs again after its incremental route; what detailed routing still leaves
+# is swapped to a faster threshold where hold allows
+set ::eco_slew_swap_margin 5

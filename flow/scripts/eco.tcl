@@ -22,6 +22,9 @@ set ::eco_reroute 0
 # the port registers' clock arrivals are brought within this many ps of their mean by threshold swaps on their
 # clock branches (flow/scripts/port_skew.tcl); empty leaves them
 set ::eco_port_skew_target ""
+# drivers of data nets within this many percent of the slew limit are swapped to a faster threshold where hold
+# allows (flow/scripts/slew_swap.tcl); empty leaves them
+set ::eco_slew_swap_margin ""
 set level_settings [file join $scripts .. $::env(LEVEL) eco_settings.tcl]
 if {[file exists $level_settings]} {
   source $level_settings
@@ -41,6 +44,19 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# the slew limit of the level's SDC
+proc eco_slew_limit {} {
+  foreach sdc [glob [file join [file dirname $::env(SDC_FILE)] *.sdc]] {
+    set file [open $sdc]
+    set text [read $file]
+    close $file
+    if {[regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} $text -> limit]} {
+      return $limit
+    }
+  }
+  error "no set_max_transition on the design in [file dirname $::env(SDC_FILE)]"
+}
+
 # Without a reroute, setup is repaired by threshold swaps alone, which keep every cell's footprint and pins, so
 # the routed wires stand; the swaps are listed and applied to the routed database in a session of their own,
 # because the global router's incremental mode dropped the wires of all 67 nets on the swapped cells. The
@@ -58,6 +74,11 @@ if {!$::eco_reroute} {
     port_skew_swap $::eco_port_skew_target
     report_worst_slack -max
     report_worst_slack -min
+  }
+  if {$::eco_slew_swap_margin ne ""} {
+    source $scripts/slew_swap.tcl
+    slew_swap [eco_slew_limit] $::eco_slew_swap_margin $::eco_hold_margin
+    report_check_types -max_slew -violators
   }
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $::eco_setup_margin -sequence vt_swap -max_passes 20

@@ -264,6 +264,24 @@ foreach inst $lockups {
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt
+
+# The incremental route's reroute of what the repair changed can lengthen nets again: partition-route-8's stage
+# ended with 8 slew misses on its own last estimate (360.0 ps at _49471_/A, behind a buffer with 14 loads), which
+# detailed routing kept (361.5 ps at sign-off) and a repair on that estimate took away; so the repair runs again
+# while the estimate after the incremental route has misses.
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -global_routing
+  set misses [sta::max_slew_violation_count]
+  puts "slew misses after the incremental route, round $round: $misses"
+  if {$misses == 0} {
+    break
+  }
+  global_route -start_incremental
+  grt_electrical_repair
+  detailed_placement
+  global_connect
+  global_route -end_incremental
+}
 check_placement -verbose
 check_supplies $block
 puts "repair on global-route parasitics: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
