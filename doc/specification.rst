@@ -1367,14 +1367,25 @@ macro tree whose arrival differs from the registers' by tens of picoseconds, and
 repair then fills their inputs with buffers. Each SRAM is then joined to the ungated
 leaf buffer of its own clock nearest to it.
 
-At the top the partitions leave the clock net while the tree is built, and
-``clock_trunk.tcl`` then gives their ``clk`` pins a trunk of their own: a root buffer at
-the port, repeaters every 80 um, and delay buffers until each partition's port registers
-sit on the mean arrival of the top registers that face them. The builder does not read
-the clock-tree paths of the partitions' Liberty views, so the partition's insertion is
-read from the mean that its view stage writes beside each view. The top is built on the
-partition's final views, since on its clock-tree views top-route-5 met setup in the
-flow at +5.3 ps and missed it by 103.2 ps at sign-off.
+At the top the clock tree has two tiers (``clock_trunk.tcl``). The partitions block every
+layer that the top routes, so the top's registers lie in the channels between them, and
+an H-tree over the whole die ran leaf wires around the partitions: on top-route-6's
+global-route parasitics the top's registers spread over 357 ps at the fast corner
+(562.4 to 919.4 ps). The registers are therefore grouped by the free cell of the
+floorplan that holds them (the core cut at every partition edge), each group gets a
+tap buffer at its median point with the builder's own tree under it, inside the cell,
+and the builder is given only the taps' nets and the other clocks' roots. A trunk of
+SLVT ``BUFx12`` repeaters then runs from the ``clk`` port along the channels' centre
+lines (the lanes), as the shortest-path tree from the port to the taps and the
+partitions' ``clk`` pins, with a repeater every 80 um and at each branch. Each target is
+delayed at its input until its registers' mean arrival lies within 20 ps of the latest
+undelayed target's; for a partition that arrival is its pin's plus the insertion that
+the partition's view stage writes beside each view, since the builder does not read
+the clock-tree paths of the Liberty views. The constraints are read again after the
+balance, because the port budgets and the early arrival of the ``scan_in`` ports count
+from the mean arrival. The top is built on the partition's final views, since on its
+clock-tree views top-route-5 met setup in the flow at +5.3 ps and missed it by
+103.2 ps at sign-off.
 
 After the tree the constraints are read again with ``::clock_tree_built`` set, so that
 the port budgets count from the tree's mean arrival.
@@ -1398,11 +1409,15 @@ on an output whose driver stands far from it (at the top, the partition outputs 
 to ports; in the partition, ``scan_out[13]``, 208 um from its driver). Global
 routing runs up to 30 rounds against congestion, and slew, setup and hold are then
 repaired on its parasitics, with the slew aimed 25% under the limit at both levels.
+The incremental route after the repair can lengthen the nets that it changed, so the
+slew repair runs again while the estimate after it has misses (partition-route-8 kept
+eight such misses to sign-off).
 Detailed routing runs up to the number of passes in ``flow/<level>/route_settings.tcl``.
 The stage after it extracts the routed database at each corner and swaps cells to
 another threshold only, since a swap keeps every footprint and pin and so every wire:
 first the clock cells of port registers more than 35 ps from their mean arrival at any
-corner, then the cells on setup paths.
+corner, then, in the partition, the drivers of data nets within 5% of the slew limit
+(where the swap leaves hold met), then the cells on setup paths.
 The fill cells (``FILLER`` and ``FILLERxp5`` of each threshold, since every implant
 needs fill of its own flavour) carry only the rails. The GDS is streamed
 from the final DEF with the kit's cell layouts, and at the top with the partition's

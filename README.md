@@ -17,13 +17,17 @@ Timing figures marked "flow" are OpenROAD's own at the slow corner (SS, 0.63 V,
 100 C) with 5% OCV and 30 ps uncertainty; those marked "sign-off" come from the
 whole `signoff` runs recorded in `runs/signoff.csv`. They rest on the SRAMs'
 typical-only timing model. The partition's layout figures are of runs
-partition-route-7 and partition-route-8, each with a whole sign-off run (partition-route-8's
-planted-fault group was still running at this landing, so its run is not yet recorded);
+partition-route-7 and partition-route-9, each with a whole sign-off run recorded
+(partition-route-9: SIGNOFF FAIL, 27 groups passed, hold 1.06 ps short at one input
+endpoint at the fast corner, every slew limit met; partition-route-8's run was cut before
+its planted-fault group ended and is not recorded);
 the top's are of
 top-route-4, the last top with a recorded whole run.
 top-route-5's whole run went through every check but stopped at the end of its session
 before it wrote its verdict, so it is not recorded (its checks are in
-`runs/top-route-5.rst`), and top-route-6 was in detailed routing at this landing.
+`runs/top-route-5.rst`). top-route-6 routed to GDS without a sign-off run, and
+top-route-7 (a two-tier clock tree, on partition-route-9's views) was in its final stage
+at this landing (`runs/top-route-7.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -82,7 +86,13 @@ IR-only run on top-route-5), and the M8 and M9 pairs stand 6.25 um apart instead
 12.5 um. top-route-6, the first top built on the partition's final views and repaired
 at three corners, carries that grid. Its global-route repair reached +5.7 ps of setup,
 and its hold misses at input ports come from clock repair buffers at the ends of long
-leaf-level nets (`runs/top-route-6.rst`); it was in detailed routing at this landing.
+leaf-level nets (`runs/top-route-6.rst`). Its final extraction read -91.8 ps of setup at
+the partitions' outputs and -87.3 ps of hold from input ports, with the top's own
+registers spread over 357 ps at the fast corner on its global-route parasitics. The
+top's tree now has two tiers (`flow/scripts/clock_trunk.tcl`): a tap with its own tree
+in each free cell of the floorplan, and a trunk along the channels to the taps and the
+partitions. top-route-7 closed its global-route stage at -47.8/-4.9 ps (top-route-6:
+-168.9/-126.7) and its repair after routing at -24.9/-36.8 ps.
 
 The top (run top-route-4, built on the partition's clock-tree views and timed with its
 final views) had a whole `signoff` run, also in `runs/signoff.csv`: SIGNOFF OPEN with
@@ -109,8 +119,9 @@ Open besides what `signoff/pending` lists:
   register through a repair buffer and a leaf on long wires at the west edge. The flow
   repairs hold in func only, and reading `shift.sdc` on top of `func.sdc` leaves func's
   hold exception on `rst_n` in force, so the flow cannot see this path that way.
-- The top's registers are clocked about 890 ps after `clk` at the slow corner
-  (top-route-6), because the trunk delays the top's tree to the latest partition.
+- The top's registers are clocked about 870 ps after `clk` at the slow corner in
+  top-route-7's tree stage, because every target is delayed to the latest partition,
+  whose pin is about 830 um of channel from the `clk` port in the south-west corner.
 - The top's port paths carry about 90 ps of derate pessimism, because their budgets
   count from a reference register whose 900 ps of insertion the capture path does not
   share (runs/top-route-4.rst).
