@@ -50,6 +50,11 @@ From the stage logs (``build/flow/sayama_rpe``), slow corner for setup, fast for
      - -36.8
      - detailed route 54 minutes; ECO: 84 threshold swaps
 
+On the global-route stage's parasitics (``5_1_grt.odb``, probe script reading each clk
+register's arrival) the top's 3,444 clk registers spread over 70.8 ps at the fast corner
+(516.5 to 587.3 ps, mean 555.4) and 52.0 ps at the slow (859.4 to 911.4 ps), against
+top-route-6's 357.0 and 433.4 ps on the same kind of estimate.
+
 The final stage, GDS and sign-off had not run at this landing. Open: the port paths'
 derate pessimism on a latency of about 870 ps (every target is delayed to the latest
 partition, about 830 um of channel from the clk port), and hold after routing.
