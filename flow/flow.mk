@@ -118,7 +118,7 @@ $(2)/route.sum: FORCE
 	@$$(FLOW_STAMP) $$@ $$(LEVEL_STAGE_SCRIPTS) $$(RPE_ROOT)/flow/scripts/route.tcl $$(wildcard $$(RPE_ROOT)/flow/$(5)/route_settings.tcl) $(3) -- $$(FLOW_SETTINGS)
 
 $(2)/eco.sum: FORCE
-	@$$(FLOW_STAMP) $$@ $$(LEVEL_STAGE_SCRIPTS) $$(RPE_ROOT)/flow/scripts/eco.tcl $$(RPE_ROOT)/flow/scripts/port_skew.tcl $$(RPE_ROOT)/flow/scripts/slew_swap.tcl $$(RPE_ROOT)/flow/scripts/apply_swaps.py $$(wildcard $$(RPE_ROOT)/flow/$(5)/eco_settings.tcl) $(3) -- $$(FLOW_SETTINGS)
+	@$$(FLOW_STAMP) $$@ $$(LEVEL_STAGE_SCRIPTS) $$(RPE_ROOT)/flow/scripts/eco.tcl $$(RPE_ROOT)/flow/scripts/port_skew.tcl $$(RPE_ROOT)/flow/scripts/slew_swap.tcl $$(RPE_ROOT)/flow/scripts/hold_swap.tcl $$(RPE_ROOT)/flow/scripts/apply_swaps.py $$(wildcard $$(RPE_ROOT)/flow/$(5)/eco_settings.tcl) $(3) -- $$(FLOW_SETTINGS)
 
 $(2)/final.sum: FORCE
 	@$$(FLOW_STAMP) $$@ $$(LEVEL_STAGE_SCRIPTS) $$(RPE_ROOT)/flow/scripts/finish.tcl $$(RPE_ROOT)/flow/scripts/gds.sh $(3) -- $$(FLOW_SETTINGS)

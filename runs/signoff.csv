@@ -7,10 +7,10 @@ rpe_partition,core_area_um2,19197.5
 rpe_partition,die_area_um2,19805.9
 rpe_partition,excepted_endpoints,206
 rpe_partition,exceptions,11
-rpe_partition,hold_slack_ns,-0.00106
+rpe_partition,hold_slack_ns,0.003643
 rpe_partition,max_delays_ns,1
 rpe_partition,period_ns,1
-rpe_partition,power_mw,58.2409
+rpe_partition,power_mw,58.2408
 rpe_partition,setup_slack_ns,0.005582
 rpe_partition,synth_cells,32569
 rpe_partition,timed_endpoints,60708

@@ -14,3 +14,8 @@ set ::eco_port_skew_target 35
 # global-route stage, which now repairs again after its incremental route; what detailed routing still leaves
 # is swapped to a faster threshold where hold allows
 set ::eco_slew_swap_margin 5
+
+# partition-route-9's sign-off read hold 1.06 ps short at the fast corner at ch_rd_data[131], where the flow's
+# extraction read +4.3 ps for the whole partition (5.4 ps apart on that path); endpoints under 10 ps have their
+# data cells swapped to a slower threshold where setup keeps its margin
+set ::eco_hold_swap_margin 10

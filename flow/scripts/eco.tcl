@@ -25,6 +25,9 @@ set ::eco_port_skew_target ""
 # drivers of data nets within this many percent of the slew limit are swapped to a faster threshold where hold
 # allows (flow/scripts/slew_swap.tcl); empty leaves them
 set ::eco_slew_swap_margin ""
+# endpoints with less than this many ps of hold slack have their data cells swapped to a slower threshold where
+# setup keeps eco_setup_margin (flow/scripts/hold_swap.tcl); empty leaves them
+set ::eco_hold_swap_margin ""
 set level_settings [file join $scripts .. $::env(LEVEL) eco_settings.tcl]
 if {[file exists $level_settings]} {
   source $level_settings
@@ -82,6 +85,11 @@ if {!$::eco_reroute} {
   }
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $::eco_setup_margin -sequence vt_swap -max_passes 20
+  if {$::eco_hold_swap_margin ne ""} {
+    report_worst_slack -min
+    source $scripts/hold_swap.tcl
+    hold_swap $::eco_hold_swap_margin $::eco_setup_margin
+  }
   set swapped 0
   set listing [open $stage_dir/5_eco_swaps.txt w]
   set refused 0
