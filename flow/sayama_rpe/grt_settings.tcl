@@ -21,3 +21,10 @@ set ::grt_trunk_rebalance 0
 # _21252_/C, wire-dominated nets in the west strip that met the estimate with a 10% margin), so the electrical
 # repair aims a quarter under the limit, as the partition's does
 set ::grt_slew_margin 25
+
+# top-route-7's hold repair here added no buffer: with scan_en free its worst endpoints were SE pins (-62.9 ps),
+# whose 1 GHz setup budget keeps any buffer off them, and it ended where it began; sign-off then read hold
+# misses of up to 25.4 ps on the chain hops between top registers and 50.3 ps in shift and capture at hresetn
+# into u_fabric_reset_sync.meta_q, a path those modes alone time. So hold is repaired with scan_en held at 0,
+# and then on the shift and capture constraints.
+set ::grt_hold_by_mode 1

@@ -15,6 +15,22 @@
 set trunk_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 # a delay buffer moves an arrival by about 25 ps at the slow corner, so the window is wider than that
 set trunk_tolerance 20.0
+# intended offsets of targets from the goal in ps, by instance name; a positive offset clocks the target later
+# (flow/sayama_rpe/cts_settings.tcl sets them for the partitions whose port paths lean one way)
+if {![info exists ::trunk_target_skew]} {
+  set ::trunk_target_skew {}
+}
+proc trunk_skew {name} {
+  set plain [string map {\\ {}} $name]
+  if {[dict exists $::trunk_target_skew $plain]} {
+    return [dict get $::trunk_target_skew $plain]
+  }
+  return 0.0
+}
+# A partition's offset is what its port paths were given, so its window is narrower: a delay buffer moves an
+# arrival by 25 to 27 ps, and a window of 14 ps either way still holds one step. After 30 rounds the partitions
+# take the common window, so that a step that overshoots both ways cannot stop the stage.
+set trunk_partition_tolerance 14.0
 
 proc trunk_partition_pins {block} {
   set pins {}
@@ -584,7 +600,8 @@ proc trunk_undelay_pin {block iterm} {
 # route. The goal is the latest arrival among the targets that have no delay buffer; an early target gets as
 # many buffers as bring it nearest the goal, a late one that has a buffer loses one, until every target is
 # within the tolerance. Measured against the latest target instead, each buffer's overshoot made a new latest,
-# and the goal climbed by 5 ps a round for 28 rounds in a trial on top-route-6's placement.
+# and the goal climbed by 5 ps a round for 28 rounds in a trial on top-route-6's placement. A target with an
+# intended offset is balanced to the goal plus that offset, and the report gives each target's distance from it.
 proc trunk_balance {block insertion {parasitics placement}} {
   set targets [trunk_targets $block]
   set delays [dict create]
@@ -596,7 +613,11 @@ proc trunk_balance {block insertion {parasitics placement}} {
   set removed 0
   for {set round 0} {$round < 40} {incr round} {
     estimate_parasitics -$parasitics
-    set arrivals [trunk_target_arrivals $block $targets $insertion]
+    # each arrival less its intended offset, so that the goal and the window are those of the offsets
+    set arrivals {}
+    dict for {name arrival} [trunk_target_arrivals $block $targets $insertion] {
+      dict set arrivals $name [expr {$arrival - [trunk_skew $name]}]
+    }
     set free {}
     dict for {name arrival} $arrivals {
       if {[dict get $delays $name] == 0} {
@@ -609,14 +630,18 @@ proc trunk_balance {block insertion {parasitics placement}} {
     dict for {name arrival} $arrivals {
       set offset [expr {$arrival - $goal}]
       lappend report [format "%s %+.1f" $name $offset]
-      if {$offset < -$::trunk_tolerance} {
+      set tolerance $::trunk_tolerance
+      if {[[[[dict get $targets $name] getInst] getMaster] isBlock] && $round < 30} {
+        set tolerance $::trunk_partition_tolerance
+      }
+      if {$offset < -$tolerance} {
         incr outside
         for {set k 0} {$k < max(1, round(-$offset / $step))} {incr k} {
           trunk_delay_pin $block [dict get $targets $name] "clkbuf_trunk_delay_[incr ::trunk_delays]"
           dict incr delays $name
           incr added
         }
-      } elseif {$offset > $::trunk_tolerance && [dict get $delays $name] > 0} {
+      } elseif {$offset > $tolerance && [dict get $delays $name] > 0} {
         incr outside
         if {[trunk_undelay_pin $block [dict get $targets $name]]} {
           dict incr delays $name -1

@@ -26,6 +26,9 @@ set ::grt_port_repeat_um 0
 set ::grt_case_free {}
 # a level with a clock trunk to its partitions rebalances it after the first global route
 set ::grt_trunk_rebalance 0
+# a level whose hold repair the scan_en paths block repairs hold with scan_en held at 0, and then on the shift
+# and capture modes' own constraints, where the tester clocks clk and hclk together
+set ::grt_hold_by_mode 0
 set level_settings [file join $scripts .. $::env(LEVEL) grt_settings.tcl]
 if {[file exists $level_settings]} {
   source $level_settings
@@ -247,12 +250,31 @@ foreach inst [$block getInsts] {
 }
 set_dont_use {DLLx2_ASAP7_75t_* DLLx3_ASAP7_75t_*}
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+if {$::grt_hold_by_mode} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 repair_timing -hold -hold_margin $::grt_hold_margin -max_buffer_percent $::grt_hold_buffer_percent
 # the hold buffers on long nets broke the slew limit at 38 pins in partition-route-5, so the electrical repair
 # runs again, and hold after it; the last hold pass left HB4xp67 cells on 85 um wires in partition-route-6
 # (366 ps of slew at hold4958/Y), so the electrical repair closes the stage
 grt_electrical_repair
 repair_timing -hold -hold_margin $::grt_hold_margin -max_buffer_percent 1
+# The test modes' constraints are read over the function's, as the ECO stage's hold repair does, so this comes
+# last among the repairs; a path that only shift or capture times (a reset port into its synchronizer, with
+# clk and hclk from one source) has no other repair before sign-off.
+if {$::grt_hold_by_mode} {
+  foreach mode {shift capture} {
+    read_sdc [file join [file dirname $::env(SDC_FILE)] $mode.sdc]
+    set_propagated_clock [all_clocks]
+    puts "hold repair on the $mode mode's constraints"
+    report_worst_slack -min
+    repair_timing -hold -hold_margin $::grt_hold_margin -max_buffer_percent 1
+  }
+  # the function's constraints again, read over the test modes', for the repairs and reports that follow
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_en]
+}
 grt_electrical_repair
 foreach inst $lockups {
   if {![string match DLLx1_* [[$inst getMaster] getName]]} {
