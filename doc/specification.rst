@@ -1319,9 +1319,11 @@ runs again only when the content of its scripts, constraints or settings has cha
      - ``route.tcl``
      - detailed routing, bounded in passes by each level's settings
    * - repair after routing
-     - ``eco.tcl``, ``port_skew.tcl``, ``apply_swaps.py``
+     - ``eco.tcl``, ``port_skew.tcl``, ``slew_swap.tcl``, ``hold_swap.tcl``,
+       ``apply_swaps.py``
      - threshold swaps on the extracted routed database, for the port registers' clock
-       arrivals at each corner and then for setup, with no cell added or moved
+       arrivals at each corner, for slew, for setup and then for hold, with no cell
+       added or moved
    * - final
      - ``finish.tcl``, ``gds.sh``, ``picture.py``, ``gds_picture.py``
      - fill, the final database, DEF, netlist and extracted parasitics, GDS, pictures
@@ -1381,7 +1383,13 @@ partitions' ``clk`` pins, with a repeater every 80 um and at each branch. Each t
 delayed at its input until its registers' mean arrival lies within 20 ps of the latest
 undelayed target's; for a partition that arrival is its pin's plus the insertion that
 the partition's view stage writes beside each view, since the builder does not read
-the clock-tree paths of the Liberty views. The constraints are read again after the
+the clock-tree paths of the Liberty views. A partition may be given an intended offset
+from that goal (``::trunk_target_skew`` in ``flow/sayama_rpe/cts_settings.tcl``, within
+the 60 ps that the port budgets allow between the levels), and it is then balanced to
+the goal plus its offset within 14 ps either way. The offsets come from the port paths
+of the last routed top: a partition clocked later gains on its inputs' setup and its
+outputs' hold and loses on the others, so one whose inputs were short and outputs long
+is clocked later, as far as its inputs' hold allows. The constraints are read again after the
 balance, because the port budgets and the early arrival of the ``scan_in`` ports count
 from the mean arrival. The top is built on the partition's final views, since on its
 clock-tree views top-route-5 met setup in the flow at +5.3 ps and missed it by
@@ -1411,13 +1419,23 @@ routing runs up to 30 rounds against congestion, and slew, setup and hold are th
 repaired on its parasitics, with the slew aimed 25% under the limit at both levels.
 The incremental route after the repair can lengthen the nets that it changed, so the
 slew repair runs again while the estimate after it has misses (partition-route-8 kept
-eight such misses to sign-off).
+eight such misses to sign-off). At the top, hold is repaired here with ``scan_en`` held
+at 0, because with it free the worst endpoints were scan enables whose 1 GHz setup
+budget refuses any buffer, and top-route-7's repair ended where it began with no buffer
+added; it is then repaired again on the shift and capture constraints, read over the
+function's, for the paths that only the tester's clocking times. OpenSTA keeps the
+function's exceptions when another SDC is read over them, so the function's hold
+exceptions on the reset ports stay in force there, and the reset ports' paths into
+their synchronizers, which only shift and capture time, are not seen by this repair.
 Detailed routing runs up to the number of passes in ``flow/<level>/route_settings.tcl``.
 The stage after it extracts the routed database at each corner and swaps cells to
 another threshold only, since a swap keeps every footprint and pin and so every wire:
 first the clock cells of port registers more than 35 ps from their mean arrival at any
-corner, then, in the partition, the drivers of data nets within 5% of the slew limit
-(where the swap leaves hold met), then the cells on setup paths.
+corner, then the drivers of data nets within 5% of the slew limit (where the swap leaves
+hold met), then the cells on setup paths, and last the data cells on the worst hold path
+of each endpoint with less than 10 ps of hold, each to the next slower threshold where
+its output keeps the setup margin (sign-off's extraction read the partition's hold
+5.4 ps below the flow's on partition-route-9's worst path).
 The fill cells (``FILLER`` and ``FILLERxp5`` of each threshold, since every implant
 needs fill of its own flavour) carry only the rails. The GDS is streamed
 from the final DEF with the kit's cell layouts, and at the top with the partition's

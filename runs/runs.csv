@@ -27,3 +27,6 @@ partition-route-7,2026-12-22,rpe_partition,GDS and final views (ECO stage: 17 po
 top-route-5,2026-12-23,sayama_rpe,GDS on the partition's clock-tree views (ECO stage: 28 port-skew and 74 setup threshold swaps); sign-off with partition-route-7's final views still in DRC at landing,-103.2 (sign-off; slow),not measured at sign-off,-90.7 (sign-off; shift),0,0,162877 (final stage; partitions included),not counted
 partition-route-8,2026-12-23,rpe_partition,GDS and final views (ECO stage: 19 port-skew and 17 setup threshold swaps); whole sign-off run not ended at landing,+21.8 (flow; final),0.0 (flow; final),+5.3 (flow; final),0,0,11058 (final stage; cells and macros),35927
 top-route-6,2026-12-23,sayama_rpe,detailed routing at landing (on partition-route-7's final views; three corners),-168.9 (flow; global route),not measured,-126.7 (flow; global route),0,in detailed routing,162886 (global-route stage; partitions included),not counted
+partition-route-9,2026-12-23,rpe_partition,GDS and final views (from the global-route stage on partition-route-7's clock-tree database; ECO stage: 19 port-skew and 11 setup threshold swaps); whole sign-off run SIGNOFF FAIL on hold,+5.6 (sign-off; outputs),0 (sign-off),-1.06 (sign-off; fast),0,0,11061 (final stage; cells and macros),not counted
+top-route-7,2026-12-23,sayama_rpe,GDS on partition-route-9's final views (two-tier clock tree; ECO stage: 12 port-skew and 84 setup threshold swaps); whole sign-off run SIGNOFF FAIL (not recorded),-38.9 (sign-off; slow),-199.6 (sign-off; slow),-50.3 (sign-off; shift),0,0,162850 (final stage; partitions included),not counted
+partition-route-10,2026-12-23,rpe_partition,GDS and final views (ECO stage on partition-route-9's routed database: 19 port-skew; 11 setup and 3 hold threshold swaps); whole sign-off run SIGNOFF PASS,+5.6 (sign-off; outputs),0 (sign-off),+3.6 (sign-off; fast),0,0,11061 (final stage; cells and macros),not counted

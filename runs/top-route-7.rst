@@ -55,8 +55,64 @@ register's arrival) the top's 3,444 clk registers spread over 70.8 ps at the fas
 (516.5 to 587.3 ps, mean 555.4) and 52.0 ps at the slow (859.4 to 911.4 ps), against
 top-route-6's 357.0 and 433.4 ps on the same kind of estimate.
 
-The final stage, GDS and sign-off had not run at this landing. Open: the port paths'
-derate pessimism on a latency of about 870 ps (every target is delayed to the latest
-partition, about 830 um of channel from the clk port), and hold after routing.
+The final stage closed at -26.2 ps of setup and -37.1 ps of hold on its own extraction
+(TNS -152.7 ps), 162,850 um2 of cells with the partitions, and wrote the GDS with the
+eight partitions merged in.
 
-No layout picture: the run had not reached its final stage at this landing.
+.. figure:: top-route-7.png
+
+   Cell density of the final database (fill left out); the partitions are the eight
+   blocks.
+
+.. figure:: top-route-7-gds.png
+
+   The GDS from M3 up, with partition-route-9's GDS merged in.
+
+Sign-off
+--------
+
+``signoff run signoff/sayama_rpe.toml -j 6``, whole run, on this database with
+partition-route-9's final views (not recorded into ``runs/signoff.csv``). Every group
+passed but electrical, slack, clocks, levels and IR:
+
+- slack, 69 of 90: setup -38.9 ps at the slow corner at ``ch4_rd_valid`` into partition
+  4 (8 endpoints, -199.6 ps in all) and -3.8 ps at outputs (partition 3 to
+  ``ch3_wr_data[236]``); hold -31.3 ps at the fast corner (-20.4 typical, -1.4 slow) from
+  ``tms`` into ``u_tap.state_q[8]``, a tck path whose capture leaf comes 104 ps after
+  the input delay's reference register, and -25.4 ps on chain hops between top
+  registers (``bist_step_q[2]`` into ``u_job_queue.part_meta_base[165]/SI``); in shift and
+  capture -50.3 ps at the slow corner from ``hresetn`` into
+  ``u_fabric_reset_sync.meta_q`` and -10.0 ps from ``rst_n`` into
+  ``u_core_reset_sync.meta_q``;
+- electrical, 16 of 31: slew over 320 ps at 11 pins at the slow corner, 424.2 ps at
+  ``_27157_/B`` worst, and at the typical and fast corners at three pins, among them
+  ``wire8934/A`` (348.3 ps), a tck tree buffer;
+- clocks, 50 of 55: port skew met at every corner; clock slew 72.1 ps at the typical
+  corner at ``u_tap.u_done_sync.meta_q`` (limit 60 ps);
+- IR: 1.38% on VDD and 1.41% on VSS, within the top's 1.9% share, the first sign-off read
+  of the M8 and M9 pairs 6.25 um apart; the group failed only on the pending row for the
+  drop, which is now removed;
+- levels: the partition's run it read (partition-route-9) was FAIL.
+
+DRC, LVS, routing, gatesim, rtl, equiv, mutants, faults, coverage, crossings,
+constrained, sdc, exceptions and power passed.
+
+Causes, from the reports
+------------------------
+
+- The channel inputs' budget counts from the reference register at the mean arrival,
+  clocked at 806.2 ps at the slow corner through ``clkbuf_tap_1`` and 15 delay buffers,
+  while partition 4's pin is reached at 382.1 ps through another lane of the trunk; the
+  two share only ``clkbuf_trunk_root``, so the 5% derate on both sides costs about
+  60 ps. Per partition on the flow's final extraction, inputs and outputs lean
+  opposite ways: partition 4 -26.2 ps at inputs and +71.4 at outputs, partition 5
+  -17.5 and +64.5, partition 3 +64.7 and -16.4, partition 2 +48.2 and +0.1.
+- The global-route stage's hold repair added no buffer (``5_1_grt.log``: 86 endpoints,
+  41 cells resized, WNS -111.7 to -62.9 ps): with ``scan_en`` free its worst endpoints
+  were scan enables, whose 1 GHz setup budget refuses a buffer; and nothing repaired
+  hold on the shift and capture constraints.
+
+These set top-route-8: each partition's clock offset from the trunk's goal moved by
+about half of the difference between its inputs' and outputs' setup, hold repaired with
+``scan_en`` held and then on the test modes' constraints, and hold and slew swaps
+after routing.

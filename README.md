@@ -9,25 +9,20 @@ sequencer, a prefix-sum unit, a 32-byte mover, a demand-hit port, a metadata cac
 and ten SRAM macros. The top `sayama_rpe` holds the job queue, AHB-Lite registers,
 an IEEE 1149.1 TAP and the BIST sequencer. The target is ASAP7 at 1.0 GHz.
 
-![sayama_rpe in GDS: eight partitions in two columns under the M8 and M9 supply mesh (top-route-4)](runs/top-route-4-gds.png)
+![sayama_rpe in GDS: eight partitions in two columns under the M8 and M9 supply mesh (top-route-7)](runs/top-route-7-gds.png)
 
 ## Targets and results
 
 Timing figures marked "flow" are OpenROAD's own at the slow corner (SS, 0.63 V,
 100 C) with 5% OCV and 30 ps uncertainty; those marked "sign-off" come from the
 whole `signoff` runs recorded in `runs/signoff.csv`. They rest on the SRAMs'
-typical-only timing model. The partition's layout figures are of runs
-partition-route-7 and partition-route-9, each with a whole sign-off run recorded
-(partition-route-9: SIGNOFF FAIL, 27 groups passed, hold 1.06 ps short at one input
-endpoint at the fast corner, every slew limit met; partition-route-8's run was cut before
-its planted-fault group ended and is not recorded);
-the top's are of
-top-route-4, the last top with a recorded whole run.
-top-route-5's whole run went through every check but stopped at the end of its session
-before it wrote its verdict, so it is not recorded (its checks are in
-`runs/top-route-5.rst`). top-route-6 routed to GDS without a sign-off run, and
-top-route-7 (a two-tier clock tree, on partition-route-9's views) was in its final stage
-at this landing (`runs/top-route-7.rst`).
+typical-only timing model. The partition's layout figures are of run
+partition-route-10, whose whole sign-off run gave **SIGNOFF PASS** (29 groups passed;
+`runs/partition-route-10.rst`). The top's are of top-route-7 (a two-tier clock tree, on
+partition-route-9's views), whose whole run gave SIGNOFF FAIL with
+electrical, slack, clocks and levels open and IR failing only on its stale pending row
+(`runs/top-route-7.rst`; not recorded into `runs/signoff.csv`, which holds top-route-4's
+figures). top-route-8, on partition-route-10's views, was in its flow at this landing.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -38,18 +33,18 @@ at this landing (`runs/top-route-7.rst`).
 | partition cells | about 24,000 | 35,974 standard cells in the final database, fill and taps left out (32,569 after synthesis) | partition-route-7, sign-off and `make check-targets` |
 | top cells | about 14,000 | 29,619 in the final database, 7,133 of them port buffers | top-route-4 sign-off |
 | SLVT share | at most 32% of cells | 15.5% in the partition, 5.5% at the top | partition-route-7, top-route-4 |
-| partition utilization | 54% | 55% after placement, 57.6% final (over the 57% bound) | partition-route-7 |
+| partition utilization | 54% | 55% after placement, 58% final (over the 57% bound) | partition-route-10 |
 | partition outline | near 1.3:1 | 160.2 x 123.7 um, 1.30:1 (19,806 um2, goal 19,810) | partition-route-7 sign-off |
 | top outline | near 1.4:1 | 378.3 x 541.6 um, 1.43:1 | top-route-4 sign-off |
 | channels between partitions | at most 12 um | 12 um and 10.8 um | top-route-2 |
 | scan chains | 16 per partition, 8 at the top, within 2% | 16 chains of 324 flops per partition (restitched by leaf after the tree); 8 top channels of 5,660 to 5,661 flops, each flushed end to end in simulation of the final netlists | partition-route-6, top-route-4, `make scan-sim` |
-| clock arrival between levels | within 60 ps | partitions -48.7 to +67.5 ps from the top's launch registers (6 and 7 over) | top-route-4, `make check-clocks-top` |
-| partition timing at 1 GHz | no setup or hold miss | met in every mode (slack 90 of 90 items); flow's final extraction +21.8 ps setup and +5.3 ps hold | partition-route-8 sign-off and flow |
-| top timing at 1 GHz | no setup or hold miss | setup -56.0 ps and -115.7 ps at outputs (slow), hold -102.7 ps (fast) | top-route-4 sign-off |
+| clock arrival between levels | within 60 ps | partitions +46.8 to +71.9 ps from the top's launch registers (6 and 7 over) | top-route-7, `make check-clocks-top` |
+| partition timing at 1 GHz | no setup or hold miss | met in every mode and corner (slack 90 of 90): setup +5.6 ps at `ch_wr_data[236]` (slow), hold +3.6 ps at `ch_rd_data[131]` (fast) | partition-route-10 sign-off |
+| top timing at 1 GHz | no setup or hold miss | setup -38.9 ps at `ch4_rd_valid` and -3.8 ps at outputs (slow), hold -31.3 ps (fast) and -50.3 ps in shift and capture | top-route-7 sign-off |
 | routing | no violation | partition 0 after eight passes, top 0 after five | partition-route-7, top-route-4 and top-route-5 |
 | GDS | both levels | both written, the partitions merged into the top's; the fakeram macros are empty in the kit | partition-route-6, top-route-4 |
-| static IR drop, partition's share | 0.5% | 0.327% (2.29 mV) | partition-route-7 sign-off |
-| static IR drop, top's share | 1.9% at the heavier load | 3.31% on VDD and 3.47% on VSS with one source point a bump (sign-off now gives M8 and M9 0.401 ohm a square); 2.40% and 2.86% with each bump fed under its pad; the M8 and M9 pairs are now 6.25 um apart, not yet read by sign-off | top-route-5 sign-off and an IR-only sign-off run on it |
+| static IR drop, partition's share | 0.5% | 0.33% on VDD and on VSS | partition-route-10 sign-off |
+| static IR drop, top's share | 1.9% at the heavier load | 1.38% on VDD and 1.41% on VSS, with the M8 and M9 pairs 6.25 um apart and each bump fed under its pad | top-route-7 sign-off |
 | coverage, both levels | 90% of lines and branches | the check passes at both levels (partition 100% of lines, 99.7% of branches) | partition-route-6, top-route-4 sign-off |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 in the partition, 29 of 30 and 18 of 20 at the top | partition-route-6, top-route-4 sign-off |
 
@@ -59,50 +54,39 @@ The RTL is frozen (see the specification's section RTL freeze, which lists the t
 changes made after it), and the design is not signed off. Every item that fails is
 listed in `signoff/pending` with its figure and cause.
 
-The partition's whole `signoff` run of partition-route-7 (recorded in
-`runs/signoff.csv`) gave SIGNOFF OPEN with 27 checks passed, slack met in every mode and
-corner (setup +22.7 ps, hold +1.4 ps), and two checks open:
+The partition is signed off: the whole `signoff` run of partition-route-10 (recorded in
+`runs/signoff.csv`) gave SIGNOFF PASS with 29 groups passed, slack met in every mode and
+corner (setup +5.6 ps at `ch_wr_data[236]` at the slow corner, hold +3.6 ps at
+`ch_rd_data[131]` at the fast), every slew and capacitance limit met, port skew within
+50 ps at every corner, and the drop at 0.33%. Its last hold miss (-1.06 ps in
+partition-route-9, where the flow's extraction read +4.3 ps) was taken by threshold
+swaps after routing: the repair after routing now swaps the data cells on the worst
+hold path of each endpoint under 10 ps of hold to a slower threshold where setup keeps
+its margin (`flow/scripts/hold_swap.tcl`). The partition's own utilization check still
+fails at 58% against 54 +- 3%.
 
-- clocks: port registers up to 51.7 ps from their mean arrival at the fast corner
-  (limit 50 ps), behind the hit port's response clock gate, whose mid-level clock net
-  carries 69 ps of wire delay at every corner;
-- electrical: one slew miss, the port `scan_out[13]` (338.0 ps), driven from 208 um.
+The top is not signed off. top-route-7 (`runs/top-route-7.rst`), the first top with the
+two-tier clock tree (`flow/scripts/clock_trunk.tcl`: a tap with its own tree in each free
+cell of the floorplan, and a trunk of repeaters along the channels to the taps and the
+partitions), closed its global-route stage at -47.8/-4.9 ps (top-route-6: -168.9/-126.7)
+and its final stage at -26.2/-37.1 ps on the flow's extraction. Its whole `signoff` run
+gave SIGNOFF FAIL; every group passed but these:
 
-partition-route-8 (`runs/partition-route-8.rst`) puts a repeater halfway along
-`scan_out[13]`'s wire, and its repair after routing measures the port registers at each
-corner. Its whole `signoff` run found port skew within 50 ps at every corner (the flow
-reads +36.0 ps at the fast corner) and slack met in every mode, and left electrical
-open: 21 pins over the slew limit at the slow corner (worst 366.2 ps), on long nets of
-hold cells. The run's clocks group failed only on the pending row for port skew that
-it found met, which is now removed. A double-width rule on the clock nets that feed
-clock buffers, tried first, did not converge in detailed routing
-(`runs/partition-trial-grt.rst`, trial D). The partition's own utilization check
-fails at 57.6% against 54 +- 3%.
+- slack: setup -38.9 ps at the slow corner at `ch4_rd_valid` into partition 4 and
+  -3.8 ps at outputs; hold -31.3 ps from `tms` (fast corner), -25.4 ps on chain hops, and
+  -50.3 ps from `hresetn` in shift and capture;
+- electrical: 11 pins over the 320 ps slew limit at the slow corner (424.2 ps worst);
+- clocks: port skew met at every corner, clock slew 72.1 ps at one tck leaf (limit 60);
+- levels: it read partition-route-9's failing run;
+- IR: 1.38% on VDD and 1.41% on VSS, met (the group failed only on its stale pending
+  row, now removed).
 
-The top's drop of 3.31% (top-route-5) was traced to sign-off, which now gives M8 and M9
-M7's 0.401 ohm a square, and to the bump map's single source point a bump. The bump
-map now feeds each bump along its rail's straps under a 20 um pad (2.40% and 2.86% in an
-IR-only run on top-route-5), and the M8 and M9 pairs stand 6.25 um apart instead of
-12.5 um. top-route-6, the first top built on the partition's final views and repaired
-at three corners, carries that grid. Its global-route repair reached +5.7 ps of setup,
-and its hold misses at input ports come from clock repair buffers at the ends of long
-leaf-level nets (`runs/top-route-6.rst`). Its final extraction read -91.8 ps of setup at
-the partitions' outputs and -87.3 ps of hold from input ports, with the top's own
-registers spread over 357 ps at the fast corner on its global-route parasitics. The
-top's tree now has two tiers (`flow/scripts/clock_trunk.tcl`): a tap with its own tree
-in each free cell of the floorplan, and a trunk along the channels to the taps and the
-partitions. top-route-7 closed its global-route stage at -47.8/-4.9 ps (top-route-6:
--168.9/-126.7) and its repair after routing at -24.9/-36.8 ps.
-
-The top (run top-route-4, built on the partition's clock-tree views and timed with its
-final views) had a whole `signoff` run, also in `runs/signoff.csv`: SIGNOFF OPEN with
-26 checks passed and four open. Slack misses at the channel ports of partitions 4 to 7
-(setup -56.0 ps, -115.7 ps at outputs) and at input ports for hold (-102.7 ps from
-`tms` at the fast corner, -123.3 ps from `rst_n` in shift and capture); electrical
-misses at the `scan_out` ports (1.69 ns of slew); clocks miss on port skew (70.0 ps)
-and one clock pin's slew; levels is open because the partition is not PASS. With clk
-and hclk timed as one synchronous pair in shift and capture, and the hclk tree delayed
-to clk's, setup in those modes is met (+522.8 ps, from -688.1 ps in top-route-3).
+top-route-8, on partition-route-10's views, skews each partition's clock against the
+trunk's goal by what its port paths asked for in top-route-7 (later for partitions 4 and
+5, whose inputs were short, earlier for 1 to 3, whose outputs were), repairs hold in the
+global-route stage with `scan_en` held at 0 and then on the shift and capture
+constraints, and swaps thresholds after routing for slew and hold as well. It was in
+its flow at this landing.
 
 Open besides what `signoff/pending` lists:
 
@@ -114,17 +98,18 @@ Open besides what `signoff/pending` lists:
   C5 has a planted fault. The constraint fixes C1 and C2 and the select of C4 show
   only in timing of a layout, and the rest are flow fixes (design review, Faults for
   rows C1 to C9).
-- The top's shift-mode hold miss from `rst_n` into `core_rst_n` (-90.7 ps in top-route-5)
-  is set by the capture clock, which comes 187 ps after the input delay's reference
-  register through a repair buffer and a leaf on long wires at the west edge. The flow
-  repairs hold in func only, and reading `shift.sdc` on top of `func.sdc` leaves func's
-  hold exception on `rst_n` in force, so the flow cannot see this path that way.
-- The top's registers are clocked about 870 ps after `clk` at the slow corner in
-  top-route-7's tree stage, because every target is delayed to the latest partition,
-  whose pin is about 830 um of channel from the `clk` port in the south-west corner.
-- The top's port paths carry about 90 ps of derate pessimism, because their budgets
-  count from a reference register whose 900 ps of insertion the capture path does not
-  share (runs/top-route-4.rst).
+- The top's hold misses from `hresetn` and `rst_n` into their synchronizers in shift
+  and capture (-50.3 and -10.0 ps in top-route-7) are timed by those modes alone. The
+  global-route stage's repair on the shift and capture constraints reads them over the
+  function's, and OpenSTA keeps the function's hold exceptions on the reset ports, so
+  that repair does not see these paths.
+- The top's registers are clocked about 810 to 850 ps after `clk` at the slow corner
+  (the trunk's goal was 846.9 ps in top-route-7 and 811.9 ps in top-route-8), because
+  every target is delayed to the latest partition, whose pin is about 830 um of channel
+  from the `clk` port in the south-west corner.
+- The top's channel port paths carry about 60 ps of derate pessimism (top-route-7),
+  because their budgets count from a reference register whose insertion the capture
+  path shares only at the trunk's root.
 
 Own checks on the final databases: scan chains pass at both levels (16 chains of 324
 flops in the partition, 8 top channels of 5,660 to 5,661 flops), the layout check
@@ -155,7 +140,7 @@ ASAP7 platform, KLayout, and Python 3. The protocol models need the Debian packa
 | `make cases` | regenerates `tests/cases` from `model/gen_cases.py` |
 | `make place-partition`, `make place-top` | synthesis, floorplan and placement of each level |
 | `make final-partition`, `make final-top` | each level through clock tree, repair on global-route parasitics (`make grt-partition`, `make grt-top`), detailed routing, the repair after routing, fill and GDS |
-| `make eco-partition`, `make eco-top` | the repair after routing on the routed database's own extraction: threshold swaps only, which keep every wire, for setup and for the port registers' clock arrival (the clock cells of late ones one threshold faster, of early ones one slower) |
+| `make eco-partition`, `make eco-top` | the repair after routing on the routed database's own extraction: threshold swaps only, which keep every wire, for the port registers' clock arrival (the clock cells of late ones one threshold faster, of early ones one slower), for slew, for setup and for hold (the data cells of endpoints under 10 ps of hold one threshold slower) |
 | `make abstract-cts`, `make abstract-partition` | the partition's views from its clock-tree database and from its final one (which the top is built on and timed with), each with the mean clock arrival at its port registers that the top's clock trunk aims at |
 | `make handoff`, `make check-handoff`, `make check-handoff-bad` | the hand-off views of both levels under `build/handoff`, each view read back in a fresh tool session, and the read-back's bad-input case |
 | `make signoff` | both levels to GDS, a whole `signoff` run at each, the hand-off views and the project's own checks (`make own-checks`); the top's flow starts from the partition's final views, the partition's run goes beside it, and the top's run beside the hand-off views |
