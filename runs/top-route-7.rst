@@ -92,7 +92,14 @@ passed but electrical, slack, clocks, levels and IR:
 - IR: 1.38% on VDD and 1.41% on VSS, within the top's 1.9% share, the first sign-off read
   of the M8 and M9 pairs 6.25 um apart; the group failed only on the pending row for the
   drop, which is now removed;
-- levels: the partition's run it read (partition-route-9) was FAIL.
+- levels: the partition's run it read (partition-route-9) was FAIL;
+- record: the run was made without ``--record``, and its figures lie beyond 2% of
+  top-route-4's recorded ones (setup -38.9 against -115.7 ps, hold -50.3 against
+  -123.3 ps, power 477.4 against 11.9 mW, since the power group now counts each
+  partition with its own run's 58.24 mW).
+
+Verdict: ``SIGNOFF FAIL sayama_rpe (not signed off): 25 passed; failed: ir, record; open:
+slack, clocks, electrical, levels``.
 
 DRC, LVS, routing, gatesim, rtl, equiv, mutants, faults, coverage, crossings,
 constrained, sdc, exceptions and power passed.
