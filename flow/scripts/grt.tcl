@@ -26,6 +26,9 @@ set ::grt_port_repeat_um 0
 set ::grt_case_free {}
 # a level with a clock trunk to its partitions rebalances it after the first global route
 set ::grt_trunk_rebalance 0
+# an input whose net reaches one partition pin alone, within this many um of the port, keeps its net without a
+# buffer of the level's own, since the partition's port buffer stands at that pin; 0 buffers every input
+set ::grt_partition_input_direct_um 0
 # a level whose hold repair the scan_en paths block repairs hold with scan_en held at 0, and then on the shift
 # and capture modes' own constraints, where the tester clocks clk and hclk together
 set ::grt_hold_by_mode 0
@@ -47,6 +50,7 @@ set input_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set clock_ports {clk tck hclk}
 set buffered 0
 set repeaters 0
+set direct 0
 
 # A partition output that runs far to its port gets repeaters along an L from its buffer to the port: up or
 # down the channel beside the partition, then along the channel at the die's edge. In top-route-4 six scan_out
@@ -123,6 +127,17 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set first_master [[[lindex $iterms 0] getInst] getMaster]
+  if {[$bterm getIoType] eq "INPUT" && [llength $iterms] == 1 && [$first_master isBlock] &&
+      $::grt_partition_input_direct_um > 0} {
+    set box [$bterm getBBox]
+    lassign [[lindex $iterms 0] getAvgXY] found x y
+    set gap [expr {(abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)) /
+      double([$block getDbUnitsPerMicron])}]
+    if {$gap <= $::grt_partition_input_direct_um} {
+      incr direct
+      continue
+    }
+  }
   # An output whose lone buffer stands far from the pin gets repeaters from it: partition-route-7's scan_out[13]
   # was driven from 200 um away and read 338 ps of slew at the pin.
   if {[llength $iterms] == 1 && [regexp {^(BUF|INV)} [$first_master getName]]} {
@@ -185,7 +200,7 @@ foreach bterm [$block getBTerms] {
     incr repeaters [port_repeaters $block $bterm $buffer_master $port_net $x $y]
   }
 }
-puts "buffered $buffered ports, with $repeaters repeaters on the long ones"
+puts "buffered $buffered ports, with $repeaters repeaters on the long ones; $direct inputs wired straight to a partition pin"
 
 # a level whose tie cells reach far loads gives each load a tie of its own beside it
 if {$::grt_tie_repair} {
@@ -260,8 +275,9 @@ repair_timing -hold -hold_margin $::grt_hold_margin -max_buffer_percent $::grt_h
 grt_electrical_repair
 repair_timing -hold -hold_margin $::grt_hold_margin -max_buffer_percent 1
 # The test modes' constraints are read over the function's, as the ECO stage's hold repair does, so this comes
-# last among the repairs; a path that only shift or capture times (a reset port into its synchronizer, with
-# clk and hclk from one source) has no other repair before sign-off.
+# last among the repairs, for the paths that only shift or capture time (clk and hclk from one source). OpenSTA
+# keeps the function's exceptions under them, so the reset ports, whose hold the function excepts, are not
+# seen here.
 if {$::grt_hold_by_mode} {
   foreach mode {shift capture} {
     read_sdc [file join [file dirname $::env(SDC_FILE)] $mode.sdc]
