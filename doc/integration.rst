@@ -10,10 +10,10 @@ document, and the design in the Specification.
 
 The views described here are those of the last pass with a hand-off build,
 partition-route-4 and top-route-2; each figure names its run. The layouts have since
-been rebuilt (partition-route-7 and top-route-5, ``runs/``), and the hand-off views
-have not yet been written from them. Neither level is signed off; the items open on
-the newest runs are those of ``signoff/pending``, and the list at the end is that of
-partition-route-4 and top-route-2.
+been rebuilt (partition-route-10 and top-route-7, ``runs/``), and the hand-off views
+have not yet been written from them. The partition is signed off on
+partition-route-10 (SIGNOFF PASS); the top is not. The items open on the newest runs are
+those of ``signoff/pending``, summarized in the list at the end.
 
 Instantiation
 -------------
@@ -773,34 +773,28 @@ loads and no parasitics, and KLayout found no partition cell in the top's GDS.
 Open items
 ----------
 
-The following items of ``signoff/pending`` are open on partition-route-4 and
-top-route-2.
+The partition has no open sign-off item (partition-route-10). Its own utilization
+check reads 58% in the final database against 54 +- 3%. These items of
+``signoff/pending`` are open at the top, on top-route-7 with partition-route-9's views
+unless named otherwise.
 
-* The partition's static drop is 0.666% on VDD and 0.579% on VSS against its 0.5%
-  share.
-* The partition has 1,316 pins over the 320 ps slew limit at the slow corner and four
-  outputs over their capacitance limit, because no repair ran after routing.
-* The partition's setup slack is -308.6 ps (the write buffer's data select) and its
-  hold slack -46.8 ps, for the same reason.
-* The partition's routing leaves 18 metal spacing markers, on M4 between stacked
-  macros and on M2 at the keep-out's west edge.
-* The partition's port registers are up to 79.4 ps from the mean clock arrival against
-  50 ps, and its clock slew reaches 137.9 ps against 60 ps.
-* At the top the partitions' ``part_id`` and ``test_mode`` pins have slews up to
-  4.17 ns, driven by tie cells and the TESTCTL register across the die.
-* The top's setup slack is -184.8 ps into the partitions' ``rst_n`` and -722.1 ps from
-  ``scan_in[7]`` in shift and capture. Its hold slack is -110.5 ps on scan paths,
-  -182.5 ps from ``rst_n`` in shift and capture and -21.8 ps at ``ch6_hit_rsp_data``.
-* The top's port registers are up to 68.7 ps from the mean clock arrival against
-  50 ps, and its clock slew reaches 268.3 ps against 60 ps.
-* Two scan hops between ``clk`` and ``hclk`` have no bound in func, bist and tap, since
-  the setup false paths on the scan ports override the crossings' bound.
-* The top cannot pass ``levels`` until the partition's own run passes.
-* The partition's final utilization is 58.2% against 54 +- 3%.
-* The top's tree clocks partitions 0, 1, 2, 4 and 5 between 68.4 and 129.2 ps ahead of
-  the top's launch registers, against 60 ps.
-* Flat timing of both levels reads setup -765.0 ps on chain hops into the partitions,
-  -102.0 ps on functional boundary paths, and hold -115.8 ps.
+* Setup misses by 38.9 ps at the slow corner at ``ch4_rd_valid`` into partition 4
+  (8 endpoints) and by 3.8 ps at ``ch3_wr_data[236]``. The channel ports' budgets count
+  from a reference register clocked about 800 ps after ``clk`` whose clock path shares
+  only the trunk's root with the partitions', so the 5% derate falls on both.
+* Hold misses by 31.3 ps at the fast corner from ``tms`` into ``u_tap.state_q[8]``, by
+  25.4 ps on chain hops between top registers, and in shift and capture by 50.3 ps from
+  ``hresetn`` and 10.0 ps from ``rst_n`` into their synchronizers.
+* Eleven pins exceed the 320 ps slew limit at the slow corner (424.2 ps worst), and one
+  ``tck`` leaf has 72.1 ps of clock slew against 60 ps.
+* The partitions' clock arrival lies +46.8 to +71.9 ps from the top's launch
+  registers (``check_clocks.py``), over 60 ps for partitions 6 and 7.
+* Flat timing was last run on top-route-5 with partition-route-7 (setup -156.0 ps,
+  hold -43.1 ps in func, bist and tap).
+
+The top's static drop, 1.38% on VDD and 1.41% on VSS, lies within its 1.9% share
+(top-route-7), and its port registers are within 50 ps of their mean arrival at every
+corner.
 
 The hand-off itself leaves these open.
 

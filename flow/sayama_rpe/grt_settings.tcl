@@ -30,8 +30,3 @@ set ::grt_slew_margin 25
 # the reset ports stay in force, so that second repair takes the chain and other test-mode paths but not those.
 set ::grt_hold_by_mode 1
 
-# Each channel input reaches one partition pin 23 um from its port across the west or east channel. In
-# top-route-7 the port buffer there (BUFx4, 27.7 ps at the slow corner) was most of the top's part of the
-# path into partition 4 that set the worst setup (-26.2 ps in the flow, -38.9 ps at sign-off), and the
-# partition's own port buffer stands at the pin, so these inputs keep their nets unbuffered.
-set ::grt_partition_input_direct_um 30

@@ -26,9 +26,6 @@ set ::grt_port_repeat_um 0
 set ::grt_case_free {}
 # a level with a clock trunk to its partitions rebalances it after the first global route
 set ::grt_trunk_rebalance 0
-# an input whose net reaches one partition pin alone, within this many um of the port, keeps its net without a
-# buffer of the level's own, since the partition's port buffer stands at that pin; 0 buffers every input
-set ::grt_partition_input_direct_um 0
 # a level whose hold repair the scan_en paths block repairs hold with scan_en held at 0, and then on the shift
 # and capture modes' own constraints, where the tester clocks clk and hclk together
 set ::grt_hold_by_mode 0
@@ -50,7 +47,6 @@ set input_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set clock_ports {clk tck hclk}
 set buffered 0
 set repeaters 0
-set direct 0
 
 # A partition output that runs far to its port gets repeaters along an L from its buffer to the port: up or
 # down the channel beside the partition, then along the channel at the die's edge. In top-route-4 six scan_out
@@ -127,17 +123,6 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set first_master [[[lindex $iterms 0] getInst] getMaster]
-  if {[$bterm getIoType] eq "INPUT" && [llength $iterms] == 1 && [$first_master isBlock] &&
-      $::grt_partition_input_direct_um > 0} {
-    set box [$bterm getBBox]
-    lassign [[lindex $iterms 0] getAvgXY] found x y
-    set gap [expr {(abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)) /
-      double([$block getDbUnitsPerMicron])}]
-    if {$gap <= $::grt_partition_input_direct_um} {
-      incr direct
-      continue
-    }
-  }
   # An output whose lone buffer stands far from the pin gets repeaters from it: partition-route-7's scan_out[13]
   # was driven from 200 um away and read 338 ps of slew at the pin.
   if {[llength $iterms] == 1 && [regexp {^(BUF|INV)} [$first_master getName]]} {
@@ -200,7 +185,7 @@ foreach bterm [$block getBTerms] {
     incr repeaters [port_repeaters $block $bterm $buffer_master $port_net $x $y]
   }
 }
-puts "buffered $buffered ports, with $repeaters repeaters on the long ones; $direct inputs wired straight to a partition pin"
+puts "buffered $buffered ports, with $repeaters repeaters on the long ones"
 
 # a level whose tie cells reach far loads gives each load a tie of its own beside it
 if {$::grt_tie_repair} {
