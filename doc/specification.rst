@@ -1389,7 +1389,10 @@ the 60 ps that the port budgets allow between the levels), and it is then balanc
 the goal plus its offset within 14 ps either way. The offsets come from the port paths
 of the last routed top: a partition clocked later gains on its inputs' setup and its
 outputs' hold and loses on the others, so one whose inputs were short and outputs long
-is clocked later, as far as its inputs' hold allows. The constraints are read again after the
+is clocked later, as far as its inputs' hold allows. In top-route-8 this moved
+partition 4's inputs from -26.2 to +7.5 ps on the flow's extraction, but partitions 1 to
+3, set earlier on the placement estimate, came out later against the routed reference
+register, so these offsets are not yet a closure method. The constraints are read again after the
 balance, because the port budgets and the early arrival of the ``scan_in`` ports count
 from the mean arrival. The top is built on the partition's final views, since on its
 clock-tree views top-route-5 met setup in the flow at +5.3 ps and missed it by

@@ -22,7 +22,8 @@ partition-route-10, whose whole sign-off run gave **SIGNOFF PASS** (29 groups pa
 partition-route-9's views), whose whole run gave SIGNOFF FAIL with
 electrical, slack, clocks and levels open and IR failing only on its stale pending row
 (`runs/top-route-7.rst`; not recorded into `runs/signoff.csv`, which holds top-route-4's
-figures). top-route-8, on partition-route-10's views, was in its flow at this landing.
+figures). top-route-8, on partition-route-10's views, reached GDS; only its slack and
+electrical groups were run at sign-off (`runs/top-route-8.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -81,12 +82,19 @@ gave SIGNOFF FAIL; every group passed but these:
 - IR: 1.38% on VDD and 1.41% on VSS, met (the group failed only on its stale pending
   row, now removed).
 
-top-route-8, on partition-route-10's views, skews each partition's clock against the
-trunk's goal by what its port paths asked for in top-route-7 (later for partitions 4 and
-5, whose inputs were short, earlier for 1 to 3, whose outputs were), repairs hold in the
-global-route stage with `scan_en` held at 0 and then on the shift and capture
-constraints, and swaps thresholds after routing for slew and hold as well. It was in
-its flow at this landing.
+top-route-8 (`runs/top-route-8.rst`), on partition-route-10's views, skews each
+partition's clock against the trunk's goal by what its port paths asked for in
+top-route-7, repairs hold in the global-route stage with `scan_en` held at 0 and then on
+the shift and capture constraints, and swaps thresholds after routing for slew and hold
+as well. Sign-off's slack and electrical groups on it read setup -35.0 ps at
+`ch4_rd_data[159]` into partition 4 (114 endpoints), outputs met, hold -37.2 ps on a
+chain hop at the fast corner, -21.1 ps at the slow corner into `part_fail_q[5]`, -43.9 ps
+from `hresetn` in shift and capture, and 6 pins over the slew limit (378.9 ps worst).
+The offsets, set on the tree stage's placement estimate, did not carry to the routed
+arrivals: partitions 1 to 3, clocked earlier there, came out later against the
+reference register. top-route-9, which left the top's port buffer out of the channel
+inputs, stopped at global route (`runs/top-route-9.rst`), and that change was taken
+back.
 
 Open besides what `signoff/pending` lists:
 
