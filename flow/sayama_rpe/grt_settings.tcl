@@ -30,3 +30,196 @@ set ::grt_slew_margin 25
 # the reset ports stay in force, so that second repair takes the chain and other test-mode paths but not those.
 set ::grt_hold_by_mode 1
 
+
+# Chain hops between registers under different taps of the two-tier tree (flow/scripts/clock_trunk.tcl) lose
+# hold between this stage and sign-off, as their launch and capture clocks share only the trunk: top-route-8's
+# stage ended at +10.4 ps of hold or more on every endpoint, and its sign-off read -37.2 ps at the fast corner on
+# the hop from bist_step_q[2] into u_job_queue.part_meta_base[165]/SI. These SI pins, whose setup has most of a
+# cycle to spare in every mode, are repaired to a margin of their own here. Hops under one tap share its tree
+# down to their leaves, and their hold is left to the stage's margin.
+set ::grt_cross_tap_hold_margin 50
+
+# the net at the top of a clock pin's tree below the trunk: a tap's net, or the net that the port drives
+proc grt_clock_top_net {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    if {[string match clknet_tap_* [$net getName]] || [llength [$net getBTerms]] > 0} {
+      return [$net getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# the register or latch whose output reaches a net through buffers, inverters and hold cells, or ""
+proc grt_launching_register {net} {
+  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      return $inst
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc grt_cross_tap_hold {block margin} {
+  set candidates {}
+  set hops 0
+  foreach inst [$block getInsts] {
+    set si [$inst findITerm SI]
+    if {$si eq "NULL" || [$si getNet] eq "NULL"} {
+      continue
+    }
+    incr hops
+    set launch [grt_launching_register [$si getNet]]
+    if {$launch eq ""} {
+      continue
+    }
+    set capture_top [grt_clock_top_net [$inst findITerm CLK]]
+    set launch_top [grt_clock_top_net [$launch findITerm CLK]]
+    if {$capture_top ne "" && $launch_top ne "" && $capture_top ne $launch_top} {
+      lappend candidates [get_pins [$inst getName]/SI]
+    }
+  }
+  set short 0
+  set worst 1e30
+  foreach pin $candidates {
+    set slack [get_property $pin slack_min]
+    set worst [expr {min($worst, $slack)}]
+    if {$slack < $margin} {
+      incr short
+    }
+  }
+  puts [format "cross-tap hold: %d of %d chain hops cross taps, %d under %.0f ps (worst %.1f ps)" \
+    [llength $candidates] $hops $short $margin $worst]
+  if {$short == 0} {
+    return
+  }
+  # every other endpoint is kept out of this repair by a hold exception, taken off after it
+  set others [get_pins [all_registers -data_pins]]
+  set kept {}
+  foreach pin $candidates {
+    dict set kept [get_full_name $pin] 1
+  }
+  set excluded {}
+  foreach pin $others {
+    if {![dict exists $kept [get_full_name $pin]]} {
+      lappend excluded $pin
+    }
+  }
+  set partitions [get_cells -filter "ref_name == rpe_partition" *]
+  lappend excluded {*}[get_pins -of_objects $partitions -filter "direction == input"]
+  set_false_path -hold -to $excluded
+  set_false_path -hold -to [all_outputs]
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 1
+  unset_path_exceptions -hold -to $excluded
+  unset_path_exceptions -hold -to [all_outputs]
+  set worst 1e30
+  foreach pin $candidates {
+    set worst [expr {min($worst, [get_property $pin slack_min])}]
+  }
+  puts [format "cross-tap hold: worst %.1f ps after the repair" $worst]
+}
+
+# The tck tree's nets are clock nets, which the electrical repair leaves alone. In top-route-8 the net into the
+# tree buffer wire8934, which the clock-net repair put at the end of a long wire, carried 368.2 ps of slew at
+# sign-off (limit 320), and top-route-7's tck leaf beyond it 72.1 ps at the typical corner (limit 60). Each driver
+# in the tree whose loads reach a quarter under the slew limit, or 65 ps at a register's clock pin, is sized up.
+proc grt_tck_slew {block limit} {
+  set sizes {BUFx2_ASAP7_75t BUFx3_ASAP7_75t BUFx4_ASAP7_75t BUFx4f_ASAP7_75t BUFx5_ASAP7_75t BUFx6f_ASAP7_75t BUFx8_ASAP7_75t BUFx10_ASAP7_75t BUFx12_ASAP7_75t BUFx12f_ASAP7_75t BUFx16f_ASAP7_75t}
+  set inverters {INVx1_ASAP7_75t INVx2_ASAP7_75t INVx3_ASAP7_75t INVx4_ASAP7_75t INVx5_ASAP7_75t INVx6_ASAP7_75t INVx8_ASAP7_75t INVx11_ASAP7_75t INVx13_ASAP7_75t}
+  set resized 0
+  set over 0
+  set nets [list [[$block findBTerm tck] getNet]]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set worst_buffer 0.0
+    set worst_clock 0.0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set slew [get_property $pin slew_max]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CLKBUF)} $master]} {
+        set worst_buffer [expr {max($worst_buffer, $slew)}]
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } else {
+        set worst_clock [expr {max($worst_clock, $slew)}]
+      }
+    }
+    if {$worst_buffer <= 0.75 * $limit && $worst_clock <= 65.0} {
+      continue
+    }
+    incr over
+    if {$driver eq ""} {
+      puts "tck tree: [$net getName], driven by the port, over the bound"
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(.*)_(L|R|SL)$} $master -> base vt]} {
+      continue
+    }
+    set list [expr {[string match INV* $base] ? $inverters : $sizes}]
+    set index [lsearch $list $base]
+    if {$index >= 0 && $index < [llength $list] - 1} {
+      set bigger [[ord::get_db] findMaster "[lindex $list [expr {$index + 1}]]_$vt"]
+      if {$bigger ne "NULL"} {
+        $driver swapMaster $bigger
+        incr resized
+      }
+    }
+  }
+  puts "tck tree: $over nets over the bound, $resized drivers sized up"
+}
+
+# with scan_en held at 0 as every 1 GHz mode holds it, so that the SE pins' hold, which their setup budget keeps
+# from repair, does not stop it; the hold that the larger tck drivers take from their sinks is repaired again
+proc grt_level_repair {block} {
+  set_case_analysis 0 [get_ports scan_en]
+  for {set round 0} {$round < 3} {incr round} {
+    grt_tck_slew $block 320
+  }
+  repair_timing -hold -hold_margin $::grt_hold_margin -max_buffer_percent 1
+  grt_cross_tap_hold $block $::grt_cross_tap_hold_margin
+  unset_case_analysis [get_ports scan_en]
+}

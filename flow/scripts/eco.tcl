@@ -78,6 +78,10 @@ if {!$::eco_reroute} {
     report_worst_slack -max
     report_worst_slack -min
   }
+  # a level's own threshold swaps, defined in its eco_settings.tcl, run here, before the slew and setup swaps
+  if {[info procs eco_level_swaps] ne ""} {
+    eco_level_swaps $block
+  }
   if {$::eco_slew_swap_margin ne ""} {
     source $scripts/slew_swap.tcl
     slew_swap [eco_slew_limit] $::eco_slew_swap_margin $::eco_hold_margin

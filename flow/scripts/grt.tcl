@@ -259,12 +259,17 @@ repair_timing -hold -hold_margin $::grt_hold_margin -max_buffer_percent $::grt_h
 # (366 ps of slew at hold4958/Y), so the electrical repair closes the stage
 grt_electrical_repair
 repair_timing -hold -hold_margin $::grt_hold_margin -max_buffer_percent 1
-# The test modes' constraints are read over the function's, as the ECO stage's hold repair does, so this comes
-# last among the repairs, for the paths that only shift or capture time (clk and hclk from one source). OpenSTA
-# keeps the function's exceptions under them, so the reset ports, whose hold the function excepts, are not
-# seen here.
+# The test modes' constraints are read over the function's, so this comes last among the repairs, for the paths
+# that only shift or capture time (clk and hclk from one source). OpenSTA keeps the function's exceptions when
+# another SDC is read over them, and clocks created again keep theirs, so the function's hold exceptions that
+# the test modes do not have are taken off first: the reset ports' (resets.sdc), whose synchronizers the tester
+# drives on their clocks in shift and capture (top-route-8's sign-off: -43.9 ps from hresetn there), and those
+# between clk and hclk (crossings.sdc), so that the chain hops between the two trees are repaired here.
 if {$::grt_hold_by_mode} {
   foreach mode {shift capture} {
+    unset_path_exceptions -hold -from [get_ports {rst_n hresetn}]
+    unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks hclk]
+    unset_path_exceptions -hold -from [get_clocks hclk] -to [get_clocks clk]
     read_sdc [file join [file dirname $::env(SDC_FILE)] $mode.sdc]
     set_propagated_clock [all_clocks]
     puts "hold repair on the $mode mode's constraints"
@@ -275,6 +280,10 @@ if {$::grt_hold_by_mode} {
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
   unset_case_analysis [get_ports scan_en]
+}
+# a level's own repair, defined in its grt_settings.tcl, runs here with the function's constraints in force
+if {[info procs grt_level_repair] ne ""} {
+  grt_level_repair $block
 }
 grt_electrical_repair
 foreach inst $lockups {
