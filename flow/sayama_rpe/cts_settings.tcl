@@ -27,3 +27,13 @@ set ::cts_cluster_slew_buffers 1
 # not earlier, partition 5's later clock cost 21.1 ps of hold at the slow corner into part_fail_q[5], and the tree
 # stage's hold repair put a 106 ps hold cell on ch5_rd_valid (runs/top-route-8.rst).
 set ::trunk_target_skew {}
+
+# The trunk's stem runs from the clk port to a hub at the die's centre (189.2, 270.1 um), 452 um shared by every
+# target, from which the furthest target lies 421.7 um on: the port's own furthest path (873.9 um) is not
+# lengthened (flow/scripts/clock_trunk.tcl, trunk_hub_tree). On top-route-10's first tree, without the hub, the
+# worst path at global route ran into partition 4's ch_req_ready from a reference register whose clock shared only
+# the trunk's root buffer with the partition's, through a 106 ps hold cell that the tree stage's hold repair had
+# put there (-104.8 ps). With the hub, the same placement's tree stage put 3 hold cells in place of 10, and every
+# partition's inputs had +32 to +53 ps of setup and outputs +15 to +40 ps on the placement estimate (without it,
+# -19.8 to +78.7 and -9.4 to +109.1).
+set ::trunk_hub_slack_um 0

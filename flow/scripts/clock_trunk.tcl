@@ -31,6 +31,11 @@ proc trunk_skew {name} {
 # arrival by 25 to 27 ps, and a window of 14 ps either way still holds one step. After 30 rounds the partitions
 # take the common window, so that a step that overshoots both ways cannot stop the stage.
 set trunk_partition_tolerance 14.0
+# the slack in um by which the trunk's stem to its hub may lengthen the furthest target's path (trunk_hub_tree);
+# empty builds the shortest-path tree from the port
+if {![info exists ::trunk_hub_slack_um]} {
+  set ::trunk_hub_slack_um ""
+}
 
 proc trunk_partition_pins {block} {
   set pins {}
@@ -352,6 +357,100 @@ proc trunk_lane_point {x y upright across} {
   return $best
 }
 
+# shortest paths over the lanes' graph from one node: its distances and each node's parent towards it
+proc trunk_paths {edges from} {
+  set distance [dict create $from 0]
+  set parent [dict create]
+  set open [list $from]
+  set done [dict create]
+  while {[llength $open]} {
+    set best ""
+    foreach point $open {
+      if {$best eq "" || [dict get $distance $point] < [dict get $distance $best]} {
+        set best $point
+      }
+    }
+    set open [lsearch -all -inline -not -exact $open $best]
+    dict set done $best 1
+    if {![dict exists $edges $best]} {
+      continue
+    }
+    foreach edge [dict get $edges $best] {
+      lassign $edge next length
+      set through [expr {[dict get $distance $best] + $length}]
+      if {[dict exists $done $next]} {
+        continue
+      }
+      if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
+        if {![dict exists $distance $next]} {
+          lappend open $next
+        }
+        dict set distance $next $through
+        dict set parent $next $best
+      }
+    }
+  }
+  return [list $distance $parent]
+}
+
+# A trunk with a shared stem (::trunk_hub_slack_um, set in the level's cts_settings.tcl; empty leaves the
+# shortest-path tree from the port). The timing derates stretch each side of a path between two registers only
+# along the clock path that they do not share, and the tree from the port shares no more than its root buffer
+# between the top's registers in the west and the partitions in the east: top-route-10's worst path at global
+# route, into partition 4's ch_req_ready, launched from a reference register 887 ps down one branch and captured
+# at a partition pin 497 ps down another. So the trunk runs from the port to a hub, the lane node furthest from
+# the port from which the furthest target is reached within the slack of the port's own furthest path, and from
+# there along the shortest paths from the hub; every target then shares the stem to the hub.
+proc trunk_hub_tree {edges root_point distance targets slack} {
+  set longest 0
+  foreach target $targets {
+    set longest [expr {max($longest, [dict get $distance $target])}]
+  }
+  set hub $root_point
+  set hub_distance 0
+  foreach node [lsort [dict keys $distance]] {
+    set stem [dict get $distance $node]
+    if {$stem <= $hub_distance} {
+      continue
+    }
+    lassign [trunk_paths $edges $node] from_node
+    set reach 0
+    foreach target $targets {
+      if {![dict exists $from_node $target]} {
+        set reach 1e30
+        break
+      }
+      set reach [expr {max($reach, [dict get $from_node $target])}]
+    }
+    if {$stem + $reach <= $longest + $slack} {
+      set hub $node
+      set hub_distance $stem
+    }
+  }
+  lassign [trunk_paths $edges $hub] from_hub towards_hub
+  # the tree towards the hub, with the stem from the port to the hub turned round
+  set parent $towards_hub
+  set chain [list $root_point]
+  set at $root_point
+  while {$at ne $hub} {
+    set at [dict get $towards_hub $at]
+    lappend chain $at
+  }
+  dict unset parent $root_point
+  for {set k 1} {$k < [llength $chain]} {incr k} {
+    dict set parent [lindex $chain $k] [lindex $chain [expr {$k - 1}]]
+  }
+  set farthest 0
+  foreach target $targets {
+    set farthest [expr {max($farthest, [dict get $from_hub $target])}]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  puts [format "trunk: hub at (%.1f, %.1f) um, stem %.1f um from the port, furthest target %.1f um beyond it (shortest from the port %.1f um)" \
+    [expr {double([lindex [split $hub ,] 0]) / $dbu}] [expr {double([lindex [split $hub ,] 1]) / $dbu}] \
+    [expr {double($hub_distance) / $dbu}] [expr {double($farthest) / $dbu}] [expr {double($longest) / $dbu}]]
+  return $parent
+}
+
 # The trunk after the tree builder: the taps leave the port's net, a root buffer at the port drives a tree along
 # the lanes, which is the shortest-path tree over the lanes' crossings and the points where the targets join
 # them; repeaters stand every step along it and at each branch, and each target hangs on the lane point nearest
@@ -435,36 +534,9 @@ proc trunk_build {block {root ""}} {
     }
   }
   # shortest paths from the port's lane point
-  set distance [dict create $root_point 0]
-  set parent [dict create]
-  set open [list $root_point]
-  set done [dict create]
-  while {[llength $open]} {
-    set best ""
-    foreach point $open {
-      if {$best eq "" || [dict get $distance $point] < [dict get $distance $best]} {
-        set best $point
-      }
-    }
-    set open [lsearch -all -inline -not -exact $open $best]
-    dict set done $best 1
-    if {![dict exists $edges $best]} {
-      continue
-    }
-    foreach edge [dict get $edges $best] {
-      lassign $edge next length
-      set through [expr {[dict get $distance $best] + $length}]
-      if {[dict exists $done $next]} {
-        continue
-      }
-      if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
-        if {![dict exists $distance $next]} {
-          lappend open $next
-        }
-        dict set distance $next $through
-        dict set parent $next $best
-      }
-    }
+  lassign [trunk_paths $edges $root_point] distance parent
+  if {$::trunk_hub_slack_um ne ""} {
+    set parent [trunk_hub_tree $edges $root_point $distance [dict keys $attach] [expr {$::trunk_hub_slack_um * $dbu}]]
   }
   # the tree: only the branches that lead to a target
   set children [dict create]

@@ -26,6 +26,9 @@ set ::grt_port_repeat_um 0
 set ::grt_case_free {}
 # a level with a clock trunk to its partitions rebalances it after the first global route
 set ::grt_trunk_rebalance 0
+# a level whose incremental routes after repair may end with congestion that the first route had cleared, for
+# detailed routing to resolve; 0 stops the stage there (GRT-0116)
+set ::grt_allow_congestion 0
 # a level whose hold repair the scan_en paths block repairs hold with scan_en held at 0, and then on the shift
 # and capture modes' own constraints, where the tester clocks clk and hclk together
 set ::grt_hold_by_mode 0
@@ -295,7 +298,8 @@ foreach inst $lockups {
 
 detailed_placement
 global_connect
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt
+global_route -end_incremental {*}[expr {$::grt_allow_congestion ? {-allow_congestion} : {}}] \
+  -congestion_report_file $reports/grt_congestion_repaired.rpt
 
 # The incremental route's reroute of what the repair changed can lengthen nets again: partition-route-8's stage
 # ended with 8 slew misses on its own last estimate (360.0 ps at _49471_/A, behind a buffer with 14 loads), which
@@ -312,7 +316,7 @@ for {set round 0} {$round < 3} {incr round} {
   grt_electrical_repair
   detailed_placement
   global_connect
-  global_route -end_incremental
+  global_route -end_incremental {*}[expr {$::grt_allow_congestion ? {-allow_congestion} : {}}]
 }
 check_placement -verbose
 check_supplies $block
