@@ -1378,21 +1378,26 @@ floorplan that holds them (the core cut at every partition edge), each group get
 tap buffer at its median point with the builder's own tree under it, inside the cell,
 and the builder is given only the taps' nets and the other clocks' roots. A trunk of
 SLVT ``BUFx12`` repeaters then runs from the ``clk`` port along the channels' centre
-lines (the lanes), as the shortest-path tree from the port to the taps and the
-partitions' ``clk`` pins, with a repeater every 80 um and at each branch. Each target is
+lines (the lanes), with a repeater every 80 um and at each branch. It runs first to a
+hub, the lane node furthest from the port from which the furthest target is still
+reached within the port's own furthest path (``::trunk_hub_slack_um`` of 0 in
+``flow/sayama_rpe/cts_settings.tcl``): the die's centre, 452 um from the port, with the
+furthest target 421.7 um beyond it, as the shortest path from the port is 873.9 um
+(top-route-10). From the hub it follows the shortest paths to the taps and the
+partitions' ``clk`` pins. Every target thus shares the stem to the hub, along which
+the 5% derates cancel between a path's launch and capture clocks; the shortest-path
+tree from the port shared only its root buffer between the top's registers in the
+west and the partitions in the east. Each target is
 delayed at its input until its registers' mean arrival lies within 20 ps of the latest
 undelayed target's; for a partition that arrival is its pin's plus the insertion that
 the partition's view stage writes beside each view, since the builder does not read
 the clock-tree paths of the Liberty views. A partition may be given an intended offset
-from that goal (``::trunk_target_skew`` in ``flow/sayama_rpe/cts_settings.tcl``, within
-the 60 ps that the port budgets allow between the levels), and it is then balanced to
-the goal plus its offset within 14 ps either way. The offsets come from the port paths
-of the last routed top: a partition clocked later gains on its inputs' setup and its
-outputs' hold and loses on the others, so one whose inputs were short and outputs long
-is clocked later, as far as its inputs' hold allows. In top-route-8 this moved
-partition 4's inputs from -26.2 to +7.5 ps on the flow's extraction, but partitions 1 to
-3, set earlier on the placement estimate, came out later against the routed reference
-register, so these offsets are not yet a closure method. The constraints are read again after the
+from that goal (``::trunk_target_skew``), and it is then balanced to the goal plus its
+offset within 14 ps either way. top-route-8 took its offsets from top-route-7's port
+paths on the flow's extraction; they moved partition 4's inputs from -26.2 to +7.5 ps
+there but not at sign-off, partitions 1 to 3 came out later against the routed
+reference register rather than earlier, and partition 5's later clock cost hold, so
+no partition has an offset now. The constraints are read again after the
 balance, because the port budgets and the early arrival of the ``scan_in`` ports count
 from the mean arrival. The top is built on the partition's final views, since on its
 clock-tree views top-route-5 met setup in the flow at +5.3 ps and missed it by
@@ -1415,21 +1420,32 @@ Routing and final database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Partitions route on M2 to M6 and the top on M2 to M7, with clock nets on M4 and above.
-The global-route stage buffers each switching port beside its pin and puts repeaters
-on an output whose driver stands far from it (at the top, the partition outputs wired
-to ports; in the partition, ``scan_out[13]``, 208 um from its driver). Global
-routing runs up to 30 rounds against congestion, and slew, setup and hold are then
-repaired on its parasitics, with the slew aimed 25% under the limit at both levels.
-The incremental route after the repair can lengthen the nets that it changed, so the
-slew repair runs again while the estimate after it has misses (partition-route-8 kept
-eight such misses to sign-off). At the top, hold is repaired here with ``scan_en`` held
-at 0, because with it free the worst endpoints were scan enables whose 1 GHz setup
-budget refuses any buffer, and top-route-7's repair ended where it began with no buffer
-added; it is then repaired again on the shift and capture constraints, read over the
-function's, for the paths that only the tester's clocking times. OpenSTA keeps the
-function's exceptions when another SDC is read over them, so the function's hold
-exceptions on the reset ports stay in force there, and the reset ports' paths into
-their synchronizers, which only shift and capture time, are not seen by this repair.
+The global-route stage buffers each switching port beside its pin and puts repeaters on
+an output whose driver stands far from it (at the top, the partition outputs wired to
+ports; in the partition, ``scan_out[13]``, 208 um from its driver). Global routing runs
+up to 30 rounds against congestion, and slew, setup and hold are then repaired on its
+parasitics, with the slew aimed 25% under the limit at both levels. The incremental
+route after the repair can lengthen the nets that it changed, so the slew repair runs
+again while the estimate after it has misses (partition-route-8 kept eight such misses
+to sign-off). At the top, hold is repaired here with ``scan_en`` held at 0, because with
+it free the worst endpoints were scan enables whose 1 GHz setup budget refuses any
+buffer, and top-route-7's repair ended where it began with no buffer added; it is then
+repaired again on the shift and capture constraints, read over the function's, for the
+paths that only the tester's clocking times. OpenSTA keeps the function's exceptions
+when another SDC is read over them, and clocks created again keep theirs, so the
+function's hold exceptions that the test modes do not have are taken off first
+(``unset_path_exceptions``): those on the reset ports, whose synchronizers the tester
+drives on their clocks there, and those between ``clk`` and ``hclk``. The top's own
+repair follows (``flow/sayama_rpe/grt_settings.tcl``): the drivers of the ``tck`` tree
+whose loads come within a quarter of the slew limit, or 65 ps at a register's clock pin,
+are sized up, since the electrical repair leaves clock nets alone, and the chain hops
+whose two registers hang under different taps of the two-tier tree are repaired to 50 ps
+of hold, the other endpoints being held out of that repair by a hold exception taken off
+after it; their clocks share only the trunk, and top-route-8's sign-off read one such
+hop at least 47.6 ps below what this stage had left (-37.2 ps against +10.4 ps or more).
+At the top the incremental routes after these repairs may end with congestion that the
+first route had cleared (``::grt_allow_congestion``; they stopped on GRT-0116 in
+top-route-9 and in top-route-10's first run), which detailed routing then resolves.
 Detailed routing runs up to the number of passes in ``flow/<level>/route_settings.tcl``.
 The stage after it extracts the routed database at each corner and swaps cells to
 another threshold only, since a swap keeps every footprint and pin and so every wire:
@@ -1437,13 +1453,14 @@ first the clock cells of port registers more than 35 ps from their mean arrival 
 corner, then the drivers of data nets within 5% of the slew limit (where the swap leaves
 hold met), then the cells on setup paths, and last the data cells on the worst hold path
 of each endpoint with less than 10 ps of hold, each to the next slower threshold where
-its output keeps the setup margin (sign-off's extraction read the partition's hold
-5.4 ps below the flow's on partition-route-9's worst path).
-The fill cells (``FILLER`` and ``FILLERxp5`` of each threshold, since every implant
-needs fill of its own flavour) carry only the rails. The GDS is streamed
-from the final DEF with the kit's cell layouts, and at the top with the partition's
-GDS. The fakeram macros have no layout in the kit, so their cells are empty in the
-stream and only their LEF describes them.
+its output keeps the setup margin (sign-off read the partition's hold 5.4 ps below the
+flow on partition-route-9's worst path; its parasitics equal the flow's final extraction
+line for line, as partition-route-11 showed, so that gap does not come from the
+extraction). The fill cells (``FILLER`` and
+``FILLERxp5`` of each threshold, since every implant needs fill of its own flavour)
+carry only the rails. The GDS is streamed from the final DEF with the kit's cell
+layouts, and at the top with the partition's GDS. The fakeram macros have no layout in
+the kit, so their cells are empty in the stream and only their LEF describes them.
 
 Views
 ~~~~~

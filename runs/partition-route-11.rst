@@ -66,3 +66,7 @@ endpoints, and 58.241 mW. The slack group's worst items at the slow corner in ``
 The sign-off command's parasitics of the three corners (``parasitics/SS.spef``,
 ``TT.spef`` and ``FF.spef``) equal the flow's ``6_final.spef`` line for line below the
 header's date, so the flow's final extraction is sign-off's at this level.
+partition-route-9's sign-off had read hold 5.4 ps below the flow's final report on its
+worst path (``ch_rd_data[131]``); with the parasitics equal, that gap does not come from
+the extraction. The flow's report times the three corners in one session and sign-off
+one corner a session; that this accounts for the gap was not shown.
