@@ -1384,10 +1384,13 @@ reached within the port's own furthest path (``::trunk_hub_slack_um`` of 0 in
 ``flow/sayama_rpe/cts_settings.tcl``): the die's centre, 452 um from the port, with the
 furthest target 421.7 um beyond it, as the shortest path from the port is 873.9 um
 (top-route-10). From the hub it follows the shortest paths to the taps and the
-partitions' ``clk`` pins. Every target thus shares the stem to the hub, along which
-the 5% derates cancel between a path's launch and capture clocks; the shortest-path
-tree from the port shared only its root buffer between the top's registers in the
-west and the partitions in the east. Each target is
+partitions' ``clk`` pins. Every target thus shares the stem to the hub, which is
+common clock path between registers under different targets, whose derates the timer's
+reconvergence credit takes back (27.9 ps on one chain hop at the fast corner in
+top-route-10); the shortest-path tree from the port shared only its root buffer between
+the top's registers in the west and the partitions in the east. The channel ports get
+no such credit, since a port's budget counts from its reference register's clock
+arrival and the timer credits no reconvergence between that and the capture clock. Each target is
 delayed at its input until its registers' mean arrival lies within 20 ps of the latest
 undelayed target's; for a partition that arrival is its pin's plus the insertion that
 the partition's view stage writes beside each view, since the builder does not read

@@ -30,10 +30,11 @@ set ::trunk_target_skew {}
 
 # The trunk's stem runs from the clk port to a hub at the die's centre (189.2, 270.1 um), 452 um shared by every
 # target, from which the furthest target lies 421.7 um on: the port's own furthest path (873.9 um) is not
-# lengthened (flow/scripts/clock_trunk.tcl, trunk_hub_tree). On top-route-10's first tree, without the hub, the
-# worst path at global route ran into partition 4's ch_req_ready from a reference register whose clock shared only
-# the trunk's root buffer with the partition's, through a 106 ps hold cell that the tree stage's hold repair had
-# put there (-104.8 ps). With the hub, the same placement's tree stage put 3 hold cells in place of 10, and every
-# partition's inputs had +32 to +53 ps of setup and outputs +15 to +40 ps on the placement estimate (without it,
-# -19.8 to +78.7 and -9.4 to +109.1).
+# lengthened (flow/scripts/clock_trunk.tcl, trunk_hub_tree). Between registers under different targets the stem
+# is common clock path, whose derates the reconvergence credit takes back (27.9 ps on one chain hop at the fast
+# corner of this tree). The channel ports get no such credit: a port's budget counts from its reference register's
+# clock arrival, and the timer credits no reconvergence between that and the capture clock (0.0 on every such
+# path of the global-route reports), so for them the hub only moves arrivals. On the same placement the tree stage
+# with the hub put 3 hold cells in place of 10, and every partition's inputs had +32 to +53 ps of setup and
+# outputs +15 to +40 ps on the placement estimate (without it, -19.8 to +78.7 and -9.4 to +109.1).
 set ::trunk_hub_slack_um 0

@@ -25,10 +25,12 @@ set ::grt_slew_margin 25
 # top-route-7's hold repair here added no buffer: with scan_en free its worst endpoints were SE pins (-62.9 ps),
 # whose 1 GHz setup budget keeps any buffer off them, and it ended where it began; sign-off then read hold
 # misses of up to 25.4 ps on the chain hops between top registers and 50.3 ps in shift and capture at hresetn
-# into u_fabric_reset_sync.meta_q, a path those modes alone time. So hold is repaired with scan_en held at 0,
-# and then on the shift and capture constraints; these are read over the function's, whose hold exceptions on
-# the reset ports stay in force, so that second repair takes the chain and other test-mode paths but not those.
-set ::grt_hold_by_mode 1
+# into u_fabric_reset_sync.meta_q, a path those modes alone time. top-route-8 repaired hold with scan_en held
+# at 0 and then on the shift and capture constraints (grt.tcl's ::grt_hold_by_mode), but that second repair also
+# took the paths that every mode times alike and put hold cells on channel inputs that broke the function's
+# setup (top-route-10's first run). Both repairs are therefore this file's own (grt_level_repair below), and
+# grt.tcl's are off.
+set ::grt_hold_by_mode 0
 
 
 # Chain hops between registers under different taps of the two-tier tree (flow/scripts/clock_trunk.tcl) lose
@@ -133,8 +135,7 @@ proc grt_cross_tap_hold {block margin} {
       lappend excluded $pin
     }
   }
-  set partitions [get_cells -filter "ref_name == rpe_partition" *]
-  lappend excluded {*}[get_pins -of_objects $partitions -filter "direction == input"]
+  lappend excluded {*}[grt_timed_partition_inputs]
   set_false_path -hold -to $excluded
   set_false_path -hold -to [all_outputs]
   repair_timing -hold -hold_margin $margin -max_buffer_percent 1
@@ -212,6 +213,52 @@ proc grt_tck_slew {block limit} {
   puts "tck tree: $over nets over the bound, $resized drivers sized up"
 }
 
+# the partitions' input pins that end a hold check (their clock pins and the pins that case analysis holds end none,
+# and an exception that names them is refused)
+proc grt_timed_partition_inputs {} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == rpe_partition" *] -filter "direction == input"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack ne "INF" && $slack < 1e6} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Hold on the shift and capture constraints, for the paths that only the tester's clocking times. In top-route-10's
+# first run this repair (then grt.tcl's, ::grt_hold_by_mode) put 106.2 ps HB4xp67 cells on the channel inputs
+# ch0_, ch3_ and ch7_req_ready, whose hold those modes time as the function does while their 10 ns period leaves
+# setup no say, and the function's setup into the partitions then read -101.8 ps. The paths that every mode times
+# alike at 1 GHz, from the channel, job and bus inputs, to the outputs and into the partitions, are kept out of it
+# by hold exceptions that are taken off after it, so that their hold stays with the function's repair, which sees
+# their setup. The function's hold exceptions that these modes do not have are taken off first: OpenSTA keeps an
+# SDC's exceptions when another is read over it, and clocks created again keep theirs.
+proc grt_test_mode_hold {block} {
+  set sdc_dir [file dirname $::env(SDC_FILE)]
+  foreach mode {shift capture} {
+    unset_path_exceptions -hold -from [get_ports {rst_n hresetn}]
+    unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks hclk]
+    unset_path_exceptions -hold -from [get_clocks hclk] -to [get_clocks clk]
+    read_sdc [file join $sdc_dir $mode.sdc]
+    set_propagated_clock [all_clocks]
+    set functional [get_ports -filter "direction == input" {ch* job_* hsel haddr* htrans* hwrite hsize* hwdata* hready}]
+    set partition_inputs [grt_timed_partition_inputs]
+    set_false_path -hold -from $functional
+    set_false_path -hold -to [all_outputs]
+    set_false_path -hold -to $partition_inputs
+    puts "hold repair on the $mode mode's constraints"
+    report_worst_slack -min
+    repair_timing -hold -hold_margin $::grt_hold_margin -max_buffer_percent 1
+    unset_path_exceptions -hold -from $functional
+    unset_path_exceptions -hold -to [all_outputs]
+    unset_path_exceptions -hold -to $partition_inputs
+  }
+  # the function's constraints again, read over the test modes', for the repairs and reports that follow
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
 # with scan_en held at 0 as every 1 GHz mode holds it, so that the SE pins' hold, which their setup budget keeps
 # from repair, does not stop it; the hold that the larger tck drivers take from their sinks is repaired again
 proc grt_level_repair {block} {
@@ -219,7 +266,9 @@ proc grt_level_repair {block} {
   for {set round 0} {$round < 3} {incr round} {
     grt_tck_slew $block 320
   }
-  repair_timing -hold -hold_margin $::grt_hold_margin -max_buffer_percent 1
+  repair_timing -hold -hold_margin $::grt_hold_margin -max_buffer_percent $::grt_hold_buffer_percent
+  grt_test_mode_hold $block
+  set_case_analysis 0 [get_ports scan_en]
   grt_cross_tap_hold $block $::grt_cross_tap_hold_margin
   unset_case_analysis [get_ports scan_en]
 }

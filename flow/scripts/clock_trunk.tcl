@@ -394,13 +394,13 @@ proc trunk_paths {edges from} {
 }
 
 # A trunk with a shared stem (::trunk_hub_slack_um, set in the level's cts_settings.tcl; empty leaves the
-# shortest-path tree from the port). The timing derates stretch each side of a path between two registers only
-# along the clock path that they do not share, and the tree from the port shares no more than its root buffer
-# between the top's registers in the west and the partitions in the east: top-route-10's worst path at global
-# route, into partition 4's ch_req_ready, launched from a reference register 887 ps down one branch and captured
-# at a partition pin 497 ps down another. So the trunk runs from the port to a hub, the lane node furthest from
-# the port from which the furthest target is reached within the slack of the port's own furthest path, and from
-# there along the shortest paths from the hub; every target then shares the stem to the hub.
+# shortest-path tree from the port). The tree from the port shares no more than its root buffer between the
+# top's registers in the west and the partitions in the east, so a register-to-register path between two of its
+# branches gets no reconvergence credit for the derates on its clock paths. The trunk therefore runs from the
+# port to a hub, the lane node furthest from the port from which the furthest target is reached within the slack
+# of the port's own furthest path, and from there along the shortest paths from the hub; every target then
+# shares the stem to the hub. A port path whose budget counts from a reference register's clock gets no
+# reconvergence credit either way.
 proc trunk_hub_tree {edges root_point distance targets slack} {
   set longest 0
   foreach target $targets {
