@@ -219,7 +219,7 @@ proc grt_timed_partition_inputs {} {
   set pins {}
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name == rpe_partition" *] -filter "direction == input"] {
     set slack [get_property $pin slack_min]
-    if {$slack ne "" && $slack ne "INF" && $slack < 1e6} {
+    if {![regexp {/(clk|tck)$} [get_full_name $pin]] && $slack ne "" && $slack ne "INF" && $slack < 1e6} {
       lappend pins $pin
     }
   }
