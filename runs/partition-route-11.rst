@@ -70,3 +70,14 @@ partition-route-9's sign-off had read hold 5.4 ps below the flow's final report 
 worst path (``ch_rd_data[131]``); with the parasitics equal, that gap does not come from
 the extraction. The flow's report times the three corners in one session and sign-off
 one corner a session; that this accounts for the gap was not shown.
+
+Global-route stage again on the later ``grt.tcl``
+------------------------------------------------
+
+``grt.tcl`` changed after this run (a setting that lets a level leave the congestion of
+its closing incremental routes to detailed routing, which the partition does not set).
+The stages from global route on were run again on that script, at 8 threads in a second
+worktree from this run's clock-tree database: the final DEF, the netlist and the four
+views came out byte for byte equal to this run's, and the GDS equal in every cell's
+geometry (KLayout's ``LayoutDiff``; the files differ only in their header's date). The
+sign-off above thus stands for the partition as the committed flow builds it.
