@@ -773,28 +773,29 @@ loads and no parasitics, and KLayout found no partition cell in the top's GDS.
 Open items
 ----------
 
-The partition has no open sign-off item (partition-route-10). Its own utilization
-check reads 58% in the final database against 54 +- 3%. These items of
-``signoff/pending`` are open at the top, on top-route-7 with partition-route-9's views
-unless named otherwise.
+The partition has no open sign-off item (partition-route-11, a rebuild from an empty
+build folder that gave partition-route-10's figures). Its own utilization check reads
+58% in the final database against 54 +- 3%. These items of ``signoff/pending`` are open
+at the top, on top-route-10 with partition-route-11's views unless named otherwise; only
+sign-off's slack, electrical and constrained groups were run on it.
 
-* Setup misses by 38.9 ps at the slow corner at ``ch4_rd_valid`` into partition 4
-  (8 endpoints) and by 3.8 ps at ``ch3_wr_data[236]``. The channel ports' budgets count
-  from a reference register clocked about 800 ps after ``clk`` whose clock path shares
-  only the trunk's root with the partitions', so the 5% derate falls on both.
-* Hold misses by 31.3 ps at the fast corner from ``tms`` into ``u_tap.state_q[8]``, by
-  25.4 ps on chain hops between top registers, and in shift and capture by 50.3 ps from
-  ``hresetn`` and 10.0 ps from ``rst_n`` into their synchronizers.
-* Eleven pins exceed the 320 ps slew limit at the slow corner (424.2 ps worst), and one
-  ``tck`` leaf has 72.1 ps of clock slew against 60 ps.
-* The partitions' clock arrival lies +46.8 to +71.9 ps from the top's launch
-  registers (``check_clocks.py``), over 60 ps for partitions 6 and 7.
+* Setup misses by 10.2 ps at the slow corner from ``job_gen[6]`` into
+  ``u_job_queue.skid_entry[0][19]`` (5 endpoints) and by 9.5 ps at partition 0's output
+  ``ch0_wr_data[236]`` (3 endpoints). Partition 0's ``clk`` pin is the trunk's latest
+  target and leans late against the top's registers.
+* Hold misses by 9.9 ps at the fast corner from ``u_job_queue.skid_entry[0][10]`` into
+  ``enq_job[10]`` in every mode. The reset ports and the chain hops meet hold in shift
+  and capture.
+* Six pins exceed the 320 ps slew limit at the slow corner (379.5 ps worst), and on
+  top-route-7, the last top whose clocks group ran, one ``tck`` leaf had 72.1 ps of
+  clock slew against 60 ps.
+* The partitions' clock arrival lies +49.4 to +66.8 ps from the top's launch
+  registers (``check_clocks.py``), over 60 ps for partitions 0, 1 and 5.
 * Flat timing was last run on top-route-5 with partition-route-7 (setup -156.0 ps,
   hold -43.1 ps in func, bist and tap).
 
-The top's static drop, 1.38% on VDD and 1.41% on VSS, lies within its 1.9% share
-(top-route-7), and its port registers are within 50 ps of their mean arrival at every
-corner.
+The top's static drop was 1.38% on VDD and 1.41% on VSS on top-route-7, within its 1.9%
+share; it was not measured on top-route-10.
 
 The hand-off itself leaves these open.
 

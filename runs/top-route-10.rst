@@ -1,0 +1,247 @@
+top-route-10: a trunk with a shared stem, test-mode hold without the function's exceptions
+==========================================================================================
+
+``make final-top`` at 8 threads on partition-route-11's final views (three corners), from
+an empty top build folder on a new machine: synthesis, floorplan and placement as before,
+then the tree and the stages after it. The changes since top-route-8:
+
+- no partition is offset from the trunk's goal (``::trunk_target_skew`` empty);
+- the global-route stage's hold repair on the shift and capture constraints first takes
+  off the function's hold exceptions that those modes do not have, on ``rst_n`` and
+  ``hresetn`` and between ``clk`` and ``hclk`` (``unset_path_exceptions``). OpenSTA keeps
+  an SDC's exceptions when another is read over it, and clocks created again keep theirs
+  (seen in a small OpenSTA session here), so top-route-8's repair never saw the -43.9 ps
+  from ``hresetn`` that its sign-off read in shift;
+- a repair of the top's own in that stage (``grt_level_repair`` in
+  ``flow/sayama_rpe/grt_settings.tcl``): the ``tck`` tree's drivers whose loads come
+  within a quarter of the slew limit, or 65 ps at a register's clock pin, are sized up,
+  and chain hops whose registers hang under different taps are repaired to 50 ps of hold;
+- the trunk runs from the ``clk`` port to a hub and from there along the shortest paths
+  to its targets (below);
+- the incremental routes that close the global-route stage may end with congestion
+  (``::grt_allow_congestion``), which detailed routing then resolves (below).
+
+The first run, without the hub and without the last change, stopped at the global-route
+stage (below), and the tree and the stages after it were run again.
+
+The first run's global-route stage
+----------------------------------
+
+The tree stage reached the trunk's goal of 846.9 ps (as top-route-7), every partition
+within 10.5 ps of it, with setup -52.0 ps and hold -17.6 ps on the placement estimate.
+The global-route stage found 72 hold misses with ``scan_en`` held (-112.4 ps), 42 hold
+buffers went in on the shift constraints (worst -37.7 ps before), none were needed on
+capture's, the ``tck`` repair sized up one driver (five nets over the bound, one of them
+driven by the port itself), and 47 of the 87 chain hops across taps were under 50 ps
+(worst +11.2 ps) and took 47 hold buffers (worst +50.5 ps after). The closing incremental
+route then stopped the stage:
+
+.. code-block:: text
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   Error: grt.tcl, 298 GRT-0116
+
+The first global route had needed 15 of its 30 rounds to clear its overflow. Trials of
+the stage in scratch folders on the same tree database, each a change to a copy of the
+scripts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - result
+   * - A
+     - ``-congestion_iterations 30`` on the closing incremental route
+     - GRT-0116 again
+   * - B
+     - the top's own repair left out, congestion allowed
+     - the incremental route again ended with congestion (GRT-0115), so the own repair is
+       not its cause
+   * - C
+     - a full global route (30 rounds) after the own repair, before the closing repairs
+     - overflow 0 after the full route, but its longer routes took 195 buffers in the
+       next slew repair, and the stage ended at -103.9 ps of setup and -66.9 ps of hold
+   * - D
+     - the tree with the hub (below), the flow otherwise as in the first run
+     - GRT-0116 again
+
+The worst setup path on the global-route estimate (trial with congestion allowed,
+-104.8 ps), into partition 4's ``ch_req_ready``, launched from the reference register
+``u_job_queue.queue_job[0][631]`` at 887.0 ps down one branch of the trunk (14 delay
+buffers of 26.5 ps each before its tap) and captured at the partition's pin 496.8 ps down
+another; the two clock paths shared the trunk's root buffer alone. The input itself ran
+through a 106.2 ps ``HB4xp67`` (``hold10270``) that the tree stage's hold repair had put
+there.
+
+.. code-block:: text
+
+   400.0 1287.0 v input external delay
+     1.8 1288.8 v ch4_req_ready (in)
+   106.2 1395.1 v hold10270/Y (HB4xp67_ASAP7_75t_R)
+    57.5 1452.6 v port_buffer_4124/Y (BUFx4_ASAP7_75t_R)
+     2.1 1454.6 v g_part[4].u_part/ch_req_ready (rpe_partition)
+   ...
+   -104.8   slack (VIOLATED)
+
+The hub
+-------
+
+``trunk_hub_tree`` (``flow/scripts/clock_trunk.tcl``) picks the lane node furthest from
+the port from which the furthest target is reached within the port's own furthest path
+(``::trunk_hub_slack_um`` 0): on this floorplan the die's centre, (189.2, 270.1) um,
+452.2 um from the port, with the furthest target 421.7 um beyond it, against 873.9 um
+from the port before. A slack of 100 um would have put the hub 519.3 um out and
+lengthened the furthest path by 95.6 um. On the same placement the tree stage with the
+hub reached a goal of 858.5 ps, put in 3 hold buffers instead of 10, and ended at
+-46.3 ps and -13.3 ps. Per partition on the placement estimate (worst setup at the slow
+corner and hold at the fast, ``scan_en`` held):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - inputs, setup
+     - outputs, setup
+     - inputs, hold
+     - outputs, hold
+   * - without the hub
+     - -19.8 to +78.7 ps
+     - -9.4 to +109.1 ps
+     - -84.8 to +64.8 ps
+     - -17.5 to +68.5 ps
+   * - with the hub
+     - +32.7 to +53.4 ps
+     - +15.6 to +40.1 ps
+     - -56.9 to -20.6 ps
+     - +47.8 to +111.1 ps
+
+(partition 3's inputs, whose worst setup is +581.8 ps on both, left out). The pin that
+binds every partition's inputs is ``ch_rd_valid``, whose setup and hold slacks add up to
+its window: 4.5 to 66.9 ps without the hub and 7.1 to 22.7 ps with it for partitions 0,
+2, 4 and 7. The window is thus narrow either way, and most of it is the partition's own:
+``ch_rd_valid`` fans out inside the partition, whose view gives it a long setup arc at
+the slow corner and a long hold arc at the fast one.
+
+The second and third runs of the global-route stage
+---------------------------------------------------
+
+With the hub and congestion allowed, the stage ended at -101.8 ps of setup and -10.3 ps
+of hold: the repair on the shift constraints, which these modes' 10 ns period leaves
+setup no say in, had put 106.2 ps ``HB4xp67`` cells on ``ch0_``, ``ch3_`` and
+``ch7_req_ready``, whose hold shift and capture time as the function does, and the
+function's setup into those partitions then read -101.8, -99.5 and -98.8 ps. That
+repair is now the top's own (``grt_test_mode_hold``), with the paths that every mode
+times alike (from the channel, job and bus inputs, to the outputs and into the
+partitions) held out of it by hold exceptions taken off after it, so that their hold
+stays with the function's repair, which sees their setup; grt.tcl's own pass
+(``::grt_hold_by_mode``) is off at both levels. The next run stopped on its own log
+check (STA-1551: the exceptions named the partitions' ``clk`` and ``tck`` pins, which
+end no hold check), and the third, with those left out, is the one below.
+
+Flow figures
+------------
+
+From the stage logs (``build/flow/sayama_rpe``), slow corner for setup, fast for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (ps)
+     - hold (ps)
+     - notes
+   * - clock tree
+     - -46.3
+     - -13.3
+     - hub at (189.2, 270.1) um; goal 858.5 ps, every partition within 8.6 ps of it; 3
+       hold buffers
+   * - global route, after repair
+     - -63.0
+     - -9.5
+     - hold with ``scan_en`` held: 1 buffer; shift: 61 (worst -75.5 ps before, at
+       ``u_cdc_handshake.core_wdata[6]``, a ``clk``-``hclk`` path that only the test modes
+       time); capture: 1; cross-tap chain hops: 49 of 87 under 50 ps, 49 buffers, worst
+       +50.4 ps after; ``tck``: one driver sized up; 394 cells added; the incremental
+       route ended with congestion (GRT-0115); the worst paths run from ``job_page`` and
+       ``job_gen`` into ``u_job_queue.skid_entry``
+   * - detailed route
+     - 
+     - 
+     - 34 minutes; 8,557, 847, 431, 6 and 0 violations after its five passes
+   * - after routing (ECO stage)
+     - -54.9 before, +4.0 after in its session
+     - -25.3 before, -22.0 after
+     - 25 port-skew, 18 slew, 74 setup and 22 hold threshold swaps (127 cells, no cell
+       added or moved); 4 size-ups left out, since a new footprint needs a reroute
+   * - final extraction
+     - -25.5 (TNS -66.4)
+     - -22.0
+     - 162,870 um2 with the partitions
+
+On the final extraction the setup misses are partition 0's outputs
+(``ch0_wr_data[236]``, -25.5 ps) and partition 1's (-2.0 ps), and the hold misses
+partition 0's inputs (``ch0_req_ready``, -22.0 ps), ``tms`` into ``u_tap.state_q[6]``
+(-13.5 ps) and ``u_job_queue.skid_entry[0][10]`` into ``enq_job[10]`` (-9.9 ps). Per
+partition (worst over its input and output pins):
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - inputs, setup
+     - outputs, setup
+     - inputs, hold
+     - outputs, hold
+   * - 0
+     - +50.8
+     - -25.5
+     - -22.0
+     - +88.1
+   * - 1
+     - +47.4
+     - -2.0
+     - -6.5
+     - +56.4
+   * - 2
+     - +41.3
+     - +5.2
+     - +2.5
+     - +75.7
+   * - 3
+     - +591.9
+     - +7.6
+     - -5.5
+     - +92.4
+   * - 4
+     - +33.1
+     - +7.9
+     - +2.1
+     - +85.9
+   * - 5
+     - +31.2
+     - +5.4
+     - +4.1
+     - +21.8
+   * - 6
+     - +26.9
+     - +9.1
+     - +14.6
+     - +55.3
+   * - 7
+     - +20.2
+     - +15.9
+     - +5.2
+     - +82.4
+
+Partition 0 leans late (short outputs' setup and inputs' hold, long inputs' setup and
+outputs' hold). The reference register is ``u_job_queue.bus_job[1][15]`` both with the
+three corners loaded and with the slow corner alone (mean arrival 761.5 ps at the slow
+corner, the register within 0.1 ps of it), so on this database the flow's choice of
+reference register is sign-off's.
+
+A trial in a scratch session on the final database (not in the flow) swapped the trunk's
+delay buffers at each partition's ``clk`` pin one threshold faster or slower, one at a
+time while the least of its four slacks grew: partition 1 went from -6.5 to -1.8 ps with
+three buffers to SLVT, and partition 0 took none, since its pin is the trunk's latest
+target and has no delay buffer.
