@@ -623,8 +623,8 @@ Views
 and a checksum of every file in ``SHA256SUMS``. It needs the final databases and the
 abstracts of both levels and brings them up to date first. ``scripts/handoff_views.sh``
 does the work, and can be run on its own on a build folder that holds them. On
-partition-route-4 and top-route-2 it took 9 minutes with four tool sessions at a
-time.
+partition-route-11 and top-route-10 it took about 5 minutes with four tool sessions at a
+time (9 minutes on partition-route-4 and top-route-2).
 
 .. list-table::
    :header-rows: 1
@@ -721,8 +721,8 @@ at 1, which leaves every register behind a gate untimed in shift. The timing ses
 therefore read copies of the kit's sequential libraries without the condition on the
 gate's clock arcs. A chip that times the shift mode in OpenSTA needs the same.
 
-On the views of partition-route-4 and top-route-2, with four sessions at a time, the
-read-back passed in 505 s, of which the bench's build took 174 s.
+On the views of partition-route-11 and top-route-10, with four sessions at a time, the
+read-back passed in 264 s (``HANDOFF READBACK PASS``, every item passed).
 
 .. list-table::
    :header-rows: 1
@@ -733,42 +733,49 @@ read-back passed in 505 s, of which the bench's build took 174 s.
      - Setup, slow
      - Hold, fast
    * - partition, func, bist, tap
-     - 87 to 90 s
-     - 12,604
-     - -308.6 ps
-     - -46.8 ps
-   * - partition, shift, capture
-     - 83 and 88 s
-     - 12,604
-     - +570.0 ps
-     - -46.8 ps
+     - 44 to 48 s
+     - 12,161
+     - +6.2 ps
+     - +3.6 ps
+   * - partition, shift
+     - 42 s
+     - 12,161
+     - +599.3 ps
+     - -0.7 ps
+   * - partition, capture
+     - 44 s
+     - 12,161
+     - +599.3 ps
+     - +3.6 ps
    * - top, func, bist, tap
-     - 104 to 110 s
-     - 16,186 to 16,190
-     - -184.8 ps
-     - -110.5 ps
+     - 37 to 42 s
+     - 15,768 to 15,771
+     - -10.2 ps
+     - -10.3 ps
    * - top, shift, capture
-     - 106 and 110 s
-     - 16,188
-     - -722.9 ps
-     - -136.9 ps
+     - 34 and 41 s
+     - 15,773
+     - +561.7 ps
+     - -10.3 ps
 
-The LEF sessions took 5 and 6 s for the netlists and 30 s (partition) and 114 s (top)
-for the LVS netlists, which hold 272,853 and 1,101,104 instances. KLayout read the
-GDS in 8 s and 34 s. In func, bist and tap the worst setup and hold of both levels
-are those that sign-off reported. In shift and capture the top reads setup -722.9 ps
-and hold -136.9 ps where sign-off read -722.1 ps and -182.5 ps, and the output hold
-of ``ch6_hit_rsp_data`` is +5.7 ps here and -21.8 ps in sign-off. Sign-off extracts
-afresh and chooses the reference registers in a session for each corner, and which
-of the two makes the difference was not isolated.
+The LEF sessions took 2 s for each netlist and 11 s (partition) and 45 s (top) for the
+LVS netlists, which hold 259,879 and 1,087,005 instances. KLayout read the GDS in 3 s
+and 13 s and found ``rpe_partition`` placed eight times in the top's, equal to its own.
+The top's worst setup is the -10.2 ps that sign-off's slack group read, and its hold
+0.4 ps below sign-off's -9.9 ps. The partition's shift hold reads -0.7 ps here, where
+its whole sign-off run passed every hold item (+3.6 ps worst in func); these sessions
+read the hand-off SDC, written with the three corners loaded, and which difference
+from sign-off's sessions, one corner each, moves that figure was not isolated. On
+partition-route-4 and top-route-2 the read-back passed in 505 s.
 
 ``make check-handoff-bad`` runs the read-back on a copy of the views with the top's
 ``tap.sdc`` removed, the partition's SPEF cut after half its lines, the top's SPEF cut
 after the net nearest its middle, and the top's GDS without the ``rpe_partition``
-cell. It passes only if the read-back fails on each of them. On the views above it
-did: the SDC was reported missing, four checksums changed, the partition's timing
-session stopped on a syntax error in the SPEF, the top's found 24,984 drivers with
-loads and no parasitics, and KLayout found no partition cell in the top's GDS.
+cell. It passes only if the read-back fails on each of them. On the views of
+partition-route-11 and top-route-10 it did: the SDC was reported missing, four checksums
+changed, the partition's timing session stopped on a syntax error in the SPEF, the top's
+found 27,420 drivers with loads and no parasitics, and KLayout found no partition cell
+in the top's GDS (on partition-route-4 and top-route-2 the same, with 24,984 drivers).
 
 Open items
 ----------
