@@ -33,3 +33,4 @@ partition-route-10,2026-12-23,rpe_partition,GDS and final views (ECO stage on pa
 top-route-8,2026-12-23,sayama_rpe,GDS on partition-route-10's final views (partitions skewed by port paths; hold by mode at global route; ECO: 229 threshold swaps incl. 109 for hold and 18 for slew); sign-off of slack and electrical only,-35.0 (sign-off; slow),-1249 (sign-off; slow),-43.9 (sign-off; shift),0,0,162869 (final stage; partitions included),not counted
 top-route-9,2026-12-23,sayama_rpe,global route stopped on GRT-0116 (channel inputs unbuffered; change taken back),-94.8 (flow; before global-route repair),-3681.6 (flow; before repair),-113.0 (flow; before repair),0 (first route),not routed,not measured,not counted
 partition-route-11,2026-12-24,rpe_partition,GDS and final views from an empty build folder (every stage; same figures as partition-route-10); whole sign-off run SIGNOFF PASS,+5.6 (sign-off; outputs),0 (sign-off),+3.6 (sign-off; fast),0,0,11061 (final stage; cells and macros),not counted
+top-route-10,2026-12-24,sayama_rpe,GDS on partition-route-11 final views (trunk with a hub; test-mode hold with the 1 GHz paths held out; ECO: 127 threshold swaps); sign-off of slack electrical and constrained only,-10.2 (sign-off; slow),-47.6 (sign-off; slow; func inputs and outputs),-9.9 (sign-off; fast),0 (first route; the closing incremental route ended with congestion),0 (detailed route; sign-off drc not run),162870 (final stage; partitions included),not counted

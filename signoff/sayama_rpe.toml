@@ -210,3 +210,16 @@ fails = "bench:run/test=resets"
 [[fault]]
 patch = "tests/faults/fence_unheld_one_channel.patch"
 fails = "bench:run/test=ordering"
+
+# Review findings C1 and C2 lie in the top's constraints and show only in timing of the top's layout, which these
+# two read from the build folder. Without C1, shift and capture time clk and hclk as asynchronous, and the scan_in
+# ports, which keep the reference register's clock arrival there, miss the 1 ns crossing bound into hclk's chain
+# (-722.1 ps on top-route-2). Without C2, the setup false paths on the scan ports and the partitions' scan_in pins
+# leave the two scan hops that change clock unbounded in the 1 GHz modes, which 'constrained' refuses.
+[[fault]]
+patch = "tests/faults/c1_test_modes_asynchronous.patch"
+fails = "slack:setup/shift/SS"
+
+[[fault]]
+patch = "tests/faults/c2_scan_hops_unbounded.patch"
+fails = "constrained"
