@@ -245,3 +245,46 @@ delay buffers at each partition's ``clk`` pin one threshold faster or slower, on
 time while the least of its four slacks grew: partition 1 went from -6.5 to -1.8 ps with
 three buffers to SLVT, and partition 0 took none, since its pin is the trunk's latest
 target and has no delay buffer.
+
+Sign-off (timing groups only)
+-----------------------------
+
+``signoff run signoff/sayama_rpe.toml --only slack,electrical,constrained -j 6`` on this
+database with partition-route-11's views, into a folder of its own (``SIGNOFF PARTIAL``;
+constrained took 42 minutes, the other two 9). No whole run was made.
+
+- slack, 79 of 90 (top-route-8: 72, top-route-7: 69): setup -10.2 ps at the slow corner
+  from ``job_gen[6]`` into ``u_job_queue.skid_entry[0][19]`` (5 endpoints, -31.2 ps in
+  all) in func, bist and tap; output setup -9.5 ps at partition 0's
+  ``ch0_wr_data[236]`` (3 endpoints, -16.4 ps in all); hold -9.9 ps at the fast corner
+  from ``u_job_queue.skid_entry[0][10]`` into ``enq_job[10]`` in all five modes (4
+  endpoints, 5 in shift and capture). Every other item passed, among them setup in
+  shift and capture and hold at the slow and typical corners; the reset ports' hold in
+  shift and capture (top-route-8: -43.9 ps) and the chain hops (-37.2 ps) no longer
+  appear;
+- electrical, 16 of 31: slew over 320 ps at 6 pins at the slow corner and 3 at the
+  typical and fast, 379.5 ps at ``_27148_/B`` and 338.9 ps at ``_33292_/A1`` worst; every
+  capacitance and fanout item and every port's buffer passed;
+- constrained, 40 of 40.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.010191 ns (at least 0), job_gen[6] to u_job_queue.skid_entry[0][19]$_DFFE_PP_/D; 5 of 10844 endpoints miss, by 0.03115 ns in all
+   fail output_setup/func/SS: -0.009497 ns (at least 0), g_part[0].u_part/ch_wr_data[236] to ch0_wr_data[236]; 3 of 4730 endpoints miss, by 0.01643 ns in all
+   fail hold/func/FF: -0.009901 ns (at least 0), u_job_queue.skid_entry[0][10]$_DFFE_PP_/QN to u_job_queue.enq_job[10]$_SDFFE_PN0P_/D; 4 of 10966 endpoints miss, by 0.034 ns in all
+   fail slew/func/SS: 6 pins over; worst _27148_/B 0.3795 ns (at most 0.32), _33292_/A1 0.3389 ns (at most 0.32)
+
+Sign-off read the outputs of partition 0 at -9.5 ps where the flow's final report read
+-25.5 ps, and partition 0's inputs' hold above -9.9 ps where the flow read -22.0 ps;
+since the reference register is the same in both, the gap lies elsewhere and was not
+isolated.
+
+The hand-off views of this run and partition-route-11 were written by ``make handoff``
+and read back by ``make check-handoff`` (every item passed, 264 s), and
+``make check-handoff-bad`` failed the read-back on each of its four bad inputs
+(``doc/integration.rst``, Read-back).
+
+Own checks on this database: ``make check-clocks-top`` fails clocks/levels for
+partitions 0, 1 and 5 (+60.3, +66.7 and +66.8 ps against +-60 ps; the others +49.4 to
++58.0 ps). ``make flat-timing``, the scan flush, the four-state run and the BIST run on
+the netlists were not run on it.
