@@ -233,7 +233,8 @@ Rows C1 to C9 are findings of a review of the first layouts of both levels
 figure that showed the fault and the run or check that covers the fix. C1 and C2 are
 fixes in the top's constraints and C4 and C5 in the RTL (C5 also in the flow). C3 and
 C6 to C9 lie in the flow and the floorplan alone, so no planted fault applies to them.
-Why C1, C2 and C4 have none either is set out below the table.
+Why C4 has none, and how the faults of C1 and C2 are judged, is set out below the
+table.
 
 .. list-table::
    :header-rows: 1
@@ -253,8 +254,8 @@ Why C1, C2 and C4 have none either is set out below the table.
      - The asynchronous bounds and hold exclusions apply in ``func``, ``bist`` and
        ``tap`` only. In ``shift`` and ``capture`` the two clocks are timed as one
        synchronous pair, and the hops through the lockup latches are hold-checked.
-     - sign-off ``slack`` of the top in ``shift`` and ``capture``. No fault, because
-       only timing of the top's layout reads the change
+     - sign-off ``slack`` of the top in ``shift`` and ``capture``. Fault
+       ``c1_test_modes_asynchronous``, judged on the top's layout
    * - C2
      - high
      - In the 1 GHz modes the setup false paths on the scan ports and on the
@@ -262,8 +263,8 @@ Why C1, C2 and C4 have none either is set out below the table.
        that change clock, and ``constrained`` failed at the top.
      - The two hops carry a ``set_max_delay`` bound with a written reason, and the
        scan ports' input delay counts from the clock edge without a reference pin.
-     - sign-off ``constrained`` and ``exceptions`` at the top. No fault, because
-       only timing of the top's layout reads the change
+     - sign-off ``constrained`` and ``exceptions`` at the top. Fault
+       ``c2_scan_hops_unbounded``, judged on the top's layout
    * - C3
      - high
      - Nothing repaired timing between the clock-tree stage and detailed routing.
@@ -366,21 +367,26 @@ the project. Its effect is the fan-out of the select, which only slack of a new
 partition layout shows, and a fault would have to rebuild the partition to GDS inside
 the faults check. That was not tried, because this pass runs no physical design.
 
-C1 and C2 change only the top's SDC files. The sign-off checks that read them,
-``crossings`` and the timing checks (among them ``constrained``, ``exceptions`` and
-``slack``), all need the top's database linked with the partition's views, which are
-written from a layout of the partition. No layout of either level was built for this
-pass, so none of these checks can pass on a clean copy here, and a fault could not be
-seen to fail. The exceptions of C2 are also read only when the netlist holds scan
-flops (``SDFH``), which the floorplan stage puts in, so the top's synthesized netlist
-reads the fixed and the reverted files alike. On a final layout the revert of C2 is
-the state in which ``constrained`` failed on top-route-2 (the pending row removed in
-commit c8930ac), so a fault with ``release = true`` and ``fails = "constrained"``
-could be entered once it has been run on such a layout. Without C1, setup in ``shift``
-and ``capture`` was -722.1 ps on top-route-2, and +647.0 ps with it (``signoff run
---only timing,constrained``). With the fix, hold in those modes fails at -641.2 ps on
-the handshake paths, and ``slack`` at the top is pending, so no item of ``slack`` is
-known to pass with the fix.
+C1 and C2 change only the top's SDC files, and the sign-off checks that read them need
+the top's database linked with the partition's views, so their faults are judged on the
+layout in the build folder, which the faults check copies with the project. The
+exceptions of C2 are read only when the netlist holds scan flops (``SDFH``), which the
+floorplan stage puts in, so the synthesized netlist would read the fixed and the
+reverted files alike.
+
+* ``c1_test_modes_asynchronous`` makes ``crossings.sdc`` time ``clk`` and ``hclk`` as
+  asynchronous in every mode again, and must fail ``slack:setup/shift/SS``. On
+  top-route-10 (``signoff run signoff/sayama_rpe.toml --only faults -j 4``) it did:
+  setup/shift/SS read -604.5 ps from ``scan_in[7]`` into ``u_ahb_regs.hrdata[11]/SI``,
+  whose ``scan_in`` keeps the reference register's clock arrival in shift and then
+  misses the 1 ns crossing bound into ``hclk``'s chain, where the fixed constraints read
+  +561.7 ps (top-route-2, without C1: -722.1 ps).
+* ``c2_scan_hops_unbounded`` gives the ``scan_in`` ports the reference register in the
+  1 GHz modes again and drops the two hops' ``set_max_delay`` bounds, and must fail
+  ``constrained``, which passes 40 of 40 items on top-route-10 and failed in this state
+  on top-route-2 (the pending row removed in commit c8930ac). Its first run on
+  top-route-10 had not ended at this landing (the constrained group alone took 42
+  minutes on that layout), so it is entered but not yet seen to fail.
 
 Planted faults
 --------------
@@ -398,7 +404,8 @@ RTL and which must report unknown control outputs.
 The results are from ``signoff run signoff/rpe_partition.toml --only faults -j 4 --out
 build/signoff_faults_rpe_partition`` (13 of 13 caught, 551 s) and the same run of
 ``signoff/sayama_rpe.toml`` into ``build/signoff_faults_sayama_rpe`` (10 of 10 caught,
-463 s), with the bench of this pass. With no fault planted, ``make function`` passes at
+463 s), with the bench of this pass. The two constraint faults of C1 and C2 came later and are
+judged on the top's layout (above). With no fault planted, ``make function`` passes at
 both levels (bench 16 of 16 items at the partition and 17 of 17 at the top), and so does
 ``make coverage``. The last column quotes the first error of the failing run.
 
@@ -531,6 +538,17 @@ both levels (bench 16 of 16 items at the partition and 17 of 17 at the top), and
      - ``resets``
      - channel 0 ``ch_hit_req_ready`` fell 4 edges after the edge that sampled a
        one-edge ``rst_n`` low, expected 5
+   * - ``c1_test_modes_asynchronous``
+     - C1
+     - ``clk`` and ``hclk`` timed as asynchronous in shift and capture
+     - ``slack``
+     - setup/shift/SS: -0.60446 ns, ``scan_in[7]`` to ``u_ahb_regs.hrdata[11]/SI``
+   * - ``c2_scan_hops_unbounded``
+     - C2
+     - ``scan_in`` ports timed from the reference register in the 1 GHz modes, and the
+       two hops that change clock left without a bound
+     - ``constrained``
+     - not yet seen (its first run had not ended)
 
 Four of these faults passed the bench as it first stood, and the runs were changed
 until they failed.

@@ -90,10 +90,11 @@ Open besides what `signoff/pending` lists:
   database took up every net's guide (runs/partition-route-5.rst), and hold swaps
   tried on the global-route database with placement parasitics broke setup
   (runs/partition-trial-grt.rst).
-- Of the layout review's findings (C1 to C9), only the partition's reset register of
-  C5 has a planted fault. The constraint fixes C1 and C2 and the select of C4 show
-  only in timing of a layout, and the rest are flow fixes (design review, Faults for
-  rows C1 to C9).
+- Of the layout review's findings (C1 to C9), the partition's reset register of C5 and
+  the top's constraint fixes C1 and C2 have planted faults. C1's was seen to fail
+  (setup/shift/SS -604.5 ps on top-route-10); C2's, which must fail `constrained`, had
+  not ended its first run at this landing. The select of C4 shows only in timing of a
+  layout, and the rest are flow fixes (design review, Faults for rows C1 to C9).
 - The top's registers are clocked about 810 to 850 ps after `clk` at the slow corner
   (the trunk's goal was 846.9 ps in top-route-7, 811.9 ps in top-route-8 and 858.5 ps in
   top-route-10 on the tree stage's estimate, and the routed mean is 761.5 ps), because
