@@ -34,17 +34,17 @@ the last whole run of the top was top-route-7's, SIGNOFF FAIL (`runs/top-route-7
 | partition cells | about 24,000 | 35,974 standard cells in the final database, fill and taps left out (32,569 after synthesis) | partition-route-7, sign-off and `make check-targets` |
 | top cells | about 14,000 | 29,619 in the final database, 7,133 of them port buffers | top-route-4 sign-off |
 | SLVT share | at most 32% of cells | 15.5% in the partition, 5.5% at the top | partition-route-7, top-route-4 |
-| partition utilization | 54% | 55% after placement, 58% final (over the 57% bound) | partition-route-10 |
+| partition utilization | 54% | 55% after placement, 58% final (over the 57% bound) | partition-route-11 |
 | partition outline | near 1.3:1 | 160.2 x 123.7 um, 1.30:1 (19,806 um2, goal 19,810) | partition-route-7 sign-off |
 | top outline | near 1.4:1 | 378.3 x 541.6 um, 1.43:1 | top-route-4 sign-off |
 | channels between partitions | at most 12 um | 12 um and 10.8 um | top-route-2 |
 | scan chains | 16 per partition, 8 at the top, within 2% | 16 chains of 324 flops per partition (restitched by leaf after the tree); 8 top channels of 5,660 to 5,661 flops, each flushed end to end in simulation of the final netlists | partition-route-6, top-route-4, `make scan-sim` |
 | clock arrival between levels | within 60 ps | partitions +49.4 to +66.8 ps from the top's launch registers (0, 1 and 5 over) | top-route-10, `make check-clocks-top` |
-| partition timing at 1 GHz | no setup or hold miss | met in every mode and corner (slack 90 of 90): setup +5.6 ps at `ch_wr_data[236]` (slow), hold +3.6 ps at `ch_rd_data[131]` (fast) | partition-route-10 sign-off |
+| partition timing at 1 GHz | no setup or hold miss | met in every mode and corner (slack 90 of 90): setup +5.6 ps at `ch_wr_data[236]` (slow), hold +3.6 ps at `ch_rd_data[131]` (fast) | partition-route-11 sign-off |
 | top timing at 1 GHz | no setup or hold miss | setup -10.2 ps at `job_gen[6]` into the job queue and -9.5 ps at `ch0_wr_data[236]` (slow), hold -9.9 ps (fast, every mode; the reset ports met in shift and capture) | top-route-10, sign-off's slack group |
 | routing | no violation | partition 0 after eight passes, top 0 after five | partition-route-7, top-route-4 and top-route-5 |
 | GDS | both levels | both written, the partitions merged into the top's; the fakeram macros are empty in the kit | partition-route-6, top-route-4 |
-| static IR drop, partition's share | 0.5% | 0.33% on VDD and on VSS | partition-route-10 sign-off |
+| static IR drop, partition's share | 0.5% | 0.33% on VDD and on VSS | partition-route-11 sign-off |
 | static IR drop, top's share | 1.9% at the heavier load | 1.38% on VDD and 1.41% on VSS, with the M8 and M9 pairs 6.25 um apart and each bump fed under its pad | top-route-7 sign-off |
 | coverage, both levels | 90% of lines and branches | the check passes at both levels (partition 100% of lines, 99.7% of branches) | partition-route-6, top-route-4 sign-off |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 in the partition, 29 of 30 and 18 of 20 at the top | partition-route-6, top-route-4 sign-off |
