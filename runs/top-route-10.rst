@@ -286,5 +286,10 @@ and read back by ``make check-handoff`` (every item passed, 264 s), and
 
 Own checks on this database: ``make check-clocks-top`` fails clocks/levels for
 partitions 0, 1 and 5 (+60.3, +66.7 and +66.8 ps against +-60 ps; the others +49.4 to
-+58.0 ps). ``make flat-timing``, the scan flush, the four-state run and the BIST run on
-the netlists were not run on it.
++58.0 ps). ``make flat-timing FLAT_SOURCE=flow`` (both netlists with the flow's final
+extraction, 12 minutes at 5 sessions) read setup -35.3 ps at the slow corner (105
+endpoints) and hold -13.8 ps at the fast corner (6 endpoints) in func, bist and tap, all
+on boundary paths, and in shift and capture setup +561.7 ps and hold -13.8 ps; its default
+source took the placement estimate, since no whole sign-off run of the top had left its
+parasitics, and read -74.0 and -64.9 ps on it. The scan flush, the four-state run and the
+BIST run on the netlists were not run on it.
