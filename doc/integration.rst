@@ -798,8 +798,9 @@ sign-off's slack, electrical and constrained groups were run on it.
   clock slew against 60 ps.
 * The partitions' clock arrival lies +49.4 to +66.8 ps from the top's launch
   registers (``check_clocks.py``), over 60 ps for partitions 0, 1 and 5.
-* Flat timing was last run on top-route-5 with partition-route-7 (setup -156.0 ps,
-  hold -43.1 ps in func, bist and tap).
+* Flat timing of both netlists with the flow's final extraction misses setup by 35.3 ps
+  (105 endpoints) and hold by 13.8 ps (6 endpoints), on boundary paths (top-route-10 with
+  partition-route-11).
 
 The top's static drop was 1.38% on VDD and 1.41% on VSS on top-route-7, within its 1.9%
 share; it was not measured on top-route-10.
