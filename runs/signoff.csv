@@ -18,16 +18,16 @@ rpe_partition,wire_length_um,433717
 sayama_rpe,bench_bist_cycles,1520
 sayama_rpe,bench_page_cycles,366
 sayama_rpe,bench_queue_wait,1068
-sayama_rpe,cell_area_um2,4071.52
+sayama_rpe,cell_area_um2,4061.08
 sayama_rpe,core_area_um2,202925
 sayama_rpe,die_area_um2,204908
 sayama_rpe,excepted_endpoints,2092
 sayama_rpe,exceptions,32
-sayama_rpe,hold_slack_ns,-0.123289
+sayama_rpe,hold_slack_ns,-0.009901
 sayama_rpe,max_delays_ns,23
 sayama_rpe,period_ns,1
-sayama_rpe,power_mw,11.9072
-sayama_rpe,setup_slack_ns,-0.115693
+sayama_rpe,power_mw,477.012
+sayama_rpe,setup_slack_ns,-0.010191
 sayama_rpe,synth_cells,19096
 sayama_rpe,timed_endpoints,78340
-sayama_rpe,wire_length_um,636515
+sayama_rpe,wire_length_um,635254

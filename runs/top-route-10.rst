@@ -293,3 +293,37 @@ on boundary paths, and in shift and capture setup +561.7 ps and hold -13.8 ps; i
 source took the placement estimate, since no whole sign-off run of the top had left its
 parasitics, and read -74.0 and -64.9 ps on it. The scan flush, the four-state run and the
 BIST run on the netlists were not run on it.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/sayama_rpe.toml -j 6 --record`` on this database with
+partition-route-11's views and its whole sign-off run beside it, from 05:20 to 06:43 the
+next session (4,991 s), recorded into ``runs/signoff.csv``: **SIGNOFF FAIL**, 25 groups
+passed; slack, clocks and electrical open under their pending rows; levels and faults
+failed; frozen, antenna, rebuilt and record not applicable.
+
+- slack 79 of 90, electrical 16 of 31 and constrained 40 of 40, as in the run of those
+  groups alone above;
+- clocks 50 of 55: port skew within its bounds at every corner (``clk`` 37.7 ps at the
+  slow corner, against 50 ps), clock slew 66.4 ps at the typical corner at
+  ``u_tap.u_done_sync.meta_q`` against 60 ps in every mode;
+- ir: 1.38% on VDD and 1.41% on VSS against 1.9% (9.64 and 9.88 mV, at partitions 0 and
+  3), with each partition at the 58.24 mW of its own run; power 477 mW on the workload at
+  the typical corner, 466 mW of it the partitions';
+- drc, lvs, routing, parasitics, corners, sdc, exceptions, crossings, rtl, equiv,
+  gatesim, bench, coverage, mutants and the rest passed;
+- levels: its one failing item was the pending row ``sayama_rpe:levels``, under which
+  nothing failed any more ("remove the row"): the partition's whole run passes;
+- faults 11 of 12: ``c2_scan_hops_unbounded`` was not caught: with the patch the
+  ``constrained`` group still passed all 40 items on this database ("no item of
+  constrained went from pass to fail"). C1's fault failed slack as planted. Which check
+  sees the unbounded hops of C2 on this layout was not found in this session.
+
+.. code-block:: text
+
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail pending/*: nothing fails under the pending row sayama_rpe:levels: remove the row
+   FAIL  faults       11 of 12 items passed, 4991 s
+           fail c2_scan_hops_unbounded: no item of constrained went from pass to fail
+   SIGNOFF FAIL sayama_rpe (not signed off): 25 passed; failed: levels, faults; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, record
