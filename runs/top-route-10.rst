@@ -298,8 +298,8 @@ Whole sign-off run
 ------------------
 
 ``signoff run signoff/sayama_rpe.toml -j 6 --record`` on this database with
-partition-route-11's views and its whole sign-off run beside it, from 05:20 to 06:43 the
-next session (4,991 s), recorded into ``runs/signoff.csv``: **SIGNOFF FAIL**, 25 groups
+partition-route-11's views and its whole sign-off run beside it, started at 05:20 and ended at
+about 08:05 of the session after this run's (the faults group alone 4,991 s), recorded into ``runs/signoff.csv``: **SIGNOFF FAIL**, 25 groups
 passed; slack, clocks and electrical open under their pending rows; levels and faults
 failed; frozen, antenna, rebuilt and record not applicable.
 
