@@ -1322,8 +1322,13 @@ runs again only when the content of its scripts, constraints or settings has cha
      - ``eco.tcl``, ``port_skew.tcl``, ``slew_swap.tcl``, ``hold_swap.tcl``,
        ``apply_swaps.py``
      - threshold swaps on the extracted routed database, for the port registers' clock
-       arrivals at each corner, for slew, for setup and then for hold, with no cell
-       added or moved
+       arrivals at each corner, for slew, for setup, at the top for clock skew, and then
+       for hold, with no cell added or moved
+   * - insertion after routing (top)
+     - ``flow/sayama_rpe/eco_insert.tcl``, then ``eco.tcl`` again
+     - buffers on wires over the slew limit, larger drivers and repeaters on clock nets
+       over the clock slew bound, hold cells where no swap reaches, a reroute of the
+       nets they touch, and the threshold swaps again on that database
    * - final
      - ``finish.tcl``, ``gds.sh``, ``picture.py``, ``gds_picture.py``
      - fill, the final database, DEF, netlist and extracted parasitics, GDS, pictures
@@ -1454,12 +1459,33 @@ The stage after it extracts the routed database at each corner and swaps cells t
 another threshold only, since a swap keeps every footprint and pin and so every wire:
 first the clock cells of port registers more than 35 ps from their mean arrival at any
 corner, then the drivers of data nets within 5% of the slew limit (where the swap leaves
-hold met), then the cells on setup paths, and last the data cells on the worst hold path
-of each endpoint with less than 10 ps of hold, each to the next slower threshold where
-its output keeps the setup margin (sign-off read the partition's hold 5.4 ps below the
-flow on partition-route-9's worst path; its parasitics equal the flow's final extraction
-line for line, as partition-route-11 showed, so that gap does not come from the
-extraction). The fill cells (``FILLER`` and
+hold met), then the cells on setup paths (a cell that the repair sizes up keeps its
+footprint and takes the new cell's threshold), and last the data cells on the worst hold
+path of each endpoint with less than 10 ps of hold, each to the next slower threshold
+where its output keeps the setup margin. The port budgets count from the register that
+``at_mean_arrival`` names when the SDC is read, the one nearest the mean arrival of the
+clock's registers; sign-off reads the extraction before the SDC, and a session that reads
+the SDC first names the register nearest the mean without wire parasitics, 16.0 ps from
+the routed mean at the slow corner in top-route-10 (``runs/top-route-11.rst``). So the
+final stage at both levels, and the top's repair after routing
+(``::eco_sdc_after_parasitics``), read the SDC after the extraction; the partition's
+repair, which was closed before this was found, keeps a 20 ps setup margin for it
+instead. At the top the repair also releases the kit's hold cells for threshold swaps,
+and moves clock arrivals by threshold steps on the clock cells of the worst endpoints'
+branches below the trunk's shared buffers, one cell at a time, where a step raises the
+least slack over setup and hold at every corner and takes no check's worst slack below
+5 ps or below where it stood (``eco_level_swaps`` in ``flow/sayama_rpe/eco_settings.tcl``).
+What no swap reaches gets cells in the top's next stage
+(``flow/sayama_rpe/eco_insert.tcl``): buffers on the wires that the extraction reads over
+the slew limit (the global-route estimate read 117 to 314 ps on wires that the extraction
+read at 326 to 398 ps), larger drivers on clock nets over 90% of the 60 ps clock slew
+bound and a repeater beside a register clock pin still over 60 ps, and a hold cell in
+front of each endpoint still under 5 ps of hold, the one of a list of buffers and hold
+cells that leaves the most of the lesser of its hold and setup margins. Only the new and
+resized cells are placed, the nets they touch lose their wires, and the incremental global
+route and detailed routing route them again; that stage reads the ECO stage's extraction
+from its file, because a session that extracted before the reroute routed every net
+again. The ECO stage then runs again on the rerouted database. The fill cells (``FILLER`` and
 ``FILLERxp5`` of each threshold, since every implant needs fill of its own flavour)
 carry only the rails. The GDS is streamed from the final DEF with the kit's cell
 layouts, and at the top with the partition's GDS. The fakeram macros have no layout in

@@ -143,8 +143,8 @@ $(2)/5_eco.odb: $(2)/5_route.odb $(2)/eco.sum
 	cd $$(RPE_ROOT) && $$($(6)) $$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(2)/5_eco.log
 	test -f $$@
 
-$(2)/6_final.odb: $(2)/5_eco.odb $(2)/final.sum
-	cd $$(RPE_ROOT) && $$($(6)) $$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(2)/6_final.log
+$(2)/6_final.odb: $(2)/$(7).odb $(2)/final.sum
+	cd $$(RPE_ROOT) && $$($(6)) FINAL_SOURCE=$(7) $$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(2)/6_final.log
 	test -s $(2)/6_final.spef -a -s $(2)/6_final.v -a -s $(2)/6_final.def
 	test -f $$@
 
@@ -273,8 +273,28 @@ early: $(PARTITION)/3_1_global.odb $(TOP)/1_synth.v $(PARTITION)/abstract_placed
 
 TOP_FINAL_ENV = $(TOP_ENV)
 
-$(eval $(call later_stages,partition,$(PARTITION),$(PARTITION_SDC),PARTITION_ENV,rpe_partition,PARTITION_ENV))
-$(eval $(call later_stages,top,$(TOP),$(TOP_SDC),TOP_ENV,sayama_rpe,TOP_FINAL_ENV))
+$(eval $(call later_stages,partition,$(PARTITION),$(PARTITION_SDC),PARTITION_ENV,rpe_partition,PARTITION_ENV,5_eco))
+$(eval $(call later_stages,top,$(TOP),$(TOP_SDC),TOP_ENV,sayama_rpe,TOP_FINAL_ENV,5_eco2))
+
+# The top's stages after its threshold swaps: cells where no swap reaches (hold cells, buffers on wires over the
+# slew limit, larger drivers of clock nets over the clock slew bound) with a reroute of the nets that they touch
+# (flow/sayama_rpe/eco_insert.tcl), then the swaps again on that database's extraction (flow/scripts/eco.tcl from
+# 5_insert.odb to 5_eco2.odb), which the final stage reads.
+$(TOP)/insert.sum: FORCE
+	@$(FLOW_STAMP) $@ $(LEVEL_STAGE_SCRIPTS) $(RPE_ROOT)/flow/sayama_rpe/eco_insert.tcl $(TOP_SDC) -- $(FLOW_SETTINGS)
+
+$(TOP)/eco2.sum: FORCE
+	@$(FLOW_STAMP) $@ $(LEVEL_STAGE_SCRIPTS) $(RPE_ROOT)/flow/scripts/eco.tcl $(RPE_ROOT)/flow/scripts/port_skew.tcl \
+	  $(RPE_ROOT)/flow/scripts/slew_swap.tcl $(RPE_ROOT)/flow/scripts/hold_swap.tcl $(RPE_ROOT)/flow/scripts/apply_swaps.py \
+	  $(RPE_ROOT)/flow/sayama_rpe/eco_settings.tcl $(TOP_SDC) -- $(FLOW_SETTINGS)
+
+$(TOP)/5_insert.odb: $(TOP)/5_eco.odb $(TOP)/insert.sum
+	cd $(RPE_ROOT) && $(TOP_FINAL_ENV) $(OPENROAD) flow/sayama_rpe/eco_insert.tcl 2>&1 | tee $(TOP)/5_insert.log
+	test -f $@
+
+$(TOP)/5_eco2.odb: $(TOP)/5_insert.odb $(TOP)/eco2.sum
+	cd $(RPE_ROOT) && $(TOP_FINAL_ENV) ECO_SOURCE=5_insert ECO_TARGET=5_eco2 $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(TOP)/5_eco2.log
+	test -f $@
 
 
 # views of the whole design for integration, from the top's final database

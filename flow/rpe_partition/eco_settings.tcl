@@ -1,7 +1,11 @@
 # the partition's repair after routing, sourced by flow/scripts/eco.tcl
 
-# sign-off's extraction put partition-route-6's output paths 12.9 ps below the flow's (+5.7 ps in the flow,
-# -7.2 ps at ch_wr_data[235] at sign-off), so setup is swapped to a margin above that
+# sign-off read partition-route-6's output paths 12.9 ps below the flow (+5.7 ps in the flow, -7.2 ps at
+# ch_wr_data[235] at sign-off), so setup is swapped to a margin above that. The gap was later traced to the port
+# budgets' reference register, which this stage names before its extraction is read, and sign-off after
+# (runs/top-route-11.rst: partition-route-11's final report read setup +20.10 ps that way and +6.24 ps with
+# the SDC read after the extraction, where sign-off read +5.6 ps); the partition keeps this order and margin,
+# with which it was closed.
 set ::eco_setup_margin 20
 
 # partition-route-6 missed the port registers' 50 ps bound by 18.3 ps at the slow corner: the hit port's
@@ -16,6 +20,6 @@ set ::eco_port_skew_target 35
 set ::eco_slew_swap_margin 5
 
 # partition-route-9's sign-off read hold 1.06 ps short at the fast corner at ch_rd_data[131], where the flow's
-# extraction read +4.3 ps for the whole partition (5.4 ps apart on that path); endpoints under 10 ps have their
-# data cells swapped to a slower threshold where setup keeps its margin
+# extraction read +4.3 ps for the whole partition (5.4 ps apart on that path, from the same reference register);
+# endpoints under 10 ps have their data cells swapped to a slower threshold where setup keeps its margin
 set ::eco_hold_swap_margin 10

@@ -3,11 +3,12 @@ set stage_dir $::env(STAGE_DIR)
 source $scripts/corners.tcl
 source $scripts/checks.tcl
 
-read_db $stage_dir/5_route.odb
+# the database repaired and the one written, by stage name; a level may run the stage again on a later database
+set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_route"}]
+set target [expr {[info exists ::env(ECO_TARGET)] ? $::env(ECO_TARGET) : "5_eco"}]
+read_db $stage_dir/$source.odb
 source $scripts/settings.tcl
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $stage_dir/reports
 file mkdir $reports
@@ -28,9 +29,17 @@ set ::eco_slew_swap_margin ""
 # endpoints with less than this many ps of hold slack have their data cells swapped to a slower threshold where
 # setup keeps eco_setup_margin (flow/scripts/hold_swap.tcl); empty leaves them
 set ::eco_hold_swap_margin ""
+# Sign-off reads the extraction before the SDC, so that the port budgets' reference register (at_mean_arrival)
+# is the one nearest the mean of the routed arrivals; read before the extraction, as here by default, the SDC
+# names the register nearest the mean without wire parasitics. 1 reads the SDC after the extraction.
+set ::eco_sdc_after_parasitics 0
 set level_settings [file join $scripts .. $::env(LEVEL) eco_settings.tcl]
 if {[file exists $level_settings]} {
   source $level_settings
+}
+if {!$::eco_sdc_after_parasitics} {
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
 }
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
@@ -39,9 +48,16 @@ set_global_routing_layer_adjustment M2 0.4
 
 # extracted parasitics of the routed database, one corner at a time
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/5_eco_input.spef
+write_spef $stage_dir/${target}_input.spef
 foreach corner $corners {
-  read_spef -corner $corner $stage_dir/5_eco_input.spef
+  read_spef -corner $corner $stage_dir/${target}_input.spef
+}
+if {$::eco_sdc_after_parasitics} {
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    puts "eco: port budgets of [lindex [split $key ,] 0] count from [lindex [split $key ,] 1]"
+  }
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -78,10 +94,6 @@ if {!$::eco_reroute} {
     report_worst_slack -max
     report_worst_slack -min
   }
-  # a level's own threshold swaps, defined in its eco_settings.tcl, run here, before the slew and setup swaps
-  if {[info procs eco_level_swaps] ne ""} {
-    eco_level_swaps $block
-  }
   if {$::eco_slew_swap_margin ne ""} {
     source $scripts/slew_swap.tcl
     slew_swap [eco_slew_limit] $::eco_slew_swap_margin $::eco_hold_margin
@@ -89,13 +101,43 @@ if {!$::eco_reroute} {
   }
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $::eco_setup_margin -sequence vt_swap -max_passes 20
+  # the repair may still size a cell up, which would need a reroute; such a cell keeps its footprint and takes
+  # the new cell's threshold instead, where the library has that twin
+  set twinned 0
+  foreach inst [$block getInsts] {
+    set before [[ord::get_db] findMaster [dict get $masters [$inst getName]]]
+    set after [$inst getMaster]
+    if {$before eq $after || ([$before getWidth] == [$after getWidth] && [$before getHeight] == [$after getHeight])} {
+      continue
+    }
+    set twin [$before getName]
+    if {[regexp {_(SL|L|R)$} [$after getName] -> vt]} {
+      regsub {_(SL|L|R)$} [$before getName] _$vt twin
+    }
+    if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+      set twin [$before getName]
+    }
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    puts "eco: [$inst getName] sized up to [$after getName], kept at its footprint as $twin"
+    incr twinned
+  }
+  if {$twinned} {
+    report_worst_slack -max
+  }
+  # a level's own threshold swaps, defined in its eco_settings.tcl, run here, after the setup swaps and before
+  # the hold swaps
+  if {[info procs eco_level_swaps] ne ""} {
+    eco_level_swaps $block
+    report_worst_slack -max
+    report_worst_slack -min
+  }
   if {$::eco_hold_swap_margin ne ""} {
     report_worst_slack -min
     source $scripts/hold_swap.tcl
     hold_swap $::eco_hold_swap_margin $::eco_setup_margin
   }
   set swapped 0
-  set listing [open $stage_dir/5_eco_swaps.txt w]
+  set listing [open $stage_dir/${target}_swaps.txt w]
   set refused 0
   foreach inst [$block getInsts] {
     set before [[ord::get_db] findMaster [dict get $masters [$inst getName]]]
@@ -116,8 +158,8 @@ if {!$::eco_reroute} {
   report_worst_slack -max
   report_worst_slack -min
   report_tns
-  exec openroad -python -no_init -exit $scripts/apply_swaps.py $stage_dir/5_route.odb $stage_dir/5_eco_swaps.txt \
-    $stage_dir/5_eco.odb >@ stdout 2>@ stderr
+  exec openroad -python -no_init -exit $scripts/apply_swaps.py $stage_dir/$source.odb $stage_dir/${target}_swaps.txt \
+    $stage_dir/$target.odb >@ stdout 2>@ stderr
   exit
 }
 
@@ -260,4 +302,4 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $::eco_route_passes
 global_connect
 check_supplies $block
-write_db $stage_dir/5_eco.odb
+write_db $stage_dir/$target.odb

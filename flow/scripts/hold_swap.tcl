@@ -23,6 +23,9 @@ proc hold_swap_slower {master} {
 proc hold_swap {margin setup_floor {rounds 4}} {
   set total 0
   for {set round 1} {$round <= $rounds} {incr round} {
+    # the timing brought up to date first: reading the path ends of a search made after the last round's swaps
+    # crashed OpenROAD in two runs of this stage (in sta::Path::vertex, under get_property)
+    sta::worst_slack_cmd min
     set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 10000 -endpoint_path_count 1]
     if {[llength $ends] == 0} {
       puts "hold swap round $round: no endpoint under $margin ps"
