@@ -264,7 +264,8 @@ table.
      - The two hops carry a ``set_max_delay`` bound with a written reason, and the
        scan ports' input delay counts from the clock edge without a reference pin.
      - sign-off ``constrained`` and ``exceptions`` at the top. Fault
-       ``c2_scan_hops_unbounded``, judged on the top's layout
+       ``c2_scan_hops_unbounded``, judged on the top's layout, was not caught by
+       ``constrained`` in top-route-10's whole run (a listed miss, below)
    * - C3
      - high
      - Nothing repaired timing between the clock-tree stage and detailed routing.
@@ -548,7 +549,11 @@ both levels (bench 16 of 16 items at the partition and 17 of 17 at the top), and
      - ``scan_in`` ports timed from the reference register in the 1 GHz modes, and the
        two hops that change clock left without a bound
      - ``constrained``
-     - not yet seen (its first run had not ended)
+     - **not caught**: in top-route-10's whole run ``constrained`` passed all 40 items with
+       the patch ("no item of constrained went from pass to fail"), so sign-off's faults
+       group fails there; the entry stays as a listed miss (``signoff/pending``,
+       ``sayama_rpe:faults``), and which check sees the unbounded hops on this layout was
+       not found
 
 Four of these faults passed the bench as it first stood, and the runs were changed
 until they failed.

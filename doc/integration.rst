@@ -783,27 +783,28 @@ Open items
 The partition has no open sign-off item (partition-route-11, a rebuild from an empty
 build folder that gave partition-route-10's figures). Its own utilization check reads
 58% in the final database against 54 +- 3%. These items of ``signoff/pending`` are open
-at the top, on top-route-10 with partition-route-11's views unless named otherwise; only
-sign-off's slack, electrical and constrained groups were run on it.
+at the top, on top-route-11 (top-route-10's routed database, repaired again after
+routing) with partition-route-11's views unless named otherwise.
 
-* Setup misses by 10.2 ps at the slow corner from ``job_gen[6]`` into
-  ``u_job_queue.skid_entry[0][19]`` (5 endpoints) and by 9.5 ps at partition 0's output
-  ``ch0_wr_data[236]`` (3 endpoints). Partition 0's ``clk`` pin is the trunk's latest
-  target and leans late against the top's registers.
-* Hold misses by 9.9 ps at the fast corner from ``u_job_queue.skid_entry[0][10]`` into
-  ``enq_job[10]`` in every mode. The reset ports and the chain hops meet hold in shift
-  and capture.
-* Six pins exceed the 320 ps slew limit at the slow corner (379.5 ps worst), and on
-  top-route-7, the last top whose clocks group ran, one ``tck`` leaf had 72.1 ps of
-  clock slew against 60 ps.
-* The partitions' clock arrival lies +49.4 to +66.8 ps from the top's launch
-  registers (``check_clocks.py``), over 60 ps for partitions 0, 1 and 5.
-* Flat timing of both netlists with the flow's final extraction misses setup by 35.3 ps
+* Hold misses by 6.1 ps at the fast corner in shift and capture from ``rst_n`` into
+  ``u_core_reset_sync.meta_q``. Every setup and hold item of func, bist and tap is met
+  (setup +4.96 ps at the slow corner).
+* Two pins exceed the 320 ps slew limit at every corner (466.5 ps at ``wire8516/A``,
+  338.7 ps at ``_33292_/A1``). Every clock slew and port skew item is met.
+* The partitions' clock arrival lies +49.2 to +78.2 ps from the top's launch registers
+  (``check_clocks.py`` on the flow's final extraction), over 60 ps for partitions 0, 1, 4
+  and 5.
+* The planted fault of finding C2 is not caught by sign-off's ``constrained`` group, so
+  the top's faults group fails (top-route-10's whole run).
+* Flat timing of both netlists with the flow's final extraction missed setup by 35.3 ps
   (105 endpoints) and hold by 13.8 ps (6 endpoints), on boundary paths (top-route-10 with
-  partition-route-11).
+  partition-route-11); it was not run on top-route-11.
 
-The top's static drop was 1.38% on VDD and 1.41% on VSS on top-route-7, within its 1.9%
-share; it was not measured on top-route-10.
+The top's static drop is 1.38% on VDD and 1.41% on VSS on top-route-10 and
+top-route-11, within its 1.9% share. ``make handoff`` wrote the views of top-route-11 and
+partition-route-11 (40 files), and ``make check-handoff`` read them back (HANDOFF READBACK
+PASS, 55 items; the top's func mode at setup +5.2 ps and hold +6.7 ps in the read-back's
+sessions, shift and capture at hold -4.3 ps).
 
 The hand-off itself leaves these open.
 

@@ -9,7 +9,7 @@ sequencer, a prefix-sum unit, a 32-byte mover, a demand-hit port, a metadata cac
 and ten SRAM macros. The top `sayama_rpe` holds the job queue, AHB-Lite registers,
 an IEEE 1149.1 TAP and the BIST sequencer. The target is ASAP7 at 1.0 GHz.
 
-![sayama_rpe in GDS: eight partitions in two columns under the M8 and M9 supply mesh (top-route-10)](runs/top-route-10-gds.png)
+![sayama_rpe in GDS: eight partitions in two columns under the M8 and M9 supply mesh (top-route-11)](runs/top-route-11-gds.png)
 
 ## Targets and results
 
@@ -19,11 +19,11 @@ whole `signoff` runs recorded in `runs/signoff.csv`. They rest on the SRAMs'
 typical-only timing model. The partition's layout figures are of run
 partition-route-11, the partition rebuilt from an empty build folder, whose whole sign-off
 run gave **SIGNOFF PASS** (29 groups passed) with every recorded figure equal to
-partition-route-10's (`runs/partition-route-11.rst`). The top's are of top-route-10 (a
-two-tier clock tree with a shared stem, on partition-route-11's views), of which only
-sign-off's slack, electrical and constrained groups were run (`runs/top-route-10.rst`);
-the last whole run of the top was top-route-7's, SIGNOFF FAIL (`runs/top-route-7.rst`;
-`runs/signoff.csv` holds top-route-4's figures).
+partition-route-10's (`runs/partition-route-11.rst`). The top's are of top-route-11
+(top-route-10's routed database, a two-tier clock tree with a shared stem on
+partition-route-11's views, repaired again after routing; `runs/top-route-11.rst`), and of
+top-route-10's whole sign-off run (`runs/top-route-10.rst`), whose figures
+`runs/signoff.csv` holds for the top unless a later row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -39,13 +39,13 @@ the last whole run of the top was top-route-7's, SIGNOFF FAIL (`runs/top-route-7
 | top outline | near 1.4:1 | 378.3 x 541.6 um, 1.43:1 | top-route-4 sign-off |
 | channels between partitions | at most 12 um | 12 um and 10.8 um | top-route-2 |
 | scan chains | 16 per partition, 8 at the top, within 2% | 16 chains of 324 flops per partition (restitched by leaf after the tree); 8 top channels of 5,660 to 5,661 flops, each flushed end to end in simulation of the final netlists | partition-route-6, top-route-4, `make scan-sim` |
-| clock arrival between levels | within 60 ps | partitions +49.4 to +66.8 ps from the top's launch registers (0, 1 and 5 over) | top-route-10, `make check-clocks-top` |
+| clock arrival between levels | within 60 ps | partitions +49.2 to +78.2 ps from the top's launch registers (0, 1, 4 and 5 over) | top-route-11, `make check-clocks-top` on the flow's final extraction |
 | partition timing at 1 GHz | no setup or hold miss | met in every mode and corner (slack 90 of 90): setup +5.6 ps at `ch_wr_data[236]` (slow), hold +3.6 ps at `ch_rd_data[131]` (fast) | partition-route-11 sign-off |
-| top timing at 1 GHz | no setup or hold miss | setup -10.2 ps at `job_gen[6]` into the job queue and -9.5 ps at `ch0_wr_data[236]` (slow), hold -9.9 ps (fast, every mode; the reset ports met in shift and capture) | top-route-10, sign-off's slack group |
+| top timing at 1 GHz | no setup or hold miss | met in func, bist and tap at every corner (setup +4.96 ps at the slow corner); hold 6.1 ps short in shift and capture at the fast corner from `rst_n` into its synchronizer | top-route-11 sign-off |
 | routing | no violation | partition 0 after eight passes, top 0 after five | partition-route-7, top-route-4 and top-route-5 |
 | GDS | both levels | both written, the partitions merged into the top's; the fakeram macros are empty in the kit | partition-route-6, top-route-4 |
 | static IR drop, partition's share | 0.5% | 0.33% on VDD and on VSS | partition-route-11 sign-off |
-| static IR drop, top's share | 1.9% at the heavier load | 1.38% on VDD and 1.41% on VSS, with the M8 and M9 pairs 6.25 um apart and each bump fed under its pad | top-route-7 sign-off |
+| static IR drop, top's share | 1.9% at the heavier load | 1.38% on VDD and 1.41% on VSS, with the M8 and M9 pairs 6.25 um apart and each bump fed under its pad | top-route-10 and top-route-11 sign-off |
 | coverage, both levels | 90% of lines and branches | the check passes at both levels (partition 100% of lines, 99.7% of branches) | partition-route-6, top-route-4 sign-off |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 in the partition, 29 of 30 and 18 of 20 at the top | partition-route-6, top-route-4 sign-off |
 
@@ -63,21 +63,24 @@ capacitance limit met, port skew within 50 ps at every corner, and the drop at 0
 Sign-off's parasitics of the partition equal the flow's final extraction line for line.
 The partition's own utilization check still fails at 58% against 54 +- 3%.
 
-The top is not signed off. top-route-10 (`runs/top-route-10.rst`) changed four things
-against top-route-8: the trunk runs from the `clk` port to a hub at the die's centre
-before it branches (`trunk_hub_tree` in `flow/scripts/clock_trunk.tcl`); no partition is
-offset from the trunk's goal; the global-route stage repairs hold on the shift and
-capture constraints with the function's hold exceptions taken off and the paths that
-every mode times alike held out; and it sizes up `tck` drivers near the slew bound and
-repairs chain hops across taps to 50 ps of hold. Its final flow extraction read -25.5 ps
-of setup (TNS -66.4 ps; top-route-8: -31.1 ps, -261.5 ps) and -22.0 ps of hold
-(top-route-8: -37.3 ps). Sign-off's slack group on it read setup -10.2 ps from `job_gen[6]`
-into `u_job_queue.skid_entry[0][19]` (5 endpoints) and -9.5 ps at partition 0's output
-`ch0_wr_data[236]` (3 endpoints), and hold -9.9 ps from `u_job_queue.skid_entry[0][10]`
-into `enq_job[10]` (4 endpoints), in every mode; the reset ports' hold in shift and
-capture (-43.9 ps in top-route-8) and the chain hops (-37.2 ps) are met. Six pins are
-over the slew limit (379.5 ps worst). The clocks, IR, DRC and other groups were not run on
-it, and no whole run of the top was made on it.
+The top is not signed off. top-route-11 (`runs/top-route-11.rst`) ran the stages after
+detailed routing again on top-route-10's routed database. The flow had counted the port
+budgets from another reference register than sign-off: `at_mean_arrival` names the
+register nearest the mean clock arrival when the SDC is read, and the flow read it
+before any parasitics, which named one 16.0 ps from the routed mean at the slow corner,
+where sign-off reads the extraction first. The top's repair after routing and both
+levels' final reports now read the SDC after the extraction, and their figures then
+equal sign-off's. The repair after routing also moves clock arrivals by threshold swaps
+on the worst endpoints' clock branches, and a new stage adds the cells that no swap can
+stand in for (slew buffers, larger clock drivers and clock repeaters, hold cells) and
+reroutes only the nets they touch, before the swaps run again. Its whole sign-off run, whose faults group
+was still running at this landing (so it is not recorded in `runs/signoff.csv`), met every setup, output and hold item of func, bist and tap and
+every clock item, with IR, DRC, LVS, levels and the rest passing; it left hold 6.1 ps
+short in shift and capture from `rst_n` into its synchronizer (a path the repair after
+routing does not time), slew over the limit at two pins (466.5 ps worst), and the planted
+fault of C2, which `constrained` did not catch (top-route-10's whole run). top-route-10's
+whole run, also recorded, had read setup -10.2 ps, hold -9.9 ps, six slew pins and 66.4
+ps of clock slew at one `tck` pin.
 
 The global-route stage's closing incremental route ended with congestion at the top in
 top-route-9 and in every run of top-route-10 (GRT-0116, stopping the stage), with and
@@ -86,15 +89,18 @@ without the hub and the top's own repairs; the top now leaves it to detailed rou
 
 Open besides what `signoff/pending` lists:
 
-- The repair after routing is limited to threshold swaps: its reroute of a routed
-  database took up every net's guide (runs/partition-route-5.rst), and hold swaps
-  tried on the global-route database with placement parasitics broke setup
-  (runs/partition-trial-grt.rst).
+- The partition's repair after routing is limited to threshold swaps; the top's adds
+  cells with a reroute of the nets they touch, which works only when the session reads
+  its parasitics from a file: with an extraction in the same session, detailed routing
+  routed every net again (440,639 violations after 30% of its first pass in
+  top-route-11's trial, as partition-route-5's reroute had).
 - Of the layout review's findings (C1 to C9), the partition's reset register of C5 and
   the top's constraint fixes C1 and C2 have planted faults. C1's was seen to fail
-  (setup/shift/SS -604.5 ps on top-route-10); C2's, which must fail `constrained`, had
-  not ended its first run at this landing. The select of C4 shows only in timing of a
-  layout, and the rest are flow fixes (design review, Faults for rows C1 to C9).
+  (setup/shift/SS -604.5 ps on top-route-10); C2's, which must fail `constrained`, did
+  not: `constrained` passed all 40 items with it in top-route-10's whole run, so the
+  faults group fails at the top (pending row `sayama_rpe:faults`). The select of C4 shows
+  only in timing of a layout, and the rest are flow fixes (design review, Faults for rows
+  C1 to C9).
 - The top's registers are clocked about 810 to 850 ps after `clk` at the slow corner
   (the trunk's goal was 846.9 ps in top-route-7, 811.9 ps in top-route-8 and 858.5 ps in
   top-route-10 on the tree stage's estimate, and the routed mean is 761.5 ps), because
