@@ -264,8 +264,8 @@ table.
      - The two hops carry a ``set_max_delay`` bound with a written reason, and the
        scan ports' input delay counts from the clock edge without a reference pin.
      - sign-off ``constrained`` and ``exceptions`` at the top. Fault
-       ``c2_scan_hops_unbounded``, judged on the top's layout, was not caught by
-       ``constrained`` in top-route-10's whole run (a listed miss, below)
+       ``c2_scan_hops_unbounded``, judged on the top's layout (``constrained``
+       fails 3 items with it on top-route-11, below)
    * - C3
      - high
      - Nothing repaired timing between the clock-tree stage and detailed routing.
@@ -382,12 +382,18 @@ reverted files alike.
   whose ``scan_in`` keeps the reference register's clock arrival in shift and then
   misses the 1 ns crossing bound into ``hclk``'s chain, where the fixed constraints read
   +561.7 ps (top-route-2, without C1: -722.1 ps).
-* ``c2_scan_hops_unbounded`` gives the ``scan_in`` ports the reference register in the
-  1 GHz modes again and drops the two hops' ``set_max_delay`` bounds, and must fail
-  ``constrained``, which passes 40 of 40 items on top-route-10 and failed in this state
-  on top-route-2 (the pending row removed in commit c8930ac). Its first run on
-  top-route-10 had not ended at this landing (the constrained group alone took 42
-  minutes on that layout), so it is entered but not yet seen to fail.
+* ``c2_scan_hops_unbounded`` undoes C2 whole: the ``scan_in`` ports keep the reference
+  register in the 1 GHz modes, the setup false paths on the ``scan_in`` ports and on the
+  partitions' ``scan_in`` pins cover every clock again (as before the fix, not only
+  ``clk``), and the two hops lose their ``set_max_delay`` bounds. Its first version kept
+  the false paths narrowed to ``clk``, so that the crossing bounds of
+  ``constraints/sayama_rpe/crossings.sdc`` still bounded both hops, and ``constrained``
+  passed all 40 items with it on top-route-10: the patch, not the check, was at fault.
+  With the patch as it now stands, ``signoff run signoff/sayama_rpe.toml --only
+  constrained`` on a patched copy of the tree, on top-route-11's layout, failed 3 of 40
+  items (1,562 s): crossings/func, bist and tap, "clk to hclk: no bound on the paths to
+  u_ahb_regs.hrdata[11]$_SDFFE_PP0P_/SI; hclk to clk: no bound on the paths to
+  g_part[3].u_part/scan_in[12]". The faults group of a whole run applies the same patch.
 
 Planted faults
 --------------
@@ -549,11 +555,11 @@ both levels (bench 16 of 16 items at the partition and 17 of 17 at the top), and
      - ``scan_in`` ports timed from the reference register in the 1 GHz modes, and the
        two hops that change clock left without a bound
      - ``constrained``
-     - **not caught**: in top-route-10's whole run ``constrained`` passed all 40 items with
-       the patch ("no item of constrained went from pass to fail"), so sign-off's faults
-       group fails there; the entry stays as a listed miss (``signoff/pending``,
-       ``sayama_rpe:faults``), and which check sees the unbounded hops on this layout was
-       not found
+     - crossings/func, bist and tap: "clk to hclk: no bound on the paths to
+       u_ahb_regs.hrdata[11]$_SDFFE_PP0P_/SI; hclk to clk: no bound on the paths to
+       g_part[3].u_part/scan_in[12]" (``--only constrained`` on a patched copy, top-route-11's
+       layout; the patch's first version, which kept the false paths on ``clk`` only, was
+       not caught in top-route-10's whole run)
 
 Four of these faults passed the bench as it first stood, and the runs were changed
 until they failed.

@@ -794,8 +794,6 @@ routing) with partition-route-11's views unless named otherwise.
 * The partitions' clock arrival lies +49.2 to +78.2 ps from the top's launch registers
   (``check_clocks.py`` on the flow's final extraction), over 60 ps for partitions 0, 1, 4
   and 5.
-* The planted fault of finding C2 is not caught by sign-off's ``constrained`` group, so
-  the top's faults group fails (top-route-10's whole run).
 * Flat timing of both netlists with the flow's final extraction missed setup by 35.3 ps
   (105 endpoints) and hold by 13.8 ps (6 endpoints), on boundary paths (top-route-10 with
   partition-route-11); it was not run on top-route-11.

@@ -77,8 +77,7 @@ reroutes only the nets they touch, before the swaps run again. Its whole sign-of
 was still running at this landing (so it is not recorded in `runs/signoff.csv`), met every setup, output and hold item of func, bist and tap and
 every clock item, with IR, DRC, LVS, levels and the rest passing; it left hold 6.1 ps
 short in shift and capture from `rst_n` into its synchronizer (a path the repair after
-routing does not time), slew over the limit at two pins (466.5 ps worst), and the planted
-fault of C2, which `constrained` did not catch (top-route-10's whole run). top-route-10's
+routing does not time) and slew over the limit at two pins (466.5 ps worst). top-route-10's
 whole run, also recorded, had read setup -10.2 ps, hold -9.9 ps, six slew pins and 66.4
 ps of clock slew at one `tck` pin.
 
@@ -96,9 +95,10 @@ Open besides what `signoff/pending` lists:
   top-route-11's trial, as partition-route-5's reroute had).
 - Of the layout review's findings (C1 to C9), the partition's reset register of C5 and
   the top's constraint fixes C1 and C2 have planted faults. C1's was seen to fail
-  (setup/shift/SS -604.5 ps on top-route-10); C2's, which must fail `constrained`, did
-  not: `constrained` passed all 40 items with it in top-route-10's whole run, so the
-  faults group fails at the top (pending row `sayama_rpe:faults`). The select of C4 shows
+  (setup/shift/SS -604.5 ps on top-route-10); C2's fails 3 of
+  `constrained`'s 40 items on top-route-11 (`--only constrained` on a patched copy; its
+  first version kept the false paths on `clk` only, which left the hops bounded, and was
+  not caught in top-route-10's whole run). The select of C4 shows
   only in timing of a layout, and the rest are flow fixes (design review, Faults for rows
   C1 to C9).
 - The top's registers are clocked about 810 to 850 ps after `clk` at the slow corner
