@@ -52,7 +52,8 @@ set spef ""
 if {[info exists ::env(CHECK_SPEF)]} {
   set spef $::env(CHECK_SPEF)
 } else {
-  set found [glob -nocomplain build/signoff/$level/parasitics/*slow*.spef]
+  # sign-off names its slow-corner extraction after the corner's short name (SS.spef)
+  set found [lsort -unique [glob -nocomplain build/signoff/$level/parasitics/SS.spef build/signoff/$level/parasitics/*slow*.spef]]
   if {[llength $found] == 1} {
     set spef [lindex $found 0]
   }

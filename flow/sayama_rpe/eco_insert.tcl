@@ -86,9 +86,159 @@ foreach net [signal_nets $block] {
 global_route -start_incremental
 global_connect
 
-# the electrical repair with scan_en free, so that its SE trees count; the clock nets are the tree's and stay
+# Data slew. repair_design is not used here: a net whose pins change has no parasitics in this session, and in
+# top-route-11 it worked on wire load models (EST-0027), put a BUFx2_ASAP7_75t_SL (wire10805) 172 um from the
+# only load of net8516, and took wire8516/A from 329.6 to 466.5 ps at sign-off. Each pin within the margin of
+# the limit on the extraction gets instead a repeater halfway along its net's path from the driver, outside the
+# partitions, that drives every load of the net nearer to it than to the driver.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $::insert_slew_margin -cap_margin 10
+set ::insert_slew_limit 320
+set ::insert_slew_buffer BUFx6f_ASAP7_75t_SL
+proc insert_block_boxes {block} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+proc insert_outside_blocks {boxes x y halo} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - $halo && $x < $x1 + $halo && $y > $y0 - $halo && $y < $y1 + $halo} {
+      return 0
+    }
+  }
+  return 1
+}
+# Where the repeater of a wire from (dx, dy) to (tx, ty) stands: halfway along it, or, where that lies over a
+# partition, just outside an edge of that partition, in the channel beside it, where the path through there is at
+# most 1.4 times the direct one and each of its two parts at least 30% of it (the shortest such); "" where
+# neither is found. In the first trial of this stage a net from the channel above a partition to the one below it
+# (wire8517 to wire8516, 128 um across the partition and 48 um along) found no such point: its paths through the
+# channels beside the partition are 1.6 times as long, and its longer part no shorter than the wire it has.
+proc insert_repeater_place {block boxes halo dx dy tx ty} {
+  set direct [expr {abs($tx - $dx) + abs($ty - $dy)}]
+  set mx [expr {($dx + $tx) / 2.0}]
+  set my [expr {($dy + $ty) / 2.0}]
+  if {[insert_outside_blocks $boxes $mx $my $halo]} {
+    return [list $mx $my]
+  }
+  set die [$block getDieArea]
+  set step [expr {$halo + [$block getDefUnits]}]
+  set best ""
+  set best_length [expr {1.4 * $direct}]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$mx <= $x0 || $mx >= $x1 || $my <= $y0 || $my >= $y1} {
+      continue
+    }
+    foreach point [list [list [expr {$x0 - $step}] $my] [list [expr {$x1 + $step}] $my] \
+                        [list $mx [expr {$y0 - $step}]] [list $mx [expr {$y1 + $step}]]] {
+      lassign $point px py
+      if {$px < [$die xMin] || $px > [$die xMax] || $py < [$die yMin] || $py > [$die yMax] ||
+          ![insert_outside_blocks $boxes $px $py $halo]} {
+        continue
+      }
+      set first [expr {abs($px - $dx) + abs($py - $dy)}]
+      set second [expr {abs($tx - $px) + abs($ty - $py)}]
+      set length [expr {$first + $second}]
+      if {$length <= $best_length && min($first, $second) >= 0.3 * $length} {
+        set best [list $px $py]
+        set best_length $length
+      }
+    }
+  }
+  return $best
+}
+proc insert_slew_repeaters {block limit margin} {
+  set bound [expr {$limit - $margin}]
+  set worst [dict create]
+  foreach pin [get_pins -quiet *] {
+    if {[get_property $pin direction] ne "input" || [llength [get_property $pin clocks]] > 0} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $bound} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set name [get_full_name $net]
+    if {![dict exists $worst $name] || [lindex [dict get $worst $name] 1] < $slew} {
+      dict set worst $name [list [get_full_name $pin] $slew $net $pin]
+    }
+  }
+  set boxes [insert_block_boxes $block]
+  set halo [expr {2 * [$block getDefUnits]}]
+  set added 0
+  dict for {name record} $worst {
+    lassign $record pin_name slew sta_net sta_pin
+    set net [sta::sta_to_db_net $sta_net]
+    set target [sta::sta_to_db_pin $sta_pin]
+    if {$net eq "NULL" || $net eq "" || $target eq "NULL" || $target eq ""} {
+      puts [format "insert: slew %s %.1f ps on %s, whose net or pin the database does not give, left" $pin_name $slew $name]
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver $iterm
+      } elseif {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]] > 0} {
+      puts [format "insert: slew %s %.1f ps on %s, whose driver is a port or none, left" $pin_name $slew $name]
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    lassign [$target getAvgXY] found tx ty
+    set place [insert_repeater_place $block $boxes $halo $dx $dy $tx $ty]
+    set dbu [$block getDefUnits]
+    if {$place eq ""} {
+      puts [format "insert: slew %s %.1f ps on %s (driver at %.1f %.1f um, load at %.1f %.1f um): no point of its paths outside the partitions, left" \
+        $pin_name $slew $name [expr {$dx / $dbu}] [expr {$dy / $dbu}] [expr {$tx / $dbu}] [expr {$ty / $dbu}]]
+      continue
+    }
+    lassign $place px py
+    set moved {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found lx ly
+      if {$iterm eq $target || abs($lx - $px) + abs($ly - $py) < abs($lx - $dx) + abs($ly - $dy)} {
+        lappend moved $iterm
+      }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::insert_slew_buffer] "insert_slew_[incr ::insert_slew_count]"]
+    set new [odb::dbNet_create $block "insert_slew_net_$::insert_slew_count"]
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $new
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new
+    foreach power [$buffer getITerms] {
+      switch [[$power getMTerm] getSigType] {
+        POWER { $power connect [$block findNet VDD] }
+        GROUND { $power connect [$block findNet VSS] }
+      }
+    }
+    $buffer setLocation [expr {int($px)}] [expr {int($py)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "insert: slew %s %.1f ps on %s (driver %s at %.1f %.1f um, load at %.1f %.1f um): %s at %.1f %.1f um drives %d of its %d loads" \
+      $pin_name $slew $name [[$driver getInst] getName] [expr {$dx / $dbu}] [expr {$dy / $dbu}] [expr {$tx / $dbu}] \
+      [expr {$ty / $dbu}] $::insert_slew_buffer [expr {$px / $dbu}] [expr {$py / $dbu}] [llength $moved] [llength $loads]]
+    incr added
+  }
+  return $added
+}
+set ::insert_slew_count 0
+insert_slew_repeaters $block $::insert_slew_limit $::insert_slew_margin
 
 # Clock pins over the clock slew bound: sign-off's clocks group holds every register clock pin to 60 ps at each
 # corner, and top-route-10 read 66.4 ps at the typical corner at u_tap.u_done_sync.meta_q, on a tck leaf whose
@@ -213,10 +363,10 @@ foreach inst $lockups {
 # whose pins change loses its extracted parasitics in this session, so the figures here leave out the wires of
 # the two nets; the final extraction times them.
 set ::insert_hold_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-proc insert_hold_cell {block pin_name margin setup_margin} {
+proc insert_hold_cell {block pin_name margin setup_margin {function_setup ""}} {
   set pin [get_pins $pin_name]
   set hold [get_property $pin slack_min]
-  set setup [get_property $pin slack_max]
+  set setup [expr {$function_setup eq "" ? [get_property $pin slack_max] : $function_setup}]
   set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [regsub {^.*/} $pin_name {}]]
   set net [$iterm getNet]
   lassign [$iterm getAvgXY] found x y
@@ -231,7 +381,12 @@ proc insert_hold_cell {block pin_name margin setup_margin} {
     [$cell findITerm A] connect $net
     [$cell findITerm Y] connect $new
     set new_hold [get_property [get_pins $pin_name] slack_min]
-    set new_setup [get_property [get_pins $pin_name] slack_max]
+    if {$function_setup eq ""} {
+      set new_setup [get_property [get_pins $pin_name] slack_max]
+    } else {
+      # on a test mode's constraints the function's setup, read before, loses what the cell adds to the early path
+      set new_setup [expr {$function_setup - ($new_hold - $hold)}]
+    }
     $iterm disconnect
     $iterm connect $net
     odb::dbInst_destroy $cell
@@ -282,7 +437,90 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 unset_case_analysis [get_ports scan_en]
+
+# Hold in shift and capture, on those modes' constraints, for the paths that only the tester's clocking times
+# (top-route-11's sign-off: -6.1 ps at the fast corner from rst_n into u_core_reset_sync.meta_q, whose hold the
+# function's reset exception leaves out). As in the global-route stage (flow/sayama_rpe/grt_settings.tcl), the
+# paths that every mode times alike at 1 GHz, from the channel, job and bus inputs, to the outputs and into the
+# partitions, stay with the function's repair above, and the function's hold exceptions that these modes lack
+# are taken off first. An endpoint gets a cell only where the function's setup at it has more than
+# ::insert_test_setup_floor ps, read on the function's constraints before, and again after, in this session.
+set ::insert_test_setup_floor 50
+# the partitions' input pins that the hold checks time (as grt_timed_partition_inputs of the global-route stage)
+proc insert_timed_partition_inputs {} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == rpe_partition" *] -filter "direction == input"] {
+    set slack [get_property $pin slack_min]
+    if {![regexp {/(clk|tck)$} [get_full_name $pin]] && $slack ne "" && $slack ne "INF" && $slack < 1e6} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+proc insert_test_mode_sdc {mode} {
+  unset_path_exceptions -from [get_ports {rst_n hresetn}]
+  unset_path_exceptions -from [get_clocks clk] -to [get_clocks hclk]
+  unset_path_exceptions -from [get_clocks hclk] -to [get_clocks clk]
+  read_sdc [file join [file dirname $::env(SDC_FILE)] $mode.sdc]
+  set_propagated_clock [all_clocks]
+  set functional [get_ports -filter "direction == input" {ch* job_* hsel haddr* htrans* hwrite hsize* hwdata* hready}]
+  set_false_path -hold -from $functional
+  set_false_path -hold -to [all_outputs]
+  set_false_path -hold -to [insert_timed_partition_inputs]
+}
+proc insert_function_sdc {} {
+  set functional [get_ports -filter "direction == input" {ch* job_* hsel haddr* htrans* hwrite hsize* hwdata* hready}]
+  unset_path_exceptions -hold -from $functional
+  unset_path_exceptions -hold -to [all_outputs]
+  unset_path_exceptions -hold -to [get_pins -of_objects [get_cells -filter "ref_name == rpe_partition" *] -filter "direction == input"]
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+set test_short {}
+foreach mode {shift capture} {
+  insert_test_mode_sdc $mode
+  puts "insert: hold on the $mode mode's constraints"
+  report_worst_slack -min
+  foreach path [find_timing_paths -path_delay min -slack_max $::insert_hold_margin -group_path_count 100 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    if {![get_property $endpoint is_port]} {
+      dict set test_short [get_full_name $endpoint] $mode
+    }
+  }
+  insert_function_sdc
+}
+set_case_analysis 0 [get_ports scan_en]
+set test_endpoints {}
+dict for {name mode} $test_short {
+  set setup [get_property [get_pins $name] slack_max]
+  if {$setup eq "" || $setup eq "INF"} {
+    set setup 1e6
+  }
+  if {$setup > $::insert_test_setup_floor} {
+    lappend test_endpoints [list $name $setup]
+  } else {
+    puts [format "insert: %s short of hold in %s, left: the function's setup there is %.2f ps" $name $mode $setup]
+  }
+}
+unset_case_analysis [get_ports scan_en]
+foreach endpoint $test_endpoints {
+  lassign $endpoint name setup
+  insert_test_mode_sdc [dict get $test_short $name]
+  insert_hold_cell $block $name $::insert_hold_margin 5 $setup
+  insert_function_sdc
+}
+puts "insert: [llength $test_endpoints] endpoints short of hold in shift or capture taken"
+set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -violators
+
+if {[info exists ::env(INSERT_DRY)] && $::env(INSERT_DRY)} {
+  puts "insert: INSERT_DRY set, stopping before the placement and the reroute; nothing written"
+  exit
+}
 
 # only new and resized cells move while the placement is made legal
 set held {}
