@@ -1326,9 +1326,10 @@ runs again only when the content of its scripts, constraints or settings has cha
        for hold, with no cell added or moved
    * - insertion after routing (top)
      - ``flow/sayama_rpe/eco_insert.tcl``, then ``eco.tcl`` again
-     - buffers on wires over the slew limit, larger drivers and repeaters on clock nets
-       over the clock slew bound, hold cells where no swap reaches, a reroute of the
-       nets they touch, and the threshold swaps again on that database
+     - repeaters halfway along wires over the slew limit, larger drivers and repeaters
+       on clock nets over the clock slew bound, hold cells where no swap reaches (for
+       the function, and for shift and capture on their own constraints), a reroute of
+       the nets they touch, and the threshold swaps again on that database
    * - final
      - ``finish.tcl``, ``gds.sh``, ``picture.py``, ``gds_picture.py``
      - fill, the final database, DEF, netlist and extracted parasitics, GDS, pictures
@@ -1476,12 +1477,20 @@ branches below the trunk's shared buffers, one cell at a time, where a step rais
 least slack over setup and hold at every corner and takes no check's worst slack below
 5 ps or below where it stood (``eco_level_swaps`` in ``flow/sayama_rpe/eco_settings.tcl``).
 What no swap reaches gets cells in the top's next stage
-(``flow/sayama_rpe/eco_insert.tcl``): buffers on the wires that the extraction reads over
-the slew limit (the global-route estimate read 117 to 314 ps on wires that the extraction
-read at 326 to 398 ps), larger drivers on clock nets over 90% of the 60 ps clock slew
+(``flow/sayama_rpe/eco_insert.tcl``): a repeater on each wire whose load the extraction
+reads within 10 ps of the slew limit (the global-route estimate read 117 to 314 ps on wires
+that the extraction read at 326 to 398 ps), halfway from the driver or, where that lies
+over a partition, in the channel beside it where the path through there is at most 1.4
+times the direct one, driving the loads nearer to it than to the driver (``repair_design``
+is not used there: with no parasitics on the nets whose pins change, it sized on wire load
+models and put one buffer 172 um from its load in top-route-11), larger drivers on clock nets over 90% of the 60 ps clock slew
 bound and a repeater beside a register clock pin still over 60 ps, and a hold cell in
 front of each endpoint still under 5 ps of hold, the one of a list of buffers and hold
-cells that leaves the most of the lesser of its hold and setup margins. Only the new and
+cells that leaves the most of the lesser of its hold and setup margins. The same choice
+is then made on the shift and capture constraints for the paths that only the tester's
+clocking times (the reset ports into their synchronizers, whose hold the function's
+reset exception leaves out), where the function's setup at the endpoint has more than
+50 ps, counted against the delay that the cell adds. Only the new and
 resized cells are placed, the nets they touch lose their wires, and the incremental global
 route and detailed routing route them again; that stage reads the ECO stage's extraction
 from its file, because a session that extracted before the reroute routed every net
