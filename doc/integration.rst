@@ -783,26 +783,27 @@ Open items
 The partition has no open sign-off item (partition-route-11, a rebuild from an empty
 build folder that gave partition-route-10's figures). Its own utilization check reads
 58% in the final database against 54 +- 3%. These items of ``signoff/pending`` are open
-at the top, on top-route-11 (top-route-10's routed database, repaired again after
-routing) with partition-route-11's views unless named otherwise.
+at the top, on top-route-12 (top-route-10's routed database, repaired again after
+routing, with the insertion stage run again) with partition-route-11's views.
 
-* Hold misses by 6.1 ps at the fast corner in shift and capture from ``rst_n`` into
-  ``u_core_reset_sync.meta_q``. Every setup and hold item of func, bist and tap is met
-  (setup +4.96 ps at the slow corner).
-* Two pins exceed the 320 ps slew limit at every corner (466.5 ps at ``wire8516/A``,
-  338.7 ps at ``_33292_/A1``). Every clock slew and port skew item is met.
-* The partitions' clock arrival lies +49.2 to +78.2 ps from the top's launch registers
-  (``check_clocks.py`` on the flow's final extraction), over 60 ps for partitions 0, 1, 4
+* One pin exceeds the 320 ps slew limit in every mode and corner, ``wire8516/A`` at
+  329.3 ps at the slow corner, at the end of a 176 um wire that crosses partition 2 from
+  the channel above it to the channel below it. Every setup and hold item of every mode
+  is met (setup +5.05 ps at the slow corner, hold +4.92 ps at the fast, in sign-off), and every clock
+  slew and port skew item.
+* The partitions' clock arrival lies +49.2 to +78.3 ps from the top's launch registers
+  (``check_clocks.tcl`` on the flow's final extraction), over 60 ps for partitions 0, 1, 4
   and 5.
-* Flat timing of both netlists with the flow's final extraction missed setup by 35.3 ps
-  (105 endpoints) and hold by 13.8 ps (6 endpoints), on boundary paths (top-route-10 with
-  partition-route-11); it was not run on top-route-11.
+* Flat timing of both netlists with the flow's final extraction misses setup by 33.3 ps
+  at the slow corner in func, bist and tap (154 endpoints, boundary paths from the
+  channel inputs into the partitions); hold is met in every mode (top-route-12 with
+  partition-route-11).
 
-The top's static drop is 1.38% on VDD and 1.41% on VSS on top-route-10 and
-top-route-11, within its 1.9% share. ``make handoff`` wrote the views of top-route-11 and
+The top's static drop is 1.38% on VDD and 1.41% on VSS on top-route-10, -11 and -12,
+within its 1.9% share. ``make handoff`` wrote the views of top-route-12 and
 partition-route-11 (40 files), and ``make check-handoff`` read them back (HANDOFF READBACK
-PASS, 55 items; the top's func mode at setup +5.2 ps and hold +6.7 ps in the read-back's
-sessions, shift and capture at hold -4.3 ps).
+PASS, 58 items; the top's func, bist and tap modes at setup +5.3 ps and hold +6.7 ps in
+the read-back's sessions, shift and capture at setup +561.0 ps and hold +6.7 ps).
 
 The hand-off itself leaves these open.
 

@@ -35,3 +35,4 @@ top-route-9,2026-12-23,sayama_rpe,global route stopped on GRT-0116 (channel inpu
 partition-route-11,2026-12-24,rpe_partition,GDS and final views from an empty build folder (every stage; same figures as partition-route-10); whole sign-off run SIGNOFF PASS,+5.6 (sign-off; outputs),0 (sign-off),+3.6 (sign-off; fast),0,0,11061 (final stage; cells and macros),not counted
 top-route-10,2026-12-24,sayama_rpe,GDS on partition-route-11 final views (trunk with a hub; test-mode hold with the 1 GHz paths held out; ECO: 127 threshold swaps); sign-off of slack electrical and constrained only,-10.2 (sign-off; slow),-47.6 (sign-off; slow; func inputs and outputs),-9.9 (sign-off; fast),0 (first route; the closing incremental route ended with congestion),0 (detailed route; sign-off drc not run),162870 (final stage; partitions included),not counted
 top-route-11,2026-12-24,sayama_rpe,GDS from top-route-10's routed database (ECO with the SDC read after the extraction and clock swaps; insertion of 36 cells with a reroute of 79 nets; ECO again); whole sign-off run (every group but faults; not recorded),+4.96 (sign-off; slow),0 (sign-off; func),-6.1 (sign-off; fast; shift and capture only; func +6.68 in the flow),0 (top-route-10's route),0 (insertion reroute; sign-off drc pass),162873 (final stage; partitions included),not counted
+top-route-12,2026-12-24,sayama_rpe,GDS from top-route-11's swapped database (insertion stage again: slew repeaters on the extraction instead of repair_design and hold cells for shift and capture; 17 cells added and 39 nets rerouted; ECO again); whole sign-off run (every group but faults reported at landing),+5.05 (sign-off; slow),0 (sign-off),+4.92 (sign-off; fast; every mode),0 (top-route-10's route),0 (insertion reroute; sign-off drc pass),162872 (final stage; partitions included),not counted

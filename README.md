@@ -9,7 +9,7 @@ sequencer, a prefix-sum unit, a 32-byte mover, a demand-hit port, a metadata cac
 and ten SRAM macros. The top `sayama_rpe` holds the job queue, AHB-Lite registers,
 an IEEE 1149.1 TAP and the BIST sequencer. The target is ASAP7 at 1.0 GHz.
 
-![sayama_rpe in GDS: eight partitions in two columns under the M8 and M9 supply mesh (top-route-11)](runs/top-route-11-gds.png)
+![sayama_rpe in GDS: eight partitions in two columns under the M8 and M9 supply mesh (top-route-12)](runs/top-route-12-gds.png)
 
 ## Targets and results
 
@@ -19,11 +19,12 @@ whole `signoff` runs recorded in `runs/signoff.csv`. They rest on the SRAMs'
 typical-only timing model. The partition's layout figures are of run
 partition-route-11, the partition rebuilt from an empty build folder, whose whole sign-off
 run gave **SIGNOFF PASS** (29 groups passed) with every recorded figure equal to
-partition-route-10's (`runs/partition-route-11.rst`). The top's are of top-route-11
+partition-route-10's (`runs/partition-route-11.rst`). The top's are of top-route-12
 (top-route-10's routed database, a two-tier clock tree with a shared stem on
-partition-route-11's views, repaired again after routing; `runs/top-route-11.rst`), and of
-top-route-10's whole sign-off run (`runs/top-route-10.rst`), whose figures
-`runs/signoff.csv` holds for the top unless a later row says otherwise.
+partition-route-11's views, repaired after routing by threshold swaps and an insertion
+stage with a reroute of the nets it touches; `runs/top-route-12.rst`), and of its whole
+sign-off run as far as it had reported at this landing; `runs/signoff.csv` still holds
+top-route-10's whole run for the top.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -39,13 +40,13 @@ top-route-10's whole sign-off run (`runs/top-route-10.rst`), whose figures
 | top outline | near 1.4:1 | 378.3 x 541.6 um, 1.43:1 | top-route-4 sign-off |
 | channels between partitions | at most 12 um | 12 um and 10.8 um | top-route-2 |
 | scan chains | 16 per partition, 8 at the top, within 2% | 16 chains of 324 flops per partition (restitched by leaf after the tree); 8 top channels of 5,660 to 5,661 flops, each flushed end to end in simulation of the final netlists | partition-route-6, top-route-4, `make scan-sim` |
-| clock arrival between levels | within 60 ps | partitions +49.2 to +78.2 ps from the top's launch registers (0, 1, 4 and 5 over) | top-route-11, `make check-clocks-top` on the flow's final extraction |
+| clock arrival between levels | within 60 ps | partitions +49.2 to +78.3 ps from the top's launch registers (0, 1, 4 and 5 over) | top-route-12, `make check-clocks-top` on the flow's final extraction |
 | partition timing at 1 GHz | no setup or hold miss | met in every mode and corner (slack 90 of 90): setup +5.6 ps at `ch_wr_data[236]` (slow), hold +3.6 ps at `ch_rd_data[131]` (fast) | partition-route-11 sign-off |
-| top timing at 1 GHz | no setup or hold miss | met in func, bist and tap at every corner (setup +4.96 ps at the slow corner); hold 6.1 ps short in shift and capture at the fast corner from `rst_n` into its synchronizer | top-route-11 sign-off |
+| top timing at 1 GHz | no setup or hold miss | met in every mode and corner (slack 90 of 90): setup +5.05 ps (slow), hold +4.92 ps (fast); one pin over the 320 ps slew limit (`wire8516/A`, 329.3 ps at the slow corner) | top-route-12 sign-off |
 | routing | no violation | partition 0 after eight passes, top 0 after five | partition-route-7, top-route-4 and top-route-5 |
 | GDS | both levels | both written, the partitions merged into the top's; the fakeram macros are empty in the kit | partition-route-6, top-route-4 |
 | static IR drop, partition's share | 0.5% | 0.33% on VDD and on VSS | partition-route-11 sign-off |
-| static IR drop, top's share | 1.9% at the heavier load | 1.38% on VDD and 1.41% on VSS, with the M8 and M9 pairs 6.25 um apart and each bump fed under its pad | top-route-10 and top-route-11 sign-off |
+| static IR drop, top's share | 1.9% at the heavier load | 1.38% on VDD and 1.41% on VSS, with the M8 and M9 pairs 6.25 um apart and each bump fed under its pad | top-route-10, -11 and -12 sign-off |
 | coverage, both levels | 90% of lines and branches | the check passes at both levels (partition 100% of lines, 99.7% of branches) | partition-route-6, top-route-4 sign-off |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 in the partition, 29 of 30 and 18 of 20 at the top | partition-route-6, top-route-4 sign-off |
 
@@ -63,23 +64,24 @@ capacitance limit met, port skew within 50 ps at every corner, and the drop at 0
 Sign-off's parasitics of the partition equal the flow's final extraction line for line.
 The partition's own utilization check still fails at 58% against 54 +- 3%.
 
-The top is not signed off. top-route-11 (`runs/top-route-11.rst`) ran the stages after
-detailed routing again on top-route-10's routed database. The flow had counted the port
-budgets from another reference register than sign-off: `at_mean_arrival` names the
-register nearest the mean clock arrival when the SDC is read, and the flow read it
-before any parasitics, which named one 16.0 ps from the routed mean at the slow corner,
-where sign-off reads the extraction first. The top's repair after routing and both
-levels' final reports now read the SDC after the extraction, and their figures then
-equal sign-off's. The repair after routing also moves clock arrivals by threshold swaps
-on the worst endpoints' clock branches, and a new stage adds the cells that no swap can
-stand in for (slew buffers, larger clock drivers and clock repeaters, hold cells) and
-reroutes only the nets they touch, before the swaps run again. Its whole sign-off run, whose faults group
-was still running at this landing (so it is not recorded in `runs/signoff.csv`), met every setup, output and hold item of func, bist and tap and
-every clock item, with IR, DRC, LVS, levels and the rest passing; it left hold 6.1 ps
-short in shift and capture from `rst_n` into its synchronizer (a path the repair after
-routing does not time) and slew over the limit at two pins (466.5 ps worst). top-route-10's
-whole run, also recorded, had read setup -10.2 ps, hold -9.9 ps, six slew pins and 66.4
-ps of clock slew at one `tck` pin.
+The top is not signed off. top-route-12 (`runs/top-route-12.rst`) ran the insertion
+stage after routing again on top-route-11's swapped database (top-route-10's routed
+database). In top-route-11 that stage's `repair_design` had worked on wire load models
+(no parasitics on the nets whose pins change, EST-0027) and put a buffer 172 um from its
+load; it now places a repeater halfway along each wire near the slew limit on the
+extraction, or in the channel beside the partition the wire crosses, and takes hold
+cells on the shift and capture constraints for the paths that only the tester's clocking
+times. Its whole sign-off run (`-j 12 --record`; every group but faults had reported at this
+landing, so it has no verdict here and no row of its own in `runs/signoff.csv`) met every setup, output and
+hold item of every mode and corner (slack 90 of 90: setup +5.05 ps at the slow corner,
+hold +4.92 ps at the fast, shift and capture included) and every clock item, with IR
+(1.38% and 1.41%), DRC, LVS, constrained, levels and the other groups passing. One pin stays over
+the 320 ps slew limit, `wire8516/A` at 329.3 ps, at the end of a wire that crosses
+partition 2 from channel to channel, where no repeater point outside the partitions lies
+within 1.4 times the direct path (three attempts, `signoff/pending`). The run's slack
+group failed only on its pending row, which nothing failed under any more and which is
+now gone. top-route-11's run had left hold 6.1 ps short in shift and capture and two slew
+pins (466.5 ps); top-route-10's, setup -10.2 ps, hold -9.9 ps and six slew pins.
 
 The global-route stage's closing incremental route ended with congestion at the top in
 top-route-9 and in every run of top-route-10 (GRT-0116, stopping the stage), with and
