@@ -93,3 +93,4 @@ own-checks: check-targets scan-sim xsim bist-netlist flat-timing
 -include scripts/gate.mk
 -include scripts/timing.mk
 -include scripts/handoff.mk
+-include scripts/handshake.mk

@@ -76,12 +76,12 @@
       "+test=workload",
       "+test=hits",
       "+test=resets",
-      "+test=ahb",
+      "+test=ahb +then=ahb_reset",
       "+test=tap +break_macro=g_part[4].u_part.u_meta_bank1.u_macro +break_data=200",
-      "+test=bist",
+      "+test=bist +then=bist_hits",
       "+test=bist_break +break_macro=g_part[3].u_part.u_src_bank2.u_macro +break_addr=1 +break_bridge=g_part[5].u_part.u_dst_bank3.u_macro:0:64,g_part[7].u_part.u_dst_bank0.u_macro:0,g_part[3].u_part.u_dst_bank1.u_macro:7:1,g_part[4].u_part.u_dst_bank1.u_macro:0:64,g_part[7].u_part.u_meta_bank0.u_macro:2,g_part[2].u_part.u_dst_bank0.u_macro:6,g_part[6].u_part.u_dst_bank3.u_macro:0,g_part[1].u_part.u_dst_bank1.u_macro:0 +break_couple=g_part[4].u_part.u_src_bank2.u_macro:5:9,g_part[0].u_part.u_src_bank2.u_macro:5:9,g_part[0].u_part.u_dst_bank1.u_macro:10:6",
       "+test=delivered",
-      "+test=generation",
+      "+test=generation +then=generation_wrap",
       "+test=sizes",
       "+test=bist_jobs",
       "+test=ordering"

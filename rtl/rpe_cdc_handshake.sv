@@ -28,6 +28,7 @@ module rpe_cdc_handshake (
   localparam logic [1:0] FABRIC_IDLE = 2'd0;
   localparam logic [1:0] FABRIC_REQUEST = 2'd1;
   localparam logic [1:0] FABRIC_RELEASE = 2'd2;
+  localparam logic [1:0] FABRIC_HOLD = 2'd3;
 
   localparam logic [1:0] CORE_IDLE = 2'd0;
   localparam logic [1:0] CORE_BUSY = 2'd1;
@@ -35,6 +36,7 @@ module rpe_cdc_handshake (
 
   logic [1:0]  fabric_state;
   logic        request_q;
+  logic        hold_step_q;
   logic        request_write_q;
   logic [3:0]  request_index_q;
   logic [29:0] request_wdata_q;
@@ -98,10 +100,15 @@ module rpe_cdc_handshake (
   assign fabric_ready = fabric_settled && fabric_state == FABRIC_IDLE;
 
   // fabric request and release
+  //
+  // hrst_n follows hresetn two edges late, and a master in reset can already have
+  // changed hwdata when the word is taken. The flag therefore rises two edges after
+  // the word, so a reset that began before the word was taken clears it first.
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
       fabric_state <= FABRIC_IDLE;
       request_q <= 1'b0;
+      hold_step_q <= 1'b0;
       fabric_done <= 1'b0;
       fabric_abort <= 1'b0;
     end
@@ -111,6 +118,13 @@ module rpe_cdc_handshake (
       case (fabric_state)
         FABRIC_IDLE: begin
           if (fabric_valid && fabric_ready) begin
+            hold_step_q <= 1'b0;
+            fabric_state <= FABRIC_HOLD;
+          end
+        end
+        FABRIC_HOLD: begin
+          hold_step_q <= 1'b1;
+          if (hold_step_q) begin
             request_q <= 1'b1;
             fabric_state <= FABRIC_REQUEST;
           end
@@ -136,14 +150,10 @@ module rpe_cdc_handshake (
     end
   end
 
-  // held stable while the request is up
+  // no reset, because the core can still be taking the word when a fabric reset
+  // drops the flag; the next launch waits for the acknowledge to settle low
   always_ff @(posedge hclk) begin
-    if (!hrst_n) begin
-      request_write_q <= 1'b0;
-      request_index_q <= 4'd0;
-      request_wdata_q <= 30'd0;
-    end
-    else if (fabric_valid && fabric_ready) begin
+    if (hrst_n && fabric_valid && fabric_ready) begin
       request_write_q <= fabric_write;
       request_index_q <= fabric_index;
       request_wdata_q <= fabric_wdata;

@@ -26,8 +26,7 @@ module rpe_hit_port
   output logic                       a_read,
   output logic [6:0]                 a_read_row,
   input  logic [BEAT_W-1:0]          a_rdata,
-  output logic                       fill_block,
-  output logic                       busy
+  output logic                       fill_block
 );
 
   localparam int ROW_BYTES = BEAT_W / 8;
@@ -275,7 +274,5 @@ module rpe_hit_port
       end
     end
   end
-
-  assign busy = accept || valid1 || valid2 || (|valid[5:3]) || valid6 || ch_hit_rsp_valid;
 
 endmodule

@@ -42,7 +42,6 @@ module rpe_job_ctrl
   input  logic                    drain_done,
   output logic                    cache_write,
 
-  input  logic                    hit_busy,
   output logic                    bist_idle
 );
 
@@ -153,7 +152,7 @@ module rpe_job_ctrl
         offsets_valid <= 1'b0;
       else if (prefix_done)
         offsets_valid <= 1'b1;
-      bist_idle <= state == IDLE && !job_start && !hit_busy;
+      bist_idle <= state == IDLE && !job_start;
     end
   end
 

@@ -137,7 +137,6 @@ module rpe_partition
   logic                    drain_start;
   logic                    drain_done;
   logic                    cache_write;
-  logic                    hit_busy;
 
   rpe_job_ctrl u_job_ctrl (
     .clk             (clk),
@@ -177,7 +176,6 @@ module rpe_partition
     .drain_start     (drain_start),
     .drain_done      (drain_done),
     .cache_write     (cache_write),
-    .hit_busy        (hit_busy),
     .bist_idle       (bist_idle)
   );
 
@@ -344,8 +342,7 @@ module rpe_partition
     .a_read            (hit_read),
     .a_read_row        (hit_read_row),
     .a_rdata           (src_rdata),
-    .fill_block        (hit_block),
-    .busy              (hit_busy)
+    .fill_block        (hit_block)
   );
 
   // source buffer A

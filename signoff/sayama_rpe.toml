@@ -66,7 +66,7 @@ reason = "four-phase handshake: request, acknowledge, core-up and configuration-
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc_handshake.request_write_q", "u_cdc_handshake.request_index_q", "u_cdc_handshake.request_wdata_q", "u_cdc_handshake.ack_rdata_q"]
-reason = "the request word is held while the request flag is up and taken on clk after its synchronizer, and the read word likewise on hclk after the acknowledge"
+reason = "the request word is loaded two hclk edges before the request flag rises, only at a launch, and no reset clears it, so it holds from before the flag rises until the next launch, which waits for seven low readings of the acknowledge after any fabric reset; the core takes it on clk after its synchronizer, and the read word likewise on hclk after the acknowledge"
 
 # core and fabric resets, outside the test modes that bypass their synchronizers
 [[crossing]]
@@ -210,6 +210,25 @@ fails = "bench:run/test=resets"
 [[fault]]
 patch = "tests/faults/fence_unheld_one_channel.patch"
 fails = "bench:run/test=ordering"
+
+# repairs undone one at a time: bist_idle and demand hits, the request flag and word of the handshake, and the
+# controller's choice of a fresh generation, each failing the run or check that repeats its input
+[[fault]]
+patch = "tests/faults/bist_idle_hit_busy.patch"
+fails = "bench:run/test=bist,then=bist_hits"
+
+[[fault]]
+patch = "tests/faults/request_with_word.patch"
+fails = "bench:run/test=ahb,then=ahb_reset"
+
+[[fault]]
+patch = "tests/faults/request_word_reset.patch"
+command = "make check-handshake"
+says = "a word that the fabric never sent"
+
+[[fault]]
+patch = "tests/faults/generation_reuse.patch"
+fails = "bench:run/test=generation,then=generation_wrap"
 
 # Review findings C1 and C2 lie in the top's constraints and show only in timing of the top's layout, which these
 # two read from the build folder. Without C1, shift and capture time clk and hclk as asynchronous, and the scan_in

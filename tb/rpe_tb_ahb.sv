@@ -93,34 +93,43 @@ module rpe_tb_ahb (
     other_ready = 1'b1;
   endfunction
 
-  // address phase and write data between the edges
-  always @(negedge hclk) begin
+  // address phase and write data between the edges. In reset an AHB-Lite master drives IDLE at once, and
+  // this one drives zero write data.
+  always @(negedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       if (active || batch_requested != batch_finished)
         abort();
-    end else if (!active && batch_requested != batch_finished) begin
-      active = 1'b1;
-      issue = 0;
-      data = -1;
-      error_first = 1'b0;
-    end
-
-    // the data phase owner changes between the edges, so the slave samples a settled hready
-    data_dut = active && data >= 0 && (batch_dut[data] || batch_idle[data]);
-    other_ready = !(active && data >= 0 && !data_dut && dummy_left > 0);
-    if (active && issue < batch_count) begin
-      hsel <= batch_dut[issue] || batch_idle[issue];
-      haddr <= batch_addr[issue];
-      htrans <= batch_idle[issue] ? 2'b00 : 2'b10;
-      hwrite <= batch_write[issue];
-      hsize <= batch_size[issue];
-    end else begin
+      data_dut = 1'b0;
+      other_ready = 1'b1;
       hsel <= 1'b0;
       htrans <= 2'b00;
       hwrite <= 1'b0;
+      hwdata <= '0;
+    end else begin
+      if (!active && batch_requested != batch_finished) begin
+        active = 1'b1;
+        issue = 0;
+        data = -1;
+        error_first = 1'b0;
+      end
+
+      // the data phase owner changes between the edges, so the slave samples a settled hready
+      data_dut = active && data >= 0 && (batch_dut[data] || batch_idle[data]);
+      other_ready = !(active && data >= 0 && !data_dut && dummy_left > 0);
+      if (active && issue < batch_count) begin
+        hsel <= batch_dut[issue] || batch_idle[issue];
+        haddr <= batch_addr[issue];
+        htrans <= batch_idle[issue] ? 2'b00 : 2'b10;
+        hwrite <= batch_write[issue];
+        hsize <= batch_size[issue];
+      end else begin
+        hsel <= 1'b0;
+        htrans <= 2'b00;
+        hwrite <= 1'b0;
+      end
+      if (active && data >= 0 && batch_write[data])
+        hwdata <= batch_wdata[data];
     end
-    if (active && data >= 0 && batch_write[data])
-      hwdata <= batch_wdata[data];
   end
 
   // the address phase of a transfer overlaps the data phase of the one before

@@ -41,6 +41,9 @@ module sayama_rpe_tb;
   localparam int JOB_READY_RESET_LATENCY = 3;
   localparam longint SIZE_ERROR_LATENCY = 32;
   localparam int BIST_LIMIT = 40000;
+  // from the delivery that leaves every partition idle to the first STATUS read that shows BIST done:
+  // about 1,350 cycles of BIST (Specification, BIST) and one STATUS read
+  localparam longint BIST_AFTER_IDLE = 1500;
 
   localparam int JOB_WAITING = 0;
   localparam int JOB_OFFERED = 1;
@@ -55,6 +58,7 @@ module sayama_rpe_tb;
     256'h9e37_79b9_7f4a_7c15_f39c_c060_5ced_c834_1082_276b_f3a2_7251_d2b7_4407_b1ce_6e93;
 
   string  test_name = "";
+  string  next_test = "";
   string  scenario = "";
   int     seed = 1;
   real    clk_period = 1.0;
@@ -465,6 +469,7 @@ module sayama_rpe_tb;
   int           channel_last_done [CHANNELS];
   longint       channel_last_done_cycle [CHANNELS];
   int           page_record [longint];
+  logic [7:0]   page_done_gen [longint];
 
   // metadata cache of 64 entries direct mapped on page[5:0], as the vectors assume
   bit           cache_valid [CHANNELS][64];
@@ -931,6 +936,7 @@ module sayama_rpe_tb;
   int          reads_issued [CHANNELS];
   int          avoid_line [CHANNELS];
   bit          queued_hits = 1'b0;
+  bit          waiting_page_hits = 1'b0;
   int          hit_gap_percent = 0;
   logic [23:0] hit_queue_page [CHANNELS][$];
   int          hit_queue_line [CHANNELS][$];
@@ -987,11 +993,24 @@ module sayama_rpe_tb;
     return -1;
   endfunction
 
+  // any job that the top has accepted for channel k and whose page is not current yet
+  function automatic int waiting_job(int k);
+    int waiting [$];
+    foreach (channel_active[k][i])
+      if (job_first[channel_active[k][i]] < 0)
+        waiting.push_back(channel_active[k][i]);
+    return (waiting.size() > 0) ? waiting[$urandom % waiting.size()] : -1;
+  endfunction
+
   function automatic void choose_hit(int k, output logic [23:0] page, output logic [5:0] line);
     int id = focus_record(k);
     int roll = int'($urandom % 8);
     int queued = queued_job(k);
-    if (queued_hits && roll == 1 && queued >= 0) begin
+    int waiting = waiting_job(k);
+    if (waiting_page_hits && waiting >= 0) begin
+      page = job_list[waiting].page;
+      line = 6'($urandom % 64);
+    end else if (queued_hits && roll == 1 && queued >= 0) begin
       page = job_list[queued].page;
       line = job_list[queued].line;
     end else if (read_focus[k] && id >= 0) begin
@@ -1224,6 +1243,8 @@ module sayama_rpe_tb;
     end
     channel_last_done[k] = id;
     channel_last_done_cycle[k] = cycle;
+    if (job_list[id].size <= 7'd64)
+      page_done_gen[page_key(k, job_done_page)] = job_done_gen;
   endfunction
 
   function automatic void check_request(int k, int id);
@@ -1846,6 +1867,7 @@ module sayama_rpe_tb;
   longint busy_first_end = -1;
   longint busy_last_start = -1;
   int     busy_reads = 0;
+  longint done_read_end = -1;
 
   task automatic poll_status();
     logic [31:0] data;
@@ -1863,6 +1885,8 @@ module sayama_rpe_tb;
           busy_first_end = cycle;
         busy_last_start = start;
         busy_reads++;
+      end else if (data[9] && busy_first_end >= 0 && done_read_end < 0) begin
+        done_read_end = cycle;
       end
     end
     poll_running = 1'b0;
@@ -2860,6 +2884,7 @@ module sayama_rpe_tb;
     busy_first_end = -1;
     busy_last_start = -1;
     busy_reads = 0;
+    done_read_end = -1;
     poll_enable = 1'b1;
     fork
       poll_status();
@@ -3092,6 +3117,280 @@ module sayama_rpe_tb;
     end
   endtask
 
+  // BIST start under demand hits, a fabric reset inside a write, and a generation that comes back
+
+  // a fresh pack by backdoor: random sizes and slot bytes, zero spare room, and the metadata with its tag
+  // and generation
+  function automatic void pack_page(int k, logic [23:0] page, logic [7:0] gen);
+    logic [511:0] meta = '0;
+    logic [255:0] row;
+    int total = 0;
+    for (int i = 0; i < 64; i++) begin
+      int size = int'($urandom % 65);
+      meta[7*i +: 7] = 7'(size);
+      total += size;
+    end
+    meta[471:448] = page;
+    meta[484:472] = 13'(total);
+    meta[495:488] = gen;
+    for (int r = 0; r < PAGE_BEATS; r++) begin
+      for (int j = 0; j < 8; j++)
+        row[32*j +: 32] = $urandom;
+      for (int b = 0; b < 32; b++)
+        if (32 * r + b >= total)
+          row[8*b +: 8] = 8'h00;
+      memory_poke(k, int'(page) * PAGE_BEATS + r, row);
+    end
+    memory_poke(k, meta_beat(k, page), meta[255:0]);
+    memory_poke(k, meta_beat(k, page) + 1, meta[511:256]);
+  endfunction
+
+  function automatic logic [7:0] memory_generation(int k, logic [23:0] page);
+    logic [255:0] upper = memory_peek(k, meta_beat(k, page) + 1);
+    return upper[239:232];
+  endfunction
+
+  // The controller packs a page afresh with a generation other than the one in its metadata and other than
+  // the one that the page's last completion with status OK returned, because a partition may still cache the
+  // page's entry with that generation (Interface, Controller rules, rule 6).
+  function automatic logic [7:0] fresh_generation(int k, logic [23:0] page);
+    longint key = page_key(k, page);
+    logic [7:0] gen = memory_generation(k, page) + 8'd1;
+    if (page_done_gen.exists(key) && gen == page_done_gen[key])
+      gen++;
+    return gen;
+  endfunction
+
+  function automatic int add_fresh_job(int k, logic [23:0] page, logic [7:0] gen);
+    job_t job;
+    job = '{channel: 3'(k), page: page, gen: gen, line: 6'($urandom % 64), size: 7'($urandom % 65)};
+    pack_page(k, page, gen);
+    return add_job(job, model_done(job), 1'b0);
+  endfunction
+
+  // Every channel stalls a job with ch_req_ready low and holds three more in the top's queue when BISTCTL
+  // is set. The channels take requests again 300 cycles later, and from then on every channel offers a hit
+  // in 30% of the cycles, for a page of a queued job. BIST must start once the stalled jobs are delivered.
+  task automatic run_bist_hits();
+    logic [9:0] expected_fail [CHANNELS];
+    logic [3:0] value;
+    int running [CHANNELS];
+    int first_id = job_count;
+    int waited = 0;
+    int bist_cycles;
+    int hits_before;
+    int misses_before;
+    longint release_cycle;
+    longint last_delivered = -1;
+
+    watchdog_cycles = cycle + 70000;
+    for (int k = 0; k < CHANNELS; k++) begin
+      expected_fail[k] = '0;
+      meta_base[k] = 30'h1c00;
+    end
+    program_meta_base();
+    done_hold_cycles = 0;
+    ready_percent = 0;
+    for (int j = 0; j < 4; j++)
+      for (int k = 0; k < CHANNELS; k++)
+        void'(add_fresh_job(k, 24'h20 + 24'(j), 8'h40 + 8'(8 * j + k)));
+    send_enable = 1'b1;
+
+    while (waited < 2000 && (jobs_accepted(first_id) < 4 * CHANNELS || channels_in_flight(1'b0) < CHANNELS)) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (jobs_accepted(first_id) < 4 * CHANNELS || channels_in_flight(1'b0) < CHANNELS)
+      report($sformatf("bench: %0d of 32 jobs accepted and %0d channels stalled in a job before BISTCTL",
+                       jobs_accepted(first_id), channels_in_flight(1'b0)));
+    for (int k = 0; k < CHANNELS; k++)
+      running[k] = channel_active[k][0];
+
+    start_status_polling();
+    bist_start();
+    release_cycle = longint'(time_to_cycle(bist_start_time)) + 300;
+    while (cycle < release_cycle)
+      @(posedge clk);
+    ready_percent = 100;
+    hits_before = hits_accepted;
+    misses_before = hit_status_count[HIT_MISS];
+    hit_gap_percent = 70;
+    waiting_page_hits = 1'b1;
+    for (int k = 0; k < CHANNELS; k++)
+      hit_enable[k] = 1'b1;
+
+    waited = 0;
+    while (waited < 3000 && !running_done(running)) begin
+      @(posedge clk);
+      waited++;
+    end
+    foreach (running[k])
+      if (job_state[running[k]] != JOB_DONE)
+        report($sformatf("channel %0d: the job stalled at BISTCTL did not complete after the channel took requests again", k));
+      else if (job_done[running[k]] > last_delivered)
+        last_delivered = job_done[running[k]];
+    for (int k = 0; k < CHANNELS; k++)
+      foreach (channel_active[k][i])
+        if (job_first[channel_active[k][i]] >= 0)
+          report($sformatf("channel %0d: queued job %0d started while BISTCTL was set", k, channel_active[k][i]));
+
+    // The hits stop once STATUS shows BIST done, and at the latest 3,000 cycles after the delivery, so that a
+    // BIST that waits for them fails the run there and not at the poll limit 37,000 cycles later.
+    while (done_read_end < 0 && cycle < last_delivered + 2 * BIST_AFTER_IDLE)
+      @(posedge clk);
+    for (int k = 0; k < CHANNELS; k++)
+      hit_enable[k] = 1'b0;
+    waiting_page_hits = 1'b0;
+    bist_wait(1'b0, bist_cycles, value);
+    stop_status_polling();
+    $display("%s: %0d hits on the pages of queued jobs while BIST waited and ran, %0d of them MISS",
+             test_name, hits_accepted - hits_before, hit_status_count[HIT_MISS] - misses_before);
+    if (bist_cycles >= 0) begin
+      longint after_start = done_read_end - longint'(time_to_cycle(bist_start_time));
+      longint after_delivery = done_read_end - last_delivered;
+      if (done_read_end < 0 || after_start > BIST_LIMIT)
+        report($sformatf("STATUS read BIST done %0d cycles after BISTCTL was set, the specification's limit is %0d",
+                         after_start, BIST_LIMIT));
+      if (done_read_end < 0 || after_delivery > BIST_AFTER_IDLE)
+        report($sformatf("STATUS read BIST done %0d cycles after the last stalled job was delivered, at most %0d expected while hits go on",
+                         after_delivery, BIST_AFTER_IDLE));
+      $display("%s: BISTCTL set at cycle %0d, the stalled jobs delivered by cycle %0d, STATUS read BIST done by cycle %0d: %0d cycles after BISTCTL and %0d after the delivery",
+               test_name, time_to_cycle(bist_start_time), last_delivered, done_read_end, after_start, after_delivery);
+      check_bist_window("with hits on the queued pages");
+      check_bist_results(expected_fail, "after BIST under hits");
+    end
+    bist_clear();
+
+    wait_jobs(10000);
+    check_counters(job_count, done_errors);
+    $display("%s: the 24 queued jobs ran after BIST and their pages and metadata were checked", test_name);
+  endtask
+
+  function automatic int jobs_accepted(int first_id);
+    int count = 0;
+    for (int id = first_id; id < job_count; id++)
+      if (job_state[id] >= JOB_ACCEPTED)
+        count++;
+    return count;
+  endfunction
+
+  function automatic bit running_done(int running [CHANNELS]);
+    foreach (running[k])
+      if (job_state[running[k]] != JOB_DONE)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // hresetn falls inside the first data-phase cycle of a META_BASE<k> write, and the master drives IDLE and
+  // zero write data from then on. Afterwards the register must read the old or the new value, and the next
+  // job of channel k must read its metadata at that base.
+  task automatic run_ahb_reset();
+    int kept = 0;
+    int taken = 0;
+    send_enable = 1'b1;
+    done_hold_cycles = 0;
+    watchdog_cycles = cycle + 30000;
+    for (int i = 0; i < 16; i++) begin
+      int k = i % CHANNELS;
+      logic [11:0] addr = REG_META_BASE + 12'(4 * k);
+      logic [29:0] old_base = (i < 8) ? 30'h1000 + 30'(64 * i) : 30'h0;
+      logic [29:0] new_base = 30'h1800 + 30'(64 * i);
+      real delay = 0.1 + 0.12 * real'(i);
+      int hold = 32 + (28 * i) / 15;
+      logic [31:0] data;
+      int resp;
+      int id;
+
+      expect_write(addr, {2'b00, old_base});
+      expect_read(addr, {2'b00, old_base});
+      fork
+        ahb_write(addr, {2'b00, new_base}, resp);
+        begin
+          do
+            @(posedge hclk);
+          while (!(hsel && htrans == 2'b10 && hwrite && hready && haddr == addr));
+          #(delay);
+          hresetn = 1'b0;
+        end
+      join
+      repeat (hold) begin
+        @(posedge hclk);
+        if (htrans != 2'b00 || hwdata != '0)
+          report($sformatf("bench: the AHB master drives htrans %0d and hwdata %08x in reset", htrans, hwdata));
+      end
+      #0.3;
+      hresetn = 1'b1;
+
+      ahb_read(addr, data, resp);
+      if (resp != RESP_OKAY)
+        report($sformatf("META_BASE%0d read after hresetn: %s", k, resp_name(resp)));
+      else if (data == {2'b00, old_base})
+        kept++;
+      else if (data == {2'b00, new_base})
+        taken++;
+      else
+        report($sformatf("META_BASE%0d reads %08x after hresetn fell %0.2f ns into the data phase of a write of %08x over %08x",
+                         k, data, delay, {2'b00, new_base}, {2'b00, old_base}));
+
+      meta_base[k] = data[29:0];
+      id = add_fresh_job(k, 24'h10 + 24'(i), 8'ha0 + 8'(i));
+      wait_jobs(3000);
+      if (!job_meta_read[id])
+        report($sformatf("bench: the job of channel %0d after hresetn read no metadata, so its base was not checked", k));
+    end
+    $display("%s: hresetn 0.10 to 1.90 ns into the first data-phase cycle of 16 META_BASE writes, held 32 to 60 hclk cycles: %0d kept the old value, %0d took the new one",
+             test_name, kept, taken);
+    $display("%s: each following job of that channel read and wrote its metadata at the base read back", test_name);
+  endtask
+
+  // A job leaves page P's entry cached with generation g + 1. The controller then packs P afresh 256 times and
+  // sends a job for it. The repack must use the sizes in memory, not the cached ones.
+  task automatic run_generation_wrap();
+    int k = 3;
+    logic [23:0] page = 24'h5a;
+    logic [7:0] gen = 8'h7e;
+    logic [7:0] done_gen;
+    logic [511:0] cached;
+    job_t job;
+    int first;
+    int id;
+    int skipped = 0;
+
+    send_enable = 1'b1;
+    done_hold_cycles = 0;
+    watchdog_cycles = cycle + 10000;
+    meta_base[k] = 30'h1c00;
+    expect_write(REG_META_BASE + 12'(4 * k), {2'b00, meta_base[k]});
+
+    first = add_fresh_job(k, page, gen);
+    wait_jobs(2000);
+    done_gen = page_done_gen[page_key(k, page)];
+    cached = job_new_meta[first];
+
+    for (int n = 0; n < 256; n++) begin
+      logic [7:0] next = fresh_generation(k, page);
+      if (next != memory_generation(k, page) + 8'd1)
+        skipped++;
+      pack_page(k, page, next);
+    end
+    begin
+      logic [511:0] meta = {memory_peek(k, meta_beat(k, page) + 1), memory_peek(k, meta_beat(k, page))};
+      if (meta[447:0] == cached[447:0])
+        report("bench: the last fresh pack drew the sizes of the cached entry");
+    end
+
+    job = '{channel: 3'(k), page: page, gen: memory_generation(k, page), line: 6'd40, size: 7'd9};
+    id = add_job(job, model_done(job), 1'b0);
+    wait_jobs(2000);
+    if (!job_meta_read[id])
+      report($sformatf("channel %0d page %0x: the job with generation %02x after 256 fresh packs read no metadata",
+                       k, page, job.gen));
+    $display("%s: channel %0d page %0x completed with generation %02x and was packed afresh 256 times, %0d generation skipped by the controller's rule",
+             test_name, k, page, done_gen, skipped);
+    $display("%s: the job with generation %02x %s, and its page and metadata were checked against the sizes in memory",
+             test_name, job.gen, job_meta_read[id] ? "read the metadata from memory" : "read no metadata");
+  endtask
+
   // main
 
   initial begin
@@ -3124,6 +3423,7 @@ module sayama_rpe_tb;
       "sizes": run_sizes();
       "bist_jobs": run_bist_jobs();
       "ordering": run_ordering();
+      "bist_hits", "ahb_reset", "generation_wrap": power_on();
       default: report($sformatf("unknown test '%s'", test_name));
     endcase
 
@@ -3132,6 +3432,21 @@ module sayama_rpe_tb;
     if (scenario != "") begin
       compare_images(scenario);
       print_job_summary();
+    end
+
+    // +then runs a second test on the same power-on, after the first test's final checks
+    if (test_name == "bist_hits" || test_name == "ahb_reset" || test_name == "generation_wrap")
+      next_test = test_name;
+    else
+      void'($value$plusargs("then=%s", next_test));
+    if (next_test != "") begin
+      test_name = next_test;
+      case (next_test)
+        "bist_hits": run_bist_hits();
+        "ahb_reset": run_ahb_reset();
+        "generation_wrap": run_generation_wrap();
+        default: report($sformatf("unknown test '%s' after +then", next_test));
+      endcase
     end
     if (check_queue.size() != 0)
       report($sformatf("%0d page checks still wait for channel writes at the end", check_queue.size()));
