@@ -8,12 +8,14 @@ each DDR5 channel, and the AHB-Lite fabric. The test logic is reached through an
 1149.1 TAP and eight scan channels. Ports and protocols are defined in the Interface
 document, and the design in the Specification.
 
-The views described here are those of the last pass with a hand-off build,
-partition-route-4 and top-route-2; each figure names its run. The layouts have since
-been rebuilt (partition-route-10 and top-route-7, ``runs/``), and the hand-off views
-have not yet been written from them. The partition is signed off on
-partition-route-10 (SIGNOFF PASS); the top is not. The items open on the newest runs are
-those of ``signoff/pending``, summarized in the list at the end.
+The views described here are those that ``make handoff`` wrote from the delivered
+layout, partition-route-11 and top-route-12 (``runs/``). Each figure names its run.
+Where the delivered layout has no figure of its own, the one given is from the earlier
+run that it names. The delivered layout predates the last two RTL changes that the
+Specification lists in its section RTL freeze (``bist_idle`` and the AHB-to-core
+handshake). The partition is signed off on partition-route-11 (SIGNOFF PASS); the top
+is not. The items open on the delivered layout are those of ``signoff/pending``,
+summarized in the list at the end.
 
 Instantiation
 -------------
@@ -114,9 +116,14 @@ Clocks
 In functional use the three clocks are asynchronous to each other, and the block
 synchronizes every crossing itself. The chip's constraints need no relation between
 them. Each clock drives its own tree inside the block. At the slow corner the top's
-registers are clocked about 1,040 ps after the edge at ``clk`` (top-route-2, after the
-clock tree), and the partitions' registers up to 129.2 ps earlier than the top's
-(top-route-2, final database).
+registers are clocked on average 761.5 ps after the edge at ``clk``. That is the routed
+mean of top-route-10, an earlier run whose routed clock tree top-route-12 keeps with a
+few clock cells swapped or added after routing; no mean was recorded on top-route-12.
+The trunk balances each partition to the top's registers by the mean insertion of its
+port registers (308.7 ps at the slow corner in partition-route-11's views). The mean
+of all of a partition's registers then lies 49.2 to 78.3 ps after that of the top's
+registers that drive its inputs (top-route-12, ``check_clocks.tcl`` on the flow's
+final extraction).
 
 Test clocking
 ~~~~~~~~~~~~~
@@ -144,9 +151,11 @@ while its clock runs. ``trst_n`` clears the TAP directly, with or without ``tck`
    * - ``rst_n``
      - Clears the partitions, the job queue, the BIST sequencer and the core's copy of
        the configuration. Queued and running jobs are dropped without completion, and
-       a running BIST is abandoned. ``job_ready``, ``ch<k>_hit_req_ready`` and
-       ``ch<k>_rd_ready`` stay low until the core has reloaded its configuration. Core
-       registers answer ERROR on AHB-Lite meanwhile. A page in its drain is left partly
+       a running BIST is abandoned. A BISTCTL start bit still set when the core leaves
+       reset starts BIST again. ``job_ready`` stays low until the core has reloaded its
+       configuration. ``ch<k>_hit_req_ready`` rises when the partition leaves reset,
+       and the hit port answers MISS until a job is current. Core registers answer
+       ERROR on AHB-Lite while the core is in reset. A page in its drain is left partly
        written.
    * - ``hresetn``
      - Clears the AHB-Lite slave, the register file and the fabric side of the
@@ -154,13 +163,14 @@ while its clock runs. ``trst_n`` clears the TAP directly, with or without ``tck`
        answers. Jobs continue.
    * - ``trst_n``
      - Puts the TAP in Test-Logic-Reset with IDCODE selected, and clears SEGSEL,
-       TESTCTL (``test_mode``) and BISTCTL. A running BIST finishes and its results stay
-       readable.
+       TESTCTL (``test_mode``) and BISTCTL. Test-Logic-Reset reached through ``tms``
+       clears them too. A running BIST finishes and its results stay readable.
 
-Only a reset of both ``rst_n`` and ``hresetn`` returns the configuration to its reset
-values, with every ``META_BASE<k>`` at 0. The core domain is reset alone only when
-every partition is idle (``STATUS`` bits 7:0 clear and no job queued) or after a fatal
-error.
+A reset of both ``rst_n`` and ``hresetn`` returns the configuration to its reset
+values, with every ``META_BASE<k>`` at 0. So does a reset of one domain alone that
+begins before the other domain's reload has ended (see Power-up for the window). The
+core domain is reset alone only when every partition is idle (``STATUS`` bits 7:0
+clear and no job queued) or after a fatal error.
 
 Power-up
 ~~~~~~~~
@@ -172,12 +182,30 @@ Power-up
    reset's pipeline to the partitions.
 #. ``trst_n``, ``rst_n`` and ``hresetn`` are released, in any order.
 #. ``job_ready`` rises once the core has loaded its configuration, which ``STATUS``
-   bit 11 also shows. In the four-state reset run of the final netlists (``make
-   xsim``, partition-route-4 and top-route-2) it rose 167 cycles after the reset, with
-   every control output known.
+   bit 11 also shows, about 199 cycles after both resets are released together
+   (derived from the RTL, below). The four-state reset run of the netlists (``make
+   xsim``) saw 167 cycles, with every control output known, on partition-route-4 and
+   top-route-2, an earlier layout whose handshake took 10 ``hclk`` cycles for each
+   reload write. No such run of the delivered layout is recorded.
 #. The controller writes ``META_BASE<k>`` of each channel before it sends that
    channel's first job. A write completes on AHB-Lite only after the core has taken
    the value, so a job sent after the completion uses the new base.
+
+The reload writes the eight ``META_BASE`` registers through the handshake, 12 ``hclk``
+cycles (24 ns) each. After both resets the fabric side first reads the acknowledge
+low seven times and clears its file, so the first write is launched about 20 ns after
+the release and the last about 168 ns later, and bit 11 is set about 9 ns after that.
+
+A reset of one domain alone returns the configuration to its reset values, as a
+reset of both does, if it begins before the other domain's reload has ended:
+
+* ``hresetn`` asserted after ``rst_n`` alone and before ``STATUS`` bit 11 is set again,
+  about 187 ``clk`` cycles after the release of ``rst_n``;
+* ``rst_n`` asserted after ``hresetn`` alone and before the slave has read the core's
+  copy back, about 102 ``hclk`` cycles after the release of ``hresetn`` and before the
+  slave's first answer to a core register.
+
+The Specification, Resets, derives both.
 
 While ``rst_n`` is low the channels ignore the block's channel outputs, drop its
 outstanding read beats and end its unfinished write (Interface, Controller rules,
@@ -204,8 +232,9 @@ read fence (Interface, Read fence). In practice this means the following.
 * Writes to a page and its metadata are accepted by the channel before the job is
   sent, later ones wait for the completion (rule 3), and the next job for the page
   waits until the resized line's write has been accepted (rule 1).
-* A page packed afresh is written with a new generation in its metadata (rule 6), and
-  the next job for it carries that generation.
+* A page packed afresh is written with a new generation in its metadata, one that also
+  differs from the generation of the page's last completion with status OK (rule 6),
+  and the next job for it carries that generation.
 
 Port budgets
 ------------
@@ -248,39 +277,46 @@ within one ``tck`` period.
 
 The delays count from the mean clock arrival at the block's registers, not from the
 clock pin, so the chip's launch and capture registers must be balanced against that
-arrival. The constraints state the budgets exactly (sign-off's ``sdc`` check passed on
-top-route-2). Two things keep them from being met yet. Sign-off found port registers
-up to 68.7 ps from the mean arrival at the slow corner, against 50 ps, and output hold
--21.8 ps at ``ch6_hit_rsp_data`` (top-route-2). The read-back of the hand-off views
-below times the port paths with the hand-off constraints.
+arrival. The constraints state the budgets exactly. The top's sign-off times them
+against the partition's timing models and meets them, every port skew item included.
+Flat timing of both layouts as one design misses setup on paths from the channel
+inputs into the partitions, where each level meets its own budget.
 
 .. list-table::
    :header-rows: 1
 
-   * - Modes
-     - Setup from inputs, slow
-     - Setup to outputs, slow
-     - Hold from inputs, fast
-     - Hold to outputs, fast
-   * - func, bist, tap
-     - -155.0 ps (``ch6_rd_valid`` into partition 6)
-     - +67.4 ps (``ch3_wr_data[146]``)
-     - -93.7 ps (into partition 3's ``ch_req_ready``)
-     - +5.7 ps (``ch6_hit_rsp_data[177]``)
-   * - shift, capture
-     - -722.9 ps (``scan_in[7]``)
-     - +3,906.9 ps
-     - -136.9 ps (``rst_n``)
-     - +5.7 ps
+   * - Timing
+     - func, bist, tap
+     - shift, capture
+     - Run
+   * - sign-off, setup at the slow corner
+     - +5.05 ps (partition 1 to ``ch1_wr_data[215]``)
+     - +560.96 ps
+     - top-route-12, whole sign-off run with partition-route-11's views
+   * - sign-off, hold at the fast corner
+     - +4.92 ps (``ch1_req_ready`` into partition 1)
+     - +4.92 ps
+     - top-route-12, the same run
+   * - hand-off views read back, setup at the slow corner
+     - +5.3 ps
+     - +561.0 ps
+     - ``make check-handoff`` on top-route-12 and partition-route-11
+   * - hand-off views read back, hold at the fast corner
+     - +6.7 ps
+     - +6.7 ps
+     - the same
+   * - flat timing, setup at the slow corner
+     - -33.3 ps, 154 endpoints (worst ``ch7_hit_req_page[10]`` into partition 7's hit
+       port)
+     - +561.0 ps
+     - ``make flat-timing FLAT_SOURCE=flow``, top-route-12 with partition-route-11
+   * - flat timing, hold
+     - met (0.0 ps at ``ch3_req_ready`` into partition 3)
+     - met
+     - the same
 
-These come from ``make check-handoff`` on the views of partition-route-4 and
-top-route-2, and the ports named in the func row from a session of the same script
-that listed the worst paths. The input paths into the partitions end at the
-partitions' timing models, so they fail where the top's wires to a partition's pins
-are long. The output hold of ``ch6_hit_rsp_data`` is met here but read -21.8 ps in
-sign-off (see Read-back). Flat timing of both final netlists (top-route-2 with partition-route-4)
-read -102.0 ps on the worst path from a port into a partition (``ch6_rd_valid``) and
--62.3 ps from a partition to a port.
+The flat setup miss is open (``signoff/pending``). The block's timing models do not
+show it.
 
 Power and supply
 ----------------
@@ -419,9 +455,12 @@ Scan channels
 
 Channel ``t`` contains top chain ``t`` followed by chains ``2t`` and ``2t+1`` of
 partitions 3, 2, 1, 0, 4, 5, 6 and 7. Every chain ends in a ``DLLx1`` lockup latch,
-and a top chain that changes clock tree has another at the change. A partition chain
-holds 320 flops, except chain 7 with 321 (partition-route-4). A latch adds no shift
-cycle, so a channel takes as many shift cycles as it has flops.
+and a top chain that changes clock tree has another at the change. A latch adds no
+shift cycle, so a channel takes as many shift cycles as it has flops. The lengths
+below are of partition-route-4 and top-route-2, an earlier layout, in which a
+partition chain held 320 flops, except chain 7 with 321. Later runs stitch the chains
+again after the clock tree, and the run records of the delivered layout give no chain
+lengths.
 
 .. list-table::
    :header-rows: 1
@@ -457,8 +496,8 @@ cycle, so a channel takes as many shift cycles as it has flops.
      - 16, with 16 latches
      - 5,597
 
-The figures are those of top-route-2 and partition-route-4. Every chain was flushed end
-to end in simulation of the final netlists (``make scan-sim``).
+Every chain of that earlier layout was flushed end to end in simulation of its final
+netlists (``make scan-sim``). No flush of the delivered layout is recorded.
 ``build/flow/<level>/scan_chains.txt`` lists every chain of a build.
 
 BIST
@@ -508,8 +547,11 @@ segment 2 bits.
    * - top segment bit 0, bit 1
      - done, busy
 
-On the final netlists of both levels BIST took 1,520 core cycles from the TAP start
-(``make bist-netlist``, partition-route-4 and top-route-2).
+BIST takes 1,520 core cycles from the TAP start in the bench's run ``bist`` on the RTL
+(``runs/signoff.csv``, the whole sign-off runs of partition-route-11 and
+top-route-10). ``make bist-netlist`` gave the same 1,520 cycles on the final netlists
+of partition-route-4 and top-route-2, an earlier layout. No such run of the delivered
+layout is recorded.
 
 TAP sequences
 ~~~~~~~~~~~~~

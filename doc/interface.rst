@@ -47,8 +47,8 @@ sizes (at most 4096, carried in 13 bits). Bytes from the total to byte 4095 are 
 spare room.
 
 The metadata of page ``p`` is one 512-bit word at byte address
-``META_BASE + 64 * p`` of the channel, read and written as two beats (bits 255:0
-first).
+``(META_BASE + 64 * p) mod 2^36`` of the channel, read and written as two beats
+(bits 255:0 first).
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +333,11 @@ An AHB-Lite slave with the standard signals ``hsel``, ``haddr[11:0]``,
 ``hreadyout``, ``hrdata[31:0]`` and ``hresp``. Only 32-bit accesses are accepted.
 ``hburst`` and ``hprot`` are not used and are not ports. A transfer of another size,
 to an unmapped address, or to a core register while the core domain is in reset
-gets the two-cycle ERROR response.
+gets the two-cycle ERROR response. The core domain counts as in reset if it is when
+the slave forwards the transfer to the core, which after ``hresetn`` is about 10
+``hclk`` cycles after the release. A core that has left reset by then answers after
+the reload. A forwarded transfer also gets ERROR if the core domain enters reset
+before it answers.
 
 Partition ``rpe_partition``
 ---------------------------
@@ -461,7 +465,7 @@ The partition's other ports:
      - out
      - 1
      - ``clk``
-     - no current job, no undelivered completion and no hit in progress
+     - no current job, none starting and no undelivered completion
    * - ``bist_fail``
      - out
      - 1
@@ -515,7 +519,11 @@ order in which a channel serves requests to different addresses never matters. O
 a metadata hit the page read (``len`` 127) is requested once the lookup hits. On
 a miss the metadata read (``len`` 1) is requested first and the page read only after
 both metadata beats have arrived. The engine holds ``ch_rd_ready`` low until the new
-offsets are ready and while a demand hit holds the source buffer.
+offsets are ready. For a demand hit accepted in cycle ``t`` it is also low in ``t+1``
+and ``t+2``, and in ``t+3`` when a DATA response reads a third row. A page beat is
+written to the source buffer in the cycle after its transfer, so a beat taken in
+``t`` is written before the hit's first read, and a beat taken in the cycle of the
+hit's last read (``t+3``, or ``t+4`` with a third row) is written in the next cycle.
 
 Writes
 ~~~~~~
@@ -556,7 +564,9 @@ while it does:
    and ends the engine's unfinished write before ``rst_n`` is released. A core
    reset during a drain leaves the page partly written, so the controller resets
    the core domain only when the engine is idle or after a fatal error.
-#. It packs a page afresh only with a new generation in the metadata it writes.
+#. It packs a page afresh only with a new generation in the metadata it writes, one
+   that also differs from the generation returned in the page's last completion with
+   status OK.
 
 Demand-hit port
 ---------------
@@ -574,7 +584,8 @@ accepted (acceptance in cycle ``t``, first beat by cycle ``t+8``).
    * - DATA
      - the page is the current job, its completion has not been handed to the top, the
        line is not the resized one, and the fill has written the source row that holds
-       the slot's last byte
+       the slot's last byte; a page beat transferred in the cycle that accepts the hit,
+       or earlier, counts as written
      - one beat for a size up to 32, two for 33 to 64; a slot of size 0 gives DATA, one
        beat of zeros, as soon as the offsets are ready
    * - RETRY
@@ -607,8 +618,8 @@ Where requests meet
    * - Case
      - Outcome
    * - demand hit and fill on the source buffer
-     - the hit wins; ``ch_rd_ready`` falls at the edge that accepts the hit, and the
-       fill resumes in the cycle after the hit releases the buffer
+     - the hit wins; ``ch_rd_ready`` falls at the edge that accepts the hit and stays
+       low for the cycles given in Reads
    * - hit to the resized line
      - RESIZED, whatever the fill has done
    * - hit while the completion waits at the partition's ``job_done_*``
@@ -625,7 +636,8 @@ Where requests meet
    * - two jobs for different pages of one channel
      - served in order of acceptance, one at a time
    * - jobs for different channels
-     - independent; completion order between channels is free
+     - a job waits in the shared skid buffer behind a job whose channel queue is full;
+       completion order between channels is free
    * - job for a page whose metadata the controller rewrote
      - the cached entry's generation differs, so it is a miss and the metadata is
        read from memory
@@ -663,18 +675,20 @@ Registers (AHB-Lite, ``hclk``)
      - RO, core
      - 0
      - bits 7:0 a job dispatched to partition ``k`` is not yet delivered; bit 8 BIST busy,
-       from the start through the wait for idle partitions to the end; bit 9 BIST done;
-       bit 10 a BIST fail bit is set; bit 11 configuration loaded
+       from the start through the wait for idle partitions to the end; bit 9 BIST done,
+       which stays set until the next start or a core reset; bit 10 a BIST fail bit is
+       set; bit 11 configuration loaded
    * - 0x008
      - ``DONE_COUNT``
      - RO, core
      - 0
-     - completions accepted on ``job_done_*``, wrapping
+     - completions accepted on ``job_done_*``, a 32-bit count that wraps
    * - 0x00C
      - ``ERROR_COUNT``
      - RO, core
      - 0
-     - completions with status SIZE_ERROR, wrapping
+     - completions with status SIZE_ERROR accepted on ``job_done_*``, a 32-bit count
+       that wraps
    * - 0x020 + 4k
      - ``META_BASE<k>``
      - RW, core
@@ -683,17 +697,22 @@ Registers (AHB-Lite, ``hclk``)
 
 A write to a read-only register is ignored and answers OKAY. A write to
 ``META_BASE<k>`` completes (``hreadyout`` rises) after the core has taken
-the value. Reads of core registers wait for the core's answer. After ``hresetn``
-alone the slave reloads the configuration from the core's copy before it answers
-the first transfer. After ``rst_n`` alone the core reloads its copy from the register
-file, and ``job_ready`` stays low until that is done. Only when both domains are
-reset does the configuration return to its reset values.
+the value. Reads of core registers wait for the core's answer. A write of a core
+register that ``hresetn`` interrupts either takes effect or does not, so the register
+then reads its old or its new value. After ``hresetn`` alone the slave reloads the
+configuration from the core's copy before it answers the first transfer to a core
+register. After ``rst_n`` alone the core reloads its copy from the register file, and
+``job_ready`` stays low until that is done. A reset of both domains returns the
+configuration to its reset values, and so does a reset of one domain alone that
+begins before the other domain's reload has ended (STATUS bit 11 set again after
+``rst_n``, the slave's first answer to a core register after ``hresetn``). The
+Specification, Resets, gives that window in cycles.
 
 TAP (``tck``)
 -------------
 
 The instruction register is 4 bits and captures 0b0001. ``trst_n`` and the
-Test-Logic-Reset state select IDCODE.
+Test-Logic-Reset state select IDCODE and clear SEGSEL, TESTCTL and BISTCTL.
 
 .. list-table::
    :header-rows: 1
@@ -713,7 +732,8 @@ Test-Logic-Reset state select IDCODE.
      - the selected segments in series, or a 1-bit bypass when none is selected
    * - BISTCTL
      - 0b0100
-     - 4 bits; bit 0 start (read and write); captures bit 1 done, bit 2 busy, bit 3 any fail
+     - 4 bits; bit 0 start (read and write); captures bit 1 done (as ``STATUS`` bit 9),
+       bit 2 busy, bit 3 any fail
    * - TESTCTL
      - 0b0101
      - 1 bit; bit 0 ``test_mode``, captures its current value

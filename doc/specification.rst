@@ -68,9 +68,11 @@ partition-route-4 and top-route-2 are the first layouts of the frozen RTL; the r
 before them are of the RTL as at commit ``acfc5eb``. A later RTL change names the run
 report, review finding or failing test that calls for it.
 
-Two changes to the partition were made after the freeze, both called for by the
-sign-off timing of those layouts. Neither changes the drain's throughput or the
-channel protocol. The reset change delays the partition's reset by one cycle.
+The changes below were made after the freeze. The first two were called for by the
+sign-off timing of those layouts, and neither changes the drain's throughput or the
+channel protocol. The reset change delays the partition's reset by one cycle. The
+handshake change adds two ``hclk`` cycles to every core register access and every
+reload step (see Resets).
 
 .. list-table::
    :header-rows: 1
@@ -88,10 +90,25 @@ channel protocol. The reset change delays the partition's reset by one cycle.
      - In the sign-off timing of top-route-2 the path from the top's reset copy
        register ``part_rst_n[0]`` to the ``rst_n`` endpoints of ``g_part[2].u_part``
        misses setup by 184.8 ps. The pin fed about 210 reset endpoints directly.
+   * - ``bist_idle`` no longer waits for the hit port (see BIST).
+     - While it also waited for the hit port, demand hits arriving in most cycles kept
+       the partitions from reporting idle for the sequencer's 8 cycles in a row, and
+       BIST did not start.
+   * - ``rpe_cdc_handshake`` raises its request flag two ``hclk`` edges after it takes
+       the request word, and the word registers have no reset (see Units at block
+       level).
+     - A fabric reset during a write of a core register could pass on data that the
+       master drove after ``hresetn`` fell, or clear the word while the core took it,
+       and the reload then kept the wrong value.
+   * - Interface, Controller rules, rule 6, also bars a fresh pack from writing the
+       generation of the page's last completion with status OK.
+     - A rule that asks only for a new generation lets 256 fresh packs bring the 8-bit
+       generation back to that of a cached entry, and the next job then hits the stale
+       entry.
 
-Synthesis of the changed partition (``make synth-partition``) gives 32,579 cells,
-against 32,646 for partition-route-4. Its netlist holds the 64 select flops
-(``u_fill_drain.g_lane[*].meta_select`` and ``meta_upper``, 32 each) as separate
+Synthesis of the partition with the first two changes (``make synth-partition``) gave
+32,579 cells, against 32,646 for partition-route-4. Its netlist holds the 64 select
+flops (``u_fill_drain.g_lane[*].meta_select`` and ``meta_upper``, 32 each) as separate
 cells, and ``rst_n`` loads the one flop ``rst_n_q``. With the select change alone,
 each of the bench's 12 runs printed the same lines as on the frozen RTL, the page
 time (366 cycles) and the workload's end at cycle 2,038 among them.
@@ -187,11 +204,17 @@ SIZE_ERROR, makes no channel request and never becomes current. Every other job
 makes its page current from acceptance until the cycle after ``job_delivered``.
 
 The metadata cache looks up entry ``page[5:0]``. The entry hits when its valid bit is
-set and both its tag and its generation equal the job's. On a hit the page read
-(``page << 12``, 128 beats) is requested as soon as the lookup ends. On a miss the
-metadata read (``(cfg_meta_base + page) << 6``, 2 beats) is requested instead, and
-the page read follows only after both metadata beats have arrived. The engine
-therefore never has two reads outstanding. Requesting the page together with the
+set and both its tag and its generation equal the job's. A valid entry for a page
+holds the generation returned in the page's last completion with status OK, because
+the drain writes that entry over whatever a miss installed and a size error leaves
+the cache unchanged. A fresh pack never writes that generation (Interface,
+Controller rules, rule 6), so the first job after any number of fresh packs misses,
+also after 256, when the 8-bit generation may have come round to the cached one.
+
+On a hit the page read (``page << 12``, 128 beats) is requested as soon as the lookup
+ends. On a miss the metadata read (``(cfg_meta_base + page) << 6``, 2 beats) is
+requested instead, and the page read follows only after both metadata beats have
+arrived. The engine therefore never has two reads outstanding. Requesting the page together with the
 metadata would let a channel return the page first, and the page's first beat would
 then wait in front of the metadata that the fill needs, which hangs the partition.
 The installed entry replaces whatever the cache held at that index.
@@ -374,10 +397,19 @@ dispatch while BIST holds the macros.
 ``rpe_ahb_regs`` registers each AHB-Lite address phase and answers ``ID`` at once. A
 core register access becomes one request of ``rpe_cdc_handshake``, and ``hreadyout``
 stays low until the core's acknowledge returns. The handshake is four-phase, with
-request and acknowledge each crossing through ``rpe_sync`` and the data held stable
-from request to acknowledge. The register file on ``hclk`` and the core each hold a
-copy of the configuration (the eight ``META_BASE`` values), which is what lets each
-side recover from a reset of the other (see Resets).
+request and acknowledge each crossing through ``rpe_sync``. The fabric side takes
+the request word at the launch and holds it until the next launch, and raises the
+request flag two ``hclk`` edges after the launch. The synchronized fabric reset acts
+two edges after ``hresetn`` falls, so a reset that began before the word was taken
+clears the flag before it rises, and no value that the master drove after
+``hresetn`` fell reaches the core. The word registers have no reset, because the core
+can still be taking the word when a fabric reset drops the flag. After any fabric
+reset the next launch waits for seven low readings of the acknowledge, so the core
+takes exactly the word that was sent. A transfer takes 12 ``hclk`` cycles from one
+launch to the next: the flag rises at the second edge, the acknowledge is seen at
+the seventh, and its fall is seen at the eleventh. The register file on ``hclk`` and
+the core each hold a copy of the configuration (the eight ``META_BASE`` values), which
+is what lets each side recover from a reset of the other (see Resets).
 
 Demand-hit port
 ---------------
@@ -415,12 +447,12 @@ and the alignment into the output register (1). A response with a status other t
 DATA passes the same stages, so every first beat is presented in cycle ``t+6``.
 
 A hit holds A from ``t+1`` to its last read, in ``t+2`` for a status other than DATA
-and in ``t+3`` or ``t+4`` for DATA, and the fill stops for that time. A fill beat that
-was already registered waits in the fill's input register. ``ch_hit_req_ready`` stays
-low from ``t+1`` until the cycle after the last A read, and the fill writes its held
-beat in that cycle. The next hit is therefore accepted after the fill has had A for
-one cycle, its A reads never wait, and the fill keeps moving under any stream of
-hits. The stages are kept between the A column and the mover to hold the lookup, row
+and in ``t+3`` or ``t+4`` for DATA. The fill writes each page beat into A in the cycle
+after its transfer, and ``ch_rd_ready`` is low in the cycles that Interface, Reads,
+gives, so a fill write never meets a hit read. ``ch_hit_req_ready`` stays low from
+``t+1`` until the cycle after the last A read. The next hit is therefore accepted
+after the fill has had A for one cycle, its A reads never wait, and the fill keeps
+moving under any stream of hits. The stages are kept between the A column and the mover to hold the lookup, row
 select and rotate close to the macros.
 
 A finished job stays current until the controller has accepted its completion, so
@@ -550,25 +582,52 @@ The TAP is not scanned. Its controller, IR, SEGSEL, TESTCTL and BISTCTL flops ar
      - Clears the partitions, the queues, the BIST sequencer and the core's copy of
        the configuration. Queued and running jobs are dropped without completion, the
        cache's valid bits and every sticky BIST fail bit are cleared, and a BIST run
-       is abandoned. ``job_ready``, ``ch_hit_req_ready`` and ``ch_rd_ready`` stay low
-       until the core has reloaded its configuration from the register file. The AHB
-       slave answers ERROR to core registers while the core is in reset. The channel
+       is abandoned. A BISTCTL start bit still set when the core leaves reset starts
+       BIST again. ``job_ready`` stays low until the core has reloaded its
+       configuration from the register file. The hit port opens when the partition
+       leaves reset and answers MISS until a job is current. The AHB slave answers
+       ERROR to core registers while the core is in reset. The channel
        drops the engine's outstanding read beats and ends its unfinished write
        (Interface, Controller rules, rule 5), so the next job cannot take an old
        job's beats as its metadata. A page in its drain is left partly written.
    * - ``hresetn``
      - Clears the AHB slave, the register file and the fabric side of the handshake.
        The slave reloads the register file from the core's copy before it answers its
-       first transfer. The handshake recovers because the fabric side waits for the
-       acknowledge to fall before its first request. Jobs continue.
+       first transfer to a core register. The handshake recovers because the fabric
+       side waits for seven low readings of the acknowledge before its first launch. A
+       write of a core register that the reset interrupts either takes effect or does
+       not (Units at block level). Jobs continue.
    * - ``trst_n``
      - Puts the TAP in Test-Logic-Reset with IDCODE in the IR, and clears SEGSEL,
-       ``test_mode`` and BISTCTL. A running BIST finishes and its results stay
+       ``test_mode`` and BISTCTL. Test-Logic-Reset reached through ``tms`` clears them
+       too, at the falling edge of ``tck``. A running BIST finishes and its results stay
        readable. The job port and dispatch reopen only after the sequencer's busy
        flag has fallen.
 
-Only a reset of both ``rst_n`` and ``hresetn`` returns the configuration to its reset
-values.
+After a reset of one domain alone, that domain's copy of the configuration is
+reloaded from the other's, eight registers through the handshake at 12 ``hclk``
+cycles each (Units at block level). A reset of both domains returns the
+configuration to its reset values, and so does a reset of the other domain alone
+that begins before the reload has ended, because the one full copy is then lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - First reset
+     - The reload ends
+     - Derivation
+   * - ``rst_n``
+     - when ``STATUS`` bit 11 is set again, about 187 ``clk`` cycles after the release
+     - the first write launched about 10 ns after the release (synchronizer, the core's
+       reset register, three low readings of the request, the crossing of the armed
+       flag), 7 more writes 24 ns apart, and the bit set about 9 ns after the last
+       launch
+   * - ``hresetn``
+     - about 102 ``hclk`` cycles after the release, before the slave's first answer to
+       a core register
+     - 2 edges of synchronizer, 7 low readings of the acknowledge, the first read
+       launched at the next edge, 7 more reads 12 cycles apart, and the last answer
+       taken 8 cycles after its launch
 
 Modes
 ~~~~~
@@ -641,9 +700,11 @@ BIST tests all 80 macros at once at speed. It is started by the BISTCTL start bi
 The sequencer closes the job port and stops dispatch, waits until every partition
 reports ``bist_idle``, sets ``bist_sel``, clears the sticky fail bits and broadcasts
 one command a cycle (valid, element, operation, step, polarity) through two register
-stages to every collar. A collar maps the step to its own address, and a step past
-its depth is idle. A read compares the macro's data in the next cycle and sets the
-sticky fail bit on a mismatch.
+stages to every collar. Demand hits do not delay the start. With no job current a hit
+is answered MISS with zero data, and ``bist_sel`` gives every macro port to BIST, so
+such a hit needs no protection from it. A collar maps the step to its own address,
+and a step past its depth is idle. A read compares the macro's data in the next cycle
+and sets the sticky fail bit on a mismatch.
 
 The algorithm is March C- with solid data (polarity 0 writes zeros, polarity 1 ones)
 followed by the walking-one and walking-zero address sequence with LFSR data of the
@@ -698,6 +759,7 @@ the sequencer's stage counts). The TAP sequences to start it, poll it and read t
 segments back take about 170 cycles of ``tck``, so the whole test is about 5,000 core
 cycles (estimate), against the limit of 40,000. At the end the sequencer releases
 ``bist_sel`` and then sets ``bist_done``, with the any-fail flag already settled.
+``bist_done`` stays set until the next start or a core reset.
 While BIST held the macros the valid bits of every metadata cache were cleared. The
 job port and dispatch reopen when BISTCTL's start bit is clear and the sequencer's
 busy flag has fallen, so a TAP reset during BIST cannot let a job reach macros that

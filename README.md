@@ -41,8 +41,8 @@ top-route-10's whole run for the top.
 | channels between partitions | at most 12 um | 12 um and 10.8 um | top-route-2 |
 | scan chains | 16 per partition, 8 at the top, within 2% | 16 chains of 324 flops per partition (restitched by leaf after the tree); 8 top channels of 5,660 to 5,661 flops, each flushed end to end in simulation of the final netlists | partition-route-6, top-route-4, `make scan-sim` |
 | clock arrival between levels | within 60 ps | partitions +49.2 to +78.3 ps from the top's launch registers (0, 1, 4 and 5 over) | top-route-12, `make check-clocks-top` on the flow's final extraction |
-| partition timing at 1 GHz | no setup or hold miss | met in every mode and corner (slack 90 of 90): setup +5.6 ps at `ch_wr_data[236]` (slow), hold +3.6 ps at `ch_rd_data[131]` (fast) | partition-route-11 sign-off |
-| top timing at 1 GHz | no setup or hold miss | met in every mode and corner (slack 90 of 90): setup +5.05 ps (slow), hold +4.92 ps (fast); one pin over the 320 ps slew limit (`wire8516/A`, 329.3 ps at the slow corner) | top-route-12 sign-off |
+| partition timing at 1 GHz | no setup or hold miss | met in every mode and corner in the partition's own sign-off (slack 90 of 90): setup +5.6 ps at `ch_wr_data[236]` (slow), hold +3.6 ps at `ch_rd_data[131]` (fast); missed in flat timing with the top, setup -33.3 ps at the slow corner on paths into the partitions (next row) | partition-route-11 sign-off; `make flat-timing` with top-route-12 |
+| top timing at 1 GHz | no setup or hold miss | met in every mode and corner in the top's own sign-off (slack 90 of 90): setup +5.05 ps (slow), hold +4.92 ps (fast); one pin over the 320 ps slew limit (`wire8516/A`, 329.3 ps at the slow corner); missed in flat timing of both levels, setup -33.3 ps at the slow corner in func, bist and tap (154 endpoints, worst `ch7_hit_req_page[10]` into partition 7's hit port), hold met | top-route-12 sign-off; `make flat-timing FLAT_SOURCE=flow` with partition-route-11 (`signoff/pending`, flat_timing) |
 | routing | no violation | partition 0 after eight passes, top 0 after five | partition-route-7, top-route-4 and top-route-5 |
 | GDS | both levels | both written, the partitions merged into the top's; the fakeram macros are empty in the kit | partition-route-6, top-route-4 |
 | static IR drop, partition's share | 0.5% | 0.33% on VDD and on VSS | partition-route-11 sign-off |
@@ -52,7 +52,7 @@ top-route-10's whole run for the top.
 
 ## Status
 
-The RTL is frozen (see the specification's section RTL freeze, which lists the two
+The RTL is frozen (see the specification's section RTL freeze, which lists the
 changes made after it), and the design is not signed off. Every item that fails is
 listed in `signoff/pending` with its figure and cause.
 
