@@ -1387,7 +1387,7 @@ runs again only when the content of its scripts, constraints or settings has cha
        arrivals at each corner, for slew, for setup, at the top for clock skew, and then
        for hold, with no cell added or moved
    * - insertion after routing (top)
-     - ``flow/sayama_rpe/eco_insert.tcl``, then ``eco.tcl`` again
+     - ``eco_insert.tcl``, then ``eco.tcl`` again
      - repeaters halfway along wires over the slew limit, larger drivers and repeaters
        on clock nets over the clock slew bound, hold cells where no swap reaches (for
        the function, and for shift and capture on their own constraints), a reroute of
@@ -1539,7 +1539,7 @@ branches below the trunk's shared buffers, one cell at a time, where a step rais
 least slack over setup and hold at every corner and takes no check's worst slack below
 5 ps or below where it stood (``eco_level_swaps`` in ``flow/sayama_rpe/eco_settings.tcl``).
 What no swap reaches gets cells in the top's next stage
-(``flow/sayama_rpe/eco_insert.tcl``): a repeater on each wire whose load the extraction
+(``flow/scripts/eco_insert.tcl``): a repeater on each wire whose load the extraction
 reads within 10 ps of the slew limit (the global-route estimate read 117 to 314 ps on wires
 that the extraction read at 326 to 398 ps), halfway from the driver or, where that lies
 over a partition, in the channel beside it where the path through there is at most 1.4

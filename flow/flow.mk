@@ -276,25 +276,34 @@ TOP_FINAL_ENV = $(TOP_ENV)
 $(eval $(call later_stages,partition,$(PARTITION),$(PARTITION_SDC),PARTITION_ENV,rpe_partition,PARTITION_ENV,5_eco))
 $(eval $(call later_stages,top,$(TOP),$(TOP_SDC),TOP_ENV,sayama_rpe,TOP_FINAL_ENV,5_eco2))
 
-# The top's stages after its threshold swaps: cells where no swap reaches (hold cells, buffers on wires over the
-# slew limit, larger drivers of clock nets over the clock slew bound) with a reroute of the nets that they touch
-# (flow/sayama_rpe/eco_insert.tcl), then the swaps again on that database's extraction (flow/scripts/eco.tcl from
-# 5_insert.odb to 5_eco2.odb), which the final stage reads.
-$(TOP)/insert.sum: FORCE
-	@$(FLOW_STAMP) $@ $(LEVEL_STAGE_SCRIPTS) $(RPE_ROOT)/flow/sayama_rpe/eco_insert.tcl $(TOP_SDC) -- $(FLOW_SETTINGS)
+# Each level's stages after its threshold swaps: cells where no swap reaches (hold cells, repeaters on wires over
+# the slew limit, larger drivers of clock nets over the clock slew bound) with a reroute of the nets that they touch
+# (flow/scripts/eco_insert.tcl), then the swaps again on that database's extraction (flow/scripts/eco.tcl from
+# 5_insert.odb to 5_eco2.odb). The top's final stage reads that; the partition's reads 5_eco.odb, because the
+# reroute of its insertion stopped on a pin without access (DRT-1231) in both trials of partition-route-12.
+define insert_stages
+insert-$(5): $(1)/5_eco2.odb
+.PHONY: insert-$(5)
 
-$(TOP)/eco2.sum: FORCE
-	@$(FLOW_STAMP) $@ $(LEVEL_STAGE_SCRIPTS) $(RPE_ROOT)/flow/scripts/eco.tcl $(RPE_ROOT)/flow/scripts/port_skew.tcl \
-	  $(RPE_ROOT)/flow/scripts/slew_swap.tcl $(RPE_ROOT)/flow/scripts/hold_swap.tcl $(RPE_ROOT)/flow/scripts/apply_swaps.py \
-	  $(RPE_ROOT)/flow/sayama_rpe/eco_settings.tcl $(TOP_SDC) -- $(FLOW_SETTINGS)
+$(1)/insert.sum: FORCE
+	@$$(FLOW_STAMP) $$@ $$(LEVEL_STAGE_SCRIPTS) $$(RPE_ROOT)/flow/scripts/eco_insert.tcl $(2) -- $$(FLOW_SETTINGS)
 
-$(TOP)/5_insert.odb: $(TOP)/5_eco.odb $(TOP)/insert.sum
-	cd $(RPE_ROOT) && $(TOP_FINAL_ENV) $(OPENROAD) flow/sayama_rpe/eco_insert.tcl 2>&1 | tee $(TOP)/5_insert.log
-	test -f $@
+$(1)/eco2.sum: FORCE
+	@$$(FLOW_STAMP) $$@ $$(LEVEL_STAGE_SCRIPTS) $$(RPE_ROOT)/flow/scripts/eco.tcl $$(RPE_ROOT)/flow/scripts/port_skew.tcl \
+	  $$(RPE_ROOT)/flow/scripts/slew_swap.tcl $$(RPE_ROOT)/flow/scripts/hold_swap.tcl $$(RPE_ROOT)/flow/scripts/apply_swaps.py \
+	  $$(RPE_ROOT)/flow/$(4)/eco_settings.tcl $(2) -- $$(FLOW_SETTINGS)
 
-$(TOP)/5_eco2.odb: $(TOP)/5_insert.odb $(TOP)/eco2.sum
-	cd $(RPE_ROOT) && $(TOP_FINAL_ENV) ECO_SOURCE=5_insert ECO_TARGET=5_eco2 $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(TOP)/5_eco2.log
-	test -f $@
+$(1)/5_insert.odb: $(1)/5_eco.odb $(1)/insert.sum
+	cd $$(RPE_ROOT) && $$($(3)) $$(OPENROAD) flow/scripts/eco_insert.tcl 2>&1 | tee $(1)/5_insert.log
+	test -f $$@
+
+$(1)/5_eco2.odb: $(1)/5_insert.odb $(1)/eco2.sum
+	cd $$(RPE_ROOT) && $$($(3)) ECO_SOURCE=5_insert ECO_TARGET=5_eco2 $$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(1)/5_eco2.log
+	test -f $$@
+endef
+
+$(eval $(call insert_stages,$(PARTITION),$(PARTITION_SDC),PARTITION_ENV,rpe_partition,partition))
+$(eval $(call insert_stages,$(TOP),$(TOP_SDC),TOP_FINAL_ENV,sayama_rpe,top))
 
 
 # views of the whole design for integration, from the top's final database

@@ -1,6 +1,11 @@
-# The top's insertion after the threshold swaps: cells that no swap can stand in for, on the swapped database
+# A level's insertion after the threshold swaps: cells that no swap can stand in for, on the swapped database
 # (5_eco.odb), with a reroute of the nets that they touch; flow/scripts/eco.tcl then swaps again on this stage's
 # database (5_insert.odb to 5_eco2.odb), and the final stage reads that.
+#
+# partition-route-12's swapped database kept hold at the fast corner 18.0 ps short at ch_req_ready into
+# u_fill_drain.page_read_sent, whose clock comes 70 ps after the port budgets' reference register through an
+# 84.9 ps leaf buffer, with 74.5 ps of setup to spare, and 29 pins over the slew limit (345.7 ps) on one net
+# whose driver (place3154, BUFx10) was already of the fastest threshold.
 #
 # top-route-11's swapped database, timed by sign-off, kept two kinds of miss that need a cell: hold at the fast
 # corner at partition 0's channel input ch_req_ready (-9.7 ps), whose path runs from the port through one RVT port
@@ -285,7 +290,11 @@ proc insert_clock_slew {block bound} {
   }
   return $resized
 }
-for {set round 0} {$round < 3} {incr round} {
+# The partition's clock tree is left as it is: its port registers' arrivals are balanced by the swaps after
+# routing, and in partition-route-12's first trial of this stage the larger leaf driver (BUFx12 to BUFx16f) was
+# legalized onto a register's pin access, which stopped detailed routing (DRT-1231) with 132 violations left.
+set ::insert_clock_rounds [expr {$::env(LEVEL) eq "sayama_rpe" ? 3 : 0}]
+for {set round 0} {$round < $::insert_clock_rounds} {incr round} {
   if {[insert_clock_slew $block $::insert_clock_slew_ps] == 0} {
     break
   }
@@ -334,7 +343,9 @@ proc insert_clock_repeaters {block bound} {
   return $added
 }
 set ::insert_clock_count 0
-insert_clock_repeaters $block 60
+if {$::insert_clock_rounds > 0} {
+  insert_clock_repeaters $block 60
+}
 
 # hold with scan_en held at 0, as every 1 GHz mode holds it (the shift and capture modes' hold was repaired at
 # global route, flow/sayama_rpe/grt_settings.tcl); the lockup latches stay DLLx1, as the scan checks count them
@@ -446,6 +457,8 @@ unset_case_analysis [get_ports scan_en]
 # are taken off first. An endpoint gets a cell only where the function's setup at it has more than
 # ::insert_test_setup_floor ps, read on the function's constraints before, and again after, in this session.
 set ::insert_test_setup_floor 50
+# a partition's shift and capture hold is repaired at its global route, and its own SDC has none of these ports
+set ::insert_test_modes [expr {$::env(LEVEL) eq "sayama_rpe" ? {shift capture} : {}}]
 # the partitions' input pins that the hold checks time (as grt_timed_partition_inputs of the global-route stage)
 proc insert_timed_partition_inputs {} {
   set pins {}
@@ -477,7 +490,7 @@ proc insert_function_sdc {} {
   set_propagated_clock [all_clocks]
 }
 set test_short {}
-foreach mode {shift capture} {
+foreach mode $::insert_test_modes {
   insert_test_mode_sdc $mode
   puts "insert: hold on the $mode mode's constraints"
   report_worst_slack -min
