@@ -13,8 +13,9 @@ layout, partition-route-11 and top-route-12 (``runs/``). Each figure names its r
 Where the delivered layout has no figure of its own, the one given is from the earlier
 run that it names. The delivered layout predates the last two RTL changes that the
 Specification lists in its section RTL freeze (``bist_idle`` and the AHB-to-core
-handshake). The partition is signed off on partition-route-11 (SIGNOFF PASS); the top
-is not. The items open on the delivered layout are those of ``signoff/pending``,
+handshake). The partition has been laid out on the repaired RTL as partition-route-12,
+which is not signed off, and the top has not. The partition is signed off on
+partition-route-11 (SIGNOFF PASS); the top is not. The items open on the delivered layout are those of ``signoff/pending``,
 summarized in the list at the end.
 
 Instantiation
@@ -183,10 +184,10 @@ Power-up
 #. ``trst_n``, ``rst_n`` and ``hresetn`` are released, in any order.
 #. ``job_ready`` rises once the core has loaded its configuration, which ``STATUS``
    bit 11 also shows, about 199 cycles after both resets are released together
-   (derived from the RTL, below). The four-state reset run of the netlists (``make
-   xsim``) saw 167 cycles, with every control output known, on partition-route-4 and
-   top-route-2, an earlier layout whose handshake took 10 ``hclk`` cycles for each
-   reload write. No such run of the delivered layout is recorded.
+   (derived from the RTL, below). The gate-level BIST run on partition-route-12's final
+   netlist and the top's synthesized netlist, both of the repaired RTL, saw 199 cycles.
+   The four-state reset run (``make xsim``) on those netlists kept every control output
+   known. No such run of the delivered layout is recorded.
 #. The controller writes ``META_BASE<k>`` of each channel before it sends that
    channel's first job. A write completes on AHB-Lite only after the core has taken
    the value, so a job sent after the completion uses the new base.
@@ -549,9 +550,9 @@ segment 2 bits.
 
 BIST takes 1,520 core cycles from the TAP start in the bench's run ``bist`` on the RTL
 (``runs/signoff.csv``, the whole sign-off runs of partition-route-11 and
-top-route-10). ``make bist-netlist`` gave the same 1,520 cycles on the final netlists
-of partition-route-4 and top-route-2, an earlier layout. No such run of the delivered
-layout is recorded.
+top-route-10). The gate-level run of ``make bist-netlist`` gave the same 1,520 cycles, every fail bit
+clear, on partition-route-12's final netlist with the top's synthesized netlist, both of
+the repaired RTL. No such run of the delivered layout is recorded.
 
 TAP sequences
 ~~~~~~~~~~~~~
