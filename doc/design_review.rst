@@ -591,6 +591,36 @@ has no fault. An exception planted on that path keeps the rules of the checks
 exception and more excepted endpoints than ``runs/signoff.csv`` holds. That needs a
 whole timing run of the top's layout, which was not made for this table.
 
+The three repairs made after the layouts of partition-route-11 and top-route-12 have
+faults of their own in ``signoff/sayama_rpe.toml``. Each was seen to fail its run on a
+patched copy of the tree, outside sign-off's faults group, which has not yet applied
+them in a whole run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Breaks
+     - Run
+     - First error
+   * - ``bist_idle_hit_busy``
+     - ``bist_idle`` waits for the hit port again
+     - ``bist`` then ``bist_hits``
+     - BIST's done 4,369 cycles after the stalled jobs were delivered
+   * - ``request_with_word``
+     - the request flag rises with the word
+     - ``ahb`` then ``ahb_reset``
+     - 8 of 16 ``META_BASE`` writes cut by ``hresetn`` read 0
+   * - ``request_word_reset``
+     - ``hrst_n`` clears the request word
+     - ``make check-handshake``
+     - 21 accesses with a word that the fabric never sent
+   * - ``generation_reuse``
+     - the controller model's fresh pack may write the generation of the page's last
+       completion
+     - ``generation`` then ``generation_wrap``
+     - the job hits the stale entry, and 42 beats and the metadata are wrong
+
 The ordering run
 ~~~~~~~~~~~~~~~~
 
@@ -633,10 +663,11 @@ write. The runs ``hits`` and ``ordering`` pass without faults on seeds 1 to 16.
 Seeds 1 to 6 of all twelve runs were tried as well. ``sizes`` fails on seeds 4 and 5
 with a SIZE_ERROR that takes 309 and 314 cycles against the bench's bound of 32, and the
 bench before this change fails there in the same way. Channel 7 of that scenario has
-ten jobs, and the likely cause is that its full queue holds the head of the top's
-two-entry job buffer, so that the next job waits there behind it. This was reasoned
-from the scenario and was not traced. The bound does not allow for that wait, and the
-run is left as it is.
+ten jobs, and its full queue holds the head of the top's two-entry job buffer, so that
+the next job waits there behind it: in a run on the repaired RTL that printed the
+buffer's count and head channel, the buffer held two entries with a channel 7 job at
+its head for about 300 cycles while the SIZE_ERROR job of channel 1 waited. The bound
+does not allow for that wait, and the run is left as it is.
 
 Protocol models
 ---------------
