@@ -15,8 +15,9 @@ run that it names. The delivered layout predates the last two RTL changes that t
 Specification lists in its section RTL freeze (``bist_idle`` and the AHB-to-core
 handshake). The partition has been laid out on the repaired RTL as partition-route-12,
 which is not signed off, and the top has not. The partition is signed off on
-partition-route-11 (SIGNOFF PASS); the top is not. The items open on the delivered layout are those of ``signoff/pending``,
-summarized in the list at the end.
+partition-route-11 (SIGNOFF PASS); the top is not. ``signoff/pending`` lists the
+items open on the delivered layout and on partition-route-12, summarized in the list at
+the end.
 
 Instantiation
 -------------
