@@ -155,6 +155,10 @@ DRC, LVS, equivalence, the bench on RTL (16 runs) and on the netlist (gatesim, 2
 items), coverage, mutants, crossings, constrained (40 of 40) and sdc pass. The three
 misses stand in ``signoff/pending``.
 
-The run's faults group (the design review's planted faults, each on a patched copy) was
-still running at this landing, so the run has no verdict here and its ``--record`` rows
-are not in ``runs/signoff.csv``.
+The faults group caught all 13 planted faults of the partition (1,165 s). The verdict
+was **SIGNOFF FAIL** rpe_partition, 26 groups passed, slack, clocks and electrical
+failed (``not applicable: frozen, antenna, rebuilt, levels, record``); the three rows in
+``signoff/pending`` for them were written while the run was going. The run took 50
+minutes beside the top's flow and two gate-level simulations, and its ``--record`` wrote
+its 16 figures to ``runs/signoff.csv`` (setup 5.008 ps, hold -18.865 ps, 32,516
+synthesized cells, 60,708 timed endpoints, 58.331 mW).

@@ -36,5 +36,5 @@ partition-route-11,2026-12-24,rpe_partition,GDS and final views from an empty bu
 top-route-10,2026-12-24,sayama_rpe,GDS on partition-route-11 final views (trunk with a hub; test-mode hold with the 1 GHz paths held out; ECO: 127 threshold swaps); sign-off of slack electrical and constrained only,-10.2 (sign-off; slow),-47.6 (sign-off; slow; func inputs and outputs),-9.9 (sign-off; fast),0 (first route; the closing incremental route ended with congestion),0 (detailed route; sign-off drc not run),162870 (final stage; partitions included),not counted
 top-route-11,2026-12-24,sayama_rpe,GDS from top-route-10's routed database (ECO with the SDC read after the extraction and clock swaps; insertion of 36 cells with a reroute of 79 nets; ECO again); whole sign-off run (every group but faults; not recorded),+4.96 (sign-off; slow),0 (sign-off; func),-6.1 (sign-off; fast; shift and capture only; func +6.68 in the flow),0 (top-route-10's route),0 (insertion reroute; sign-off drc pass),162873 (final stage; partitions included),not counted
 top-route-12,2026-12-24,sayama_rpe,GDS from top-route-11's swapped database (insertion stage again: slew repeaters on the extraction instead of repair_design and hold cells for shift and capture; 17 cells added and 39 nets rerouted; ECO again); whole sign-off run (every group but faults reported at landing),+5.05 (sign-off; slow),0 (sign-off),+4.92 (sign-off; fast; every mode),0 (top-route-10's route),0 (insertion reroute; sign-off drc pass),162872 (final stage; partitions included),not counted
-partition-route-12,2026-12-25,rpe_partition,GDS and final views on the repaired RTL (bist_idle without the hit term) from an empty build folder; insertion after routing tried twice and stopped on DRT-1231; whole sign-off run,+5.0 (sign-off; outputs),0 (sign-off),-18.9 (sign-off; fast),0,0,11182 (final stage; cells and macros),37088 (final; standard cells)
+partition-route-12,2026-12-25,rpe_partition,GDS and final views on the repaired RTL (bist_idle without the hit term) from an empty build folder; insertion after routing tried twice and stopped on DRT-1231; whole sign-off run SIGNOFF FAIL (slack clocks electrical),+5.0 (sign-off; outputs),0 (sign-off),-18.9 (sign-off; fast),0,0,11182 (final stage; cells and macros),37088 (final; standard cells)
 top-route-13,2026-12-25,sayama_rpe,global route on partition-route-12's views and the repaired RTL; stopped at 50% of the first detailed-routing pass,-72.1 (flow; after global-route repair),-933.4 (flow),-72.8 (flow; fast; ch4_req_ready into partition 4),0,not routed,162865 (global-route stage),29989 (global-route stage)

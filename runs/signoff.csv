@@ -2,19 +2,19 @@ name,figure,value
 rpe_partition,bench_bist_cycles,1520
 rpe_partition,bench_page_cycles,366
 rpe_partition,bench_queue_wait,1068
-rpe_partition,cell_area_um2,4972.41
+rpe_partition,cell_area_um2,5093.36
 rpe_partition,core_area_um2,19197.5
 rpe_partition,die_area_um2,19805.9
 rpe_partition,excepted_endpoints,206
 rpe_partition,exceptions,11
-rpe_partition,hold_slack_ns,0.003643
+rpe_partition,hold_slack_ns,-0.018865
 rpe_partition,max_delays_ns,1
 rpe_partition,period_ns,1
-rpe_partition,power_mw,58.2408
-rpe_partition,setup_slack_ns,0.005582
-rpe_partition,synth_cells,32569
+rpe_partition,power_mw,58.3306
+rpe_partition,setup_slack_ns,0.005008
+rpe_partition,synth_cells,32516
 rpe_partition,timed_endpoints,60708
-rpe_partition,wire_length_um,433717
+rpe_partition,wire_length_um,443087
 sayama_rpe,bench_bist_cycles,1520
 sayama_rpe,bench_page_cycles,366
 sayama_rpe,bench_queue_wait,1068

@@ -62,8 +62,9 @@ Each has a bench test that fails without it (`bist_hits`, `ahb_reset` and
 fault in `tests/faults`.
 
 The partition was laid out again on the repaired RTL as partition-route-12
-(`runs/partition-route-12.rst`). Its whole `signoff` run (`-j 6 --record`) had reported
-every group but faults at this landing, so it has no verdict here. Setup is met in every mode and corner (+5.0 ps at the slow corner), and DRC, LVS, equivalence,
+(`runs/partition-route-12.rst`). Its whole `signoff` run (`-j 6 --record`) gave SIGNOFF
+FAIL, 26 groups passed (the faults group caught 13 of 13 planted faults); its three
+failing groups were added to `signoff/pending` while it ran. Setup is met in every mode and corner (+5.0 ps at the slow corner), and DRC, LVS, equivalence,
 IR (0.33%), the bench on RTL and netlist, coverage and mutants pass. Three groups fail:
 hold 18.9 ps short at the fast corner from `ch_req_ready` into
 `u_fill_drain.page_read_sent`, 29 pins of one net over the slew limit (345.7 ps at the
