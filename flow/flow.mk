@@ -273,14 +273,13 @@ early: $(PARTITION)/3_1_global.odb $(TOP)/1_synth.v $(PARTITION)/abstract_placed
 
 TOP_FINAL_ENV = $(TOP_ENV)
 
-$(eval $(call later_stages,partition,$(PARTITION),$(PARTITION_SDC),PARTITION_ENV,rpe_partition,PARTITION_ENV,5_eco))
+$(eval $(call later_stages,partition,$(PARTITION),$(PARTITION_SDC),PARTITION_ENV,rpe_partition,PARTITION_ENV,5_eco2))
 $(eval $(call later_stages,top,$(TOP),$(TOP_SDC),TOP_ENV,sayama_rpe,TOP_FINAL_ENV,5_eco2))
 
 # Each level's stages after its threshold swaps: cells where no swap reaches (hold cells, repeaters on wires over
 # the slew limit, larger drivers of clock nets over the clock slew bound) with a reroute of the nets that they touch
 # (flow/scripts/eco_insert.tcl), then the swaps again on that database's extraction (flow/scripts/eco.tcl from
-# 5_insert.odb to 5_eco2.odb). The top's final stage reads that; the partition's reads 5_eco.odb, because the
-# reroute of its insertion stopped on a pin without access (DRT-1231) in both trials of partition-route-12.
+# 5_insert.odb to 5_eco2.odb). The final stage of each level reads that.
 define insert_stages
 insert-$(5): $(1)/5_eco2.odb
 .PHONY: insert-$(5)

@@ -290,9 +290,9 @@ proc insert_clock_slew {block bound} {
   }
   return $resized
 }
-# The partition's clock tree is left as it is: its port registers' arrivals are balanced by the swaps after
-# routing, and in partition-route-12's first trial of this stage the larger leaf driver (BUFx12 to BUFx16f) was
-# legalized onto a register's pin access, which stopped detailed routing (DRT-1231) with 132 violations left.
+# The partition's clock drivers are not sized up here: in partition-route-12's first trial of this stage the
+# larger leaf driver (BUFx12 to BUFx16f) was legalized onto a register's pin access, which stopped detailed
+# routing (DRT-1231) with 132 violations left. Its late leaf nets are split below instead.
 set ::insert_clock_rounds [expr {$::env(LEVEL) eq "sayama_rpe" ? 3 : 0}]
 for {set round 0} {$round < $::insert_clock_rounds} {incr round} {
   if {[insert_clock_slew $block $::insert_clock_slew_ps] == 0} {
@@ -345,6 +345,203 @@ proc insert_clock_repeaters {block bound} {
 set ::insert_clock_count 0
 if {$::insert_clock_rounds > 0} {
   insert_clock_repeaters $block 60
+}
+
+# Clock nets that fan out to clock buffers over too wide an area. partition-route-12's final database, timed at the
+# fast corner on its extraction, clocked 150 port registers 38 to 58 ps after the mean of the port registers
+# (sign-off's bound is 50 ps; the swaps after routing had nothing left to make faster), and its hold miss into
+# u_fill_drain.page_read_sent came from the same lateness: all of them hang under the 22 leaf buffers of
+# clknet_4_4__leaf_clk_regs, which clkbuf_4_4__f_clk_regs (BUFx12, SLVT) at (34.9, 91.3) um drives over an area
+# about 30 um across, 65 to 84 ps from that buffer's input to its loads' inputs, where its sibling nets take 24 to
+# 29 ps. A clock net whose loads are all clock buffers and whose stage (driver input to latest load input) takes
+# longer than the bound below at the fast corner has its loads split by location into groups of about eight; the
+# group nearest the driver stays on it, and each other group gets a buffer of the driver's master at the group's
+# centre, driven from the driver's input net. Sign-off's port skew counts from the mean arrival, so the late
+# branch comes back towards it. A net that also clocks an SRAM's buffer (clkbuf_sram_*) is left: the SRAMs are
+# clocked late on purpose, and in a trial of this stage at a bound of 45 ps the split of clknet_4_9__leaf_clk_regs
+# (92.1 ps, which feeds clkbuf_sram_6) took setup into u_meta_bank1's write data to -82.5 ps. With the bound at
+# 60 ps only clknet_4_4__leaf_clk_regs was split in that trial: the port registers then read +41.8/-19.3 ps of
+# their mean at the fast corner and +35.8/-39.5 ps at the slow (the split nets on wire load models), setup
+# -13.6 ps at one endpoint (ch_fence_ready through three hold cells into u_fill_drain.fence_done, now clocked
+# earlier), for the swaps after this stage, and hold +5.8 ps after the repair below.
+set ::insert_clock_split_ps [expr {$::env(LEVEL) eq "rpe_partition" ? 60.0 : ""}]
+set ::insert_clock_split_group 8
+proc insert_fast_arrival {pin} {
+  sta::redirect_string_begin
+  report_arrival -scene fast $pin
+  set text [sta::redirect_string_end]
+  set latest ""
+  foreach {all arrival} [regexp -all -inline {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text] {
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+proc insert_kmeans {points k} {
+  # points: list of {item x y}; k groups seeded by the points farthest apart, ten rounds of Lloyd's iteration
+  set seeds [list [lrange [lindex $points 0] 1 2]]
+  while {[llength $seeds] < $k} {
+    set far ""
+    set far_distance -1
+    foreach point $points {
+      lassign $point item x y
+      set nearest 1e18
+      foreach seed $seeds {
+        lassign $seed sx sy
+        set nearest [expr {min($nearest, abs($x - $sx) + abs($y - $sy))}]
+      }
+      if {$nearest > $far_distance} {
+        set far_distance $nearest
+        set far [list $x $y]
+      }
+    }
+    lappend seeds $far
+  }
+  for {set round 0} {$round < 10} {incr round} {
+    set groups [lrepeat $k {}]
+    foreach point $points {
+      lassign $point item x y
+      set best 0
+      set best_distance 1e18
+      for {set g 0} {$g < $k} {incr g} {
+        lassign [lindex $seeds $g] sx sy
+        set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+        if {$distance < $best_distance} {
+          set best $g
+          set best_distance $distance
+        }
+      }
+      lset groups $best [concat [lindex $groups $best] [list $point]]
+    }
+    set seeds {}
+    foreach group $groups {
+      if {[llength $group] == 0} {
+        lappend seeds [list 0 0]
+        continue
+      }
+      set sx 0.0
+      set sy 0.0
+      foreach point $group {
+        set sx [expr {$sx + [lindex $point 1]}]
+        set sy [expr {$sy + [lindex $point 2]}]
+      }
+      lappend seeds [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+    }
+  }
+  return [list $groups $seeds]
+}
+proc insert_clock_split {block bound group_size} {
+  set dbu [$block getDefUnits]
+  set split 0
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]] || [string match clkbuf_trunk* [$inst getName]]} {
+      continue
+    }
+    set out [$inst findITerm Y]
+    set net [$out getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set loads {}
+    set all_buffers 1
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $out || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]] || [string match clkbuf_sram* [[$iterm getInst] getName]]} {
+        set all_buffers 0
+        break
+      }
+      lappend loads $iterm
+    }
+    if {!$all_buffers || [llength $loads] <= $group_size} {
+      continue
+    }
+    lappend candidates [list $inst $net $loads]
+  }
+  foreach candidate $candidates {
+    lassign $candidate inst net loads
+    set input [$inst findITerm A]
+    set in_arrival [insert_fast_arrival [get_pins "[$inst getName]/A"]]
+    if {$in_arrival eq ""} {
+      continue
+    }
+    set latest $in_arrival
+    set points {}
+    foreach iterm $loads {
+      set arrival [insert_fast_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      if {$arrival ne "" && $arrival > $latest} {
+        set latest $arrival
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $iterm $x $y]
+    }
+    set stage [expr {$latest - $in_arrival}]
+    if {$stage <= $bound} {
+      continue
+    }
+    set k [expr {int(ceil([llength $loads] / double($group_size)))}]
+    lassign [insert_kmeans $points $k] groups centres
+    lassign [$input getAvgXY] found dx dy
+    set keep 0
+    set keep_distance 1e18
+    for {set g 0} {$g < $k} {incr g} {
+      lassign [lindex $centres $g] cx cy
+      set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+      if {[llength [lindex $groups $g]] > 0 && $distance < $keep_distance} {
+        set keep $g
+        set keep_distance $distance
+      }
+    }
+    set in_net [$input getNet]
+    set vt_master [$inst getMaster]
+    for {set g 0} {$g < $k} {incr g} {
+      set group [lindex $groups $g]
+      if {$g == $keep || [llength $group] == 0} {
+        continue
+      }
+      lassign [lindex $centres $g] cx cy
+      set buffer [odb::dbInst_create $block $vt_master "insert_clock_split_[incr ::insert_clock_split_count]"]
+      set new [odb::dbNet_create $block "insert_clock_split_net_$::insert_clock_split_count"]
+      $new setSigType CLOCK
+      foreach point $group {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $new
+      }
+      [$buffer findITerm A] connect $in_net
+      [$buffer findITerm Y] connect $new
+      foreach power [$buffer getITerms] {
+        switch [[$power getMTerm] getSigType] {
+          POWER { $power connect [$block findNet VDD] }
+          GROUND { $power connect [$block findNet VSS] }
+        }
+      }
+      $buffer setLocation [expr {int($cx)}] [expr {int($cy)}]
+      $buffer setPlacementStatus PLACED
+      puts [format "clock split: %s (%s) drives %d clock buffers, %.1f ps from its input to the latest at the fast corner: %s at %.1f %.1f um takes %d of them" \
+        [$net getName] [$inst getName] [llength $loads] $stage [$buffer getName] [expr {$cx / $dbu}] [expr {$cy / $dbu}] [llength $group]]
+      incr split
+    }
+  }
+  return $split
+}
+set ::insert_clock_split_count 0
+if {$::insert_clock_split_ps ne ""} {
+  puts "clock split: [insert_clock_split $block $::insert_clock_split_ps $::insert_clock_split_group] buffers added"
+  set_case_analysis 0 [get_ports scan_en]
+  source $scripts/port_skew.tcl
+  port_skew_swap 35 1
+  report_worst_slack -max
+  report_worst_slack -min
+  if {[info exists ::env(INSERT_DRY)] && $::env(INSERT_DRY)} {
+    report_checks -path_delay max -format full_clock_expanded -fields {cap slew fanout} -digits 1
+    report_checks -path_delay min -format full_clock_expanded -fields {cap slew fanout} -digits 1
+  }
+  unset_case_analysis [get_ports scan_en]
 }
 
 # hold with scan_en held at 0, as every 1 GHz mode holds it (the shift and capture modes' hold was repaired at
@@ -573,6 +770,69 @@ foreach net [signal_nets $block] {
     dict set touched $name 1
   }
 }
+
+# Pin access around the new cells. In partition-route-12's two trials the reroute stood at 0 violations before
+# its first pass, at 172 and 132 after its first two, and stopped in its third on a pin without access point
+# (DRT-1231) at u_prefix_sum.g_group[2].group_store[64]$_DFF_P_/D, on a net that no edit had touched. The wires
+# of every signal net on a cell within the margin of a new, resized or moved cell (the same row and the rows next
+# to it) are therefore routed again, and so is each net on a pin listed below, which is a pin that a reroute of
+# this stage has reported without access point. Clock nets keep their wires.
+set ::insert_ripup_margin_x 2.0
+set ::insert_ripup_margin_y 0.27
+set ::insert_access_pins [list {u_prefix_sum.g_group\[2\].group_store\[64\]$_DFF_P_/D}]
+set dbu [$block getDefUnits]
+set changed_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_master $name] && [dict get $before_master $name] eq [[$inst getMaster] getName] &&
+      [dict get $before_location $name] eq [$inst getLocation]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend changed_boxes [list \
+    [expr {[$box xMin] - round($::insert_ripup_margin_x * $dbu)}] [expr {[$box yMin] - round($::insert_ripup_margin_y * $dbu)}] \
+    [expr {[$box xMax] + round($::insert_ripup_margin_x * $dbu)}] [expr {[$box yMax] + round($::insert_ripup_margin_y * $dbu)}]]
+}
+set neighbour_nets 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set near 0
+  foreach changed $changed_boxes {
+    lassign $changed x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && ![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] 1
+      incr neighbour_nets
+    }
+  }
+}
+puts "insert: [llength $changed_boxes] changed cells, $neighbour_nets nets of the cells beside them routed again"
+foreach pin $::insert_access_pins {
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "insert: no cell for the listed pin $pin"
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "insert: no net on the listed pin $pin"
+  }
+  dict set touched [[$iterm getNet] getName] 1
+  puts "insert: net [[$iterm getNet] getName] on $pin routed again"
+}
+
 set destroyed 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
