@@ -13,11 +13,10 @@ layout, partition-route-11 and top-route-12 (``runs/``). Each figure names its r
 Where the delivered layout has no figure of its own, the one given is from the earlier
 run that it names. The delivered layout predates the last two RTL changes that the
 Specification lists in its section RTL freeze (``bist_idle`` and the AHB-to-core
-handshake). The partition has been laid out on the repaired RTL as partition-route-12,
-which is not signed off, and the top has not. The partition is signed off on
-partition-route-11 (SIGNOFF PASS); the top is not. ``signoff/pending`` lists the
-items open on the delivered layout and on partition-route-12, summarized in the list at
-the end.
+handshake). The partition has been laid out and signed off on the repaired RTL as
+partition-route-13 (SIGNOFF PASS); the top has not been laid out on it yet. The
+partition is also signed off on partition-route-11 (SIGNOFF PASS); the top is not.
+``signoff/pending`` lists the items open, summarized in the list at the end.
 
 Instantiation
 -------------

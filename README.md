@@ -18,9 +18,9 @@ Timing figures marked "flow" are OpenROAD's own at the slow corner (SS, 0.63 V,
 whole `signoff` runs recorded in `runs/signoff.csv`. They rest on the SRAMs'
 typical-only timing model. The RTL was repaired after the layouts partition-route-11 and
 top-route-12 (BIST under demand hits, a fabric reset during a `META_BASE` write, the
-generation rule). The partition's layout figures are of partition-route-12, the
-partition laid out again on that RTL (`runs/partition-route-12.rst`), where the table
-says so, and of partition-route-11 (the RTL of commit 54f9d58) elsewhere. The top has not
+generation rule). The partition's layout figures are of partition-route-13, the
+partition laid out again on that RTL (`runs/partition-route-13.rst`, on partition-route-12's
+routed database), where the table says so, and of earlier runs where it names them. The top has not
 been routed on the repaired RTL (top-route-13 was stopped in detailed routing,
 `runs/top-route-13.rst`); the top's figures are of top-route-12, on the RTL of commit
 54f9d58 and partition-route-11's views (`runs/top-route-12.rst`).
@@ -29,22 +29,22 @@ been routed on the repaired RTL (top-route-13 was stopped in detailed routing,
 |---|---|---|---|
 | page time without hits, 32-byte mover | at most 450 cycles | 366 cycles | bench run `workload`, `make check-targets` |
 | demand-hit first beat | within 8 cycles | 6 cycles, worst of 3,345 responses over 12 runs | bench, `make check-targets` |
-| BIST on all 80 macros, RTL | within 40,000 core cycles | 1,520 cycles from the TAP start, with the TAP sequence files replayed; under demand hits on every channel BIST's done shows 1,369 cycles after the stalled jobs are delivered | bench runs `bist` and `bist_hits`, partition-route-12 sign-off and `make function` |
+| BIST on all 80 macros, RTL | within 40,000 core cycles | 1,520 cycles from the TAP start, with the TAP sequence files replayed; under demand hits on every channel BIST's done shows 1,369 cycles after the stalled jobs are delivered | bench runs `bist` and `bist_hits`, partition-route-13 sign-off and `make function` |
 | BIST on all 80 macros, netlist | within 40,000 core cycles | 1,520 core cycles, every fail bit clear, on partition-route-12's final netlist with the top's synthesized netlist; not run on final netlists of both levels of the repaired RTL (`signoff/pending`, gate_netlists) | `make bist-netlist` (`scripts/gate_run.py bist --top` the synthesized netlist) |
 | partition cells | about 24,000 | 35,974 standard cells in the final database, fill and taps left out (32,569 after synthesis) | partition-route-7, sign-off and `make check-targets` |
 | top cells | about 14,000 | 29,619 in the final database, 7,133 of them port buffers | top-route-4 sign-off |
 | SLVT share | at most 32% of cells | 15.5% in the partition, 5.5% at the top | partition-route-7, top-route-4 |
-| partition utilization | 54% | 58.2% final (over the 57% bound) | partition-route-12, `make check-layout-partition` |
+| partition utilization | 54% | 58.3% final (over the 57% bound) | partition-route-13, `make check-layout-partition` |
 | partition outline | near 1.3:1 | 160.2 x 123.7 um, 1.30:1 (19,806 um2, goal 19,810) | partition-route-7 sign-off |
 | top outline | near 1.4:1 | 378.3 x 541.6 um, 1.43:1 | top-route-4 sign-off |
 | channels between partitions | at most 12 um | 12 um and 10.8 um | top-route-2 |
-| scan chains | 16 per partition, 8 at the top, within 2% | 16 chains of 324 flops per partition, each flushed end to end in simulation of partition-route-12's final netlist; 8 top channels of 5,660 to 5,661 flops in top-route-4, not checked on a top of the repaired RTL (`signoff/pending`, scan_top) | partition-route-12, `make check-scan-partition` and `make scan-sim`; top-route-4 |
+| scan chains | 16 per partition, 8 at the top, within 2% | 16 chains of 324 flops per partition, each flushed end to end in simulation of partition-route-13's final netlist; 8 top channels of 5,660 to 5,661 flops in top-route-4, not checked on a top of the repaired RTL (`signoff/pending`, scan_top) | partition-route-13, `make check-scan-partition` and `make scan-sim`; top-route-4 |
 | clock arrival between levels | within 60 ps | partitions +49.2 to +78.3 ps from the top's launch registers (0, 1, 4 and 5 over) | top-route-12, `make check-clocks-top` on the flow's final extraction |
-| partition timing at 1 GHz | no setup or hold miss | partition-route-12 sign-off: setup met in every mode and corner (+5.0 ps at `ch_wr_data[224]`, slow), hold 18.9 ps short at the fast corner (`ch_req_ready` into `u_fill_drain.page_read_sent`), port skew 54.4 ps at the fast corner; partition-route-11 (RTL of 54f9d58) met every item (setup +5.6 ps, hold +3.6 ps), and flat timing with top-route-12 missed setup by 33.3 ps at the slow corner on paths into the partitions | partition-route-12 and -11 sign-off; `make flat-timing` with top-route-12 |
+| partition timing at 1 GHz | no setup or hold miss | partition-route-13 sign-off (SIGNOFF PASS): setup +8.53 ps (`ch_wr_data[227]`, slow), hold +7.83 ps (fast), port skew 29.5 ps (slow) against 50 ps, worst slew 299.4 ps; flat timing of partition-route-11 with top-route-12 (the RTL of 54f9d58) missed setup by 33.3 ps at the slow corner on paths into the partitions | partition-route-13 sign-off; `make flat-timing` with top-route-12 |
 | top timing at 1 GHz | no setup or hold miss | met in every mode and corner in the top's own sign-off (slack 90 of 90): setup +5.05 ps (slow), hold +4.92 ps (fast); one pin over the 320 ps slew limit (`wire8516/A`, 329.3 ps at the slow corner); missed in flat timing of both levels, setup -33.3 ps at the slow corner in func, bist and tap (154 endpoints, worst `ch7_hit_req_page[10]` into partition 7's hit port), hold met | top-route-12 sign-off; `make flat-timing FLAT_SOURCE=flow` with partition-route-11 (`signoff/pending`, flat_timing) |
 | routing | no violation | partition 0 after eight passes, top 0 after five | partition-route-7, top-route-4 and top-route-5 |
 | GDS | both levels | both written, the partitions merged into the top's; the fakeram macros are empty in the kit | partition-route-6, top-route-4 |
-| static IR drop, partition's share | 0.5% | 0.33% on VDD and on VSS | partition-route-12 and -11 sign-off |
+| static IR drop, partition's share | 0.5% | 0.33% on VDD and on VSS | partition-route-13 sign-off |
 | static IR drop, top's share | 1.9% at the heavier load | 1.38% on VDD and 1.41% on VSS, with the M8 and M9 pairs 6.25 um apart and each bump fed under its pad | top-route-10, -11 and -12 sign-off |
 | coverage, both levels | 90% of lines and branches | the check passes at both levels (partition 100% of lines, 99.7% of branches) | partition-route-6, top-route-4 sign-off |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 in the partition, 29 of 30 and 18 of 20 at the top | partition-route-6, top-route-4 sign-off |
@@ -61,32 +61,28 @@ Each has a bench test that fails without it (`bist_hits`, `ahb_reset` and
 `generation_wrap`, and `make check-handshake` for the word's late bits) and a planted
 fault in `tests/faults`.
 
-The partition was laid out again on the repaired RTL as partition-route-12
-(`runs/partition-route-12.rst`). Its whole `signoff` run (`-j 6 --record`) gave SIGNOFF
-FAIL, 26 groups passed (the faults group caught 13 of 13 planted faults); its three
-failing groups were added to `signoff/pending` while it ran. Setup is met in every mode and corner (+5.0 ps at the slow corner), and DRC, LVS, equivalence,
-IR (0.33%), the bench on RTL and netlist, coverage and mutants pass. Three groups fail:
-hold 18.9 ps short at the fast corner from `ch_req_ready` into
-`u_fill_drain.page_read_sent`, 29 pins of one net over the slew limit (345.7 ps at the
-fast corner), and port skew of 54.4 ps at the fast corner against 50 ps. The insertion
-stage after routing, which the top uses, found a hold cell and a repeater for the first
-two, but its reroute stopped twice on a pin without access (DRT-1231), so the final
-database is the swapped one. partition-route-11, on the RTL before the `bist_idle`
-change, passed sign-off; the change altered placement enough that the same flow left
-these three misses.
+The partition is signed off on the repaired RTL: partition-route-13
+(`runs/partition-route-13.rst`) gave SIGNOFF PASS in a whole `signoff` run (`-j 6
+--record`), 29 groups passed, the faults group catching 13 of 13 planted faults. It is
+partition-route-12's routed database taken through the insertion stage after routing,
+which split the one clock leaf net that came late (`clknet_4_4__leaf_clk_regs`, 22 leaf
+buffers over about 30 um) and added a slew repeater and hold cells, then the threshold
+swaps again. That closed partition-route-12's three misses (hold -18.9 ps, slew 345.7 ps,
+port skew 54.4 ps): setup +8.53 ps, hold +7.83 ps, port skew 29.5 ps. Its utilization,
+58.3%, is over the floorplan's bound (`signoff/pending`).
 
-The top has not been laid out on the repaired RTL. top-route-13 (`runs/top-route-13.rst`)
-built it on partition-route-12's views and was stopped in detailed routing: its
-global-route stage ended at setup -72.1 ps and hold -72.8 ps, the hold at partition 4's
-`ch_req_ready`, where the partition's view carries its own hold miss (154.8 ps of hold
-asked at the fast corner). The top is to be built again once the partition closes. The
+The top has not been laid out and signed off on the repaired RTL. top-route-13
+(`runs/top-route-13.rst`) built it on partition-route-12's views and was stopped in
+detailed routing, since those views carried the partition's hold miss into the top
+(154.8 ps of hold asked at `ch_req_ready` at the fast corner). top-route-14, from the
+clock tree on partition-route-13's views, is being built. The
 top's figures in the table are of top-route-12 on the RTL of commit 54f9d58, whose whole
 sign-off run met every slack item and left one slew pin (`wire8516/A`, 329.3 ps), with
 flat timing of both levels 33.3 ps short of setup (`signoff/pending`).
 
 The project's own checks on the repaired RTL: the partition's chain check and scan flush
-pass on partition-route-12; BIST (1,520 core cycles) and the four-state reset run pass on
-partition-route-12's final netlist with the top's synthesized netlist. The top's chain
+pass on partition-route-13 (and on -12); BIST (1,520 core cycles) and the four-state reset
+run passed on partition-route-12's final netlist with the top's synthesized netlist. The top's chain
 check and scan flush, and both gate-level runs on final netlists of both levels, could
 not be run, since no top was routed (`signoff/pending`, scan_top and gate_netlists).
 
@@ -104,13 +100,14 @@ without the hub and the top's own repairs; the top now leaves it to detailed rou
 
 Open besides what `signoff/pending` lists:
 
-- The partition's final database has threshold swaps only; the insertion stage adds
-  cells with a reroute of the nets they touch, which works only when the session reads
-  its parasitics from a file (with an extraction in the same session, detailed routing
-  routed every net again: 440,639 violations after 30% of its first pass in
-  top-route-11's trial). On partition-route-12 its reroute of 10 nets stopped in the
-  third pass on DRT-1231 at `u_prefix_sum.g_group[2].group_store[64]/D` in both trials,
-  after 172 and 132 violations, mostly M1 and M2 spacing; the cause was not traced.
+- The insertion stage's reroute works only when the session reads its parasitics from
+  a file (with an extraction in the same session, detailed routing routed every net
+  again: 440,639 violations after 30% of its first pass in top-route-11's trial). On
+  partition-route-12 its reroute of 10 nets stopped on DRT-1231 at
+  `u_prefix_sum.g_group[2].group_store[64]/D` in both trials; with the nets of the cells
+  beside each new cell and the net on that pin routed again (432 nets in
+  partition-route-13) it ended at 0 violations after six passes. Why the pin lost its
+  access was not traced.
 - Of the layout review's findings (C1 to C9), the partition's reset register of C5 and
   the top's constraint fixes C1 and C2 have planted faults. C1's was seen to fail
   (setup/shift/SS -604.5 ps on top-route-10); C2's fails 3 of
@@ -149,7 +146,7 @@ ASAP7 platform, KLayout, and Python 3. The protocol models need the Debian packa
 | `make cases` | regenerates `tests/cases` from `model/gen_cases.py` |
 | `make place-partition`, `make place-top` | synthesis, floorplan and placement of each level |
 | `make final-partition`, `make final-top` | each level through clock tree, repair on global-route parasitics (`make grt-partition`, `make grt-top`), detailed routing, the repair after routing, fill and GDS |
-| `make eco-partition`, `make eco-top` | the repair after routing on the routed database's own extraction: threshold swaps only, which keep every wire, for the port registers' clock arrival (the clock cells of late ones one threshold faster, of early ones one slower), for slew, for setup and for hold (the data cells of endpoints under 10 ps of hold one threshold slower); the top's final stage then reads the insertion stage (`flow/scripts/eco_insert.tcl`: repeaters, hold cells and clock drivers, with a reroute of the nets they touch) and the swaps again; the partition's insertion stage (`make insert-partition`, repeaters and hold cells) is not read by its final stage, since its reroute stopped on DRT-1231 in both trials of partition-route-12 |
+| `make eco-partition`, `make eco-top` | the repair after routing on the routed database's own extraction: threshold swaps only, which keep every wire, for the port registers' clock arrival (the clock cells of late ones one threshold faster, of early ones one slower), for slew, for setup and for hold (the data cells of endpoints under 10 ps of hold one threshold slower); the top's final stage then reads the insertion stage (`flow/scripts/eco_insert.tcl`: repeaters, hold cells and clock drivers, with a reroute of the nets they touch) and the swaps again; the partition's final stage reads its insertion stage too (`make insert-partition`: repeaters, hold cells and splits of late clock leaf nets) and the swaps again |
 | `make check-handshake` | the AHB-to-core handshake alone in Icarus, with each request word bit up to 0.9 ns late and a fabric reset at each edge after a launch |
 | `make abstract-cts`, `make abstract-partition` | the partition's views from its clock-tree database and from its final one (which the top is built on and timed with), each with the mean clock arrival at its port registers that the top's clock trunk aims at |
 | `make handoff`, `make check-handoff`, `make check-handoff-bad` | the hand-off views of both levels under `build/handoff`, each view read back in a fresh tool session, and the read-back's bad-input case |
