@@ -776,10 +776,13 @@ foreach net [signal_nets $block] {
 # (DRT-1231) at u_prefix_sum.g_group[2].group_store[64]$_DFF_P_/D, on a net that no edit had touched. The wires
 # of every signal net on a cell within the margin of a new, resized or moved cell (the same row and the rows next
 # to it) are therefore routed again, and so is each net on a pin listed below, which is a pin that a reroute of
-# this stage has reported without access point. Clock nets keep their wires.
+# this stage has reported without access point, at the level named. Clock nets keep their wires.
 set ::insert_ripup_margin_x 2.0
 set ::insert_ripup_margin_y 0.27
-set ::insert_access_pins [list {u_prefix_sum.g_group\[2\].group_store\[64\]$_DFF_P_/D}]
+set ::insert_access_pins [dict get {
+  rpe_partition {{u_prefix_sum.g_group\[2\].group_store\[64\]$_DFF_P_/D}}
+  sayama_rpe {}
+} $::env(LEVEL)]
 set dbu [$block getDefUnits]
 set changed_boxes {}
 foreach inst [$block getInsts] {
