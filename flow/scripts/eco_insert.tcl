@@ -776,16 +776,23 @@ foreach net [signal_nets $block] {
 # (DRT-1231) at u_prefix_sum.g_group[2].group_store[64]$_DFF_P_/D, on a net that no edit had touched. The wires
 # of every signal net on a cell within the margin of a new, resized or moved cell (the same row and the rows next
 # to it) are therefore routed again, and so is each net on a pin listed below, which is a pin that a reroute of
-# this stage has reported without access point, at the level named. Clock nets keep their wires.
-set ::insert_ripup_margin_x 2.0
-set ::insert_ripup_margin_y 0.27
-set ::insert_access_pins [dict get {
-  rpe_partition {{u_prefix_sum.g_group\[2\].group_store\[64\]$_DFF_P_/D}}
-  sayama_rpe {}
-} $::env(LEVEL)]
+# this stage has reported without access point, at the level named. Clock nets keep their wires. The top's
+# reroute in top-route-14, with its neighbours routed again (159 nets), stood at 1,141 and 234 violations after
+# two passes of about 23 minutes each and stopped in the third on DRT-1231 at
+# u_job_queue.queue_job[1][108]$_DFFE_PP_/D; the top therefore reroutes only that pin's net beside the nets it
+# touches, as top-route-12 did without the list (0 violations after four passes).
+if {$::env(LEVEL) eq "rpe_partition"} {
+  set ::insert_ripup_margin_x 2.0
+  set ::insert_ripup_margin_y 0.27
+  set ::insert_access_pins [list {u_prefix_sum.g_group\[2\].group_store\[64\]$_DFF_P_/D}]
+} else {
+  set ::insert_ripup_margin_x ""
+  set ::insert_ripup_margin_y ""
+  set ::insert_access_pins [list {u_job_queue.queue_job\[1\]\[108\]$_DFFE_PP_/D}]
+}
 set dbu [$block getDefUnits]
 set changed_boxes {}
-foreach inst [$block getInsts] {
+foreach inst [expr {$::insert_ripup_margin_x eq "" ? {} : [$block getInsts]}] {
   set name [$inst getName]
   if {[dict exists $before_master $name] && [dict get $before_master $name] eq [[$inst getMaster] getName] &&
       [dict get $before_location $name] eq [$inst getLocation]} {
@@ -797,7 +804,7 @@ foreach inst [$block getInsts] {
     [expr {[$box xMax] + round($::insert_ripup_margin_x * $dbu)}] [expr {[$box yMax] + round($::insert_ripup_margin_y * $dbu)}]]
 }
 set neighbour_nets 0
-foreach inst [$block getInsts] {
+foreach inst [expr {$::insert_ripup_margin_x eq "" ? {} : [$block getInsts]}] {
   if {[[$inst getMaster] isBlock]} {
     continue
   }
