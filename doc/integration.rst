@@ -823,9 +823,10 @@ in the top's GDS (on partition-route-4 and top-route-2 the same, with 24,984 dri
 Open items
 ----------
 
-The partition has no open sign-off item (partition-route-11, a rebuild from an empty
-build folder that gave partition-route-10's figures). Its own utilization check reads
-58% in the final database against 54 +- 3%. These items of ``signoff/pending`` are open
+The partition has no open sign-off item: partition-route-13, on the repaired RTL, gave
+SIGNOFF PASS (setup +8.53 ps, hold +7.83 ps, port skew 29.5 ps), as partition-route-11
+did on the RTL before the repairs. Its own utilization check reads 58.3% in the final
+database against 54 +- 3%. These items of ``signoff/pending`` are open
 at the top, on top-route-12 (top-route-10's routed database, repaired again after
 routing, with the insertion stage run again) with partition-route-11's views.
 

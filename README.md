@@ -74,8 +74,13 @@ port skew 54.4 ps): setup +8.53 ps, hold +7.83 ps, port skew 29.5 ps. Its utiliz
 The top has not been laid out and signed off on the repaired RTL. top-route-13
 (`runs/top-route-13.rst`) built it on partition-route-12's views and was stopped in
 detailed routing, since those views carried the partition's hold miss into the top
-(154.8 ps of hold asked at `ch_req_ready` at the fast corner). top-route-14, from the
-clock tree on partition-route-13's views, is being built. The
+(154.8 ps of hold asked at `ch_req_ready` at the fast corner). top-route-14
+(`runs/top-route-14.rst`) rebuilt it from the clock tree on partition-route-13's views:
+its detailed route ended at 0 violations and the swaps after routing at -4.92 ps (hold at
+partition 4's `ch_rd_valid`). Its insertion stage's reroute stopped on a pin without
+access (DRT-1231 at `u_job_queue.queue_job[1][108]/D`); the stage was started again with
+that pin's net rerouted, and had not ended when this was written, so the top's final
+stage and its sign-off have not run on the repaired RTL. The
 top's figures in the table are of top-route-12 on the RTL of commit 54f9d58, whose whole
 sign-off run met every slack item and left one slew pin (`wire8516/A`, 329.3 ps), with
 flat timing of both levels 33.3 ps short of setup (`signoff/pending`).
@@ -84,7 +89,8 @@ The project's own checks on the repaired RTL: the partition's chain check and sc
 pass on partition-route-13 (and on -12); BIST (1,520 core cycles) and the four-state reset
 run passed on partition-route-12's final netlist with the top's synthesized netlist. The top's chain
 check and scan flush, and both gate-level runs on final netlists of both levels, could
-not be run, since no top was routed (`signoff/pending`, scan_top and gate_netlists).
+not be run, since the top has no final database yet (`signoff/pending`, scan_top and
+gate_netlists).
 
 Known weaknesses of the bench: the `sizes` run's check that a SIZE_ERROR job completes
 within 32 cycles counts from the job's acceptance at the job port, so a job held in the
