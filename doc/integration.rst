@@ -498,7 +498,10 @@ lengths.
      - 5,597
 
 Every chain of that earlier layout was flushed end to end in simulation of its final
-netlists (``make scan-sim``). No flush of the delivered layout is recorded.
+netlists (``make scan-sim``). No flush of the delivered layout is recorded. On the
+repaired RTL, ``make check-scan-partition`` and the partition's half of ``make scan-sim``
+pass on partition-route-13's final database and netlist (16 chains of 324 flops, each
+flushed end to end); the top's half has no final top database to run on yet.
 ``build/flow/<level>/scan_chains.txt`` lists every chain of a build.
 
 BIST
