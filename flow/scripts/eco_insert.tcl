@@ -567,50 +567,56 @@ foreach inst $lockups {
 # What the repair leaves: it took no hold cell for ch0_req_ready in the trials of this stage, whose window allows
 # one (hold -9.2 ps at the fast corner, setup +52.5 ps at the slow). Each endpoint still under the margin gets one
 # cell in front of it, beside it: every cell of the list is tried, and the one kept leaves the most of the lesser
-# of its hold over the hold margin and its setup over the setup margin, where that is more than before. A net
-# whose pins change loses its extracted parasitics in this session, so the figures here leave out the wires of
-# the two nets; the final extraction times them.
+# of its hold over the hold margin and its setup over the setup margin, where that is more than before. The
+# figures here time the pin's net by its wire capacitance alone (below) and the new net beside the pin by its
+# pins; the final extraction times both.
 set ::insert_hold_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-proc insert_hold_cell {block pin_name margin setup_margin {function_setup ""}} {
-  set pin [get_pins $pin_name]
-  set hold [get_property $pin slack_min]
-  set setup [expr {$function_setup eq "" ? [get_property $pin slack_max] : $function_setup}]
-  set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [regsub {^.*/} $pin_name {}]]
-  set net [$iterm getNet]
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_score [expr {min($hold - $margin, $setup - $setup_margin)}]
-  foreach master_name $::insert_hold_cells {
-    set master [[ord::get_db] findMaster $master_name]
-    set cell [odb::dbInst_create $block $master "insert_hold_trial"]
-    set new [odb::dbNet_create $block "insert_hold_trial_net"]
-    $iterm disconnect
-    $iterm connect $new
-    [$cell findITerm A] connect $net
-    [$cell findITerm Y] connect $new
-    set new_hold [get_property [get_pins $pin_name] slack_min]
-    if {$function_setup eq ""} {
-      set new_setup [get_property [get_pins $pin_name] slack_max]
-    } else {
-      # on a test mode's constraints the function's setup, read before, loses what the cell adds to the early path
-      set new_setup [expr {$function_setup - ($new_hold - $hold)}]
-    }
-    $iterm disconnect
-    $iterm connect $net
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $new
-    set score [expr {min($new_hold - $margin, $new_setup - $setup_margin)}]
-    puts [format "insert: trial %s before %s, hold %.2f ps, setup %.2f ps" $master_name $pin_name $new_hold $new_setup]
-    if {$score > $best_score + 0.05} {
-      set best [list $master_name $new_hold $new_setup]
-      set best_score $score
-    }
+# A net whose pins change loses its extracted wires in this session (in top-route-14's first trials of this
+# stage, partition 4's ch_req_ready read hold -3.85 ps and setup 17.31 ps after a trial cell was put in and taken
+# out again, against -1.08 ps and 12.70 ps before). The net's wire capacitance, read before its first edit, is
+# therefore set as its load in each trial and after it; its wire resistance is left out.
+proc insert_wire_cap {net_name} {
+  if {[dict exists $::insert_wire_caps $net_name]} {
+    return [dict get $::insert_wire_caps $net_name]
   }
-  if {$best eq ""} {
-    puts [format "insert: no cell of the list helps %s (hold %.2f ps, setup %.2f ps)" $pin_name $hold $setup]
-    return 0
+  # in farads, from the extraction at the slow corner; set_load takes the library's femtofarads
+  set farads [[get_nets $net_name] wire_capacitance [sta::find_scene slow] max]
+  if {![string is double -strict $farads]} {
+    error "insert: no wire capacitance for $net_name ($farads)"
   }
-  lassign $best master_name new_hold new_setup
+  set cap [expr {$farads * 1e15}]
+  puts [format "insert: %s has %.3f fF of wire" $net_name $cap]
+  dict set ::insert_wire_caps $net_name $cap
+  return $cap
+}
+set ::insert_wire_caps [dict create]
+
+# one trial of a cell before the pin: the figures with it, and the pin connected again as it was
+proc insert_hold_trial {block pin_name iterm net wire_cap master_name hold function_setup} {
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "insert_hold_trial"]
+  set new [odb::dbNet_create $block "insert_hold_trial_net"]
+  $iterm disconnect
+  $iterm connect $new
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $new
+  set_load $wire_cap [get_nets [$net getName]]
+  set new_hold [get_property [get_pins $pin_name] slack_min]
+  if {$function_setup eq ""} {
+    set new_setup [get_property [get_pins $pin_name] slack_max]
+  } else {
+    # on a test mode's constraints the function's setup, read before, loses what the cell adds to the early path
+    set new_setup [expr {$function_setup - ($new_hold - $hold)}]
+  }
+  $iterm disconnect
+  $iterm connect $net
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $new
+  set_load $wire_cap [get_nets [$net getName]]
+  return [list $new_hold $new_setup]
+}
+
+# the cell kept, beside the pin
+proc insert_hold_place {block pin_name iterm net wire_cap master_name x y} {
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "insert_hold_[incr ::insert_hold_count]"]
   set new [odb::dbNet_create $block "insert_hold_net_$::insert_hold_count"]
   $iterm disconnect
@@ -625,9 +631,121 @@ proc insert_hold_cell {block pin_name margin setup_margin {function_setup ""}} {
   }
   $cell setLocation [expr {int($x)}] [expr {int($y)}]
   $cell setPlacementStatus PLACED
+  set_load $wire_cap [get_nets [$net getName]]
+}
+
+proc insert_hold_cell {block pin_name margin setup_margin {function_setup ""}} {
+  set pin [get_pins $pin_name]
+  set hold [get_property $pin slack_min]
+  set setup [expr {$function_setup eq "" ? [get_property $pin slack_max] : $function_setup}]
+  set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [regsub {^.*/} $pin_name {}]]
+  set net [$iterm getNet]
+  set wire_cap [insert_wire_cap [$net getName]]
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_score [expr {min($hold - $margin, $setup - $setup_margin)}]
+  foreach master_name $::insert_hold_cells {
+    lassign [insert_hold_trial $block $pin_name $iterm $net $wire_cap $master_name $hold $function_setup] \
+      new_hold new_setup
+    set score [expr {min($new_hold - $margin, $new_setup - $setup_margin)}]
+    puts [format "insert: trial %s before %s, hold %.2f ps, setup %.2f ps" $master_name $pin_name $new_hold $new_setup]
+    if {$score > $best_score + 0.05} {
+      set best [list $master_name $new_hold $new_setup]
+      set best_score $score
+    }
+  }
+  if {$best eq ""} {
+    puts [format "insert: no cell of the list helps %s (hold %.2f ps, setup %.2f ps)" $pin_name $hold $setup]
+    return [insert_driver_and_cell $block $pin_name $iterm $net $wire_cap $x $y $hold $setup $margin \
+              $setup_margin $function_setup]
+  }
+  lassign $best master_name new_hold new_setup
+  insert_hold_place $block $pin_name $iterm $net $wire_cap $master_name $x $y
   puts [format "insert: %s before %s, hold %.2f -> %.2f ps, setup %.2f -> %.2f ps" $master_name $pin_name $hold \
           $new_hold $setup $new_setup]
-  return 1
+  return [list $new_hold $new_setup]
+}
+# Where no cell of the list fits the window, the buffer that drives the pin's net, where the pin is its only load,
+# is tried as each buffer of ::insert_driver_cells together with each of the first ::insert_driver_cell_count
+# cells of the list (in top-route-14's first trials of this stage, hold at partition 4's ch_hit_req_valid was
+# -1.64 ps at the fast corner with 9.63 ps of setup, and the smallest cell of the list, BUFx2_ASAP7_75t_SL, took
+# setup to -1.74 ps; the net is driven by a port buffer, BUFx4_ASAP7_75t_R, 180 um away, and that buffer as
+# BUFx4_ASAP7_75t_SL read 4.4 ps less hold and 13.2 ps more setup at partition 4's ch_req_ready). A swap keeps
+# the net's extracted wires; the cell's trial is timed as those of the list are. The pair kept is scored as a
+# cell of the list is.
+set ::insert_driver_cells {}
+foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f} {
+  foreach vt {SL R L} {
+    lappend ::insert_driver_cells ${size}_ASAP7_75t_$vt
+  }
+}
+set ::insert_driver_cell_count 5
+proc insert_driver_and_cell {block pin_name iterm net wire_cap x y hold setup margin setup_margin function_setup} {
+  set driver ""
+  set loads 0
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    } elseif {[$other isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$driver eq "" || $loads != 1 || [llength [$net getBTerms]] || [$driver isDoNotTouch] ||
+      ![regexp {^BUFx} [[$driver getMaster] getName]]} {
+    puts [format "insert: %s left, its net has no buffer of the top's own that drives it alone" $pin_name]
+    return ""
+  }
+  set original [$driver getMaster]
+  set best ""
+  set best_score [expr {min($hold - $margin, $setup - $setup_margin)}]
+  foreach driver_name $::insert_driver_cells {
+    set driver_master [[ord::get_db] findMaster $driver_name]
+    if {$driver_master eq "NULL"} {
+      continue
+    }
+    $driver swapMaster $driver_master
+    foreach master_name [lrange $::insert_hold_cells 0 [expr {$::insert_driver_cell_count - 1}]] {
+      lassign [insert_hold_trial $block $pin_name $iterm $net $wire_cap $master_name $hold $function_setup] \
+        new_hold new_setup
+      set score [expr {min($new_hold - $margin, $new_setup - $setup_margin)}]
+      puts [format "insert: trial %s as %s with %s before %s, hold %.2f ps, setup %.2f ps" [$driver getName] \
+              $driver_name $master_name $pin_name $new_hold $new_setup]
+      if {$score > $best_score + 0.05} {
+        set best [list $driver_master $master_name $new_hold $new_setup]
+        set best_score $score
+      }
+    }
+  }
+  $driver swapMaster $original
+  if {$best eq ""} {
+    puts [format "insert: no pair of %s and a cell helps %s" [$driver getName] $pin_name]
+    return ""
+  }
+  lassign $best driver_master master_name new_hold new_setup
+  $driver swapMaster $driver_master
+  insert_hold_place $block $pin_name $iterm $net $wire_cap $master_name $x $y
+  puts [format "insert: %s %s -> %s and %s before %s, hold %.2f -> %.2f ps, setup %.2f -> %.2f ps" \
+          [$driver getName] [$original getName] [$driver_master getName] $master_name $pin_name $hold $new_hold \
+          $setup $new_setup]
+  return [list $new_hold $new_setup]
+}
+# An endpoint takes up to ::insert_hold_series cells in a row while each leaves it under the margin (top-route-14's
+# first trials: shift hold -55.77 ps at u_core_reset_sync.meta_q, and -4.07 ps with the slowest cell of the list).
+set ::insert_hold_series 3
+proc insert_hold_endpoint {block pin_name margin setup_margin {function_setup ""}} {
+  for {set n 0} {$n < $::insert_hold_series} {incr n} {
+    set result [insert_hold_cell $block $pin_name $margin $setup_margin $function_setup]
+    if {$result eq ""} {
+      return
+    }
+    lassign $result new_hold new_setup
+    if {$new_hold >= $margin} {
+      return
+    }
+    if {$function_setup ne ""} {
+      set function_setup $new_setup
+    }
+  }
 }
 set ::insert_hold_count 0
 set_case_analysis 0 [get_ports scan_en]
@@ -639,7 +757,7 @@ foreach path [find_timing_paths -path_delay min -slack_max $::insert_hold_margin
   }
 }
 foreach name [lsort -unique $short] {
-  insert_hold_cell $block $name $::insert_hold_margin 5
+  insert_hold_endpoint $block $name $::insert_hold_margin 5
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -716,7 +834,7 @@ unset_case_analysis [get_ports scan_en]
 foreach endpoint $test_endpoints {
   lassign $endpoint name setup
   insert_test_mode_sdc [dict get $test_short $name]
-  insert_hold_cell $block $name $::insert_hold_margin 5 $setup
+  insert_hold_endpoint $block $name $::insert_hold_margin 5 $setup
   insert_function_sdc
 }
 puts "insert: [llength $test_endpoints] endpoints short of hold in shift or capture taken"
