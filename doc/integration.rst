@@ -9,14 +9,11 @@ each DDR5 channel, and the AHB-Lite fabric. The test logic is reached through an
 document, and the design in the Specification.
 
 The views described here are those that ``make handoff`` wrote from the delivered
-layout, partition-route-11 and top-route-12 (``runs/``). Each figure names its run.
-Where the delivered layout has no figure of its own, the one given is from the earlier
-run that it names. The delivered layout predates the last two RTL changes that the
-Specification lists in its section RTL freeze (``bist_idle`` and the AHB-to-core
-handshake). The partition has been laid out and signed off on the repaired RTL as
-partition-route-13 (SIGNOFF PASS); the top has not been laid out on it yet. The
-partition is also signed off on partition-route-11 (SIGNOFF PASS); the top is not.
-``signoff/pending`` lists the items open, summarized in the list at the end.
+layout, partition-route-13 and top-route-14 (``runs/``), both on the RTL that the
+Specification's section RTL freeze lists last. Each figure names its run. Where the
+delivered layout has no figure of its own, the one given is from the earlier run that
+it names. The partition is signed off (SIGNOFF PASS on partition-route-13); the top is
+not, and ``signoff/pending`` lists the items open, summarized in the list at the end.
 
 Instantiation
 -------------
@@ -117,14 +114,12 @@ Clocks
 In functional use the three clocks are asynchronous to each other, and the block
 synchronizes every crossing itself. The chip's constraints need no relation between
 them. Each clock drives its own tree inside the block. At the slow corner the top's
-registers are clocked on average 761.5 ps after the edge at ``clk``. That is the routed
-mean of top-route-10, an earlier run whose routed clock tree top-route-12 keeps with a
-few clock cells swapped or added after routing; no mean was recorded on top-route-12.
-The trunk balances each partition to the top's registers by the mean insertion of its
-port registers (308.7 ps at the slow corner in partition-route-11's views). The mean
-of all of a partition's registers then lies 49.2 to 78.3 ps after that of the top's
-registers that drive its inputs (top-route-12, ``check_clocks.tcl`` on the flow's
-final extraction).
+registers are clocked on average 824.1 ps after the edge at ``clk`` (top-route-14,
+``make check-clocks-top`` on the flow's final extraction). The trunk balances each
+partition to the top's registers by the mean insertion of its port registers (285.0 ps
+at the slow corner in partition-route-13's views). The mean of all of a partition's
+registers then lies 3.4 to 51.6 ps after that of the top's registers that drive its
+inputs (the same check, against 60 ps).
 
 Test clocking
 ~~~~~~~~~~~~~
@@ -184,10 +179,10 @@ Power-up
 #. ``trst_n``, ``rst_n`` and ``hresetn`` are released, in any order.
 #. ``job_ready`` rises once the core has loaded its configuration, which ``STATUS``
    bit 11 also shows, about 199 cycles after both resets are released together
-   (derived from the RTL, below). The gate-level BIST run on partition-route-12's final
-   netlist and the top's synthesized netlist, both of the repaired RTL, saw 199 cycles.
-   The four-state reset run (``make xsim``) on those netlists kept every control output
-   known. No such run of the delivered layout is recorded.
+   (derived from the RTL, below). The gate-level BIST run (``make bist-netlist``) on the
+   final netlists of partition-route-13 and top-route-14 saw 199 cycles. The four-state
+   reset run (``make xsim``) on those netlists kept every control output at 0 or 1 from
+   16 cycles into the reset to 400 cycles after its release.
 #. The controller writes ``META_BASE<k>`` of each channel before it sends that
    channel's first job. A write completes on AHB-Lite only after the core has taken
    the value, so a job sent after the completion uses the new base.
@@ -279,9 +274,10 @@ within one ``tck`` period.
 The delays count from the mean clock arrival at the block's registers, not from the
 clock pin, so the chip's launch and capture registers must be balanced against that
 arrival. The constraints state the budgets exactly. The top's sign-off times them
-against the partition's timing models and meets them, every port skew item included.
-Flat timing of both layouts as one design misses setup on paths from the channel
-inputs into the partitions, where each level meets its own budget.
+against the partition's timing models and meets them, every port skew item included,
+except setup at ``ch4_req_ready`` into partition 4. Flat timing of both layouts as one
+design misses setup and hold on boundary paths between the levels, where each level
+meets its own budget.
 
 .. list-table::
    :header-rows: 1
@@ -291,33 +287,25 @@ inputs into the partitions, where each level meets its own budget.
      - shift, capture
      - Run
    * - sign-off, setup at the slow corner
-     - +5.05 ps (partition 1 to ``ch1_wr_data[215]``)
-     - +560.96 ps
-     - top-route-12, whole sign-off run with partition-route-11's views
-   * - sign-off, hold at the fast corner
-     - +4.92 ps (``ch1_req_ready`` into partition 1)
-     - +4.92 ps
-     - top-route-12, the same run
-   * - hand-off views read back, setup at the slow corner
-     - +5.3 ps
-     - +561.0 ps
-     - ``make check-handoff`` on top-route-12 and partition-route-11
-   * - hand-off views read back, hold at the fast corner
-     - +6.7 ps
-     - +6.7 ps
-     - the same
-   * - flat timing, setup at the slow corner
-     - -33.3 ps, 154 endpoints (worst ``ch7_hit_req_page[10]`` into partition 7's hit
-       port)
-     - +561.0 ps
-     - ``make flat-timing FLAT_SOURCE=flow``, top-route-12 with partition-route-11
-   * - flat timing, hold
-     - met (0.0 ps at ``ch3_req_ready`` into partition 3)
+     - -4.69 ps, 3 endpoints (``ch4_req_ready`` into partition 4)
      - met
+     - top-route-14, whole sign-off run with partition-route-13's views
+   * - sign-off, hold at the fast corner
+     - met in every mode and corner (the flow's final report +5.28 ps)
+     - met
+     - top-route-14, the same run
+   * - flat timing, setup at the slow corner
+     - -51.9 ps, 153 endpoints (worst ``u_job_queue.part_meta_base[219]`` into partition
+       7's ``u_job_ctrl.meta_base[9]``)
+     - +599.7 ps
+     - ``make flat-timing FLAT_SOURCE=flow``, top-route-14 with partition-route-13
+   * - flat timing, hold at the fast corner
+     - -11.7 ps, 16 endpoints (``ch4_hit_req_valid`` into partition 4's hit port)
+     - -11.7 ps, the same endpoints
      - the same
 
-The flat setup miss is open (``signoff/pending``). The block's timing models do not
-show it.
+The top's setup miss and the flat misses are open (``signoff/pending``). The block's
+timing models do not show the flat misses.
 
 Power and supply
 ----------------
@@ -458,10 +446,8 @@ Channel ``t`` contains top chain ``t`` followed by chains ``2t`` and ``2t+1`` of
 partitions 3, 2, 1, 0, 4, 5, 6 and 7. Every chain ends in a ``DLLx1`` lockup latch,
 and a top chain that changes clock tree has another at the change. A latch adds no
 shift cycle, so a channel takes as many shift cycles as it has flops. The lengths
-below are of partition-route-4 and top-route-2, an earlier layout, in which a
-partition chain held 320 flops, except chain 7 with 321. Later runs stitch the chains
-again after the clock tree, and the run records of the delivered layout give no chain
-lengths.
+below are of the delivered layout, partition-route-13 and top-route-14, as ``make
+scan-sim`` traced them in the final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -471,37 +457,22 @@ lengths.
      - Top lockup latches
      - Partition chains
      - Flops
-   * - 0, 1, 4, 5
+   * - 0 to 5
      - 477 flops on ``clk``
      - 1
-     - 16, with 16 latches
-     - 5,597
-   * - 2
-     - 476 flops on ``clk``
-     - 1
-     - 16, with 16 latches
-     - 5,596
-   * - 3
-     - 477 flops on ``clk``
-     - 1
-     - 16, with 16 latches, chain 7 of each partition among them
-     - 5,605
-   * - 6
-     - 379 flops on ``clk``, then 97 on ``hclk``
+     - 16 of 324 flops, with 16 latches
+     - 5,661
+   * - 6, 7
+     - 477 flops on ``clk`` and ``hclk``
      - 2
-     - 16, with 16 latches
-     - 5,596
-   * - 7
-     - 281 flops on ``hclk``, then 196 on ``clk``
-     - 2
-     - 16, with 16 latches
-     - 5,597
+     - 16 of 324 flops, with 16 latches
+     - 5,661
 
-Every chain of that earlier layout was flushed end to end in simulation of its final
-netlists (``make scan-sim``). No flush of the delivered layout is recorded. On the
-repaired RTL, ``make check-scan-partition`` and the partition's half of ``make scan-sim``
-pass on partition-route-13's final database and netlist (16 chains of 324 flops, each
-flushed end to end); the top's half has no final top database to run on yet.
+``make check-scan-partition`` and ``make check-scan-top`` pass on the final databases
+of partition-route-13 and top-route-14 (every chain traced from its scan input to its
+output, 0.00% between the longest and the shortest, every chain ending in a lockup
+latch, no first synchronizer stage ending a segment), and ``make scan-sim`` flushed
+every chain of both levels end to end in simulation of their final netlists.
 ``build/flow/<level>/scan_chains.txt`` lists every chain of a build.
 
 BIST
@@ -553,9 +524,8 @@ segment 2 bits.
 
 BIST takes 1,520 core cycles from the TAP start in the bench's run ``bist`` on the RTL
 (``runs/signoff.csv``, the whole sign-off runs of partition-route-11 and
-top-route-10). The gate-level run of ``make bist-netlist`` gave the same 1,520 cycles, every fail bit
-clear, on partition-route-12's final netlist with the top's synthesized netlist, both of
-the repaired RTL. No such run of the delivered layout is recorded.
+top-route-10). The gate-level run of ``make bist-netlist`` gave the same 1,520 cycles, every
+fail bit clear, on the final netlists of partition-route-13 and top-route-14.
 
 TAP sequences
 ~~~~~~~~~~~~~
@@ -826,31 +796,28 @@ in the top's GDS (on partition-route-4 and top-route-2 the same, with 24,984 dri
 Open items
 ----------
 
-The partition has no open sign-off item: partition-route-13, on the repaired RTL, gave
-SIGNOFF PASS (setup +8.53 ps, hold +7.83 ps, port skew 29.5 ps), as partition-route-11
-did on the RTL before the repairs. Its own utilization check reads 58.3% in the final
-database against 54 +- 3%. These items of ``signoff/pending`` are open
-at the top, on top-route-12 (top-route-10's routed database, repaired again after
-routing, with the insertion stage run again) with partition-route-11's views.
+The partition has no open sign-off item: partition-route-13 gave SIGNOFF PASS (setup
++8.53 ps, hold +7.83 ps, port skew 29.5 ps). Its own utilization check reads 58.3% in the
+final database against 54 +- 3%. These items of ``signoff/pending`` are open at the top,
+on top-route-14 with partition-route-13's views.
 
-* One pin exceeds the 320 ps slew limit in every mode and corner, ``wire8516/A`` at
-  329.3 ps at the slow corner, at the end of a 176 um wire that crosses partition 2 from
-  the channel above it to the channel below it. Every setup and hold item of every mode
-  is met (setup +5.05 ps at the slow corner, hold +4.92 ps at the fast, in sign-off), and every clock
-  slew and port skew item.
-* The partitions' clock arrival lies +49.2 to +78.3 ps from the top's launch registers
-  (``check_clocks.tcl`` on the flow's final extraction), over 60 ps for partitions 0, 1, 4
-  and 5.
-* Flat timing of both netlists with the flow's final extraction misses setup by 33.3 ps
-  at the slow corner in func, bist and tap (154 endpoints, boundary paths from the
-  channel inputs into the partitions); hold is met in every mode (top-route-12 with
-  partition-route-11).
+* Setup misses by 4.69 ps at the slow corner in func, bist and tap at ``ch4_req_ready``
+  into partition 4 (3 endpoints), behind the port buffer and the hold cell that close
+  hold at that pin. Hold is met in every mode and corner, and every clock slew and port
+  skew item.
+* One pin exceeds the 320 ps slew limit in every mode, ``wire8272/A`` at 325.6 ps at the
+  slow corner and 320.3 ps at the typical, at the end of a wire that crosses partitions.
+* Flat timing of both netlists with the flow's final extraction misses setup by 51.9 ps
+  at the slow corner in func, bist and tap (153 endpoints) and hold by 11.7 ps at the fast
+  corner in every mode (16 endpoints), on boundary paths between the levels.
 
-The top's static drop is 1.38% on VDD and 1.41% on VSS on top-route-10, -11 and -12,
-within its 1.9% share. ``make handoff`` wrote the views of top-route-12 and
-partition-route-11 (40 files), and ``make check-handoff`` read them back (HANDOFF READBACK
-PASS, 58 items; the top's func, bist and tap modes at setup +5.3 ps and hold +6.7 ps in
-the read-back's sessions, shift and capture at setup +561.0 ps and hold +6.7 ps).
+The partitions' clock arrival lies +3.4 to +51.6 ps from the top's launch registers,
+within 60 ps (``make check-clocks-top`` on the flow's final extraction). The top's
+static drop is 1.38% on VDD and 1.41% on VSS on top-route-10, -11 and -12, within its
+1.9% share. ``make handoff`` wrote the views of top-route-14 and partition-route-13
+(40 files), and ``make check-handoff`` read them back (HANDOFF READBACK PASS, 58 items;
+the top's func, bist and tap modes at setup -1.8 ps and hold +5.3 ps in the read-back's
+sessions, shift and capture at setup +599.7 ps and hold +5.3 ps).
 
 The hand-off itself leaves these open.
 

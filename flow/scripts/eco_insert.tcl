@@ -898,7 +898,10 @@ foreach net [signal_nets $block] {
 # reroute in top-route-14, with its neighbours routed again (159 nets), stood at 1,141 and 234 violations after
 # two passes of about 23 minutes each and stopped in the third on DRT-1231 at
 # u_job_queue.queue_job[1][108]$_DFFE_PP_/D; the top therefore reroutes only that pin's net beside the nets it
-# touches, as top-route-12 did without the list (0 violations after four passes).
+# touches, as top-route-12 did without the list (0 violations after four passes). With that, top-route-14's
+# fifth insertion run stood at 736 and 204 violations after two passes and stopped in its third on DRT-1231 at
+# u_job_queue.skid_entry[0][80]$_DFFE_PP_/SE (a scan-enable net of 25 pins, about 30 um from the nearest new
+# cell), which the list now names too.
 if {$::env(LEVEL) eq "rpe_partition"} {
   set ::insert_ripup_margin_x 2.0
   set ::insert_ripup_margin_y 0.27
@@ -906,7 +909,8 @@ if {$::env(LEVEL) eq "rpe_partition"} {
 } else {
   set ::insert_ripup_margin_x ""
   set ::insert_ripup_margin_y ""
-  set ::insert_access_pins [list {u_job_queue.queue_job\[1\]\[108\]$_DFFE_PP_/D}]
+  set ::insert_access_pins [list {u_job_queue.queue_job\[1\]\[108\]$_DFFE_PP_/D} \
+    {u_job_queue.skid_entry\[0\]\[80\]$_DFFE_PP_/SE}]
 }
 set dbu [$block getDefUnits]
 set changed_boxes {}

@@ -9,7 +9,7 @@ sequencer, a prefix-sum unit, a 32-byte mover, a demand-hit port, a metadata cac
 and ten SRAM macros. The top `sayama_rpe` holds the job queue, AHB-Lite registers,
 an IEEE 1149.1 TAP and the BIST sequencer. The target is ASAP7 at 1.0 GHz.
 
-![sayama_rpe in GDS: eight partitions in two columns under the M8 and M9 supply mesh (top-route-12)](runs/top-route-12-gds.png)
+![sayama_rpe in GDS: eight partitions in two columns under the M8 and M9 supply mesh (top-route-14)](runs/top-route-14-gds.png)
 
 ## Targets and results
 
@@ -18,32 +18,29 @@ Timing figures marked "flow" are OpenROAD's own at the slow corner (SS, 0.63 V,
 whole `signoff` runs recorded in `runs/signoff.csv`. They rest on the SRAMs'
 typical-only timing model. The RTL was repaired after the layouts partition-route-11 and
 top-route-12 (BIST under demand hits, a fabric reset during a `META_BASE` write, the
-generation rule). The partition's layout figures are of partition-route-13, the
-partition laid out again on that RTL (`runs/partition-route-13.rst`, on partition-route-12's
-routed database), where the table says so, and of earlier runs where it names them. The top has not
-been routed on the repaired RTL (top-route-13 was stopped in detailed routing,
-`runs/top-route-13.rst`); the top's figures are of top-route-12, on the RTL of commit
-54f9d58 and partition-route-11's views (`runs/top-route-12.rst`).
+generation rule). The layout figures are of partition-route-13 and top-route-14, both on
+that RTL (`runs/partition-route-13.rst`, `runs/top-route-14.rst`), where the table says
+so, and of earlier runs where it names them.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | page time without hits, 32-byte mover | at most 450 cycles | 366 cycles | bench run `workload`, `make check-targets` |
 | demand-hit first beat | within 8 cycles | 6 cycles, worst of 3,345 responses over 12 runs | bench, `make check-targets` |
 | BIST on all 80 macros, RTL | within 40,000 core cycles | 1,520 cycles from the TAP start, with the TAP sequence files replayed; under demand hits on every channel BIST's done shows 1,369 cycles after the stalled jobs are delivered | bench runs `bist` and `bist_hits`, partition-route-13 sign-off and `make function` |
-| BIST on all 80 macros, netlist | within 40,000 core cycles | 1,520 core cycles, every fail bit clear, on partition-route-12's final netlist with the top's synthesized netlist; not run on final netlists of both levels of the repaired RTL (`signoff/pending`, gate_netlists) | `make bist-netlist` (`scripts/gate_run.py bist --top` the synthesized netlist) |
+| BIST on all 80 macros, netlist | within 40,000 core cycles | 1,520 core cycles, every fail bit clear, `job_ready` 199 cycles after reset, on the final netlists of partition-route-13 and top-route-14 | `make bist-netlist` |
 | partition cells | about 24,000 | 35,974 standard cells in the final database, fill and taps left out (32,569 after synthesis) | partition-route-7, sign-off and `make check-targets` |
-| top cells | about 14,000 | 29,619 in the final database, 7,133 of them port buffers | top-route-4 sign-off |
-| SLVT share | at most 32% of cells | 15.5% in the partition, 5.5% at the top | partition-route-7, top-route-4 |
+| top cells | about 14,000 | 30,051 standard cells in the final database, fill and taps left out | top-route-14, `make check-layout-top` |
+| SLVT share | at most 32% of cells | 15.5% in the partition, 14.1% at the top | partition-route-7, top-route-14 (`make check-layout-top`) |
 | partition utilization | 54% | 58.3% final (over the 57% bound) | partition-route-13, `make check-layout-partition` |
 | partition outline | near 1.3:1 | 160.2 x 123.7 um, 1.30:1 (19,806 um2, goal 19,810) | partition-route-7 sign-off |
 | top outline | near 1.4:1 | 378.3 x 541.6 um, 1.43:1 | top-route-4 sign-off |
 | channels between partitions | at most 12 um | 12 um and 10.8 um | top-route-2 |
-| scan chains | 16 per partition, 8 at the top, within 2% | 16 chains of 324 flops per partition, each flushed end to end in simulation of partition-route-13's final netlist; 8 top channels of 5,660 to 5,661 flops in top-route-4, not checked on a top of the repaired RTL (`signoff/pending`, scan_top) | partition-route-13, `make check-scan-partition` and `make scan-sim`; top-route-4 |
-| clock arrival between levels | within 60 ps | partitions +49.2 to +78.3 ps from the top's launch registers (0, 1, 4 and 5 over) | top-route-12, `make check-clocks-top` on the flow's final extraction |
-| partition timing at 1 GHz | no setup or hold miss | partition-route-13 sign-off (SIGNOFF PASS): setup +8.53 ps (`ch_wr_data[227]`, slow), hold +7.83 ps (fast), port skew 29.5 ps (slow) against 50 ps, worst slew 299.4 ps; flat timing of partition-route-11 with top-route-12 (the RTL of 54f9d58) missed setup by 33.3 ps at the slow corner on paths into the partitions | partition-route-13 sign-off; `make flat-timing` with top-route-12 |
-| top timing at 1 GHz | no setup or hold miss | met in every mode and corner in the top's own sign-off (slack 90 of 90): setup +5.05 ps (slow), hold +4.92 ps (fast); one pin over the 320 ps slew limit (`wire8516/A`, 329.3 ps at the slow corner); missed in flat timing of both levels, setup -33.3 ps at the slow corner in func, bist and tap (154 endpoints, worst `ch7_hit_req_page[10]` into partition 7's hit port), hold met | top-route-12 sign-off; `make flat-timing FLAT_SOURCE=flow` with partition-route-11 (`signoff/pending`, flat_timing) |
-| routing | no violation | partition 0 after eight passes, top 0 after five | partition-route-7, top-route-4 and top-route-5 |
-| GDS | both levels | both written, the partitions merged into the top's; the fakeram macros are empty in the kit | partition-route-6, top-route-4 |
+| scan chains | 16 per partition, 8 at the top, within 2% | 16 chains of 324 flops per partition and 8 top channels of 5,661 flops (477 top flops, then two chains of each partition), the structural check passing at both levels and every chain flushed end to end in simulation of the final netlists | partition-route-13 and top-route-14, `make check-scan-partition`, `make check-scan-top` and `make scan-sim` |
+| clock arrival between levels | within 60 ps | partitions +3.4 to +51.6 ps from the top's launch registers | top-route-14 with partition-route-13, `make check-clocks-top` on the flow's final extraction (`CHECK_SPEF`) |
+| partition timing at 1 GHz | no setup or hold miss | partition-route-13 sign-off (SIGNOFF PASS): setup +8.53 ps (`ch_wr_data[227]`, slow), hold +7.83 ps (fast), port skew 29.5 ps (slow) against 50 ps, worst slew 299.4 ps; flat timing of both levels (top-route-14) misses setup by 51.9 ps and hold by 11.7 ps on boundary paths | partition-route-13 sign-off; `make flat-timing FLAT_SOURCE=flow` with top-route-14 (`signoff/pending`, flat_timing) |
+| top timing at 1 GHz | no setup or hold miss | missed in the top's own sign-off: setup -4.69 ps at the slow corner in func, bist and tap (3 endpoints, `ch4_req_ready` into partition 4), hold met in every mode and corner; one pin over the 320 ps slew limit (`wire8272/A`, 325.6 ps at the slow corner); flat timing of both levels misses setup by 51.9 ps at the slow corner (153 endpoints, worst `u_job_queue.part_meta_base[219]` into partition 7) and hold by 11.7 ps at the fast (16 endpoints, `ch4_hit_req_valid` into partition 4) | top-route-14 sign-off (`signoff/pending`, sayama_rpe:slack and sayama_rpe:electrical); `make flat-timing FLAT_SOURCE=flow` with partition-route-13 (`signoff/pending`, flat_timing) |
+| routing | no violation | partition 0 after six passes of the insertion stage's reroute, top 0 after four (sign-off's drc at the top had not reported when this was written) | partition-route-13, top-route-14 |
+| GDS | both levels | both written, the partitions merged into the top's; the fakeram macros are empty in the kit | partition-route-13, top-route-14 |
 | static IR drop, partition's share | 0.5% | 0.33% on VDD and on VSS | partition-route-13 sign-off |
 | static IR drop, top's share | 1.9% at the heavier load | 1.38% on VDD and 1.41% on VSS, with the M8 and M9 pairs 6.25 um apart and each bump fed under its pad | top-route-10, -11 and -12 sign-off |
 | coverage, both levels | 90% of lines and branches | the check passes at both levels (partition 100% of lines, 99.7% of branches) | partition-route-6, top-route-4 sign-off |
@@ -71,26 +68,34 @@ swaps again. That closed partition-route-12's three misses (hold -18.9 ps, slew 
 port skew 54.4 ps): setup +8.53 ps, hold +7.83 ps, port skew 29.5 ps. Its utilization,
 58.3%, is over the floorplan's bound (`signoff/pending`).
 
-The top has not been laid out and signed off on the repaired RTL. top-route-13
-(`runs/top-route-13.rst`) built it on partition-route-12's views and was stopped in
-detailed routing, since those views carried the partition's hold miss into the top
-(154.8 ps of hold asked at `ch_req_ready` at the fast corner). top-route-14
-(`runs/top-route-14.rst`) rebuilt it from the clock tree on partition-route-13's views:
-its detailed route ended at 0 violations and the swaps after routing at -4.92 ps (hold at
-partition 4's `ch_rd_valid`). Its insertion stage's reroute stopped on a pin without
-access (DRT-1231 at `u_job_queue.queue_job[1][108]/D`); the stage was started again with
-that pin's net rerouted, and had not ended when this was written, so the top's final
-stage and its sign-off have not run on the repaired RTL. The
-top's figures in the table are of top-route-12 on the RTL of commit 54f9d58, whose whole
-sign-off run met every slack item and left one slew pin (`wire8516/A`, 329.3 ps), with
-flat timing of both levels 33.3 ps short of setup (`signoff/pending`).
+The top is laid out on the repaired RTL as top-route-14 (`runs/top-route-14.rst`), on
+partition-route-13's views, and is not signed off. Its whole `signoff` run (`-j 10
+--record`), of which every group but drc, levels, goals and faults had reported when
+this was written, left two items, both in `signoff/pending`: setup at the slow corner misses by
+4.69 ps at `ch4_req_ready` into partition 4 (3 endpoints, in func, bist and tap), and
+one pin is over the 320 ps slew limit (`wire8272/A`, 325.6 ps at the slow corner, 320.3
+ps at the typical), at the end of a wire that crosses partitions and has no point
+outside them for a repeater. Hold is met in every mode and corner. The setup miss comes
+from the insertion stage after routing, which closed hold at that pin (-1.08 ps before
+it) with the port buffer at its fastest threshold and a hold cell before the partition's
+pin: the stage timed that pair at +4.61 ps of setup without the wire's resistance.
+Synthesis, floorplan and placement are top-route-13's (the same RTL and scripts, placed
+on partition-route-12's views), kept with `make -o`.
 
-The project's own checks on the repaired RTL: the partition's chain check and scan flush
-pass on partition-route-13 (and on -12); BIST (1,520 core cycles) and the four-state reset
-run passed on partition-route-12's final netlist with the top's synthesized netlist. The top's chain
-check and scan flush, and both gate-level runs on final netlists of both levels, could
-not be run, since the top has no final database yet (`signoff/pending`, scan_top and
-gate_netlists).
+The project's own checks pass on the final databases and netlists of partition-route-13
+and top-route-14: `make check-scan-partition` and `make check-scan-top` (every chain
+traced, 0.00% between the longest and the shortest), `make scan-sim` (every chain of both
+levels flushed end to end), `make xsim` (every control output at 0 or 1 from 16 cycles
+into the reset to 400 cycles after its release), `make bist-netlist` (1,520 core cycles,
+every fail bit clear) and `make check-clocks-top` (partitions +3.4 to +51.6 ps from the
+top's launch registers, within 60 ps). Flat timing of both final netlists with the
+flow's extraction (`make flat-timing FLAT_SOURCE=flow`) misses: setup by 51.9 ps at the
+slow corner (153 endpoints, worst from the top's `u_job_queue.part_meta_base[219]` into
+partition 7) and hold by 11.7 ps at the fast corner (16 endpoints, worst at
+`ch4_hit_req_valid` into partition 4), on boundary paths whose budgets each level's own
+sign-off meets, the top's setup row aside (`signoff/pending`, flat_timing). `make handoff`
+wrote the views of both levels and `make check-handoff` read them back (HANDOFF READBACK
+PASS, 58 items).
 
 Known weaknesses of the bench: the `sizes` run's check that a SIZE_ERROR job completes
 within 32 cycles counts from the job's acceptance at the job port, so a job held in the
@@ -108,12 +113,19 @@ Open besides what `signoff/pending` lists:
 
 - The insertion stage's reroute works only when the session reads its parasitics from
   a file (with an extraction in the same session, detailed routing routed every net
-  again: 440,639 violations after 30% of its first pass in top-route-11's trial). On
-  partition-route-12 its reroute of 10 nets stopped on DRT-1231 at
-  `u_prefix_sum.g_group[2].group_store[64]/D` in both trials; with the nets of the cells
-  beside each new cell and the net on that pin routed again (432 nets in
-  partition-route-13) it ended at 0 violations after six passes. Why the pin lost its
-  access was not traced.
+  again: 440,639 violations after 30% of its first pass in top-route-11's trial). Its
+  detailed routing stopped in the third pass on DRT-1231 (a pin without access point)
+  on nets that no edit had touched: once on partition-route-12
+  (`u_prefix_sum.g_group[2].group_store[64]/D`) and twice on top-route-14
+  (`u_job_queue.queue_job[1][108]/D`, then `u_job_queue.skid_entry[0][80]/SE`). The
+  stage now routes the nets on those pins again, and with that both reroutes ended at 0
+  violations (partition-route-13 after six passes, top-route-14 after four). Why the pins
+  lost their access was not traced, so another pin may stop a later run.
+- The insertion stage's hold trials time the pin's net by its wire capacitance alone,
+  since a net whose pins change loses its extracted wires in the session; they leave out
+  the wire's resistance and the new net beside the pin. At top-route-14's `ch4_req_ready`
+  the stage read setup +4.61 ps, the final report -1.78 ps and sign-off -4.69 ps; how
+  much of that each omission takes was not traced.
 - Of the layout review's findings (C1 to C9), the partition's reset register of C5 and
   the top's constraint fixes C1 and C2 have planted faults. C1's was seen to fail
   (setup/shift/SS -604.5 ps on top-route-10); C2's fails 3 of
@@ -145,7 +157,7 @@ ASAP7 platform, KLayout, and Python 3. The protocol models need the Debian packa
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI, in three parallel lanes (a dry run of a188464 from a clean clone with an empty HOME passed 15 of 15 in 33 minutes beside a layout run; the longest lane places the partition and runs the early checks): reference model tests, vectors against their generator, `signoff` lock, design, bench and coverage at both levels, mutants at both levels, the target checks' bad-input cases, the handshake's late-word check, the partition through placement, `signoff --early` at both levels, and the floorplan and scan checks on the placed partition with the floorplan check's bad-input case; it ends with a line "N passed, N failed" |
+| `make ci` | the test command of CI, in three parallel lanes (a dry run of a8fd451 from a clean clone with an empty HOME passed 15 of 15, its longest lane taking 34 minutes beside a layout run; the longest lane places the partition and runs the early checks): reference model tests, vectors against their generator, `signoff` lock, design, bench and coverage at both levels, mutants at both levels, the target checks' bad-input cases, the handshake's late-word check, the partition through placement, `signoff --early` at both levels, and the floorplan and scan checks on the placed partition with the floorplan check's bad-input case; it ends with a line "N passed, N failed" |
 | `make function` | `signoff run --only lock,design,bench` at both levels |
 | `make mutants` | `signoff run --only mutants` at both levels |
 | `make model` | the Murphi models (outside CI) |
