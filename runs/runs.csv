@@ -39,4 +39,4 @@ top-route-12,2026-12-24,sayama_rpe,GDS from top-route-11's swapped database (ins
 partition-route-12,2026-12-25,rpe_partition,GDS and final views on the repaired RTL (bist_idle without the hit term) from an empty build folder; insertion after routing tried twice and stopped on DRT-1231; whole sign-off run SIGNOFF FAIL (slack clocks electrical),+5.0 (sign-off; outputs),0 (sign-off),-18.9 (sign-off; fast),0,0,11182 (final stage; cells and macros),37088 (final; standard cells)
 top-route-13,2026-12-25,sayama_rpe,global route on partition-route-12's views and the repaired RTL; stopped at 50% of the first detailed-routing pass,-72.1 (flow; after global-route repair),-933.4 (flow),-72.8 (flow; fast; ch4_req_ready into partition 4),0,not routed,162865 (global-route stage),29989 (global-route stage)
 partition-route-13,2026-12-25,rpe_partition,GDS and final views from partition-route-12's swapped database (insertion: one clock leaf net split into groups of about eight; a slew repeater and hold cells; 15 cells added and 432 nets rerouted; 0 violations after six passes; swaps again); whole sign-off run SIGNOFF PASS,+8.53 (sign-off; slow; ch_wr_data[227]),0 (sign-off),+7.83 (sign-off; fast),0 (partition-route-12's route),0 (insertion reroute; sign-off drc pass),11183 (final stage; cells and macros),37103 (sign-off; placed cells)
-top-route-14,2026-12-25,sayama_rpe,"GDS and views on partition-route-13's views and the repaired RTL (floorplan and placement of top-route-13 kept); insertion after routing run six times (twice stopped on DRT-1231, port buffer and cell pairs for hold, 19 cells added, 0 violations after four passes); swaps again; whole sign-off run: setup and slew items open, drc, levels, goals and faults not reported at landing",-4.69 (sign-off; slow; ch4_req_ready into partition 4),-5.57 (sign-off; func),met (sign-off; every mode; +5.28 in the flow),0 (top-route-14 route),0 (insertion reroute),162873 (final stage; partitions included),30051 (check-layout-top; standard cells)
+top-route-14,2026-12-25,sayama_rpe,"GDS and views on partition-route-13's views and the repaired RTL (floorplan and placement of top-route-13 kept); insertion after routing run six times (twice stopped on DRT-1231, port buffer and cell pairs for hold, 19 cells added, 0 violations after four passes); swaps again; whole sign-off run: setup and slew items open, drc passed, faults not reported at landing",-4.69 (sign-off; slow; ch4_req_ready into partition 4),-5.57 (sign-off; func),met (sign-off; every mode; +5.28 in the flow),0 (top-route-14 route),0 (insertion reroute; sign-off drc pass),162873 (final stage; partitions included),30051 (check-layout-top; standard cells)

@@ -155,10 +155,13 @@ SIGNOFF_FLAGS='-j 10 --record'``), started at 16:14 with the rows
    PASS  constrained  40 of 40 items passed, 4664 s
    PASS  sdc          49 of 49 items passed, 4697 s
    PASS  routing      6 of 6 items passed, 5082 s
+   PASS  drc          3 of 3 items passed, 5538 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
 
 Every slack item but the three setup items above passed, hold included, and every clock
-and port skew item. The groups drc, levels, goals and faults had not reported when this
-record was written (85 minutes into the run), so the run has no verdict here.
+and port skew item. The faults group had not reported when this record was written (105
+minutes into the run), so the run has no verdict here.
 
 Own checks on the final databases
 ---------------------------------

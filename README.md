@@ -39,7 +39,7 @@ so, and of earlier runs where it names them.
 | clock arrival between levels | within 60 ps | partitions +3.4 to +51.6 ps from the top's launch registers | top-route-14 with partition-route-13, `make check-clocks-top` on the flow's final extraction (`CHECK_SPEF`) |
 | partition timing at 1 GHz | no setup or hold miss | partition-route-13 sign-off (SIGNOFF PASS): setup +8.53 ps (`ch_wr_data[227]`, slow), hold +7.83 ps (fast), port skew 29.5 ps (slow) against 50 ps, worst slew 299.4 ps; flat timing of both levels (top-route-14) misses setup by 51.9 ps and hold by 11.7 ps on boundary paths | partition-route-13 sign-off; `make flat-timing FLAT_SOURCE=flow` with top-route-14 (`signoff/pending`, flat_timing) |
 | top timing at 1 GHz | no setup or hold miss | missed in the top's own sign-off: setup -4.69 ps at the slow corner in func, bist and tap (3 endpoints, `ch4_req_ready` into partition 4), hold met in every mode and corner; one pin over the 320 ps slew limit (`wire8272/A`, 325.6 ps at the slow corner); flat timing of both levels misses setup by 51.9 ps at the slow corner (153 endpoints, worst `u_job_queue.part_meta_base[219]` into partition 7) and hold by 11.7 ps at the fast (16 endpoints, `ch4_hit_req_valid` into partition 4) | top-route-14 sign-off (`signoff/pending`, sayama_rpe:slack and sayama_rpe:electrical); `make flat-timing FLAT_SOURCE=flow` with partition-route-13 (`signoff/pending`, flat_timing) |
-| routing | no violation | partition 0 after six passes of the insertion stage's reroute, top 0 after four (sign-off's drc at the top had not reported when this was written) | partition-route-13, top-route-14 |
+| routing | no violation | partition 0 after six passes of the insertion stage's reroute, top 0 after four; sign-off's drc and routing pass at the top | partition-route-13, top-route-14 |
 | GDS | both levels | both written, the partitions merged into the top's; the fakeram macros are empty in the kit | partition-route-13, top-route-14 |
 | static IR drop, partition's share | 0.5% | 0.33% on VDD and on VSS | partition-route-13 sign-off |
 | static IR drop, top's share | 1.9% at the heavier load | 1.38% on VDD and 1.41% on VSS, with the M8 and M9 pairs 6.25 um apart and each bump fed under its pad | top-route-10, -11 and -12 sign-off |
@@ -70,8 +70,8 @@ port skew 54.4 ps): setup +8.53 ps, hold +7.83 ps, port skew 29.5 ps. Its utiliz
 
 The top is laid out on the repaired RTL as top-route-14 (`runs/top-route-14.rst`), on
 partition-route-13's views, and is not signed off. Its whole `signoff` run (`-j 10
---record`), of which every group but drc, levels, goals and faults had reported when
-this was written, left two items, both in `signoff/pending`: setup at the slow corner misses by
+--record`), of which every group but faults had reported when this was
+written (drc and LVS pass), left two items, both in `signoff/pending`: setup at the slow corner misses by
 4.69 ps at `ch4_req_ready` into partition 4 (3 endpoints, in func, bist and tap), and
 one pin is over the 320 ps slew limit (`wire8272/A`, 325.6 ps at the slow corner, 320.3
 ps at the typical), at the end of a wire that crosses partitions and has no point
