@@ -274,7 +274,7 @@ early: $(PARTITION)/3_1_global.odb $(TOP)/1_synth.v $(PARTITION)/abstract_placed
 TOP_FINAL_ENV = $(TOP_ENV)
 
 $(eval $(call later_stages,partition,$(PARTITION),$(PARTITION_SDC),PARTITION_ENV,rpe_partition,PARTITION_ENV,5_eco2))
-$(eval $(call later_stages,top,$(TOP),$(TOP_SDC),TOP_ENV,sayama_rpe,TOP_FINAL_ENV,5_eco2))
+$(eval $(call later_stages,top,$(TOP),$(TOP_SDC),TOP_ENV,sayama_rpe,TOP_FINAL_ENV,5_eco3))
 
 # Each level's stages after its threshold swaps: cells where no swap reaches (hold cells, repeaters on wires over
 # the slew limit, larger drivers of clock nets over the clock slew bound) with a reroute of the nets that they touch
@@ -303,6 +303,21 @@ endef
 
 $(eval $(call insert_stages,$(PARTITION),$(PARTITION_SDC),PARTITION_ENV,rpe_partition,partition))
 $(eval $(call insert_stages,$(TOP),$(TOP_SDC),TOP_FINAL_ENV,sayama_rpe,top))
+
+# The top's last repair (flow/scripts/eco_late.tcl, 5_eco2.odb to 5_eco3.odb): what a session of one corner, as
+# sign-off times, reads on the swapped database and the flow's three-corner session does not (a repeater at the
+# middle of a wire over the slew limit, a partition's clock driver one threshold slower where its inputs lack
+# setup), with a reroute of the nets that it touches. The top's final stage reads its database.
+late-top: $(TOP)/5_eco3.odb
+.PHONY: late-top
+
+$(TOP)/late.sum: FORCE
+	@$(FLOW_STAMP) $@ $(LEVEL_STAGE_SCRIPTS) $(RPE_ROOT)/flow/scripts/eco_late.tcl $(RPE_ROOT)/flow/sayama_rpe/eco_settings.tcl \
+	  $(TOP_SDC) -- $(FLOW_SETTINGS)
+
+$(TOP)/5_eco3.odb: $(TOP)/5_eco2.odb $(TOP)/late.sum
+	cd $(RPE_ROOT) && $(TOP_FINAL_ENV) $(OPENROAD) flow/scripts/eco_late.tcl 2>&1 | tee $(TOP)/5_eco3.log
+	test -f $@
 
 
 # views of the whole design for integration, from the top's final database

@@ -228,10 +228,109 @@ proc eco_group_step {chains side} {
   return $step
 }
 
+# Setup margin at the partitions' pins. The partition's timing views (write_timing_model) carry its internal
+# delays without the SDC's on-chip derates (5% late, 5% early) and at an ideal input slew, so the top's
+# sign-off reads a partition's boundary better than flat timing of both netlists does: top-route-14's sign-off
+# read +25.95 ps at partition 7's cfg_meta_base[9], from u_job_queue.part_meta_base[219] through a wire of
+# 74 ps slew into three HB4xp67 hold cells inside the partition (508 ps), and flat timing -51.9 ps there; at
+# the view's ideal slew the partition alone reads that input 24 ps better than at 74 ps, and its hold
+# constraint at ch_hit_req_valid is the derate-free 96.2 ps where the derated figure is 108.6 ps. Each path from
+# a top register into a partition's input, or out of a partition's output, with less setup than
+# ::eco_boundary_setup_margin at the slow corner has the top's data cells on its worst path swapped one
+# threshold faster, one at a time, where the endpoint's setup rises and no check's worst slack falls below the
+# guard (eco_guard). The channel inputs, whose paths start at a port and whose hold at partition 4 is the
+# binding side, are left to the insertion stage.
+set ::eco_boundary_setup_margin 60
+set ::eco_boundary_trials 3000
+proc eco_faster_twin {master_name} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master_name -> stem vt]} {
+    return ""
+  }
+  set faster [dict get {R L L SL SL {}} $vt]
+  if {$faster eq ""} {
+    return ""
+  }
+  return $stem$faster
+}
+# an endpoint's setup slack, at a pin or at an output port
+proc eco_end_setup {name} {
+  set object [get_pins -quiet $name]
+  if {[llength $object] != 1} {
+    set object [get_ports $name]
+  }
+  return [get_property $object slack_max]
+}
+proc eco_boundary_swaps {block} {
+  set partition_cells [get_cells -filter "ref_name == rpe_partition" *]
+  set inputs [get_pins -of_objects $partition_cells -filter "direction == input"]
+  set outputs [get_pins -of_objects $partition_cells -filter "direction == output"]
+  # each search's paths are read at once, since the next search frees them
+  set ends {}
+  foreach through [list [list -to $inputs] [list -through $outputs]] {
+    foreach path [find_timing_paths -path_delay max -corner slow {*}$through -slack_max $::eco_boundary_setup_margin \
+                    -group_path_count 2000 -endpoint_path_count 1] {
+      if {[get_property [get_property $path startpoint] is_port]} {
+        continue
+      }
+      lappend ends [list [get_property $path slack] [get_full_name [get_property $path endpoint]] \
+                      [lmap point [get_property $path points] {get_full_name [get_property $point pin]}]]
+    }
+  }
+  set checks [eco_checks]
+  set trials 0
+  set kept 0
+  set seen [dict create]
+  puts "boundary swap: [llength $ends] paths of top registers into or out of the partitions under $::eco_boundary_setup_margin ps"
+  foreach end [lsort -real -index 0 $ends] {
+    lassign $end slack endpoint pins
+    foreach pin_name $pins {
+      if {$trials >= $::eco_boundary_trials} {
+        break
+      }
+      set pin [get_pins -quiet $pin_name]
+      if {[llength $pin] != 1 || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_hierarchical] || [get_property $cell ref_name] eq "rpe_partition" ||
+          [string match */* [get_full_name $cell]]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      set name [$inst getName]
+      if {[dict exists $seen $name] || [$inst isDoNotTouch] || [string match clk* $name] ||
+          [llength [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]]} {
+        continue
+      }
+      dict set seen $name 1
+      set before [$inst getMaster]
+      set twin [eco_faster_twin [$before getName]]
+      if {$twin eq "" || [[ord::get_db] findMaster $twin] eq "NULL"} {
+        continue
+      }
+      set old_setup [eco_end_setup $endpoint]
+      $inst swapMaster [[ord::get_db] findMaster $twin]
+      incr trials
+      set new_setup [eco_end_setup $endpoint]
+      set trial_checks [eco_checks]
+      if {$new_setup > $old_setup + 0.5 && [eco_guard $checks $trial_checks]} {
+        incr kept
+        set checks $trial_checks
+        puts [format "boundary swap: %s %s -> %s, setup %.2f -> %.2f ps at %s" $name [$before getName] $twin \
+                $old_setup $new_setup $endpoint]
+      } else {
+        $inst swapMaster $before
+      }
+    }
+  }
+  puts "boundary swap: $kept cells swapped in $trials trials"
+}
+
 proc eco_level_swaps {block} {
   if {[info procs port_skew_twin] eq ""} {
     source $::scripts/port_skew.tcl
   }
+  eco_boundary_swaps $block
   # scan_en is held at 0 here by the caller, as every 1 GHz mode holds it
   # the reference registers' branches
   set banned [dict create]

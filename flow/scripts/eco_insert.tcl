@@ -99,6 +99,11 @@ global_connect
 unset_case_analysis [get_ports scan_en]
 set ::insert_slew_limit 320
 set ::insert_slew_buffer BUFx6f_ASAP7_75t_SL
+# A repeater that drives a long part of its wire takes the largest buffer, as the driver of such a wire already is
+# (wire8273, BUFx16f_ASAP7_75t_SL, whose 188 um wire read 325.6 ps at wire8272/A): the wire's own resistance and
+# capacitance set most of the slew there, and a BUFx6f adds about twice the driver's share over 150 um.
+set ::insert_slew_long_um 120
+set ::insert_slew_long_buffer BUFx16f_ASAP7_75t_SL
 proc insert_block_boxes {block} {
   set boxes {}
   foreach inst [$block getInsts] {
@@ -124,6 +129,13 @@ proc insert_outside_blocks {boxes x y halo} {
 # neither is found. In the first trial of this stage a net from the channel above a partition to the one below it
 # (wire8517 to wire8516, 128 um across the partition and 48 um along) found no such point: its paths through the
 # channels beside the partition are 1.6 times as long, and its longer part no shorter than the wire it has.
+# top-route-14 left such a wire so (wire8272/A, 325.6 ps at sign-off, 128 um across partition 6 and 60 um
+# along, on a path with 359 ps of setup to spare): where no point meets the first rule, a point of a path up to
+# ::insert_repeater_detour times the direct one is taken whose longer part is at most ::insert_repeater_part of
+# the direct wire (the one with the shortest longer part), since the slew at a wire's end grows with about the
+# square of its length.
+set ::insert_repeater_detour 1.7
+set ::insert_repeater_part 0.92
 proc insert_repeater_place {block boxes halo dx dy tx ty} {
   set direct [expr {abs($tx - $dx) + abs($ty - $dy)}]
   set mx [expr {($dx + $tx) / 2.0}]
@@ -153,6 +165,30 @@ proc insert_repeater_place {block boxes halo dx dy tx ty} {
       if {$length <= $best_length && min($first, $second) >= 0.3 * $length} {
         set best [list $px $py]
         set best_length $length
+      }
+    }
+  }
+  if {$best ne ""} {
+    return $best
+  }
+  set best_part [expr {$::insert_repeater_part * $direct}]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$mx <= $x0 || $mx >= $x1 || $my <= $y0 || $my >= $y1} {
+      continue
+    }
+    foreach point [list [list [expr {$x0 - $step}] $my] [list [expr {$x1 + $step}] $my] \
+                        [list $mx [expr {$y0 - $step}]] [list $mx [expr {$y1 + $step}]]] {
+      lassign $point px py
+      if {$px < [$die xMin] || $px > [$die xMax] || $py < [$die yMin] || $py > [$die yMax] ||
+          ![insert_outside_blocks $boxes $px $py $halo]} {
+        continue
+      }
+      set first [expr {abs($px - $dx) + abs($py - $dy)}]
+      set second [expr {abs($tx - $px) + abs($ty - $py)}]
+      if {$first + $second <= $::insert_repeater_detour * $direct && max($first, $second) <= $best_part} {
+        set best [list $px $py]
+        set best_part [expr {max($first, $second)}]
       }
     }
   }
@@ -219,7 +255,14 @@ proc insert_slew_repeaters {block limit margin} {
         lappend moved $iterm
       }
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::insert_slew_buffer] "insert_slew_[incr ::insert_slew_count]"]
+    set repeater $::insert_slew_buffer
+    foreach iterm $moved {
+      lassign [$iterm getAvgXY] found lx ly
+      if {abs($lx - $px) + abs($ly - $py) > $::insert_slew_long_um * $dbu} {
+        set repeater $::insert_slew_long_buffer
+      }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $repeater] "insert_slew_[incr ::insert_slew_count]"]
     set new [odb::dbNet_create $block "insert_slew_net_$::insert_slew_count"]
     foreach iterm $moved {
       $iterm disconnect
@@ -237,7 +280,7 @@ proc insert_slew_repeaters {block limit margin} {
     $buffer setPlacementStatus PLACED
     puts [format "insert: slew %s %.1f ps on %s (driver %s at %.1f %.1f um, load at %.1f %.1f um): %s at %.1f %.1f um drives %d of its %d loads" \
       $pin_name $slew $name [[$driver getInst] getName] [expr {$dx / $dbu}] [expr {$dy / $dbu}] [expr {$tx / $dbu}] \
-      [expr {$ty / $dbu}] $::insert_slew_buffer [expr {$px / $dbu}] [expr {$py / $dbu}] [llength $moved] [llength $loads]]
+      [expr {$ty / $dbu}] $repeater [expr {$px / $dbu}] [expr {$py / $dbu}] [llength $moved] [llength $loads]]
     incr added
   }
   return $added
@@ -345,6 +388,148 @@ proc insert_clock_repeaters {block bound} {
 set ::insert_clock_count 0
 if {$::insert_clock_rounds > 0} {
   insert_clock_repeaters $block 60
+}
+
+# the wire capacitance of a net, read before its first edit (see the hold trials below)
+proc insert_wire_cap {net_name} {
+  if {[dict exists $::insert_wire_caps $net_name]} {
+    return [dict get $::insert_wire_caps $net_name]
+  }
+  # in farads, from the extraction at the slow corner; set_load takes the library's femtofarads
+  set farads [[get_nets $net_name] wire_capacitance [sta::find_scene slow] max]
+  if {![string is double -strict $farads]} {
+    error "insert: no wire capacitance for $net_name ($farads)"
+  }
+  set cap [expr {$farads * 1e15}]
+  puts [format "insert: %s has %.3f fF of wire" $net_name $cap]
+  dict set ::insert_wire_caps $net_name $cap
+  return $cap
+}
+set ::insert_wire_caps [dict create]
+
+# A partition's clock pin at the far end of a trunk wire. Each partition's clk pin ends a chain of the trunk's
+# delay buffers, whose last buffer stands beside the pin, except partition 4's in top-route-14: its pin at
+# (355, 468) um was driven by the trunk's clkbuf_trunk_21 at (367, 441) um over about 40 um of wire, 17 ps at
+# every corner and a slew of 62 ps at the slow corner. Wire delay does not scale with the corner as a cell's
+# does, so partition 4's clock came 39 ps later against the top's registers at the fast corner than
+# partition 0's while both came alike at the slow one: its channel inputs kept 6 to 12 ps between setup at the
+# slow corner and hold at the fast (partitions 0 to 3: 58 to 85 ps), the hold cells before them took setup to
+# -4.69 ps at sign-off, and flat timing read hold 11.7 ps short there, 9 ps of it from that slew at the pin
+# (the partition's first clock buffer, which its views time at an ideal slew). A partition clock pin whose
+# driver stands more than ::insert_partition_clock_um from it gets a buffer of its own beside it, driven by the
+# rest of the wire. Each buffer of ::insert_partition_clock_cells is tried there, and the one kept leaves the
+# partition's boundary (setup at the slow corner, hold at the fast, over its data pins) with the most of its
+# least slack, where that is more than without one. As in the hold trials below, the wire's capacitance stands
+# in for the extracted net that the edit drops.
+set ::insert_partition_clock_um 10
+set ::insert_partition_clock_cells {}
+foreach size {BUFx4 BUFx6f BUFx8 BUFx12} {
+  foreach vt {SL R L} {
+    lappend ::insert_partition_clock_cells ${size}_ASAP7_75t_$vt
+  }
+}
+proc insert_partition_boundary {inst_name} {
+  set worst 1e6
+  foreach pin [get_pins -of_objects [get_cells $inst_name]] {
+    if {[regexp {/(clk|tck)$} [get_full_name $pin]]} {
+      continue
+    }
+    foreach property {slack_max slack_min} {
+      set slack [get_property $pin $property]
+      if {[string is double -strict $slack] && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+proc insert_partition_clocks {block} {
+  set dbu [$block getDefUnits]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach term {clk} {
+      set iterm [$inst findITerm $term]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+      if {$driver eq ""} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      lassign [$driver getAvgXY] found dx dy
+      set distance [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]
+      if {$distance <= $::insert_partition_clock_um} {
+        continue
+      }
+      # the timer's name of the partition, whose brackets the database escapes
+      set sta_name [string map {\\ {}} [$inst getName]]
+      set pin_name "$sta_name/$term"
+      set wire_cap [insert_wire_cap [$net getName]]
+      set before [insert_partition_boundary $sta_name]
+      puts [format "partition clock: %s %.1f um from its driver %s, boundary %.2f ps" $pin_name $distance \
+              [[$driver getInst] getName] $before]
+      set best ""
+      set best_worst $before
+      foreach master_name $::insert_partition_clock_cells {
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master eq "NULL"} {
+          continue
+        }
+        set cell [odb::dbInst_create $block $master "insert_partition_clock_trial"]
+        set new [odb::dbNet_create $block "insert_partition_clock_trial_net"]
+        $iterm disconnect
+        $iterm connect $new
+        [$cell findITerm A] connect $net
+        [$cell findITerm Y] connect $new
+        set_load $wire_cap [get_nets [$net getName]]
+        set worst [insert_partition_boundary $sta_name]
+        puts [format "partition clock: trial %s before %s, boundary %.2f ps" $master_name $pin_name $worst]
+        $iterm disconnect
+        $iterm connect $net
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $new
+        if {$worst > $best_worst + 0.05} {
+          set best $master_name
+          set best_worst $worst
+        }
+      }
+      set_load $wire_cap [get_nets [$net getName]]
+      if {$best eq ""} {
+        puts "partition clock: $pin_name left, no buffer of the list raises its boundary"
+        continue
+      }
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $best] "insert_partition_clock_[incr added]"]
+      set new [odb::dbNet_create $block "insert_partition_clock_net_$added"]
+      $new setSigType CLOCK
+      $iterm disconnect
+      $iterm connect $new
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new
+      foreach power [$buffer getITerms] {
+        switch [[$power getMTerm] getSigType] {
+          POWER { $power connect [$block findNet VDD] }
+          GROUND { $power connect [$block findNet VSS] }
+        }
+      }
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      puts [format "partition clock: %s beside %s, boundary %.2f -> %.2f ps" $best $pin_name $before $best_worst]
+    }
+  }
+  return $added
+}
+if {$::env(LEVEL) eq "sayama_rpe"} {
+  puts "partition clock: [insert_partition_clocks $block] buffers added"
 }
 
 # Clock nets that fan out to clock buffers over too wide an area. partition-route-12's final database, timed at the
@@ -575,24 +760,55 @@ set ::insert_hold_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R 
 # stage, partition 4's ch_req_ready read hold -3.85 ps and setup 17.31 ps after a trial cell was put in and taken
 # out again, against -1.08 ps and 12.70 ps before). The net's wire capacitance, read before its first edit, is
 # therefore set as its load in each trial and after it; its wire resistance is left out.
-proc insert_wire_cap {net_name} {
-  if {[dict exists $::insert_wire_caps $net_name]} {
-    return [dict get $::insert_wire_caps $net_name]
+
+# The wire's resistance is left out with it: in top-route-14 the stage read setup +4.61 ps at partition 4's
+# ch_req_ready with a port buffer of the fastest threshold and an HB1xp67_ASAP7_75t_SL before the pin, the
+# final extraction -1.78 ps and sign-off -4.69 ps. The delay of the pin's wire, from its driver's output to the
+# pin, read on the extraction before the net's first edit (the latest arrival at the slow corner, the earliest at
+# the fast), is therefore added back to each trial's path: its hold rises by the early delay and its setup falls
+# by the late one. What remains between the stage and sign-off (the new net beside the pin, sign-off's own
+# extraction: 2.9 ps at that pin) is left to ::insert_hold_setup_margin.
+set ::insert_hold_setup_margin 8
+proc insert_wire_delay {net_name pin_name} {
+  if {[dict exists $::insert_wire_delays $net_name]} {
+    return [dict get $::insert_wire_delays $net_name]
   }
-  # in farads, from the extraction at the slow corner; set_load takes the library's femtofarads
-  set farads [[get_nets $net_name] wire_capacitance [sta::find_scene slow] max]
-  if {![string is double -strict $farads]} {
-    error "insert: no wire capacitance for $net_name ($farads)"
+  set driver [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    set driver [get_ports -quiet -of_objects [get_nets $net_name] -filter "direction == input"]
   }
-  set cap [expr {$farads * 1e15}]
-  puts [format "insert: %s has %.3f fF of wire" $net_name $cap]
-  dict set ::insert_wire_caps $net_name $cap
-  return $cap
+  set pin [get_pins $pin_name]
+  set late 0.0
+  set early ""
+  if {[llength $driver] == 1} {
+    foreach edge {rise fall} {
+      set to_late [get_property $pin arrival_max_$edge]
+      set from_late [get_property $driver arrival_max_$edge]
+      set to_early [get_property $pin arrival_min_$edge]
+      set from_early [get_property $driver arrival_min_$edge]
+      if {[string is double -strict $to_late] && [string is double -strict $from_late] && abs($to_late) < 1e6 &&
+          abs($from_late) < 1e6} {
+        set late [expr {max($late, $to_late - $from_late)}]
+      }
+      if {[string is double -strict $to_early] && [string is double -strict $from_early] && abs($to_early) < 1e6 &&
+          abs($from_early) < 1e6} {
+        set delay [expr {$to_early - $from_early}]
+        set early [expr {$early eq "" ? $delay : min($early, $delay)}]
+      }
+    }
+  }
+  if {$early eq "" || $early < 0} {
+    set early 0.0
+  }
+  puts [format "insert: %s has %.2f ps (late) and %.2f ps (early) of wire to %s" $net_name $late $early $pin_name]
+  dict set ::insert_wire_delays $net_name [list $late $early]
+  return [list $late $early]
 }
-set ::insert_wire_caps [dict create]
+set ::insert_wire_delays [dict create]
 
 # one trial of a cell before the pin: the figures with it, and the pin connected again as it was
 proc insert_hold_trial {block pin_name iterm net wire_cap master_name hold function_setup} {
+  lassign [insert_wire_delay [$net getName] $pin_name] wire_late wire_early
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "insert_hold_trial"]
   set new [odb::dbNet_create $block "insert_hold_trial_net"]
   $iterm disconnect
@@ -600,9 +816,9 @@ proc insert_hold_trial {block pin_name iterm net wire_cap master_name hold funct
   [$cell findITerm A] connect $net
   [$cell findITerm Y] connect $new
   set_load $wire_cap [get_nets [$net getName]]
-  set new_hold [get_property [get_pins $pin_name] slack_min]
+  set new_hold [expr {[get_property [get_pins $pin_name] slack_min] + $wire_early}]
   if {$function_setup eq ""} {
-    set new_setup [get_property [get_pins $pin_name] slack_max]
+    set new_setup [expr {[get_property [get_pins $pin_name] slack_max] - $wire_late}]
   } else {
     # on a test mode's constraints the function's setup, read before, loses what the cell adds to the early path
     set new_setup [expr {$function_setup - ($new_hold - $hold)}]
@@ -641,6 +857,7 @@ proc insert_hold_cell {block pin_name margin setup_margin {function_setup ""}} {
   set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [regsub {^.*/} $pin_name {}]]
   set net [$iterm getNet]
   set wire_cap [insert_wire_cap [$net getName]]
+  insert_wire_delay [$net getName] $pin_name
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_score [expr {min($hold - $margin, $setup - $setup_margin)}]
@@ -757,7 +974,7 @@ foreach path [find_timing_paths -path_delay min -slack_max $::insert_hold_margin
   }
 }
 foreach name [lsort -unique $short] {
-  insert_hold_endpoint $block $name $::insert_hold_margin 5
+  insert_hold_endpoint $block $name $::insert_hold_margin $::insert_hold_setup_margin
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -834,7 +1051,7 @@ unset_case_analysis [get_ports scan_en]
 foreach endpoint $test_endpoints {
   lassign $endpoint name setup
   insert_test_mode_sdc [dict get $test_short $name]
-  insert_hold_endpoint $block $name $::insert_hold_margin 5 $setup
+  insert_hold_endpoint $block $name $::insert_hold_margin $::insert_hold_setup_margin $setup
   insert_function_sdc
 }
 puts "insert: [llength $test_endpoints] endpoints short of hold in shift or capture taken"
