@@ -13,10 +13,11 @@ modes="func bist shift capture tap"
 corners="slow fast"
 jobs=3
 stage_only=0
+summarize_only=0
 session_seconds=1800
 
 usage() {
-  echo "usage: $0 [--out DIR] [--source auto|signoff|flow|estimate] [--inputs DIR] [--constraints DIR] [--modes LIST] [--corners LIST] [--jobs N] [--stage-only]" >&2
+  echo "usage: $0 [--out DIR] [--source auto|signoff|flow|estimate] [--inputs DIR] [--constraints DIR] [--modes LIST] [--corners LIST] [--jobs N] [--stage-only | --summarize]" >&2
   exit 2
 }
 
@@ -30,6 +31,7 @@ while [ $# -gt 0 ]; do
     --corners) corners=$2; shift 2 ;;
     --jobs) jobs=$2; shift 2 ;;
     --stage-only) stage_only=1; shift ;;
+    --summarize) summarize_only=1; shift ;;
     *) usage ;;
   esac
 done
@@ -135,6 +137,10 @@ EOF
   printf 'source\testimate%s\nclocks\t%s\n' "$stages" "$([ $treed = 1 ] && echo propagated || echo ideal)" > "$inputs/origin.tsv"
 }
 
+# --summarize judges the sessions that an earlier run left in --out, without staging or running them again
+if [ $summarize_only = 1 ]; then
+  inputs=${inputs:-$out/inputs}
+fi
 if [ -z "$inputs" ]; then
   inputs=$out/inputs
   rm -rf "$inputs"
@@ -161,6 +167,7 @@ if [ $stage_only = 1 ]; then
   exit 0
 fi
 
+if [ $summarize_only = 0 ]; then
 # run-time copies of the SEQ libraries without the condition on the ICG's GCLK arcs (see flat_timing.tcl)
 liberty=$out/liberty
 mkdir -p "$liberty"
@@ -209,6 +216,7 @@ for mode in $modes; do
   done
 done
 wait
+fi
 
 # summary table from every session's result
 scalars="mode corner source clocks leaf_instances endpoints unconstrained setup_wns_ps setup_tns_ps setup_failing
@@ -267,3 +275,15 @@ if [ $errors -gt 0 ]; then
   fail "$errors of the flat timing sessions failed"
 fi
 echo "flat timing complete: $summary"
+
+# the verdict: every session meets setup and hold, or the run fails and names each miss
+misses=$(awk -F'\t' 'NR > 1 && ($3 < 0 || $6 < 0) {
+    printf "FAIL flat timing %s %s: setup %s ps (%s endpoints), hold %s ps (%s endpoints)\n", $1, $2, $3, $5, $6, $8
+  }' "$summary")
+sessions=$(( $(wc -l < "$summary") - 1 ))
+if [ -n "$misses" ]; then
+  echo "$misses"
+  echo "FLAT TIMING FAIL: $(echo "$misses" | wc -l) of $sessions sessions miss setup or hold"
+  exit 1
+fi
+echo "FLAT TIMING PASS: $sessions sessions meet setup and hold"

@@ -9,11 +9,16 @@ FLAT_IR_SCALES ?= 1.0 0.5 0.4 0.2
 # parasitics: signoff's when both levels have them (auto), the flow's own extraction (flow), or an estimate
 FLAT_SOURCE ?= auto
 
-.PHONY: flat-timing flat-timing-bad bumps early-ir
+.PHONY: flat-timing flat-timing-verdict flat-timing-bad bumps early-ir
 
-# every mode at the slow and fast corners on the newest results of both levels
+# every mode at the slow and fast corners on the newest results of both levels; fails where a session misses
+# setup or hold (FLAT TIMING FAIL, each miss named) as where one cannot run
 flat-timing:
 	$(FLAT_ROOT)/scripts/flat_timing.sh --out $(FLAT_BUILD)/timing --source $(FLAT_SOURCE) --jobs $(FLAT_JOBS)
+
+# the verdict again on the sessions that the last run left, without running them
+flat-timing-verdict:
+	$(FLAT_ROOT)/scripts/flat_timing.sh --out $(FLAT_BUILD)/timing --summarize
 
 # the same run must fail on inputs that lack the partition's slow parasitics, on parasitics that hold only the
 # partition's first net, and on constraints that end an exception at a partition's pin
