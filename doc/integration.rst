@@ -9,7 +9,7 @@ each DDR5 channel, and the AHB-Lite fabric. The test logic is reached through an
 document, and the design in the Specification.
 
 The views described here are those that ``make handoff`` wrote from the delivered
-layout, partition-route-13 and top-route-14 (``runs/``), both on the RTL that the
+layout, partition-route-13 and top-route-15 (``runs/``), both on the RTL that the
 Specification's section RTL freeze lists last. Each figure names its run. Where the
 delivered layout has no figure of its own, the one given is from the earlier run that
 it names. The partition is signed off (SIGNOFF PASS on partition-route-13); the top is
@@ -114,11 +114,11 @@ Clocks
 In functional use the three clocks are asynchronous to each other, and the block
 synchronizes every crossing itself. The chip's constraints need no relation between
 them. Each clock drives its own tree inside the block. At the slow corner the top's
-registers are clocked on average 824.1 ps after the edge at ``clk`` (top-route-14,
+registers are clocked on average 824.0 ps after the edge at ``clk`` (top-route-15,
 ``make check-clocks-top`` on the flow's final extraction). The trunk balances each
 partition to the top's registers by the mean insertion of its port registers (285.0 ps
 at the slow corner in partition-route-13's views). The mean of all of a partition's
-registers then lies 3.4 to 51.6 ps after that of the top's registers that drive its
+registers then lies 15.5 to 51.7 ps after that of the top's registers that drive its
 inputs (the same check, against 60 ps).
 
 Test clocking
@@ -180,7 +180,7 @@ Power-up
 #. ``job_ready`` rises once the core has loaded its configuration, which ``STATUS``
    bit 11 also shows, about 199 cycles after both resets are released together
    (derived from the RTL, below). The gate-level BIST run (``make bist-netlist``) on the
-   final netlists of partition-route-13 and top-route-14 saw 199 cycles. The four-state
+   final netlists of partition-route-13 and top-route-15 saw 199 cycles. The four-state
    reset run (``make xsim``) on those netlists kept every control output at 0 or 1 from
    16 cycles into the reset to 400 cycles after its release.
 #. The controller writes ``META_BASE<k>`` of each channel before it sends that
@@ -274,10 +274,11 @@ within one ``tck`` period.
 The delays count from the mean clock arrival at the block's registers, not from the
 clock pin, so the chip's launch and capture registers must be balanced against that
 arrival. The constraints state the budgets exactly. The top's sign-off times them
-against the partition's timing models and meets them, every port skew item included,
-except setup at ``ch4_req_ready`` into partition 4. Flat timing of both layouts as one
-design misses setup and hold on boundary paths between the levels, where each level
-meets its own budget.
+against the partition's timing models and meets them, every port skew item included.
+Flat timing of both layouts as one design misses setup and hold on boundary paths between
+the levels, where each level meets its own budget: the partition's timing models leave
+out the constraints' 5% derates and time each input at an ideal slew, so they read the
+boundary better than flat timing does.
 
 .. list-table::
    :header-rows: 1
@@ -287,25 +288,26 @@ meets its own budget.
      - shift, capture
      - Run
    * - sign-off, setup at the slow corner
-     - -4.69 ps, 3 endpoints (``ch4_req_ready`` into partition 4)
-     - met
-     - top-route-14, whole sign-off run with partition-route-13's views
-   * - sign-off, hold at the fast corner
-     - met in every mode and corner (the flow's final report +5.28 ps)
-     - met
-     - top-route-14, the same run
-   * - flat timing, setup at the slow corner
-     - -51.9 ps, 153 endpoints (worst ``u_job_queue.part_meta_base[219]`` into partition
-       7's ``u_job_ctrl.meta_base[9]``)
+     - +3.04 ps (``ch4_req_ready`` into partition 4)
      - +599.7 ps
-     - ``make flat-timing FLAT_SOURCE=flow``, top-route-14 with partition-route-13
+     - top-route-15, whole sign-off run with partition-route-13's views
+   * - sign-off, hold at the fast corner
+     - +7.64 ps (``ch4_hit_req_valid`` into partition 4)
+     - +7.64 ps
+     - top-route-15, the same run
+   * - flat timing, setup at the slow corner
+     - -26.3 ps, 150 endpoints (worst ``ch4_req_ready`` into partition 4's
+       ``u_fill_drain.ch_req_addr[28]``)
+     - +599.7 ps
+     - ``make flat-timing FLAT_SOURCE=flow``, top-route-15 with partition-route-13
    * - flat timing, hold at the fast corner
-     - -11.7 ps, 16 endpoints (``ch4_hit_req_valid`` into partition 4's hit port)
-     - -11.7 ps, the same endpoints
+     - -4.0 ps, 3 endpoints (partition 4's ``ch_hit_req_valid``, ``ch_rd_valid`` and
+       ``ch_req_ready``)
+     - -4.0 ps, the same endpoints
      - the same
 
-The top's setup miss and the flat misses are open (``signoff/pending``). The block's
-timing models do not show the flat misses.
+The flat misses are open (``signoff/pending``). The block's timing models do not show
+them.
 
 Power and supply
 ----------------
@@ -446,7 +448,7 @@ Channel ``t`` contains top chain ``t`` followed by chains ``2t`` and ``2t+1`` of
 partitions 3, 2, 1, 0, 4, 5, 6 and 7. Every chain ends in a ``DLLx1`` lockup latch,
 and a top chain that changes clock tree has another at the change. A latch adds no
 shift cycle, so a channel takes as many shift cycles as it has flops. The lengths
-below are of the delivered layout, partition-route-13 and top-route-14, as ``make
+below are of the delivered layout, partition-route-13 and top-route-15, as ``make
 scan-sim`` traced them in the final netlists.
 
 .. list-table::
@@ -469,7 +471,7 @@ scan-sim`` traced them in the final netlists.
      - 5,661
 
 ``make check-scan-partition`` and ``make check-scan-top`` pass on the final databases
-of partition-route-13 and top-route-14 (every chain traced from its scan input to its
+of partition-route-13 and top-route-15 (every chain traced from its scan input to its
 output, 0.00% between the longest and the shortest, every chain ending in a lockup
 latch, no first synchronizer stage ending a segment), and ``make scan-sim`` flushed
 every chain of both levels end to end in simulation of their final netlists.
@@ -525,7 +527,7 @@ segment 2 bits.
 BIST takes 1,520 core cycles from the TAP start in the bench's run ``bist`` on the RTL
 (``runs/signoff.csv``, the whole sign-off runs of partition-route-11 and
 top-route-10). The gate-level run of ``make bist-netlist`` gave the same 1,520 cycles, every
-fail bit clear, on the final netlists of partition-route-13 and top-route-14.
+fail bit clear, on the final netlists of partition-route-13 and top-route-15.
 
 TAP sequences
 ~~~~~~~~~~~~~
@@ -799,25 +801,28 @@ Open items
 The partition has no open sign-off item: partition-route-13 gave SIGNOFF PASS (setup
 +8.53 ps, hold +7.83 ps, port skew 29.5 ps). Its own utilization check reads 58.3% in the
 final database against 54 +- 3%. These items of ``signoff/pending`` are open at the top,
-on top-route-14 with partition-route-13's views.
+on top-route-15 with partition-route-13's views.
 
-* Setup misses by 4.69 ps at the slow corner in func, bist and tap at ``ch4_req_ready``
-  into partition 4 (3 endpoints), behind the port buffer and the hold cell that close
-  hold at that pin. Hold is met in every mode and corner, and every clock slew and port
-  skew item.
-* One pin exceeds the 320 ps slew limit in every mode, ``wire8272/A`` at 325.6 ps at the
-  slow corner and 320.3 ps at the typical, at the end of a wire that crosses partitions.
-* Flat timing of both netlists with the flow's final extraction misses setup by 51.9 ps
-  at the slow corner in func, bist and tap (153 endpoints) and hold by 11.7 ps at the fast
-  corner in every mode (16 endpoints), on boundary paths between the levels.
+* One pin exceeds the 320 ps slew limit in every mode, ``wire8272/A`` at 455.3 ps at the
+  slow corner, at the end of a wire from partition 6 that the top routes around partition
+  6 on M2 and M3. Setup and hold are met in every mode and corner, and every clock slew
+  and port skew item.
+* Flat timing of both netlists with the flow's final extraction misses hold by 4.0 ps at
+  the fast corner in every mode at partition 4's three channel inputs that carry hold
+  cells (``ch_hit_req_valid``, ``ch_rd_valid``, ``ch_req_ready``), and setup by 26.3 ps at
+  the slow corner in func, bist and tap (150 endpoints, worst ``ch4_req_ready`` into
+  partition 4), on boundary paths between the levels. Partition 4's clock comes from the
+  trunk's last buffer over long wires and is clocked 39 ps later at the fast corner than
+  partition 0 against the same launch registers, which leaves its channel inputs little
+  room between setup and hold.
 
-The partitions' clock arrival lies +3.4 to +51.6 ps from the top's launch registers,
+The partitions' clock arrival lies +15.5 to +51.7 ps from the top's launch registers,
 within 60 ps (``make check-clocks-top`` on the flow's final extraction). The top's
-static drop is 1.38% on VDD and 1.41% on VSS on top-route-10, -11 and -12, within its
-1.9% share. ``make handoff`` wrote the views of top-route-14 and partition-route-13
+static drop is 1.38% on VDD and 1.41% on VSS on top-route-10, -11, -12 and -15, within its
+1.9% share. ``make handoff`` wrote the views of top-route-15 and partition-route-13
 (40 files), and ``make check-handoff`` read them back (HANDOFF READBACK PASS, 58 items;
-the top's func, bist and tap modes at setup -1.8 ps and hold +5.3 ps in the read-back's
-sessions, shift and capture at setup +599.7 ps and hold +5.3 ps).
+the top's func, bist and tap modes at setup +4.6 ps and hold +5.5 ps in the read-back's
+sessions, shift and capture at setup +599.7 ps and hold +5.5 ps).
 
 The hand-off itself leaves these open.
 

@@ -305,8 +305,8 @@ $(eval $(call insert_stages,$(PARTITION),$(PARTITION_SDC),PARTITION_ENV,rpe_part
 $(eval $(call insert_stages,$(TOP),$(TOP_SDC),TOP_FINAL_ENV,sayama_rpe,top))
 
 # The top's last repair (flow/scripts/eco_late.tcl, 5_eco2.odb to 5_eco3.odb): what a session of one corner, as
-# sign-off times, reads on the swapped database and the flow's three-corner session does not (a repeater at the
-# middle of a wire over the slew limit, a partition's clock driver one threshold slower where its inputs lack
+# sign-off times, reads on the swapped database and the flow's three-corner session does not (a repeater at half
+# the routed length of a wire over the slew limit, a partition's clock driver one threshold slower where its inputs lack
 # setup), with a reroute of the nets that it touches. The top's final stage reads its database.
 late-top: $(TOP)/5_eco3.odb
 .PHONY: late-top

@@ -40,3 +40,4 @@ partition-route-12,2026-12-25,rpe_partition,GDS and final views on the repaired 
 top-route-13,2026-12-25,sayama_rpe,global route on partition-route-12's views and the repaired RTL; stopped at 50% of the first detailed-routing pass,-72.1 (flow; after global-route repair),-933.4 (flow),-72.8 (flow; fast; ch4_req_ready into partition 4),0,not routed,162865 (global-route stage),29989 (global-route stage)
 partition-route-13,2026-12-25,rpe_partition,GDS and final views from partition-route-12's swapped database (insertion: one clock leaf net split into groups of about eight; a slew repeater and hold cells; 15 cells added and 432 nets rerouted; 0 violations after six passes; swaps again); whole sign-off run SIGNOFF PASS,+8.53 (sign-off; slow; ch_wr_data[227]),0 (sign-off),+7.83 (sign-off; fast),0 (partition-route-12's route),0 (insertion reroute; sign-off drc pass),11183 (final stage; cells and macros),37103 (sign-off; placed cells)
 top-route-14,2026-12-25,sayama_rpe,"GDS and views on partition-route-13's views and the repaired RTL (floorplan and placement of top-route-13 kept); insertion after routing run six times (twice stopped on DRT-1231, port buffer and cell pairs for hold, 19 cells added, 0 violations after four passes); swaps again; whole sign-off run: setup and slew items open, drc passed, faults not reported at landing",-4.69 (sign-off; slow; ch4_req_ready into partition 4),-5.57 (sign-off; func),met (sign-off; every mode; +5.28 in the flow),0 (top-route-14 route),0 (insertion reroute; sign-off drc pass),162873 (final stage; partitions included),30051 (check-layout-top; standard cells)
+top-route-15,2026-12-25,sayama_rpe,"GDS and views on partition-route-13's views and the repaired RTL, from top-route-14's swapped routed database: insertion again with a buffer beside partition 4's clock pin (0 violations after four passes), boundary swaps (1,055 cells), a late stage with two clock driver swaps and a slew repeater (0 violations after five passes); whole sign-off run: slack 90 of 90, drc, lvs and every group but electrical passed (wire8272/A 455.3 ps), faults not reported at the time of writing",+3.04 (sign-off; slow; ch4_req_ready into partition 4),0 (sign-off),+7.64 (sign-off; fast; ch4_hit_req_valid into partition 4),0 (top-route-14 route),0 (late-stage reroute; sign-off drc pass),162874 (final stage; partitions included),30054 (check-layout-top; standard cells)

@@ -414,8 +414,8 @@ set ::insert_wire_caps [dict create]
 # does, so partition 4's clock came 39 ps later against the top's registers at the fast corner than
 # partition 0's while both came alike at the slow one: its channel inputs kept 6 to 12 ps between setup at the
 # slow corner and hold at the fast (partitions 0 to 3: 58 to 85 ps), the hold cells before them took setup to
-# -4.69 ps at sign-off, and flat timing read hold 11.7 ps short there, 9 ps of it from that slew at the pin
-# (the partition's first clock buffer, which its views time at an ideal slew). A partition clock pin whose
+# -4.69 ps at sign-off; flat timing read hold there 20 ps worse than sign-off (-11.7 ps), 9 ps of it from that
+# slew at the pin (the partition's first clock buffer, which its views time at an ideal slew). A partition clock pin whose
 # driver stands more than ::insert_partition_clock_um from it gets a buffer of its own beside it, driven by the
 # rest of the wire. Each buffer of ::insert_partition_clock_cells is tried there, and the one kept leaves the
 # partition's boundary (setup at the slow corner, hold at the fast, over its data pins) with the most of its

@@ -5,8 +5,10 @@
 # - slew 601.5 ps at wire8272/A (limit 320 ps). The insertion stage's repeater for that pin (insert_slew_7,
 #   BUFx16f_ASAP7_75t_SL at (282.3, 137.0) um) drives a net that its reroute laid on M2 (146 um) and M3 (129 um)
 #   around partition 6, where the wire it replaced had run on M6 and M7 (274 um, 325.6 ps at sign-off). Each pin
-#   within ::late_slew_margin of the limit whose net has one load gets another repeater at the middle of the
-#   net's routed wire, outside the partitions, so that each half carries half the wire.
+#   within ::late_slew_margin of the limit whose net has one load gets another repeater, outside the partitions,
+#   at half the wire's length counted along its segments in the order that the database stores them. That
+#   order need not run from the driver to the load: on top-route-15's net the point fell 55 um along the
+#   route of 275 um, and the 219 um after it, again on M2 and M3, read 455.3 ps.
 # - setup -0.21 ps at the slow corner at partition 7's ch_req_ready, where the flow's three-corner session read
 #   +2.61 ps: there the port budgets' reference register, which at_mean_arrival picks nearest the mean arrival
 #   over all loaded corners, is u_job_queue.bus_job[1][158] (822.2 ps at the slow corner), and a session of the
@@ -157,7 +159,7 @@ puts "late: $skew_swaps partition clock drivers swapped"
 report_worst_slack -max
 report_worst_slack -min
 
-# Slew: the middle of a net's routed wire, found by walking the wire's segments in the order stored.
+# Slew: the point at half a net's routed length, walking the wire's segments in the order stored.
 proc late_wire_segments {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
