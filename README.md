@@ -192,7 +192,7 @@ ASAP7 platform, KLayout, and Python 3. The protocol models need the Debian packa
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI, in three parallel lanes (a dry run of a8fd451 from a clean clone with an empty HOME passed 15 of 15, its longest lane taking 34 minutes beside a layout run; the longest lane places the partition and runs the early checks): reference model tests, vectors against their generator, `signoff` lock, design, bench and coverage at both levels, mutants at both levels, the target checks' bad-input cases, the handshake's late-word check, the partition through placement, `signoff --early` at both levels, and the floorplan and scan checks on the placed partition with the floorplan check's bad-input case; it ends with a line "N passed, N failed" |
+| `make ci` | the test command of CI, in three parallel lanes (a dry run of d013b7f from a clean clone with an empty HOME passed 15 of 15, its longest lane taking 27 minutes beside the top's sign-off run; the longest lane places the partition and runs the early checks): reference model tests, vectors against their generator, `signoff` lock, design, bench and coverage at both levels, mutants at both levels, the target checks' bad-input cases, the handshake's late-word check, the partition through placement, `signoff --early` at both levels, and the floorplan and scan checks on the placed partition with the floorplan check's bad-input case; it ends with a line "N passed, N failed" |
 | `make function` | `signoff run --only lock,design,bench` at both levels |
 | `make mutants` | `signoff run --only mutants` at both levels |
 | `make model` | the Murphi models (outside CI) |
